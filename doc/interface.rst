@@ -353,7 +353,8 @@ first. ``res_tlast`` is high on the last beat of query B's part.
      - number of results r (0 to k)
    * - header
      - [63:56]
-     - job's events: the ``EVENT`` bits [7:0] raised during the job
+     - the ``EVENT`` bits [7:0] raised while the job was active, from its
+       term load to the start of its result phase (``JOB_DONE`` is 0 here)
    * - header
      - others
      - 0
@@ -407,6 +408,16 @@ directory count is 0, the same decision is taken again at once with the same
 totals; otherwise its descriptor is issued. When neither query wants a list and
 no list is outstanding, the list phase ends. The sequence of descriptors is
 therefore a function of the data alone.
+
+The turn passes to the other query only when a descriptor is issued. A query
+that is passed over because it does not want is therefore on turn again after
+its partner has been served. A consumed empty entry leaves the turn where it
+is. S counts the entries that the partitions scored, so a transfer closed
+early by ``chn_tlast`` adds fewer than its count, while L_out always uses the
+directory count.
+
+List numbers in the centroid table must be distinct. With a repeated list
+number a ranking can hold the list twice, and it may then be fetched twice.
 
 A query with k = 0 never wants a list through the last test and returns 0
 results. k above 256 is taken as 256, and nprobe of 0 or above 128 as 1 or

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second reading of
+the plan gave cases S1 to S5. The plan and the interface note carry every fix
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - k = 256, every entry passing: sifting inserts of 12 cycles fill the
+       512 ring entries after about 1,400 cycles and the channel is throttled
+       to 4,000 cycles per 1000 entry slots. The rankers have the same
+       problem.
+     - blocker
+     - Append four to a row until the heap holds k, build once, then
+       replace-root inserts. Rankers alike; the centroid phase may stall.
+     - bench runs ``workload`` and ``allpass``
+       (``FIGURE scan_cycles_per_kentry``, stall count)
+   * - R2
+     - k = 2, heap {1,000 (ID 5), 5,000 (ID 70)}; one group queues ID 100 at
+       4,000 and ID 101 at 3,000. Plain root replacement leaves {1,000,
+       4,000} in one arbitration order.
+     - major
+     - The heap re-compares each candidate with its root by (distance, ID)
+       and drops it unless strictly smaller.
+     - bench run ``stale``; heap unit test in both arbitration orders
+   * - R3
+     - k = 1, last list of 8 entries, only entry 5 passes. The drain starts
+       before the entry reaches the ring.
+     - major
+     - Per-transfer reports after the last candidate is in the ring; the list
+       phase ends on the controller's last decision, then empty rings and
+       idle heaps.
+     - bench run ``stale``
+   * - R4
+     - Counts: list n+1's first header counted before list n's last entry,
+       so timing changes the descriptor sequence. Duplicates: two identical
+       queries fetch list 7 twice.
+     - major
+     - Counts per transfer at P5, decisions from totals through the ended
+       list; each pick consumed in both rankings before its descriptor is
+       issued.
+     - bench run ``expand`` (gapped and back-to-back timing, identical
+       queries)
+   * - R5
+     - Both resets fall and rise together. The divider is held by the core
+       reset, so ``lite_clk`` stops and the AXI4-Lite side never leaves
+       reset cleanly.
+     - major
+     - The divider is cleared in the first cycle of a core reset only; the
+       AXI4-Lite side leaves reset two ``lite_clk`` edges after the later
+       reset.
+     - bench run ``resets``; Icarus four-state run
+   * - R6
+     - A 10-entry list with ``chn_tlast`` on beat 23 misframes every later
+       group. A core reset with two descriptors outstanding leaves up to
+       36,864 beats owed.
+     - major
+     - Check ``chn_tlast`` against the count on every transfer, close at it,
+       set ``TLAST``; after a core reset drop beats until ``chn_idle``.
+     - bench run ``tlast``
+   * - R7
+     - ``csr_phase`` as a ``lite_clk`` register leaves 0.3 ps at the
+       intermediate core edge while STA shows +700 ps.
+     - major
+     - ``csr_phase`` is a ``clk`` register with a 417 ps budget on ``clk``.
+     - functional-mode STA of ``csr_phase``; bench AXI4-Lite master locked
+       to it with the full external delay (run ``csr``)
+   * - R8
+     - P2 sized to 690 ps between SDFHx1 flops arrives at 826 ps against
+       772 ps required.
+     - major
+     - About 640 ps of logic a stage inside a level and about 500 ps across
+       the partition boundary, registered on both sides.
+     - placement of ``ivf_part`` at SS with 5% derates; P2, adder-tree and
+       boundary endpoints in the run record
+   * - R9
+     - Not shown as a failure: checkerboard bumps put each rail's bumps
+       70.7 um apart, which may double the top's drop.
+     - risk
+     - Measure the top's 1.8% share at the first power figure; a miss is
+       answered in the M8 and M9 mesh.
+     - first ``ir`` check at the top with the bumps as ``power.sources``
+       (not run yet)
+   * - S1
+     - 128 lists in both rankings, nprobe = 8 each, disjoint nearest lists.
+       Fetches served in turn count for both queries, so each query reads
+       only its four nearest lists.
+     - major
+     - A query wants a list while one of its own nearest nprobe ranks is
+       unconsumed; shared lists are still fetched once.
+     - bench run ``expand``; model self-test
+   * - S2
+     - Two lists of 4,000 entries outstanding at a core reset. The second
+       old transfer arrives after a new descriptor has been issued and is
+       taken as its answer.
+     - major
+     - Input ``chn_idle``. After a core reset the engine drops every beat
+       and holds ``dsc_valid`` low until ``chn_idle`` has been seen high.
+     - bench run ``tlast``
+   * - S3
+     - nprobe = 1, k = 10 and the nearest list of each query is empty. The
+       rule gives 0 < 0 and the job returns nothing or hangs.
+     - major
+     - S = 0 wants a list while ranked lists remain; an empty entry is
+       consumed and the decision is taken again at once.
+     - bench run ``expand``; model self-test
+   * - S4
+     - k = 256, random order, every entry passing: with 12-cycle inserts the
+       backlog peaks near 578 against 512 ring entries.
+     - major
+     - Inserts of two cycles a level (eight at k = 256) by overlapping each
+       level's write with the next level's read.
+     - bench run ``allpass`` (figure and stall count)
+   * - S5
+     - A core reset after five beats of a job. The NoC continues with beat
+       six, which the parser takes as the start of a new job.
+     - major
+     - Check ``qry_tlast`` against the fixed beat count; on a mismatch
+       discard through ``qry_tlast``, free the slot, set ``JOB_LENGTH``.
+     - bench run ``tlast``

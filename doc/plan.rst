@@ -1,0 +1,357 @@
+Kolding-IVFscan implementation plan
+===================================
+
+Kolding-IVFscan is the filtered IVF scan engine of one HBM3E channel. The
+chip has 32 of them, one a channel. An engine takes a query pair from the
+NoC, ranks the index's centroids for both queries, fetches the nearest lists
+from HBM by descriptor, scores every entry against both queries and returns,
+for each query, the k nearest entries that pass its attribute terms. The kit
+is ASAP7 and the core clock is 1.2 GHz (833.3 ps). The channel delivers
+614.4 Gb/s, which the core takes as 512 bits a cycle.
+
+The engine is four identical hardened partitions (``ivf_part``, instances
+``u_part0`` to ``u_part3`` from west to east) and a top level
+(``ivf_engine``). What is seen at the ports and registers is specified in
+the interface note (Kolding-IVFscan interface). This note gives the
+structure, the clocking, the floorplan and the budgets behind it.
+
+Data flow
+---------
+
+A job runs in three phases.
+
+* Centroid phase. The controller issues the centroid table's descriptor from
+  the CSRs. Centroids come back on the channel in the entry format, with the
+  list number in the ID field. The partitions score them for both queries and
+  send {distance, list} to the two probe rankers, which keep the nearest 128
+  each. A ranker appends its first 128 centroids without sifting, keeping
+  their maximum in the root register, builds a max-heap once and then drops
+  any centroid that cannot enter without touching its SRAM. When the table
+  ends it sorts in place, nearest first. Ranker inserts are slower than the
+  stream, so this phase may hold ``chn_tready`` low. It lies outside the
+  throughput window.
+* List phase. The controller walks both rankings under the expansion rule
+  and fetches lists through the 2048-entry list directory, with up to two
+  descriptors outstanding. Each partition scores its quarter of the stream,
+  checks the entry's header against both queries' terms and queues a
+  candidate for query q when the entry passes q's terms and its distance is
+  at most q's current k-th distance. The two merged heaps take candidates
+  from the partitions' rings and broadcast the new k-th distance.
+* Result phase. When the controller has taken its last decision, no list is
+  outstanding, every ring is empty and both heaps are idle, each heap is
+  sorted and drained, and the results leave on the 128-bit stream, query A
+  first.
+
+The next pair's query rows load while a job scans, and its centroid phase may
+overlap the current job's result phase.
+
+The partition filter is only a pre-filter. A candidate can be queued against
+an old k-th distance, so the heap compares every candidate it takes with its
+current root by (distance, ID) and drops it unless it is strictly smaller.
+The heap therefore ends with exactly the k smallest passing entries whatever
+order the candidates reach it in.
+
+Expansion rule
+~~~~~~~~~~~~~~
+
+The rule is given in the interface note. Two points of the first plan were
+changed there. A query's own nearest nprobe lists are tested by rank, so a
+list that the partner query fetched no longer uses up the other's nprobe.
+A count S of 0 means that nothing has been scanned yet and the query wants a
+list, so a run of empty directory entries at the head of a ranking no longer
+stops the search. Decisions are taken only at the start of the list phase
+and after a list's four partition reports, from totals through that list, so
+the descriptor sequence is a function of the data alone.
+
+Partition pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - P0
+     - quarter input register at the south edge, next-beat row read of the
+       query store
+   * - P1
+     - 32 lanes (16 per query): d = q - x and abs(d); header latched for the
+       predicate
+   * - P2
+     - 32 squarers, 8 x 8 to 16 bits; predicate compares and AND-reduce
+   * - P3
+     - adder tree 16 to 4 per query
+   * - P4
+     - adder tree 4 to 1 and accumulation over the eight vector beats
+   * - P5
+     - filter: pass and distance at most the k-th distance, push to the ring
+
+A query-store row holds 16 dimensions of query A and 16 of query B, so a pair
+is eight rows and the store is read on eight of every nine cycles. The
+partition reads the row of the next expected vector beat every cycle, so a gap
+in the stream costs nothing. While a header is expected the store is free, and
+query-row writes and term loads use that cycle. The 64 rows give four job
+slots of 16 rows: eight vector rows and ``TERMS`` term rows.
+
+The pipeline never stalls. Flow control is at the channel port only. A
+partition raises ``ctl_stall`` when a ring holds 112 of its 128 entries.
+
+The candidate queue is one 256x64 SRAM holding two 128-entry rings, one a
+query, so a backlog of one query never blocks the other.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - role
+   * - ``chn_ingress``
+     - input registers of the 512-bit stream at the south edge, quarter
+       split, group framing, ``chn_tlast`` check, drop after reset until
+       ``chn_idle``, registered ``chn_tready``
+   * - ``qry_ingress``
+     - NoC job parser with length check, slot allocation, row broadcast to
+       the four query stores
+   * - ``probe_ranker`` x2
+     - 128x64 SRAM, top-128 max-heap, in-place sort, consumed flag per rank,
+       pick and search
+   * - ``expand_ctrl``
+     - job sequencing, expansion rule with a sequential multiplier,
+       descriptor issue, end of the list phase
+   * - ``list_dir``
+     - 2048x39 SRAM, CSR port, descriptor reads
+   * - ``merge_heap`` x2
+     - 64x256 SRAM as a 4-ary max-heap of up to 256 entries (a row holds the
+       four children of a node, the root in a register), append fill, one
+       build, re-compare at pop, k-th distance broadcast, sorted drain
+   * - ``res_egress``
+     - result stream
+   * - ``csr_regs``
+     - AXI4-Lite slave on ``lite_clk``, the divider, ``csr_phase`` on ``clk``
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP, test-mode select, BIST status
+   * - ``mbist_march``
+     - one March C- sequencer in the wrapper of each SRAM
+
+Until a heap holds k it appends candidates four to a row and keeps their
+maximum in the root register. At k it builds the heap once (about 270 cycles
+at k = 256) and from then on broadcasts the root. An insert replaces the root
+and sifts down. Each level costs one read and one write of the single-port
+SRAM, and the write of one level is overlapped with the read of the next, so
+a level takes two cycles and an insert eight at k = 256. The new root is on
+the heap's output register two cycles after an insert starts. The broadcast
+is registered once more in the top near each partition and once at the
+partition's input, so it reaches every filter within six cycles of the
+insert.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - level
+     - size (um)
+   * - query store
+     - fakeram7_64x256
+     - 4
+     - partition
+     - 33.25 x 46.8
+   * - candidate queue
+     - fakeram_256x64
+     - 4
+     - partition
+     - 16.72 x 42.0
+   * - probe ranking
+     - fakeram7_128x64
+     - 2
+     - top
+     - 16.72 x 21.6
+   * - list directory
+     - fakeram7_2048x39
+     - 1
+     - top
+     - 20.33 x 166.6
+   * - merged heap
+     - fakeram7_64x256
+     - 2
+     - top
+     - 33.25 x 46.8
+
+All 13 are single-port with a 218 ps read and a typical-only Liberty view, so
+the constraints derate them by 10% and every path through them is an
+estimate. Every macro sits behind a wrapper with its BIST collar, and the
+project keeps its own simulation model for each macro type, with a stuck-at
+fault hook for the BIST tests.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``clk``
+     - port ``clk``
+     - 833.3 ps (5 ns in shift)
+     - core; the partitions are fed by the top's tree
+   * - ``lite_clk``
+     - divide-by-2 register on ``clk``
+     - 1666.6 ps
+     - AXI4-Lite; exists in ``func`` and ``bist`` only
+   * - ``tck``
+     - port ``jtag_tck``
+     - 40 ns
+     - asynchronous to the others
+
+In ``shift`` and ``capture`` a clock mux selected by ``test_mode`` replaces
+the divided clock with ``clk``, so every scanned register is on ``clk``.
+Paths between ``lite_clk`` and ``clk`` are a synchronous crossing of one
+source. They are timed and have no synchronizer. ``csr_phase`` is a ``clk``
+register that follows the divider, because the AXI4-Lite master samples it on
+every core edge, and its output budget is 417 ps on ``clk``.
+
+Every functional register has a synchronous reset, because ASAP7's scan flop
+has none. ``rst_n`` and ``lite_rst_n`` pass two-register synchronizers. The
+divider is cleared only in the first cycle of a core reset, so ``lite_clk``
+keeps running through it. The AXI4-Lite side is reset by ``lite_rst_n`` or by
+the synchronized core reset and leaves reset two ``lite_clk`` edges after the
+later of them. ``jtag_trst_n`` resets the TAP asynchronously, and the TAP's
+registers are not scanned. The partitions take a registered, synchronous
+reset from the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk`` 833.3 ps, ``lite_clk``, ``tck``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``clk`` 5 ns, ``tck``
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - ``clk`` 833.3 ps, ``tck``
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - ``clk`` 833.3 ps, ``lite_clk``, ``tck``
+
+``test_mode`` and ``bist_mode`` come from the TAP's instruction (SCAN_MODE,
+MBIST_RUN) and are held by case analysis on the TAP's output buffers. In
+``shift`` and ``capture`` the reset synchronizers are bypassed and the resets
+are held inactive.
+
+Insertion delay is at most 595 ps from ``clk`` to every core sink (top
+registers, SRAM clock pins and the partitions' registers through their own
+trees) and 714 ps to every ``lite_clk`` sink, with skew within 100 ps. The
+top's tree delivers each partition's clock pin at the same latency, and SRAM
+clock pins hang on the register tree.
+
+Test
+----
+
+* Scan: 32 chains between ``scan_in[31:0]`` and ``scan_out[31:0]``. Chain c
+  runs through a segment of top registers, a lockup latch, chain c mod 8 of
+  partition c div 8, a lockup latch at that partition's scan output, and a
+  second top segment to ``scan_out[c]``. A chain that moves between the core
+  and divided trees in the top gets a lockup latch there too. Each partition
+  has eight equal chains and the top's 64 segments are equal, so the 32
+  chains are equal within a register or two. Flops are swapped for their scan
+  twin by an odb script after the floorplan and stitched by placement after
+  global placement.
+* TAP: IEEE 1149.1 with a 4-bit IR and the instructions of the interface
+  note. The engine's ports are on the die, so it has no boundary-scan
+  register.
+* BIST: a March C- sequencer beside each SRAM, at speed on ``clk``, all 13
+  started together by MBIST_RUN. Each reports done, pass or fail and its
+  first failing address, which MBIST_STATUS captures in the TCK domain
+  qualified by a synchronized done.
+
+Floorplan
+---------
+
+The four partitions stand in a row along the north edge, 10 um apart and
+flush with the north core edge. The top occupies the band below them. The
+166.6 um list directory cannot be turned, because its supply pins are
+horizontal M4, so the band must be about 170 um tall and it sets the die's
+height. With the 2:1 outline:
+
+* partition area = (cell area + 2,258 um2 of SRAM) / 0.54;
+* H = 176 + H_p, W = 2H and W_p = (W - 30 - margins) / 4.
+
+At the planned 26,000 cells of about 0.12 um2 the partition is about
+9,900 um2 (119 x 83 um) and the die about 520 x 260 um. Both are reset from
+the synthesized area, and the outline joins the limits at RTL freeze. The
+top's utilization is then low (about 15%), and we use the room for the wide
+buses rather than shrink the partitions.
+
+Inside a partition the query store stands at the west edge, mirrored so its
+pins face east into the lane array, and the candidate SRAM at the east edge
+with its pins facing west toward the filter. The lanes and adder trees fill
+the middle. Every partition pin is on the south edge.
+
+In the top each quarter's 128 bits enter on the south edge under its
+partition, are registered there and run north once to the partition's input
+register. The heaps, rankers and controller sit in the north half of the band
+at the centre. The directory stands on the south edge east of centre with its
+pins facing west. The west edge carries the NoC, AXI4-Lite, TAP and scan
+ports. Macros sit flush with a core edge or at least 14 um from it, so no
+short row lacks taps.
+
+Partitions route signals to M6 and bring their supply up to M6 stripes,
+which are their supply pins. The top routes to M7. M8 and M9 carry the top's
+power mesh, fed from a bump array at a 50 um pitch with VDD and VSS in a
+checkerboard, so the bumps of one rail are 70.7 um apart.
+
+Budgets
+-------
+
+Stage timing. At SS, 0.63 V, 100 C the period of 833.3 ps less 25 ps of
+uncertainty, about 100 ps of clock-to-Q and setup, and the 5% derate on the
+data path and on the unshared clock paths leaves about 640 ps of logic a
+stage inside a level. A path across the partition boundary also carries part
+of the 100 ps skew, so it is given about 500 ps and is registered on both
+sides with only wire between. The squarer and each adder-tree level are
+sized to 640 ps.
+
+IR drop. The limit is 3% a rail at 1.25 times the sustained-scan power,
+which is 2.4% at the workload's own power. The top takes 1.8% (bumps to the
+partition pins) and each partition 0.6%, since the drops of the two levels
+add. Each SRAM counts 1.5 mW, an estimate.
+
+Throughput. A partition takes one entry every nine cycles for both queries,
+so four partitions take four entries in nine cycles. Over 1000 entry slots
+that is 2,250 cycles with ``chn_tvalid`` high, which is the goal for
+``FIGURE scan_cycles_per_kentry`` in the sustained workload.
+
+Rings. With every entry passing, the four partitions offer 4/9 of a
+candidate a cycle per query. A heap insert of eight cycles takes 1/8, and a
+drop takes one cycle. The 128-entry ring of each query in each partition, 512
+entries a query in all, absorbs the backlog until the k-th distance has
+fallen far enough that most candidates are dropped. The sustained workload
+with every entry passing measures this.
+
+Cells. The plan is 26,000 cells a partition and 17,000 at the top. Predicate
+terms per query (``TERMS``) move the partition's size most, and are set from
+the first synthesis.
