@@ -559,7 +559,7 @@ Capture-IR loads 0b0001.
      - ``bist_mode`` high: every memory BIST starts, once
    * - 0b0110
      - MBIST_STATUS
-     - 170 bits
+     - 171 bits
      - captures the BIST results
    * - 0b1111 and others
      - BYPASS
@@ -590,8 +590,9 @@ from a synchronized done, so the other bits are stable whenever it reads 1.
 
 The BIST runs March C- with solid backgrounds at ``clk`` rate: up (w0); up
 (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). The first
-failing address is that of the first read that miscompares. A run takes about
-10 x depth cycles, at most 20,480 core cycles for the directory. Functional
+failing address is that of the first read that miscompares. A run keeps the
+SRAM busy for exactly 10 x depth cycles, and ``done`` rises three cycles
+later (20,483 core cycles for the directory, the longest). Functional
 traffic must be idle under MBIST_RUN; the memories' contents are lost.
 
 Ports of ivf_part

@@ -2,7 +2,8 @@
 module clk_div2 (
   input  logic clk,
   input  logic clear,    // synchronous, one cycle
-  output logic clk_div
+  output logic clk_div,
+  output logic state     // divider flop as data, for csr_phase
 );
 endmodule
 

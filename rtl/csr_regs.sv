@@ -1,0 +1,349 @@
+// AXI4-Lite registers on lite_clk, with the clock divider and csr_phase.
+module csr_regs
+  import ivf_pkg::*;
+(
+  input  logic               clk,
+  input  logic               core_rst_n,     // synchronized core reset
+  input  logic               lite_rst_n,     // AXI4-Lite reset pin
+  input  logic               test_mode,
+  output logic               lite_clk,
+  output logic               csr_phase,
+
+  input  logic [11:0]        csr_awaddr,
+  input  logic               csr_awvalid,
+  output logic               csr_awready,
+  input  logic [31:0]        csr_wdata,
+  input  logic [3:0]         csr_wstrb,
+  input  logic               csr_wvalid,
+  output logic               csr_wready,
+  output logic [1:0]         csr_bresp,
+  output logic               csr_bvalid,
+  input  logic               csr_bready,
+  input  logic [11:0]        csr_araddr,
+  input  logic               csr_arvalid,
+  output logic               csr_arready,
+  output logic [31:0]        csr_rdata,
+  output logic [1:0]         csr_rresp,
+  output logic               csr_rvalid,
+  input  logic               csr_rready,
+  output logic               csr_irq,
+
+  // register values, for the core
+  output logic [START_W-1:0] cent_start,
+  output logic [COUNT_W-1:0] cent_count,
+
+  // directory access, answered by list_dir on clk
+  output logic               dir_tgl,
+  output logic               dir_we,
+  output logic [LIST_W-1:0]  dir_addr,
+  output logic [DSC_W-1:0]   dir_wdata,
+  input  logic               dir_ack_tgl,
+  input  logic [DSC_W-1:0]   dir_rdata,
+
+  // core events (clk pulses) and status
+  input  logic               ev_job_done,
+  input  logic               ev_tlast,
+  input  logic               ev_range,
+  input  logic               ev_cent_range,
+  input  logic               ev_job_length,
+  input  logic [3:0]         status_phase,
+  input  logic [2:0]         status_jobs,
+  input  logic               status_framed
+);
+
+  // REGISTER MAP (word addresses)
+  localparam logic [9:0] REG_ID = 10'h000;
+  localparam logic [9:0] REG_STATUS = 10'h001;
+  localparam logic [9:0] REG_EVENT = 10'h002;
+  localparam logic [9:0] REG_IRQ_ENABLE = 10'h003;
+  localparam logic [9:0] REG_CENT_START = 10'h004;
+  localparam logic [9:0] REG_CENT_COUNT = 10'h005;
+  localparam logic [9:0] REG_DIR_INDEX = 10'h006;
+  localparam logic [9:0] REG_DIR_START = 10'h007;
+  localparam logic [9:0] REG_DIR_COUNT = 10'h008;
+  localparam logic [9:0] REG_DIR_READ_START = 10'h009;
+  localparam logic [9:0] REG_DIR_READ_COUNT = 10'h00a;
+  localparam logic [9:0] REG_JOBS_DONE = 10'h00b;
+
+  localparam logic [31:0] BLOCK_ID = 32'h1F5C0001;
+  localparam logic [4:0] IRQ_ENABLE_RESET = 5'h1e;
+  localparam int EVENTS = 5;
+
+  // CLOCK AND PHASE (clk)
+  logic               core_rst_n_q;
+  logic               divider_clear;
+  logic               divider_state;
+  logic               lite_clk_divided;
+  logic [EVENTS-1:0]  core_events;
+  logic [EVENTS-1:0]  event_pending;   // raised in a cycle that ends at a lite_clk edge
+  logic [EVENTS-1:0]  event_hold;      // presented to exactly one lite_clk edge
+
+  // LITE RESET
+  logic               lite_reset_request_n;
+  logic               lite_reset_n;
+
+  // WRITE CHANNELS
+  logic               aw_full;         // address held, write not yet performed
+  logic [9:0]         aw_word_q;
+  logic               w_full;
+  logic [START_W-1:0] w_data_q;        // no writable field is wider than a start address
+  logic [3:0]         w_strb_q;
+  logic               aw_present;
+  logic               w_present;
+  logic               aw_full_next;
+  logic               w_full_next;
+  logic [9:0]         write_word;
+  logic [START_W-1:0] write_data;
+  logic [3:0]         write_strb;
+  logic [START_W-1:0] write_mask;      // byte strobes as a bit mask
+  logic               write_go;
+  logic               write_dir;
+  logic               write_dir_wait;  // DIR_COUNT write waiting for the directory
+  logic               write_dir_wait_next;
+  logic               bvalid_next;
+
+  // READ CHANNELS
+  logic [9:0]         ar_word_q;
+  logic               read_pending;    // accepted, not yet answered or sent to the directory
+  logic               read_dir_wait;   // waiting for the directory's answer
+  logic               read_is_dir;
+  logic [31:0]        read_value;
+
+  // REGISTERS
+  logic [EVENTS-1:0]  event_bits;
+  logic [EVENTS-1:0]  event_clear;
+  logic [EVENTS-1:0]  irq_enable;
+  logic [LIST_W-1:0]  dir_index;
+  logic [START_W-1:0] dir_start;
+  logic [31:0]        jobs_done;
+  logic               dir_busy;
+
+  // DIVIDER
+  always_ff @(posedge clk) begin
+    core_rst_n_q <= core_rst_n;
+  end
+
+  // Written as an if, not a gate, so that an unknown history at power-up also clears the divider
+  // in four-state simulation. The function is the same as ~core_rst_n & core_rst_n_q.
+  always_comb begin
+    if (core_rst_n || !core_rst_n_q) begin
+      divider_clear = 1'b0;
+    end else begin
+      divider_clear = 1'b1;
+    end
+  end
+
+  clk_div2 u_div (
+    .clk(clk),
+    .clear(divider_clear),
+    .clk_div(lite_clk_divided),
+    .state(divider_state)
+  );
+
+  clk_mux2 u_mux (
+    .clk0(lite_clk_divided),
+    .clk1(clk),
+    .sel(test_mode),
+    .clk_out(lite_clk)
+  );
+
+  // csr_phase is the divider's next value inverted, so it stays exact through a core reset and
+  // needs no reset of its own.
+  always_ff @(posedge clk) begin
+    csr_phase <= divider_state & ~divider_clear;
+  end
+
+  // CORE EVENTS
+  // event_hold changes only at core edges between lite_clk edges, so the lite side never samples
+  // it as it changes. In zero-delay simulation lite_clk rises a few deltas after clk, and a value
+  // changed at a lite_clk edge would be taken one edge early.
+  assign core_events = {ev_job_length, ev_cent_range, ev_range, ev_tlast, ev_job_done};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      event_pending <= '0;
+      event_hold <= '0;
+    end else if (csr_phase) begin
+      event_pending <= event_pending | core_events;
+    end else begin
+      event_pending <= '0;
+      event_hold <= event_pending | core_events;
+    end
+  end
+
+  // LITE RESET
+  assign lite_reset_request_n = lite_rst_n & core_rst_n;
+
+  reset_sync u_lite_rst_sync (
+    .clk(lite_clk),
+    .rst_n_in(lite_reset_request_n),
+    .test_mode(test_mode),
+    .rst_n_out(lite_reset_n)
+  );
+
+  // WRITE ADDRESS AND DATA
+  // A write is performed at the edge that accepts its last channel, so a read accepted at the
+  // same edge and answered one cycle later returns the new value.
+  assign aw_present = aw_full | (csr_awready & csr_awvalid);
+  assign w_present = w_full | (csr_wready & csr_wvalid);
+  assign write_word = aw_full ? aw_word_q : csr_awaddr[11:2];
+  assign write_data = w_full ? w_data_q : csr_wdata[START_W-1:0];
+  assign write_strb = w_full ? w_strb_q : csr_wstrb;
+  assign write_mask = {{2{write_strb[3]}}, {8{write_strb[2]}}, {8{write_strb[1]}}, {8{write_strb[0]}}};
+  assign dir_busy = dir_tgl ^ dir_ack_tgl;
+
+  // A directory read moves DIR_INDEX when its answer comes back, so writes wait behind it.
+  assign write_go = aw_present & w_present & ~(read_pending & read_is_dir) & ~read_dir_wait;
+  assign write_dir = write_word == REG_DIR_COUNT;
+  assign aw_full_next = aw_present & ~write_go;
+  assign w_full_next = w_present & ~write_go;
+  assign write_dir_wait_next = (write_go & write_dir) | (write_dir_wait & dir_busy);
+  assign bvalid_next = (write_go & ~write_dir) | (write_dir_wait & ~dir_busy) | (csr_bvalid & ~csr_bready);
+
+  // Both channels stay closed until the response has been taken. They also stay closed while a
+  // directory request from before an AXI4-Lite reset is still open, because a new toggle would
+  // cancel it.
+  always_ff @(posedge lite_clk) begin
+    if (!lite_reset_n) begin
+      aw_full <= 1'b0;
+      aw_word_q <= '0;
+      w_full <= 1'b0;
+      w_data_q <= '0;
+      w_strb_q <= '0;
+      write_dir_wait <= 1'b0;
+      csr_awready <= 1'b0;
+      csr_wready <= 1'b0;
+      csr_bvalid <= 1'b0;
+    end else begin
+      aw_full <= aw_full_next;
+      w_full <= w_full_next;
+      if (csr_awready && csr_awvalid) begin
+        aw_word_q <= csr_awaddr[11:2];
+      end
+      if (csr_wready && csr_wvalid) begin
+        w_data_q <= csr_wdata[START_W-1:0];
+        w_strb_q <= csr_wstrb;
+      end
+      write_dir_wait <= write_dir_wait_next;
+      csr_awready <= ~aw_full_next & ~bvalid_next & ~write_dir_wait_next & ~dir_busy;
+      csr_wready <= ~w_full_next & ~bvalid_next & ~write_dir_wait_next & ~dir_busy;
+      csr_bvalid <= bvalid_next;
+    end
+  end
+
+  assign csr_bresp = 2'b00;
+
+  // READ ADDRESS AND DATA
+  assign read_is_dir = ar_word_q == REG_DIR_READ_START || ar_word_q == REG_DIR_READ_COUNT;
+
+  always_comb begin
+    case (ar_word_q)
+      REG_ID: read_value = BLOCK_ID;
+      REG_STATUS: read_value = {23'd0, status_framed, 1'b0, status_jobs, status_phase};
+      REG_EVENT: read_value = {27'd0, event_bits};
+      REG_IRQ_ENABLE: read_value = {27'd0, irq_enable};
+      REG_CENT_START: read_value = {6'd0, cent_start};
+      REG_CENT_COUNT: read_value = {19'd0, cent_count};
+      REG_DIR_INDEX: read_value = {21'd0, dir_index};
+      REG_DIR_START: read_value = {6'd0, dir_start};
+      REG_JOBS_DONE: read_value = jobs_done;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge lite_clk) begin
+    if (!lite_reset_n) begin
+      csr_arready <= 1'b0;
+      ar_word_q <= '0;
+      read_pending <= 1'b0;
+      read_dir_wait <= 1'b0;
+      csr_rvalid <= 1'b0;
+      csr_rdata <= '0;
+    end else begin
+      if (csr_arready && csr_arvalid) begin
+        csr_arready <= 1'b0;
+        ar_word_q <= csr_araddr[11:2];
+        read_pending <= 1'b1;
+      end else if (read_pending && !read_is_dir) begin
+        read_pending <= 1'b0;
+        csr_rvalid <= 1'b1;
+        csr_rdata <= read_value;
+      end else if (read_pending && !dir_busy) begin
+        read_pending <= 1'b0;
+        read_dir_wait <= 1'b1;
+      end else if (read_dir_wait && !dir_busy) begin
+        read_dir_wait <= 1'b0;
+        csr_rvalid <= 1'b1;
+        csr_rdata <= ar_word_q == REG_DIR_READ_START ? {6'd0, dir_rdata[DSC_W-1:COUNT_W]} : {19'd0, dir_rdata[COUNT_W-1:0]};
+      end else if (csr_rvalid && csr_rready) begin
+        csr_rvalid <= 1'b0;
+        csr_arready <= 1'b1;
+      end else if (!csr_arready && !read_pending && !read_dir_wait && !csr_rvalid) begin
+        csr_arready <= 1'b1;
+      end
+    end
+  end
+
+  assign csr_rresp = 2'b00;
+
+  // DIRECTORY REQUESTS
+  // These are cleared by the core reset only, as is list_dir, so a request that is open during an
+  // AXI4-Lite reset still completes and the toggle pair stays in step.
+  always_ff @(posedge lite_clk) begin
+    if (!core_rst_n) begin
+      dir_tgl <= 1'b0;
+      dir_we <= 1'b0;
+      dir_addr <= '0;
+      dir_wdata <= '0;
+    end else if (lite_reset_n && write_go && write_dir) begin
+      dir_tgl <= ~dir_tgl;
+      dir_we <= 1'b1;
+      dir_addr <= dir_index;
+      dir_wdata <= {dir_start, write_data[COUNT_W-1:0]};
+    end else if (lite_reset_n && read_pending && read_is_dir && !dir_busy) begin
+      dir_tgl <= ~dir_tgl;
+      dir_we <= 1'b0;
+      dir_addr <= dir_index;
+    end
+  end
+
+  // REGISTER UPDATES
+  assign event_clear = (write_go && write_word == REG_EVENT) ? write_data[EVENTS-1:0] & write_mask[EVENTS-1:0] : '0;
+
+  always_ff @(posedge lite_clk) begin
+    if (!lite_reset_n) begin
+      event_bits <= '0;
+      irq_enable <= IRQ_ENABLE_RESET;
+      cent_start <= '0;
+      cent_count <= '0;
+      dir_index <= '0;
+      dir_start <= '0;
+      jobs_done <= '0;
+      csr_irq <= 1'b0;
+    end else begin
+      event_bits <= (event_bits & ~event_clear) | event_hold;
+      jobs_done <= jobs_done + {31'd0, event_hold[0]};
+      csr_irq <= |(event_bits & irq_enable);
+      if (write_go && write_word == REG_IRQ_ENABLE) begin
+        irq_enable <= (irq_enable & ~write_mask[EVENTS-1:0]) | (write_data[EVENTS-1:0] & write_mask[EVENTS-1:0]);
+      end
+      if (write_go && write_word == REG_CENT_START) begin
+        cent_start <= (cent_start & ~write_mask) | (write_data & write_mask);
+      end
+      if (write_go && write_word == REG_CENT_COUNT) begin
+        cent_count <= (cent_count & ~write_mask[COUNT_W-1:0]) | (write_data[COUNT_W-1:0] & write_mask[COUNT_W-1:0]);
+      end
+      if (write_go && write_word == REG_DIR_START) begin
+        dir_start <= (dir_start & ~write_mask) | (write_data & write_mask);
+      end
+      if (write_go && write_word == REG_DIR_INDEX) begin
+        dir_index <= (dir_index & ~write_mask[LIST_W-1:0]) | (write_data[LIST_W-1:0] & write_mask[LIST_W-1:0]);
+      end else if (write_go && write_dir) begin
+        dir_index <= dir_index + 1'b1;
+      end else if (read_dir_wait && !dir_busy && ar_word_q == REG_DIR_READ_COUNT) begin
+        dir_index <= dir_index + 1'b1;
+      end
+    end
+  end
+
+endmodule
