@@ -1,0 +1,285 @@
+// NoC job parser, slot allocation and query-row broadcast.
+module qry_ingress
+  import ivf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic [255:0]        qry_tdata,
+  input  logic                qry_tvalid,
+  input  logic                qry_tlast,
+  output logic                qry_tready,
+
+  // row writes to the four query stores
+  output logic                qwr_valid,
+  output logic [5:0]          qwr_addr,
+  output logic [255:0]        qwr_data,
+  input  logic [3:0]          qwr_done,
+
+  // parsed jobs, in arrival order, once all their rows are written
+  output logic                job_valid,
+  input  logic                job_ready,
+  output logic [1:0]          job_slot,
+  output logic [31:0]         job_tag,
+  output logic [K_W-1:0]      job_k_a,
+  output logic [NPROBE_W-1:0] job_nprobe_a,
+  output logic [K_W-1:0]      job_k_b,
+  output logic [NPROBE_W-1:0] job_nprobe_b,
+
+  input  logic                slot_free,      // pulse: the oldest running job has left the list phase
+  output logic [2:0]          jobs_held,
+  output logic                ev_job_length   // pulse
+);
+
+  localparam int BEAT_W = $clog2(JOB_BEATS);
+  localparam int FIRST_B_BEAT = 5;
+  localparam int FIRST_TERM_BEAT = 9;
+
+  // BEAT PARSER
+  logic [BEAT_W-1:0]          job_beat;
+  logic                       discarding;     // dropping beats through the next qry_tlast
+  logic                       take;
+  logic                       final_beat;
+  logic                       b_beat;
+  logic                       term_beat;
+  logic                       early;
+  logic                       missing;
+  logic                       complete;
+  logic                       row_beat;
+  logic [BEAT_W-1:0]          job_beat_next;
+  logic                       discarding_next;
+
+  // SLOTS
+  logic [1:0]                 load_slot;      // slot of the job being parsed
+  logic [1:0]                 offer_slot;     // oldest job not yet taken
+  logic [2:0]                 held;
+  logic [2:0]                 held_next;
+  logic [3:0]                 loaded;         // rows written, job not yet taken
+  logic [3:0][31:0]           slot_tag;
+  logic [3:0][K_W-1:0]        slot_k_a;
+  logic [3:0][NPROBE_W-1:0]   slot_nprobe_a;
+  logic [3:0][K_W-1:0]        slot_k_b;
+  logic [3:0][NPROBE_W-1:0]   slot_nprobe_b;
+
+  // ROW WRITES
+  logic [255:0]               beat_data;      // input register, loaded while ready
+  logic                       taken;          // beat_data holds the beat taken last cycle
+  logic                       taken_header;
+  logic                       taken_row;
+  logic [3:0][255:0]          window;         // the last four beats that are done, newest in [3]
+  logic                       advance;
+  logic [1:0]                 rows_due;       // rows of beat_data still to be written
+  logic [1:0]                 rows_next;
+  logic                       rows_term;
+  logic                       rows_final;     // beat_data is the last beat of its job
+  logic [1:0]                 rows_slot;
+  logic [3:0]                 next_row;
+  logic                       writing;        // a write is out, waiting for qwr_done
+  logic                       write_final;
+  logic [3:0]                 done_seen;
+  logic                       issue;
+  logic                       written;
+
+  // BEAT DECODE
+  assign take = qry_tvalid && qry_tready;
+  assign final_beat = job_beat == BEAT_W'(JOB_BEATS - 1);
+  assign b_beat = job_beat >= BEAT_W'(FIRST_B_BEAT) && job_beat < BEAT_W'(FIRST_TERM_BEAT);
+  assign term_beat = job_beat >= BEAT_W'(FIRST_TERM_BEAT);
+  assign early = take && !discarding && qry_tlast && !final_beat;
+  assign missing = take && !discarding && !qry_tlast && final_beat;
+  assign complete = take && !discarding && qry_tlast && final_beat;
+  assign row_beat = take && !discarding && !early && !missing && (b_beat || term_beat);
+
+  always_comb begin
+    job_beat_next = job_beat;
+    discarding_next = discarding;
+    if (take) begin
+      if (discarding) begin
+        discarding_next = !qry_tlast;
+      end else if (early || missing || complete) begin
+        job_beat_next = '0;
+        discarding_next = missing;
+      end else begin
+        job_beat_next = job_beat + BEAT_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_beat <= '0;
+      discarding <= 1'b0;
+      ev_job_length <= 1'b0;
+    end else begin
+      job_beat <= job_beat_next;
+      discarding <= discarding_next;
+      ev_job_length <= early || missing;
+    end
+  end
+
+  // INPUT REGISTER
+  // The port feeds only this register, so the wide loads below hang on registered enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_data <= '0;
+      taken <= 1'b0;
+      taken_header <= 1'b0;
+      taken_row <= 1'b0;
+    end else begin
+      if (qry_tready) begin
+        beat_data <= qry_tdata;
+      end
+      taken <= take;
+      taken_header <= take && !discarding && job_beat == '0;
+      taken_row <= row_beat;
+    end
+  end
+
+  // JOB HEADERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_tag <= '0;
+      slot_k_a <= '0;
+      slot_nprobe_a <= '0;
+      slot_k_b <= '0;
+      slot_nprobe_b <= '0;
+    end else if (taken_header) begin
+      slot_k_a[load_slot] <= beat_data[8:0];
+      slot_nprobe_a[load_slot] <= beat_data[23:16];
+      slot_k_b[load_slot] <= beat_data[40:32];
+      slot_nprobe_b[load_slot] <= beat_data[55:48];
+      slot_tag[load_slot] <= beat_data[95:64];
+    end
+  end
+
+  // SLOT ALLOCATION
+  // A discarded job leaves load_slot where it was, so its slot is taken by the next job.
+  assign held_next = held + 3'(complete) - 3'(slot_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_slot <= '0;
+      offer_slot <= '0;
+      held <= '0;
+      loaded <= '0;
+    end else begin
+      if (complete) begin
+        load_slot <= load_slot + 2'd1;
+      end
+      if (job_valid && job_ready) begin
+        offer_slot <= offer_slot + 2'd1;
+      end
+      held <= held_next;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (written && write_final && qwr_addr[5:4] == 2'(s)) begin
+          loaded[s] <= 1'b1;
+        end else if (job_valid && job_ready && offer_slot == 2'(s)) begin
+          loaded[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign jobs_held = held;
+  assign job_valid = loaded[offer_slot];
+  assign job_slot = offer_slot;
+  assign job_tag = slot_tag[offer_slot];
+  assign job_k_a = slot_k_a[offer_slot];
+  assign job_nprobe_a = slot_nprobe_a[offer_slot];
+  assign job_k_b = slot_k_b[offer_slot];
+  assign job_nprobe_b = slot_nprobe_b[offer_slot];
+
+  // BEAT WINDOW
+  // Query A's beats wait here for query B's. A beat enters once its rows are issued, so
+  // window[0] holds A beat 1+j while B beat 5+j is in beat_data.
+  assign advance = (taken && !taken_row) || (issue && rows_due == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else if (advance) begin
+      window[2:0] <= window[3:1];
+      window[3] <= beat_data;
+    end
+  end
+
+  // ROW SEQUENCE
+  always_comb begin
+    rows_next = rows_due - 2'(issue);
+    if (row_beat) begin
+      rows_next = b_beat ? 2'd2 : 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_due <= '0;
+      rows_term <= 1'b0;
+      rows_final <= 1'b0;
+      rows_slot <= '0;
+      next_row <= '0;
+    end else begin
+      rows_due <= rows_next;
+      if (row_beat) begin
+        rows_term <= term_beat;
+        rows_final <= complete;
+        rows_slot <= load_slot;
+        if (b_beat) begin
+          next_row <= 4'({job_beat - BEAT_W'(FIRST_B_BEAT), 1'b0});
+        end else begin
+          next_row <= 4'(job_beat - BEAT_W'(1));
+        end
+      end else if (issue) begin
+        next_row <= next_row + 4'd1;
+      end
+    end
+  end
+
+  // ROW WRITES
+  // Row 2j is {B[127:0], A[127:0]} of beats 5+j and 1+j, row 2j+1 their upper halves.
+  assign issue = rows_due != 2'd0 && !writing;
+  assign written = writing && &(done_seen | qwr_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qwr_valid <= 1'b0;
+      qwr_addr <= '0;
+      qwr_data <= '0;
+      writing <= 1'b0;
+      write_final <= 1'b0;
+      done_seen <= '0;
+    end else begin
+      qwr_valid <= issue;
+      if (issue) begin
+        qwr_addr <= {rows_slot, next_row};
+        if (rows_term) begin
+          qwr_data[127:0] <= beat_data[127:0];
+        end else if (rows_due[1]) begin
+          qwr_data[127:0] <= window[0][127:0];
+        end else begin
+          qwr_data[127:0] <= window[0][255:128];
+        end
+        qwr_data[255:128] <= rows_due[1] ? beat_data[127:0] : beat_data[255:128];
+        write_final <= rows_final;
+        done_seen <= '0;
+        writing <= 1'b1;
+      end else begin
+        done_seen <= done_seen | qwr_done;
+        if (written) begin
+          writing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // STREAM READY
+  // A beat is taken only when beat_data is free, and a header only when a slot is.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qry_tready <= 1'b0;
+    end else begin
+      qry_tready <= rows_next == 2'd0 && !(job_beat_next == '0 && !discarding_next && held_next == 3'd4);
+    end
+  end
+
+endmodule
