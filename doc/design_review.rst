@@ -47,7 +47,7 @@ below.
        so timing changes the descriptor sequence. Duplicates: two identical
        queries fetch list 7 twice.
      - major
-     - Counts per transfer at P5, decisions from totals through the ended
+     - Counts per transfer at the filter (P6), decisions from totals through the ended
        list; each pick consumed in both rankings before its descriptor is
        issued.
      - bench run ``expand`` (gapped and back-to-back timing, identical

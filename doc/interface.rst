@@ -697,7 +697,8 @@ register, so a path across the boundary carries only wire.
      - out
      - 1, 1, 12, 12, 12
      - one report at the end of each transfer: entries scored, and entries
-       that passed each query's terms
+       that passed each query's terms (for a centroid transfer both pass
+       counts equal the scored count)
    * - ``bist_run``
      - in
      - 1

@@ -75,16 +75,26 @@ Partition pipeline
      - quarter input register at the south edge, next-beat row read of the
        query store
    * - P1
-     - 32 lanes (16 per query): d = q - x and abs(d); header latched for the
-       predicate
+     - 32 lanes (16 per query): abs(q - x) straight off the query-store
+       output; header latched for the predicate
    * - P2
-     - 32 squarers, 8 x 8 to 16 bits; predicate compares and AND-reduce
+     - 32 squarers, 8 x 8 to 16 bits, as a hand-built array; predicate
+       compares and AND-reduce
    * - P3
-     - adder tree 16 to 4 per query
+     - carry-save tree, 16 squares to 3 words per query
    * - P4
-     - adder tree 4 to 1 and accumulation over the eight vector beats
+     - carry-save accumulation over the eight vector beats
    * - P5
-     - filter: pass and distance at most the k-th distance, push to the ring
+     - one 23-bit carry-propagate add into the distance register
+   * - P6
+     - filter: pass and distance at most the k-th distance, push to the ring,
+       counts and reports
+
+The plan first had the adder tree and its accumulation in two stages. A
+multi-operand carry-propagate add of 16-bit words took 0.82 to 1.1 ns at SS
+in ASAP7, while three 3:2 carry-save levels took about 0.36 ns. The trees
+therefore stay in carry-save form until a single 23-bit add, and the filter
+moves from P5 to P6. The extra stage costs almost no registers.
 
 A query-store row holds 16 dimensions of query A and 16 of query B, so a pair
 is eight rows and the store is read on eight of every nine cycles. The
