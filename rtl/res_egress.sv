@@ -1,0 +1,145 @@
+// Result stream: a header and the sorted results of query A, then of query B.
+module res_egress
+  import ivf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                start,          // pulse
+  input  logic [31:0]         tag,
+  input  logic [7:0]          events,
+  output logic                done,           // pulse: the last beat has left
+
+  input  logic [1:0][K_W-1:0] held,
+  output logic [1:0]          drain,          // pulse to each heap in turn
+  input  logic [1:0]          in_valid,
+  input  logic [1:0][CAND_W-1:0] in_data,
+  input  logic [1:0]          in_last,
+  output logic [1:0]          in_ready,
+
+  output logic [127:0]        res_tdata,
+  output logic                res_tvalid,
+  output logic                res_tlast,
+  input  logic                res_tready
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    HEADER,
+    BODY,
+    LAST
+  } state_t;
+
+  function automatic logic [63:0] result_half(input logic [CAND_W-1:0] entry);
+    return {9'b0, entry[DIST_W-1:0], entry[CAND_W-1:DIST_W]};
+  endfunction
+
+  state_t            state;
+  logic              part;           // 0 A, 1 B
+  logic [K_W-1:0]    remaining;      // results not yet taken from the heap
+  logic              have_first;
+  logic [CAND_W-1:0] first;
+
+  logic              beat_free;
+  logic              take_allowed;
+  logic              take;
+  logic [CAND_W-1:0] entry;
+  logic [127:0]      header;
+
+  // Entries are taken only into an empty output register, so in_ready does not depend on res_tready.
+  assign beat_free = !res_tvalid;
+  assign take_allowed = state == BODY && remaining != '0 && (beat_free || (!have_first && remaining != K_W'(1)));
+  assign in_ready[0] = take_allowed && !part;
+  assign in_ready[1] = take_allowed && part;
+  assign take = in_valid[part] && take_allowed;
+  assign entry = in_data[part];
+
+  // tag and events are held by the controller until the next start
+  assign header = {64'b0, events, 7'b0, held[part], 7'b0, part, tag};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      part <= 1'b0;
+      remaining <= '0;
+      have_first <= 1'b0;
+      first <= '0;
+      drain <= '0;
+      done <= 1'b0;
+      res_tdata <= '0;
+      res_tvalid <= 1'b0;
+      res_tlast <= 1'b0;
+    end else begin
+      drain <= '0;
+      done <= 1'b0;
+      if (res_tvalid && res_tready) begin
+        res_tvalid <= 1'b0;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            part <= 1'b0;
+            state <= HEADER;
+          end
+        end
+
+        HEADER: begin
+          if (beat_free) begin
+            res_tdata <= header;
+            res_tvalid <= 1'b1;
+            res_tlast <= part && held[1] == '0;
+            remaining <= held[part];
+            drain[part] <= 1'b1;
+            if (part && held[1] == '0) begin
+              state <= LAST;
+            end else begin
+              state <= BODY;
+            end
+          end
+        end
+
+        // two results to a beat, the second half 0 when r is odd
+        BODY: begin
+          if (take) begin
+            remaining <= remaining - 1'b1;
+            if (have_first) begin
+              res_tdata <= {result_half(entry), result_half(first)};
+              res_tvalid <= 1'b1;
+              res_tlast <= part && remaining == K_W'(1);
+              have_first <= 1'b0;
+            end else if (remaining == K_W'(1)) begin
+              res_tdata <= {64'b0, result_half(entry)};
+              res_tvalid <= 1'b1;
+              res_tlast <= part;
+            end else begin
+              first <= entry;
+              have_first <= 1'b1;
+            end
+            if (part && remaining == K_W'(1)) begin
+              state <= LAST;
+            end
+          end else if (remaining == '0) begin
+            part <= 1'b1;
+            state <= HEADER;
+          end
+        end
+
+        LAST: begin
+          if (res_tvalid && res_tready) begin
+            done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n && take) begin
+      assert (in_last[part] == (remaining == K_W'(1)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+include = "signoff/ivf_part.limits.toml"
+design = "designs/ivf_part.json"
+
+[files]
+synth = "build/flow/ivf_part/results/asap7/ivf_part/base/1_synth.v"
+odb = "build/flow/ivf_part/results/asap7/ivf_part/base/6_final.odb"
+gds = "build/flow/ivf_part/results/asap7/ivf_part/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ivf_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ivf_part.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ivf_part.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ivf_part.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/ram_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/ram_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
