@@ -3,7 +3,6 @@ module adder_tree
   import ivf_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
   input  logic [15:0][15:0]     square,       // P2
   input  logic                  vector_p3,
   input  logic                  start_p3,
@@ -41,15 +40,12 @@ module adder_tree
   logic [2:0][DIST_W-1:0] partial;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      partial <= '0;
-    end else begin
-      partial <= level[LEVELS][2:0];
-    end
+    partial <= level[LEVELS][2:0];
   end
 
   // ACCUMULATE (P4)
   // The three partials are compressed first, while beat 1 clears the old sum.
+  // Every entry starts with beat 1, so the sum needs no reset.
   logic [DIST_W-1:0] base_sum;
   logic [DIST_W-1:0] base_carry;
   logic [DIST_W-1:0] first_sum;
@@ -65,10 +61,7 @@ module adder_tree
   assign second_carry = majority(first_sum, first_carry, base_sum) << 1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dist_sum <= '0;
-      dist_carry <= '0;
-    end else if (vector_p3) begin
+    if (vector_p3) begin
       dist_sum <= second_sum ^ second_carry ^ base_carry;
       dist_carry <= majority(second_sum, second_carry, base_carry) << 1;
     end

@@ -149,19 +149,20 @@ module cand_rings
       return_b <= 1'b0;
       cand_a_valid <= 1'b0;
       cand_b_valid <= 1'b0;
-      cand_a_data <= '0;
-      cand_b_data <= '0;
     end else begin
       return_a <= read_a;
       return_b <= read_b;
       cand_a_valid <= return_a;
       cand_b_valid <= return_b;
-      if (return_a) begin
-        cand_a_data <= ram_rdata;
-      end
-      if (return_b) begin
-        cand_b_data <= ram_rdata;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_a) begin
+      cand_a_data <= ram_rdata;
+    end
+    if (return_b) begin
+      cand_b_data <= ram_rdata;
     end
   end
 

@@ -83,17 +83,18 @@ module chn_ingress
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_data <= '0;
-      in_last <= 1'b0;
       in_full <= 1'b0;
       in_idle <= 1'b0;
     end else begin
-      if (chn_tready) begin
-        in_data <= chn_tdata;
-        in_last <= chn_tlast;
-      end
       in_full <= (chn_tvalid && chn_tready) || (in_full && padding);
       in_idle <= chn_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chn_tready) begin
+      in_data <= chn_tdata;
+      in_last <= chn_tlast;
     end
   end
 
@@ -109,23 +110,25 @@ module chn_ingress
   // TRANSFER FIFO
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_count <= '0;
-      fifo_cent <= '0;
-      fifo_slot <= '0;
       fifo_write <= 1'b0;
       fifo_read <= 1'b0;
       fifo_used <= '0;
     end else begin
       if (xfer_push) begin
-        fifo_count[fifo_write] <= xfer_count;
-        fifo_cent[fifo_write] <= xfer_cent;
-        fifo_slot[fifo_write] <= xfer_slot;
         fifo_write <= !fifo_write;
       end
       if (close) begin
         fifo_read <= !fifo_read;
       end
       fifo_used <= fifo_used + 2'(xfer_push) - 2'(close);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xfer_push) begin
+      fifo_count[fifo_write] <= xfer_count;
+      fifo_cent[fifo_write] <= xfer_cent;
+      fifo_slot[fifo_write] <= xfer_slot;
     end
   end
 
@@ -162,27 +165,25 @@ module chn_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
-      p_first <= 1'b0;
-      p_empty <= '0;
-      p_last <= 1'b0;
-      p_cent <= 1'b0;
-      p_slot <= '0;
-      p_data <= '0;
       xfer_end <= 1'b0;
       ev_tlast <= 1'b0;
     end else begin
       p_valid <= frame || padding;
-      p_first <= frame && group_beat == 4'd0;
-      for (int q = 0; q < 4; q++) begin
-        p_empty[q] <= padding || entries <= COUNT_W'(q);
-      end
-      p_last <= close;
-      p_cent <= fifo_cent[fifo_read];
-      p_slot <= fifo_slot[fifo_read];
-      p_data <= in_data;
       xfer_end <= close;
       ev_tlast <= early || late;
     end
+  end
+
+  // The partitions look at a beat's fields only under p_valid.
+  always_ff @(posedge clk) begin
+    p_first <= frame && group_beat == 4'd0;
+    for (int q = 0; q < 4; q++) begin
+      p_empty[q] <= padding || entries <= COUNT_W'(q);
+    end
+    p_last <= close;
+    p_cent <= fifo_cent[fifo_read];
+    p_slot <= fifo_slot[fifo_read];
+    p_data <= in_data;
   end
 
   // STREAM READY

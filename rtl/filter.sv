@@ -57,22 +57,15 @@ module filter
   logic            head_cent;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_id <= '0;
-      head_empty <= 1'b0;
-      head_last <= 1'b0;
-      head_cent <= 1'b0;
-    end else begin
-      if (beat_header) begin
-        head_id <= beat_id;
-        head_cent <= beat_cent;
-        head_empty <= beat_empty;
-      end else if (beat_vector) begin
-        head_empty <= head_empty | beat_empty;
-      end
-      if (beat_end) begin
-        head_last <= beat_last;
-      end
+    if (beat_header) begin
+      head_id <= beat_id;
+      head_cent <= beat_cent;
+      head_empty <= beat_empty;
+    end else if (beat_vector) begin
+      head_empty <= head_empty | beat_empty;
+    end
+    if (beat_end) begin
+      head_last <= beat_last;
     end
   end
 
@@ -87,14 +80,7 @@ module filter
   logic            held_pass_b;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_id <= '0;
-      held_empty <= 1'b0;
-      held_last <= 1'b0;
-      held_cent <= 1'b0;
-      held_pass_a <= 1'b0;
-      held_pass_b <= 1'b0;
-    end else if (end_p1) begin
+    if (end_p1) begin
       held_id <= head_id;
       held_empty <= head_empty;
       held_last <= head_last;
@@ -105,17 +91,14 @@ module filter
   end
 
   // K-TH DISTANCE REGISTERS
+  // These follow the ports in every cycle, reset included, and are compared
+  // only for an entry at P6, so they take no reset.
   logic [DIST_W-1:0] kth_a_in;
   logic [DIST_W-1:0] kth_b_in;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      kth_a_in <= DIST_NONE;
-      kth_b_in <= DIST_NONE;
-    end else begin
-      kth_a_in <= kth_a;
-      kth_b_in <= kth_b;
-    end
+    kth_a_in <= kth_a;
+    kth_b_in <= kth_b;
   end
 
   // DISTANCE (P5)
@@ -126,14 +109,15 @@ module filter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_p5 <= 1'b0;
-      dist_a <= '0;
-      dist_b <= '0;
     end else begin
       end_p5 <= end_p4;
-      if (end_p4) begin
-        dist_a <= dist_a_sum + dist_a_carry;
-        dist_b <= dist_b_sum + dist_b_carry;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_p4) begin
+      dist_a <= dist_a_sum + dist_a_carry;
+      dist_b <= dist_b_sum + dist_b_carry;
     end
   end
 

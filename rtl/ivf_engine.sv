@@ -523,7 +523,6 @@ module ivf_engine
     .jtag_tdo_en,
     .test_mode,
     .bist_mode,
-    .clk,
     .bist_status,
     .bist_done
   );

@@ -45,19 +45,11 @@ module part_counts
       passed_b <= '0;
       report_pending <= 1'b0;
       ctl_rep_valid <= 1'b0;
-      ctl_rep_cent <= 1'b0;
-      ctl_rep_scanned <= '0;
-      ctl_rep_pass_a <= '0;
-      ctl_rep_pass_b <= '0;
     end else begin
       if (entry_done && entry_last) begin
         scanned <= '0;
         passed_a <= '0;
         passed_b <= '0;
-        ctl_rep_cent <= entry_cent;
-        ctl_rep_scanned <= scanned_next;
-        ctl_rep_pass_a <= passed_a_next;
-        ctl_rep_pass_b <= passed_b_next;
       end else if (entry_done) begin
         scanned <= scanned_next;
         passed_a <= passed_a_next;
@@ -69,6 +61,16 @@ module part_counts
       // written, when ctl_empty already counts it.
       report_pending <= (entry_done & entry_last) | (report_pending & push_busy);
       ctl_rep_valid <= report_pending & ~push_busy;
+    end
+  end
+
+  // REPORT FIELDS
+  always_ff @(posedge clk) begin
+    if (entry_done && entry_last) begin
+      ctl_rep_cent <= entry_cent;
+      ctl_rep_scanned <= scanned_next;
+      ctl_rep_pass_a <= passed_a_next;
+      ctl_rep_pass_b <= passed_b_next;
     end
   end
 

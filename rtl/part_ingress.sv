@@ -40,22 +40,21 @@ module part_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_first <= 1'b0;
-      in_empty <= 1'b0;
-      in_last <= 1'b0;
-      in_cent <= 1'b0;
-      in_slot <= '0;
-      beat_data <= '0;
     end else begin
       in_valid <= chn_valid;
-      if (chn_valid) begin
-        in_first <= chn_first;
-        in_empty <= chn_empty;
-        in_last <= chn_last;
-        in_cent <= chn_cent;
-        in_slot <= chn_slot;
-        beat_data <= chn_data;
-      end
+    end
+  end
+
+  // The beat fields take no reset, because they are read only under in_valid or
+  // a nonzero beat count.
+  always_ff @(posedge clk) begin
+    if (chn_valid) begin
+      in_first <= chn_first;
+      in_empty <= chn_empty;
+      in_last <= chn_last;
+      in_cent <= chn_cent;
+      in_slot <= chn_slot;
+      beat_data <= chn_data;
     end
   end
 

@@ -77,26 +77,25 @@ module part_link
     if (!rst_n) begin
       part_bist_run <= 1'b0;
       part_qwr_valid <= 1'b0;
-      part_qwr_addr <= '0;
-      part_qwr_data <= '0;
       part_ctl_load <= 1'b0;
-      part_ctl_slot <= '0;
-      part_kth_a <= DIST_NONE;
-      part_kth_b <= DIST_NONE;
       part_cand_a_credit <= 1'b0;
       part_cand_b_credit <= 1'b0;
     end else begin
       part_bist_run <= bist_run;
       part_qwr_valid <= qwr_valid;
-      part_qwr_addr <= qwr_addr;
-      part_qwr_data <= qwr_data;
       part_ctl_load <= ctl_load;
-      part_ctl_slot <= ctl_slot;
-      part_kth_a <= kth_a;
-      part_kth_b <= kth_b;
       part_cand_a_credit <= cand_a_credit;
       part_cand_b_credit <= cand_b_credit;
     end
+  end
+
+  // Data takes no reset. The k-th distances follow the heaps through the reset.
+  always_ff @(posedge clk) begin
+    part_qwr_addr <= qwr_addr;
+    part_qwr_data <= qwr_data;
+    part_ctl_slot <= ctl_slot;
+    part_kth_a <= kth_a;
+    part_kth_b <= kth_b;
   end
 
   // FROM THE PARTITION
@@ -107,18 +106,9 @@ module part_link
       ctl_stall <= 1'b0;
       ctl_empty <= 1'b1;
       rep_valid <= 1'b0;
-      rep_cent <= 1'b0;
-      rep_scanned <= '0;
-      rep_pass_a <= '0;
-      rep_pass_b <= '0;
       cand_a_valid <= 1'b0;
-      cand_a_data <= '0;
       cand_b_valid <= 1'b0;
-      cand_b_data <= '0;
       cent_valid <= 1'b0;
-      cent_list <= '0;
-      cent_dist_a <= '0;
-      cent_dist_b <= '0;
       bist_status <= '0;
     end else begin
       qwr_done <= part_qwr_done;
@@ -126,20 +116,23 @@ module part_link
       ctl_stall <= part_ctl_stall;
       ctl_empty <= part_ctl_empty;
       rep_valid <= part_rep_valid;
-      rep_cent <= part_rep_cent;
-      rep_scanned <= part_rep_scanned;
-      rep_pass_a <= part_rep_pass_a;
-      rep_pass_b <= part_rep_pass_b;
       cand_a_valid <= part_cand_a_valid;
-      cand_a_data <= part_cand_a_data;
       cand_b_valid <= part_cand_b_valid;
-      cand_b_data <= part_cand_b_data;
       cent_valid <= part_cent_valid;
-      cent_list <= part_cent_list;
-      cent_dist_a <= part_cent_dist_a;
-      cent_dist_b <= part_cent_dist_b;
       bist_status <= part_bist_status;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rep_cent <= part_rep_cent;
+    rep_scanned <= part_rep_scanned;
+    rep_pass_a <= part_rep_pass_a;
+    rep_pass_b <= part_rep_pass_b;
+    cand_a_data <= part_cand_a_data;
+    cand_b_data <= part_cand_b_data;
+    cent_list <= part_cent_list;
+    cent_dist_a <= part_cent_dist_a;
+    cent_dist_b <= part_cent_dist_b;
   end
 
 endmodule

@@ -55,11 +55,7 @@ module predicate
     assign next.mask_lower = masked[15:0] == 16'd0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        halves[term] <= '0;
-      end else begin
-        halves[term] <= next;
-      end
+      halves[term] <= next;
     end
   end
 
@@ -85,10 +81,7 @@ module predicate
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pass_a <= 1'b0;
-      pass_b <= 1'b0;
-    end else if (header_p1) begin
+    if (header_p1) begin
       pass_a <= &hold[TERMS-1:0];
       pass_b <= &hold[2*TERMS-1:TERMS];
     end

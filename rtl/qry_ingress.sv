@@ -120,15 +120,17 @@ module qry_ingress
   // INPUT REGISTER
   // The port feeds only this register, so the wide loads below hang on registered enables.
   always_ff @(posedge clk) begin
+    if (qry_tready) begin
+      beat_data <= qry_tdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_data <= '0;
       taken <= 1'b0;
       taken_header <= 1'b0;
       taken_row <= 1'b0;
     end else begin
-      if (qry_tready) begin
-        beat_data <= qry_tdata;
-      end
       taken <= take;
       taken_header <= take && !discarding && job_beat == '0;
       taken_row <= row_beat;
@@ -137,13 +139,7 @@ module qry_ingress
 
   // JOB HEADERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_tag <= '0;
-      slot_k_a <= '0;
-      slot_nprobe_a <= '0;
-      slot_k_b <= '0;
-      slot_nprobe_b <= '0;
-    end else if (taken_header) begin
+    if (taken_header) begin
       slot_k_a[load_slot] <= beat_data[8:0];
       slot_nprobe_a[load_slot] <= beat_data[23:16];
       slot_k_b[load_slot] <= beat_data[40:32];
@@ -195,9 +191,7 @@ module qry_ingress
   assign advance = (taken && !taken_row) || (issue && rows_due == 2'd1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window <= '0;
-    end else if (advance) begin
+    if (advance) begin
       window[2:0] <= window[3:1];
       window[3] <= beat_data;
     end
@@ -212,18 +206,20 @@ module qry_ingress
   end
 
   always_ff @(posedge clk) begin
+    if (row_beat) begin
+      rows_term <= term_beat;
+      rows_final <= complete;
+      rows_slot <= load_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rows_due <= '0;
-      rows_term <= 1'b0;
-      rows_final <= 1'b0;
-      rows_slot <= '0;
       next_row <= '0;
     end else begin
       rows_due <= rows_next;
       if (row_beat) begin
-        rows_term <= term_beat;
-        rows_final <= complete;
-        rows_slot <= load_slot;
         if (b_beat) begin
           next_row <= 4'({job_beat - BEAT_W'(FIRST_B_BEAT), 1'b0});
         end else begin
@@ -241,26 +237,28 @@ module qry_ingress
   assign written = writing && &(done_seen | qwr_done);
 
   always_ff @(posedge clk) begin
+    if (issue) begin
+      qwr_addr <= {rows_slot, next_row};
+      if (rows_term) begin
+        qwr_data[127:0] <= beat_data[127:0];
+      end else if (rows_due[1]) begin
+        qwr_data[127:0] <= window[0][127:0];
+      end else begin
+        qwr_data[127:0] <= window[0][255:128];
+      end
+      qwr_data[255:128] <= rows_due[1] ? beat_data[127:0] : beat_data[255:128];
+      write_final <= rows_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       qwr_valid <= 1'b0;
-      qwr_addr <= '0;
-      qwr_data <= '0;
       writing <= 1'b0;
-      write_final <= 1'b0;
       done_seen <= '0;
     end else begin
       qwr_valid <= issue;
       if (issue) begin
-        qwr_addr <= {rows_slot, next_row};
-        if (rows_term) begin
-          qwr_data[127:0] <= beat_data[127:0];
-        end else if (rows_due[1]) begin
-          qwr_data[127:0] <= window[0][127:0];
-        end else begin
-          qwr_data[127:0] <= window[0][255:128];
-        end
-        qwr_data[255:128] <= rows_due[1] ? beat_data[127:0] : beat_data[255:128];
-        write_final <= rows_final;
         done_seen <= '0;
         writing <= 1'b1;
       end else begin

@@ -65,16 +65,17 @@ module query_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
-      write_addr <= '0;
-      ram_wdata <= '0;
       qwr_done <= 1'b0;
     end else begin
       write_pending <= qwr_valid | (write_pending & ~write_go);
-      if (qwr_valid) begin
-        write_addr <= qwr_addr;
-        ram_wdata <= qwr_data;
-      end
       qwr_done <= write_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (qwr_valid) begin
+      write_addr <= qwr_addr;
+      ram_wdata <= qwr_data;
     end
   end
 
@@ -86,17 +87,12 @@ module query_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_request <= 1'b0;
-      load_slot <= '0;
       load_issue <= 1'b0;
       load_row <= '0;
       capture_valid <= 1'b0;
-      capture_row <= '0;
       ctl_loaded <= 1'b0;
     end else begin
       load_request <= ctl_load;
-      if (ctl_load) begin
-        load_slot <= ctl_slot;
-      end
       if (load_request) begin
         load_issue <= 1'b1;
         load_row <= '0;
@@ -107,24 +103,27 @@ module query_store
         end
       end
       capture_valid <= term_go;
-      capture_row <= load_row;
       ctl_loaded <= capture_valid & (capture_row == 3'(TERM_ROWS - 1));
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (ctl_load) begin
+      load_slot <= ctl_slot;
+    end
+    capture_row <= load_row;
+  end
+
   // TERM REGISTERS
   // Row 8+r of a slot holds flat terms 2r and 2r+1 in its low and high halves.
+  // The terms take no reset, because a job's list transfers are issued only
+  // after ctl_loaded, and centroids pass whatever the terms hold.
   for (genvar term = 0; term < 2 * TERMS; term++) begin : g_term
     localparam int ROW = term / 2;
     localparam int BASE = 128 * (term % 2);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        term_kind[term] <= TERM_OFF;
-        term_select[term] <= 1'b0;
-        term_low[term] <= '0;
-        term_high[term] <= '0;
-      end else if (capture_valid && capture_row == 3'(ROW)) begin
+      if (capture_valid && capture_row == 3'(ROW)) begin
         term_low[term] <= ram_rdata[BASE +: 32];
         term_high[term] <= ram_rdata[BASE + 32 +: 32];
         term_kind[term] <= ram_rdata[BASE + 64 +: 2];

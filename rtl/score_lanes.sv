@@ -76,11 +76,7 @@ module score_lanes
     assign reverse = entry - query;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        magnitude[lane] <= '0;
-      end else begin
-        magnitude[lane] <= forward[8] ? reverse : forward[7:0];
-      end
+      magnitude[lane] <= forward[8] ? reverse : forward[7:0];
     end
   end
 
@@ -96,17 +92,12 @@ module score_lanes
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      square <= '0;
-    end else begin
-      square <= square_next;
-    end
+    square <= square_next;
   end
 
   // ADDER TREES (P3, P4)
   adder_tree u_tree_a (
     .clk,
-    .rst_n,
     .square     (square[LANES-1:0]),
     .vector_p3,
     .start_p3,
@@ -116,7 +107,6 @@ module score_lanes
 
   adder_tree u_tree_b (
     .clk,
-    .rst_n,
     .square     (square[2*LANES-1:LANES]),
     .vector_p3,
     .start_p3,

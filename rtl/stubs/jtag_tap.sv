@@ -10,7 +10,6 @@ module jtag_tap (
   output logic         test_mode,       // tck register, static while used
   output logic         bist_mode,       // tck register, synchronized on clk by the user
 
-  input  logic         clk,
   input  logic [168:0] bist_status,     // 13 x {done, fail, addr[10:0]}, macro 0 in [12:0]
   input  logic         bist_done        // clk register: all 13 done
 );
