@@ -1,0 +1,830 @@
+// One query's k nearest candidates, as a 4-ary max-heap in a 64x256 SRAM.
+module merge_heap
+  import ivf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   start,          // pulse: a new list phase
+  input  logic [K_W-1:0]         k,              // 0 to 256, taken at start
+
+  // candidates from the four partitions, with two credits each
+  input  logic [3:0]             cand_valid,
+  input  logic [3:0][CAND_W-1:0] cand_data,
+  output logic [3:0]             cand_credit,    // pulse per freed buffer entry
+
+  output logic [DIST_W-1:0]      kth,            // root distance once k are held, else all ones
+  output logic                   idle,           // nothing buffered, arriving or in progress
+  output logic [K_W-1:0]         held,           // entries held, 0 to k
+
+  // sorted drain, nearest first
+  input  logic                   drain,          // pulse
+  output logic                   out_valid,
+  output logic [CAND_W-1:0]      out_data,
+  output logic                   out_last,
+  input  logic                   out_ready,
+
+  input  logic                   bist_run,
+  output logic [12:0]            bist_status
+);
+
+  // Node 0 is the root register and nodes 1 to 4 are the top-row registers.
+  // SRAM row r (1 to 63) holds the children of node r, nodes 4r+1 to 4r+4, in
+  // slots 0 to 3 of 64 bits, so row 0 is never used. A row of level 2 or 4
+  // (rows 1 to 4 and 21 to 63) is worked on in even_row and a row of level 3
+  // (rows 5 to 20) in odd_row. Each is written back only when another row of
+  // its levels replaces it, because the SRAM has no write mask.
+
+  localparam int SLOT_W = 64;
+  localparam int ROW_W = 4 * SLOT_W;
+  localparam int NODE_W = 9;
+  localparam int ROW_A = 6;
+  localparam logic [K_W-1:0] K_MAX = K_W'(256);
+
+  typedef logic [CAND_W-1:0] cand_t;
+  typedef cand_t [3:0] row_t;
+
+  typedef enum logic [2:0] {
+    OP_IDLE,
+    OP_INSERT,
+    OP_BUILD,
+    OP_SORT,
+    OP_STREAM
+  } op_t;
+
+  typedef enum logic [1:0] {
+    STEP_NEXT,
+    STEP_CAPTURE,
+    STEP_COMPARE,
+    STEP_ADVANCE
+  } step_t;
+
+  typedef enum logic [1:0] {
+    SRC_TOP,
+    SRC_EVEN,
+    SRC_ODD,
+    SRC_RAM
+  } src_t;
+
+  // ORDER AND NODE GEOMETRY
+  function automatic logic is_less(input cand_t a, input cand_t b);
+    is_less = {a[DIST_W-1:0], a[CAND_W-1:DIST_W]} < {b[DIST_W-1:0], b[CAND_W-1:DIST_W]};
+  endfunction
+
+  function automatic logic [2:0] level_of(input logic [NODE_W-1:0] node);
+    level_of = node == 9'd0 ? 3'd0 : node < 9'd5 ? 3'd1 : node < 9'd21 ? 3'd2 : node < 9'd85 ? 3'd3 : 3'd4;
+  endfunction
+
+  function automatic logic [ROW_A-1:0] row_of(input logic [NODE_W-1:0] node);
+    row_of = ROW_A'((node - 9'd1) >> 2);
+  endfunction
+
+  function automatic logic [1:0] slot_of(input logic [NODE_W-1:0] node);
+    slot_of = 2'(node - 9'd1);
+  endfunction
+
+  function automatic logic [3:0] child_mask(input logic [NODE_W-1:0] node, input logic [NODE_W-1:0] size);
+    logic [NODE_W+1:0] first;
+    first = {node, 2'b01};
+    for (int slot = 0; slot < 4; slot++) begin
+      child_mask[slot] = first + (NODE_W+2)'(slot) < {2'b00, size};
+    end
+  endfunction
+
+  function automatic logic [ROW_W-1:0] pack_row(input row_t row);
+    for (int slot = 0; slot < 4; slot++) begin
+      pack_row[slot*SLOT_W +: SLOT_W] = {{(SLOT_W-CAND_W){1'b0}}, row[slot]};
+    end
+  endfunction
+
+  // STATE
+  logic [3:0][CAND_W-1:0]  buf_head;
+  logic [3:0][CAND_W-1:0]  buf_tail;
+  logic [3:0][1:0]         buf_count;
+  logic [1:0]              rr;               // partition with first claim
+  logic                    x_valid;          // candidate under decision
+  cand_t                   x_data;
+  logic                    y_valid;          // the next one
+  cand_t                   y_data;
+
+  cand_t                   root;
+  row_t                    top_row;
+  row_t                    even_row;
+  row_t                    odd_row;
+  logic [ROW_A-1:0]        even_tag;
+  logic [ROW_A-1:0]        odd_tag;
+  logic                    even_valid;
+  logic                    odd_valid;
+  logic                    even_dirty;
+  logic                    odd_dirty;
+
+  logic [K_W-1:0]          k_q;
+  logic                    k_zero;
+  logic                    full;
+  logic [NODE_W-1:0]       held_q;
+  logic [NODE_W-1:0]       hsize;            // heap size, shrinks during the sort
+  logic [DIST_W-1:0]       kth_q;
+
+  op_t                     op;
+  step_t                   step;
+  logic [NODE_W-1:0]       walk;             // node being built, sorted or sent
+  logic [2:0]              walk_level;
+  logic [ROW_A-1:0]        walk_row;
+  logic [1:0]              walk_slot;
+  logic [NODE_W-1:0]       cur_node;
+  logic [2:0]              cur_level;
+  logic [1:0]              cur_slot;
+  cand_t                   sift_x;
+  logic [3:0]              mask_q;           // children present
+  src_t                    src;
+  logic                    cap_valid;
+  logic [ROW_A-1:0]        cap_row;
+  logic                    cap_odd;
+  logic                    sort_after_build;
+
+  logic                    out_valid_q;
+  cand_t                   out_data_q;
+  logic                    out_last_q;
+
+  // SRAM PORT
+  logic                    ram_ce;
+  logic                    ram_we;
+  logic [ROW_A-1:0]        ram_addr;
+  logic [ROW_W-1:0]        ram_wdata;
+  logic [ROW_W-1:0]        ram_rdata;
+  row_t                    ram_row;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      ram_row[slot] = ram_rdata[slot*SLOT_W +: CAND_W];
+    end
+  end
+
+  // ARBITRATION
+  logic [3:0]              request;
+  logic [1:0]              grant_part;
+  logic                    x_take;
+  logic [3:0]              grant;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      request[part] = buf_count[part] != 2'd0;
+    end
+    grant_part = rr;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (request[rr + 2'(offset)]) begin
+        grant_part = rr + 2'(offset);
+      end
+    end
+  end
+
+  // A pop needs only a free second register, so the decision on x_data
+  // never reaches the arbiter, the buffers or the credits.
+  assign grant = (!y_valid && |request) ? 4'(1) << grant_part : 4'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buf_head <= '0;
+      buf_tail <= '0;
+      buf_count <= '0;
+      rr <= '0;
+      x_valid <= 1'b0;
+      x_data <= '0;
+      y_valid <= 1'b0;
+      y_data <= '0;
+      cand_credit <= '0;
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        if (grant[part]) begin
+          buf_head[part] <= buf_tail[part];
+        end
+        if (cand_valid[part]) begin
+          if (buf_count[part] - {1'b0, grant[part]} == 2'd0) begin
+            buf_head[part] <= cand_data[part];
+          end else begin
+            buf_tail[part] <= cand_data[part];
+          end
+        end
+        buf_count[part] <= buf_count[part] + {1'b0, cand_valid[part]} - {1'b0, grant[part]};
+      end
+      cand_credit <= grant;
+      if (|grant) begin
+        rr <= grant_part + 2'd1;
+      end
+      if (!x_valid || x_take) begin
+        x_valid <= y_valid || |grant;
+        x_data <= y_valid ? y_data : buf_head[grant_part];
+      end
+      y_valid <= (y_valid && x_valid && !x_take) || (|grant && x_valid && !x_take);
+      if (|grant) begin
+        y_data <= buf_head[grant_part];
+      end
+    end
+  end
+
+  // COMPARE UNIT
+  // The four children and the moving value are compared pairwise in parallel
+  // and only the comparison bits are registered, so the path from the SRAM
+  // output holds a 2:1 mux and one comparator. The child is chosen from the
+  // registered bits in the next cycle.
+  logic                    engine_free;
+  logic                    cmp_candidate;    // the unit is free for the candidate's first level
+  cand_t                   cmp_x;
+  row_t                    cmp_held;
+  row_t                    cmp_row;
+  logic [3:0]              cmp_over;         // child above the moving value
+  logic [5:0]              cmp_less;         // pairs 01, 02, 03, 12, 13, 23
+  logic [3:0]              over_q;
+  logic [5:0]              less_q;
+
+  assign cmp_candidate = op == OP_IDLE || step == STEP_ADVANCE;
+  assign cmp_x = cmp_candidate ? x_data : sift_x;
+
+  always_comb begin
+    if (cmp_candidate || src == SRC_TOP) begin
+      cmp_held = top_row;
+    end else if (src == SRC_ODD) begin
+      cmp_held = odd_row;
+    end else begin
+      cmp_held = even_row;
+    end
+    cmp_row = (!cmp_candidate && src == SRC_RAM) ? ram_row : cmp_held;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      cmp_over[slot] = is_less(cmp_x, cmp_row[slot]);
+    end
+    cmp_less[0] = is_less(cmp_row[0], cmp_row[1]);
+    cmp_less[1] = is_less(cmp_row[0], cmp_row[2]);
+    cmp_less[2] = is_less(cmp_row[0], cmp_row[3]);
+    cmp_less[3] = is_less(cmp_row[1], cmp_row[2]);
+    cmp_less[4] = is_less(cmp_row[1], cmp_row[3]);
+    cmp_less[5] = is_less(cmp_row[2], cmp_row[3]);
+  end
+
+  // CHILD CHOICE
+  // the largest present child, the lower slot on a tie
+  logic [3:0]              win;
+  logic [3:0][NODE_W-1:0]  child_node;
+  logic [3:0][3:0]         child_kids;       // which children each child has
+  logic [3:0]              child_hit;        // that child's own children row is held
+  logic [3:0]              deep;             // children that have children
+  logic                    adv_swap;         // a child beats sift_x
+  logic                    adv_descend;      // and has children of its own
+  logic [1:0]              adv_pick;         // that child's slot
+
+  assign win[0] = mask_q[0] && (!mask_q[1] || !less_q[0]) && (!mask_q[2] || !less_q[1]) && (!mask_q[3] || !less_q[2]);
+  assign win[1] = mask_q[1] && (!mask_q[0] || less_q[0]) && (!mask_q[2] || !less_q[3]) && (!mask_q[3] || !less_q[4]);
+  assign win[2] = mask_q[2] && (!mask_q[0] || less_q[1]) && (!mask_q[1] || less_q[3]) && (!mask_q[3] || !less_q[5]);
+  assign win[3] = mask_q[3] && (!mask_q[0] || less_q[2]) && (!mask_q[1] || less_q[4]) && (!mask_q[2] || less_q[5]);
+
+  // Every child's number, children and row hit are worked out from
+  // registers beside the choice, which then only selects among them.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [NODE_W-1:0] node;
+      logic [3:0] kids;
+      node = {cur_node[6:0], 2'b01} + 9'(slot);
+      kids = child_mask(node, hsize);
+      child_node[slot] = node;
+      child_kids[slot] = kids;
+      deep[slot] = kids[0];
+      if (cur_level == 3'd1) begin
+        child_hit[slot] = odd_valid && odd_tag == node[ROW_A-1:0];
+      end else begin
+        child_hit[slot] = even_valid && even_tag == node[ROW_A-1:0];
+      end
+    end
+  end
+
+  assign adv_swap = |(win & over_q);
+  assign adv_descend = |(win & over_q & deep);
+  assign adv_pick = {win[2] || win[3], win[1] || win[3]};
+
+  // CANDIDATE DECISION
+  // A candidate is compared with the root as it is now, because the partition
+  // filter may have passed it against an older k-th distance. A drop against a
+  // root that is being replaced is still right, since the root only falls.
+  logic                    x_less;
+  logic                    heap_open;
+  logic                    x_drop;
+  logic                    x_append;
+  logic                    x_insert;
+
+  assign x_less = is_less(x_data, root);
+  assign heap_open = op == OP_IDLE || op == OP_INSERT || op == OP_BUILD;
+  assign x_drop = x_valid && (k_zero || (full && heap_open && !x_less));
+  assign x_append = x_valid && !k_zero && !full && op == OP_IDLE;
+  assign x_insert = x_valid && full && x_less && engine_free;
+  assign x_take = x_drop || x_append || x_insert;
+
+  // NODE ACCESS
+  logic [NODE_W-1:0]       adv_child;
+  logic [3:0]              adv_kids;
+  logic [ROW_A-1:0]        kid_row;          // children row of the node that is read
+  logic [2:0]              kid_level;
+  cand_t                   kid_value;
+  logic [3:0]              kid_mask;
+  logic                    kid_odd;
+  logic                    kid_hit;
+  logic [1:0]              kid_slot;
+  logic                    walk_odd;
+  logic                    walk_resident;    // the row that holds walk is in its register
+  logic                    walk_resident_d;
+  logic [ROW_A-1:0]        even_tag_d;
+  logic [ROW_A-1:0]        odd_tag_d;
+  logic                    even_valid_d;
+  logic                    odd_valid_d;
+  logic [2:0]              append_level;
+  logic                    append_resident;
+
+  always_comb begin
+    adv_child = '0;
+    adv_kids = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      adv_child = adv_child | (win[slot] ? child_node[slot] : '0);
+      adv_kids = adv_kids | (win[slot] ? child_kids[slot] : '0);
+    end
+  end
+
+  assign kid_row = step == STEP_ADVANCE ? adv_child[ROW_A-1:0] : walk[ROW_A-1:0];
+  assign kid_level = step == STEP_ADVANCE ? cur_level + 3'd1 : walk_level;
+  assign kid_slot = step == STEP_ADVANCE ? adv_pick : walk_slot;
+  assign kid_mask = step == STEP_ADVANCE ? adv_kids : child_mask(walk, hsize);
+  assign kid_odd = kid_level == 3'd2;
+  assign kid_hit = step == STEP_ADVANCE ? |(win & child_hit) : (kid_odd ? odd_valid && odd_tag == kid_row : even_valid && even_tag == kid_row);
+
+  assign walk_odd = walk_level == 3'd3;
+
+  always_comb begin
+    if (kid_level == 3'd0) begin
+      kid_value = root;
+    end else if (kid_level == 3'd1) begin
+      kid_value = top_row[kid_slot];
+    end else if (kid_level == 3'd3) begin
+      kid_value = odd_row[kid_slot];
+    end else begin
+      kid_value = even_row[kid_slot];
+    end
+  end
+
+  assign append_level = level_of(held_q);
+  assign append_resident = append_level == 3'd3 ? odd_valid && odd_tag == row_of(held_q) : even_valid && even_tag == row_of(held_q);
+
+  // ENGINE
+  // A sift level is a compare cycle and an advance cycle. The advance writes
+  // the node that the compare decided and issues the next row's read, and the
+  // compare that takes the row writes back the row it replaces, so the single
+  // port serves one read and one write per level.
+  op_t                     op_d;
+  step_t                   step_d;
+  logic [NODE_W-1:0]       walk_d;
+  logic [NODE_W-1:0]       cur_node_d;
+  logic [2:0]              cur_level_d;
+  cand_t                   sift_x_d;
+  logic [3:0]              over_d;
+  logic [5:0]              less_d;
+  logic [3:0]              mask_d;
+  src_t                    src_d;
+  logic                    cap_valid_d;
+  logic [ROW_A-1:0]        cap_row_d;
+  logic                    cap_odd_d;
+  logic [NODE_W-1:0]       hsize_d;
+  logic [NODE_W-1:0]       held_d;
+  logic                    full_d;
+  logic [DIST_W-1:0]       kth_d;
+  logic                    sort_after_build_d;
+  logic                    out_valid_d;
+  cand_t                   out_data_d;
+  logic                    out_last_d;
+  logic                    step_done;
+  logic                    fetch_kids;
+  logic                    fetch_walk_row;
+  logic                    fetch_en;
+  logic [ROW_A-1:0]        fetch_row;
+  logic                    node1_en;
+  logic [2:0]              node1_level;
+  logic [1:0]              node1_slot;
+  cand_t                   node1_value;
+  logic                    node2_en;
+  logic [2:0]              node2_level;
+  logic [1:0]              node2_slot;
+  cand_t                   node2_value;
+  logic [2:0]              walk_level_d;
+  logic [ROW_A-1:0]        walk_row_d;
+  logic [1:0]              walk_slot_d;
+  logic [1:0]              cur_slot_d;
+  logic                    evict_en;
+  logic                    evict_odd;
+
+  assign engine_free = op == OP_IDLE || (op == OP_INSERT && step == STEP_ADVANCE && cur_level >= 3'd2 && !adv_descend);
+
+  always_comb begin
+    op_d = op;
+    step_d = step;
+    walk_d = walk;
+    cur_node_d = cur_node;
+    cur_level_d = cur_level;
+    sift_x_d = sift_x;
+    over_d = over_q;
+    less_d = less_q;
+    mask_d = mask_q;
+    src_d = src;
+    cap_odd_d = cap_odd;
+    hsize_d = hsize;
+    held_d = held_q;
+    full_d = full;
+    kth_d = kth_q;
+    sort_after_build_d = sort_after_build;
+    out_valid_d = out_valid_q && !out_ready;
+    out_data_d = out_data_q;
+    out_last_d = out_last_q;
+    step_done = 1'b0;
+    fetch_kids = 1'b0;
+    fetch_walk_row = 1'b0;
+    fetch_en = 1'b0;
+    fetch_row = cap_row;
+    cur_slot_d = cur_slot;
+    node1_en = 1'b0;
+    node1_level = cur_level;
+    node1_slot = cur_slot;
+    node1_value = adv_swap ? kid_value : sift_x;
+    node2_en = 1'b0;
+    node2_level = cur_level + 3'd1;
+    node2_slot = adv_pick;
+    node2_value = sift_x;
+    evict_en = 1'b0;
+    evict_odd = append_level == 3'd3;
+
+    if (op != OP_IDLE) begin
+      case (step)
+        STEP_COMPARE: begin
+          over_d = cmp_over;
+          less_d = cmp_less;
+          step_d = STEP_ADVANCE;
+        end
+
+        STEP_CAPTURE: begin
+          step_d = STEP_NEXT;
+        end
+
+        STEP_ADVANCE: begin
+          node1_en = 1'b1;
+          if (op == OP_INSERT && cur_level == 3'd0) begin
+            kth_d = node1_value[DIST_W-1:0];
+          end
+          if (adv_descend) begin
+            cur_node_d = adv_child;
+            cur_level_d = cur_level + 3'd1;
+            cur_slot_d = adv_pick;
+            fetch_kids = 1'b1;
+          end else begin
+            node2_en = adv_swap;
+            step_done = 1'b1;
+          end
+        end
+
+        default: begin
+          if (op == OP_BUILD) begin
+            if (walk == 9'd0) begin
+              op_d = OP_IDLE;
+              if (sort_after_build) begin
+                op_d = OP_SORT;
+              end
+              walk_d = held_q - 9'd1;
+              sort_after_build_d = 1'b0;
+            end else if (!walk_resident) begin
+              fetch_walk_row = 1'b1;
+            end else begin
+              sift_x_d = kid_value;
+              cur_node_d = walk;
+              cur_level_d = walk_level;
+              cur_slot_d = walk_slot;
+              fetch_kids = 1'b1;
+            end
+          end
+
+          // the root goes to the last node and that node's value sifts down
+          if (op == OP_SORT) begin
+            if (walk == 9'd0) begin
+              op_d = OP_STREAM;
+            end else if (!walk_resident) begin
+              fetch_walk_row = 1'b1;
+            end else begin
+              sift_x_d = kid_value;
+              node2_en = 1'b1;
+              node2_level = walk_level;
+              node2_slot = walk_slot;
+              node2_value = root;
+              hsize_d = walk;
+              cur_node_d = 9'd0;
+              cur_level_d = 3'd0;
+              mask_d = child_mask(9'd0, walk);
+              src_d = SRC_TOP;
+              step_d = STEP_COMPARE;
+            end
+          end
+
+          if (op == OP_STREAM) begin
+            if (!walk_resident) begin
+              fetch_walk_row = 1'b1;
+            end else if (!out_valid_q || out_ready) begin
+              out_valid_d = 1'b1;
+              out_data_d = kid_value;
+              out_last_d = walk == held_q - 9'd1;
+              walk_d = walk + 9'd1;
+              if (walk == held_q - 9'd1) begin
+                op_d = OP_IDLE;
+              end
+            end
+          end
+        end
+      endcase
+    end
+
+    // ROW FETCH
+    if (fetch_walk_row) begin
+      fetch_en = 1'b1;
+      fetch_row = walk_row;
+      cap_odd_d = walk_odd;
+      step_d = STEP_CAPTURE;
+    end
+    if (fetch_kids) begin
+      fetch_en = !kid_hit;
+      fetch_row = kid_row;
+      cap_odd_d = kid_odd;
+      mask_d = kid_mask;
+      src_d = SRC_RAM;
+      if (kid_hit && kid_odd) begin
+        src_d = SRC_ODD;
+      end
+      if (kid_hit && !kid_odd) begin
+        src_d = SRC_EVEN;
+      end
+      step_d = STEP_COMPARE;
+    end
+    cap_valid_d = fetch_en;
+    cap_row_d = fetch_row;
+
+    if (step_done) begin
+      step_d = STEP_NEXT;
+      if (op == OP_INSERT) begin
+        op_d = OP_IDLE;
+      end else begin
+        walk_d = walk - 9'd1;
+      end
+    end
+
+    // appends until k are held, the largest kept in the root
+    if (x_append) begin
+      held_d = held_q + 9'd1;
+      hsize_d = hsize + 9'd1;
+      node1_en = 1'b1;
+      node1_level = 3'd0;
+      node1_value = (held_q == 9'd0 || !x_less) ? x_data : root;
+      node2_en = held_q != 9'd0;
+      node2_level = append_level;
+      node2_slot = slot_of(held_q);
+      node2_value = x_less ? x_data : root;
+      evict_en = held_q >= 9'd5 && !append_resident;
+      if (held_q + 9'd1 == {1'b0, k_q}) begin
+        full_d = 1'b1;
+        kth_d = node1_value[DIST_W-1:0];
+        if (held_q >= 9'd5) begin
+          op_d = OP_BUILD;
+          step_d = STEP_NEXT;
+          walk_d = (held_q - 9'd1) >> 2;
+        end
+      end
+    end
+
+    if (x_insert) begin
+      sift_x_d = x_data;
+      cur_node_d = 9'd0;
+      cur_level_d = 3'd0;
+      over_d = cmp_over;
+      less_d = cmp_less;
+      mask_d = child_mask(9'd0, hsize);
+      op_d = OP_INSERT;
+      step_d = STEP_ADVANCE;
+    end
+
+    // A heap short of k is built before the sort. A drain with nothing held
+    // sends nothing.
+    if (drain && op == OP_IDLE && held_q != 9'd0) begin
+      step_d = STEP_NEXT;
+      if (!full && held_q >= 9'd6) begin
+        op_d = OP_BUILD;
+        walk_d = (held_q - 9'd2) >> 2;
+        sort_after_build_d = 1'b1;
+      end else begin
+        op_d = OP_SORT;
+        walk_d = held_q - 9'd1;
+      end
+    end
+
+    // The place of walk and whether its row is held are found a cycle early
+    // from the next tags, so the steps that use them start from registers.
+    walk_level_d = level_of(walk_d);
+    walk_row_d = row_of(walk_d);
+    walk_slot_d = slot_of(walk_d);
+    even_tag_d = even_tag;
+    even_valid_d = even_valid;
+    odd_tag_d = odd_tag;
+    odd_valid_d = odd_valid;
+    if (cap_valid && cap_odd) begin
+      odd_tag_d = cap_row;
+      odd_valid_d = 1'b1;
+    end
+    if (cap_valid && !cap_odd) begin
+      even_tag_d = cap_row;
+      even_valid_d = 1'b1;
+    end
+    if (evict_en && evict_odd) begin
+      odd_tag_d = row_of(held_q);
+      odd_valid_d = 1'b1;
+    end
+    if (evict_en && !evict_odd) begin
+      even_tag_d = row_of(held_q);
+      even_valid_d = 1'b1;
+    end
+    if (walk_level_d < 3'd2) begin
+      walk_resident_d = 1'b1;
+    end else if (walk_level_d == 3'd3) begin
+      walk_resident_d = odd_valid_d && odd_tag_d == walk_row_d;
+    end else begin
+      walk_resident_d = even_valid_d && even_tag_d == walk_row_d;
+    end
+  end
+
+  // A k of 0 holds nothing, so kth is 0 and every candidate is dropped. Reset
+  // leaves the heap in that state.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      k_q <= start ? (k > K_MAX ? K_MAX : k) : '0;
+      k_zero <= !start || k == '0;
+      full <= 1'b0;
+      held_q <= '0;
+      hsize <= '0;
+      kth_q <= (start && k != '0) ? DIST_NONE : '0;
+      op <= OP_IDLE;
+      step <= STEP_NEXT;
+      walk <= '0;
+      walk_resident <= 1'b1;
+      walk_level <= '0;
+      walk_row <= '0;
+      walk_slot <= '0;
+      cur_node <= '0;
+      cur_level <= '0;
+      cur_slot <= '0;
+      sift_x <= '0;
+      over_q <= '0;
+      less_q <= '0;
+      mask_q <= '0;
+      src <= SRC_TOP;
+      cap_valid <= 1'b0;
+      cap_row <= '0;
+      cap_odd <= 1'b0;
+      sort_after_build <= 1'b0;
+      out_valid_q <= 1'b0;
+      out_data_q <= '0;
+      out_last_q <= 1'b0;
+    end else begin
+      full <= full_d;
+      held_q <= held_d;
+      hsize <= hsize_d;
+      kth_q <= kth_d;
+      op <= op_d;
+      step <= step_d;
+      walk <= walk_d;
+      walk_resident <= walk_resident_d;
+      walk_level <= walk_level_d;
+      walk_row <= walk_row_d;
+      walk_slot <= walk_slot_d;
+      cur_node <= cur_node_d;
+      cur_level <= cur_level_d;
+      cur_slot <= cur_slot_d;
+      sift_x <= sift_x_d;
+      over_q <= over_d;
+      less_q <= less_d;
+      mask_q <= mask_d;
+      src <= src_d;
+      cap_valid <= cap_valid_d;
+      cap_row <= cap_row_d;
+      cap_odd <= cap_odd_d;
+      sort_after_build <= sort_after_build_d;
+      out_valid_q <= out_valid_d;
+      out_data_q <= out_data_d;
+      out_last_q <= out_last_d;
+    end
+  end
+
+  // ROW REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root <= '0;
+      top_row <= '0;
+      even_row <= '0;
+      odd_row <= '0;
+      even_tag <= '0;
+      odd_tag <= '0;
+      even_valid <= 1'b0;
+      odd_valid <= 1'b0;
+      even_dirty <= 1'b0;
+      odd_dirty <= 1'b0;
+    end else if (start) begin
+      even_valid <= 1'b0;
+      odd_valid <= 1'b0;
+      even_dirty <= 1'b0;
+      odd_dirty <= 1'b0;
+    end else begin
+      even_tag <= even_tag_d;
+      even_valid <= even_valid_d;
+      odd_tag <= odd_tag_d;
+      odd_valid <= odd_valid_d;
+      if (cap_valid && cap_odd) begin
+        odd_row <= ram_row;
+        odd_dirty <= 1'b0;
+      end
+      if (cap_valid && !cap_odd) begin
+        even_row <= ram_row;
+        even_dirty <= 1'b0;
+      end
+
+      if (node1_en) begin
+        if (node1_level == 3'd0) begin
+          root <= node1_value;
+        end else if (node1_level == 3'd1) begin
+          top_row[node1_slot] <= node1_value;
+        end else if (node1_level == 3'd3) begin
+          odd_row[node1_slot] <= node1_value;
+          odd_dirty <= 1'b1;
+        end else begin
+          even_row[node1_slot] <= node1_value;
+          even_dirty <= 1'b1;
+        end
+      end
+
+      if (node2_en) begin
+        if (node2_level == 3'd1) begin
+          top_row[node2_slot] <= node2_value;
+        end else if (node2_level == 3'd3) begin
+          odd_row[node2_slot] <= node2_value;
+          odd_dirty <= 1'b1;
+        end else begin
+          even_row[node2_slot] <= node2_value;
+          even_dirty <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // SRAM
+  logic                    writeback;
+  logic                    evict_write;
+  logic                    write_odd;
+
+  assign writeback = cap_valid && (cap_odd ? odd_valid && odd_dirty : even_valid && even_dirty);
+  assign evict_write = evict_en && (evict_odd ? odd_valid && odd_dirty : even_valid && even_dirty);
+  assign write_odd = writeback ? cap_odd : evict_odd;
+
+  assign ram_ce = fetch_en || writeback || evict_write;
+  assign ram_we = !fetch_en;
+  assign ram_addr = fetch_en ? fetch_row : write_odd ? odd_tag : even_tag;
+  assign ram_wdata = pack_row(write_odd ? odd_row : even_row);
+
+  ram_64x256 u_ram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ce(ram_ce),
+    .we(ram_we),
+    .addr(ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata),
+    .bist_run(bist_run),
+    .bist_status(bist_status)
+  );
+
+  // OUTPUTS
+  assign kth = kth_q;
+  assign held = held_q;
+  assign idle = !(|cand_valid) && !(|request) && !x_valid && !y_valid && op == OP_IDLE && !out_valid_q;
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
+  assign out_last = out_last_q;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fetch_en && (writeback || evict_write)));
+      assert (!(writeback && evict_write));
+      for (int part = 0; part < 4; part++) begin
+        assert (!(cand_valid[part] && buf_count[part] == 2'd2 && !grant[part]));
+      end
+      assert (!(drain && !idle));
+      assert (!(cap_valid && (node1_en || node2_en)));
+    end
+  end
+
+endmodule

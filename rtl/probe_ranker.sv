@@ -1,0 +1,663 @@
+// Keeps a query's nearest 128 centroids and hands them out nearest first.
+module probe_ranker
+  import ivf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   start,          // pulse: a new centroid phase
+  input  logic [3:0]             cent_valid,
+  input  logic [3:0][LIST_W-1:0] cent_list,
+  input  logic [3:0][DIST_W-1:0] cent_dist,
+  output logic                   cent_stall,     // input buffers nearly full
+  input  logic                   table_done,     // pulse: every centroid has been delivered
+  output logic                   sorted,         // level: ranking complete, until the next start
+  output logic [7:0]             count,          // entries ranked, 0 to 128
+  output logic [7:0]             first_free,     // rank of the nearest unconsumed entry, count if none
+
+  // take the nearest unconsumed entry and mark it consumed
+  input  logic                   pick_req,
+  output logic                   pick_ack,       // pulse
+  output logic [LIST_W-1:0]      pick_list,
+
+  // mark a list consumed if it is in this ranking
+  input  logic                   srch_req,
+  input  logic [LIST_W-1:0]      srch_list,
+  output logic                   srch_ack,       // pulse
+  output logic                   srch_hit,
+
+  input  logic                   bist_run,
+  output logic [12:0]            bist_status
+);
+
+  // Node 0 is the root register and node n (1 to 127) is SRAM row n, with
+  // children 2n+1 and 2n+2, so row 0 is never used. After the sort node r
+  // holds rank r.
+
+  localparam int ENTRY_W = LIST_W + DIST_W;     // {list, distance}
+  localparam int DEPTH = 128;
+  localparam int NODE_W = 8;
+  localparam int ROW_A = 7;
+  localparam int FIFO_D = 4;
+
+  // The top can still deliver 20 cycles of centroids after it sees
+  // cent_stall, one in 9 cycles a port. A port raises cent_stall at 2
+  // entries, after which it gets at most 2 more and every other port, still
+  // below 2, at most 3, so 4 entries hold them all.
+  localparam logic [2:0] STALL_AT = 3'd2;
+
+  typedef logic [ENTRY_W-1:0] entry_t;
+
+  typedef enum logic [2:0] {
+    OP_IDLE,
+    OP_INSERT,
+    OP_BUILD,
+    OP_SORT,
+    OP_PICK,
+    OP_SEARCH
+  } op_t;
+
+  typedef enum logic [2:0] {
+    ST_LEFT,
+    ST_RIGHT,
+    ST_COMPARE,
+    ST_MOVE,
+    ST_PLACE,
+    ST_LOAD,
+    ST_TAKE
+  } state_t;
+
+  function automatic logic is_less(input entry_t a, input entry_t b);
+    is_less = {a[DIST_W-1:0], a[ENTRY_W-1:DIST_W]} < {b[DIST_W-1:0], b[ENTRY_W-1:DIST_W]};
+  endfunction
+
+  // INPUT BUFFERS
+  logic [FIFO_D-1:0][ENTRY_W-1:0] fifo_data [4];
+  logic [3:0][1:0]         fifo_write;
+  logic [3:0][1:0]         fifo_read;
+  logic [3:0][2:0]         fifo_count;
+  logic [3:0][ENTRY_W-1:0] fifo_head;
+  logic [3:0]              fifo_high;
+  logic [3:0]              request;
+  logic [3:0]              grant;
+  logic [1:0]              grant_part;
+  logic [1:0]              rr;
+  logic                    x_valid;          // centroid under decision
+  entry_t                  x_data;
+  logic                    y_valid;          // the next one
+  entry_t                  y_data;
+  logic                    x_take;
+  logic                    stall_q;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      request[part] = fifo_count[part] != 3'd0;
+    end
+    grant_part = rr;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (request[rr + 2'(offset)]) begin
+        grant_part = rr + 2'(offset);
+      end
+    end
+  end
+
+  // A pop needs only a free second register, so the decision on x_data
+  // never reaches the arbiter or the buffers.
+  assign grant = (!y_valid && |request) ? 4'(1) << grant_part : 4'b0;
+
+  // The stall ignores this cycle's pop, which only raises it earlier.
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      fifo_head[part] = fifo_data[part][fifo_read[part]];
+      fifo_high[part] = fifo_count[part] + {2'b0, cent_valid[part]} >= STALL_AT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      if (!rst_n) begin
+        fifo_data[part] <= '0;
+      end else if (cent_valid[part]) begin
+        fifo_data[part][fifo_write[part]] <= {cent_list[part], cent_dist[part]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      fifo_count <= '0;
+      fifo_write <= '0;
+      fifo_read <= '0;
+      rr <= '0;
+      x_valid <= 1'b0;
+      x_data <= '0;
+      y_valid <= 1'b0;
+      y_data <= '0;
+      stall_q <= 1'b0;
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        fifo_count[part] <= fifo_count[part] + {2'b0, cent_valid[part]} - {2'b0, grant[part]};
+        fifo_write[part] <= fifo_write[part] + {1'b0, cent_valid[part]};
+        fifo_read[part] <= fifo_read[part] + {1'b0, grant[part]};
+      end
+      if (|grant) begin
+        rr <= grant_part + 2'd1;
+        y_data <= fifo_head[grant_part];
+      end
+      if (!x_valid || x_take) begin
+        x_valid <= y_valid || |grant;
+        x_data <= y_valid ? y_data : fifo_head[grant_part];
+      end
+      y_valid <= (y_valid || |grant) && x_valid && !x_take;
+      stall_q <= |fifo_high;
+    end
+  end
+
+  // STATE
+  entry_t                  root;
+  logic                    full;
+  logic [NODE_W-1:0]       count_q;
+  logic [NODE_W-1:0]       hsize;
+  op_t                     op;
+  state_t                  state;
+  logic [NODE_W-1:0]       walk;             // node being built, sorted or searched
+  logic [ROW_A-1:0]        node;
+  entry_t                  sift_x;
+  entry_t                  left_q;
+  entry_t                  right_q;
+  logic                    right_valid;
+  logic                    swap_q;
+  logic                    pick_q;           // the right child is the larger
+  logic                    pend_valid;       // one SRAM write waits for a free cycle
+  logic [ROW_A-1:0]        pend_addr;
+  entry_t                  pend_data;
+  logic                    sort_after_build;
+  logic                    table_seen;
+  logic                    sorted_q;
+  logic [DEPTH-1:0]        consumed;
+  logic [NODE_W-1:0]       first_free_q;
+  logic                    pick_ack_q;
+  logic [LIST_W-1:0]       pick_list_q;
+  logic                    srch_ack_q;
+  logic                    srch_hit_q;
+  logic [LIST_W-1:0]       srch_list_q;
+  logic                    probe_valid;      // a searched row is on the SRAM output
+  logic [ROW_A-1:0]        probe_rank;
+  logic                    match_q;
+  logic [ROW_A-1:0]        match_rank;
+
+  // SRAM PORT
+  logic                    ram_ce;
+  logic                    ram_we;
+  logic [ROW_A-1:0]        ram_addr;
+  logic [63:0]             ram_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]             ram_rdata;        // an entry fills the low 34 bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  entry_t                  ram_entry;
+  logic                    read_en;
+  logic [ROW_A-1:0]        read_addr;
+  logic                    pend_write;
+
+  assign ram_entry = ram_rdata[ENTRY_W-1:0];
+
+  // CANDIDATE DECISION
+  // A drop against a root that is being replaced is still right, since the
+  // root only falls.
+  logic                    x_less;
+  logic                    x_drop;
+  logic                    x_append;
+  logic                    x_insert;
+
+  assign x_less = is_less(x_data, root);
+  assign x_drop = x_valid && full && !x_less && (op == OP_IDLE || op == OP_INSERT || op == OP_BUILD);
+  assign x_append = x_valid && !full && op == OP_IDLE;
+  assign x_insert = x_valid && full && x_less && op == OP_IDLE && !pend_valid;
+  assign x_take = x_drop || x_append || x_insert;
+
+  // ENGINE
+  op_t                     op_d;
+  state_t                  state_d;
+  logic [NODE_W-1:0]       walk_d;
+  logic [ROW_A-1:0]        node_d;
+  entry_t                  sift_x_d;
+  entry_t                  left_d;
+  entry_t                  right_d;
+  logic                    right_valid_d;
+  logic                    swap_d;
+  logic                    pick_d;
+  logic [NODE_W-1:0]       hsize_d;
+  logic [NODE_W-1:0]       count_d;
+  logic                    full_d;
+  entry_t                  root_d;
+  logic                    pend_set;
+  logic [ROW_A-1:0]        pend_addr_d;
+  entry_t                  pend_data_d;
+  logic                    sort_after_build_d;
+  logic                    sorted_d;
+  logic                    step_done;
+  logic                    descend;          // look at the children of descend_node
+  logic [ROW_A-1:0]        descend_node;
+  logic [NODE_W-1:0]       descend_size;
+  logic [NODE_W-1:0]       left_child;
+  logic [DEPTH-1:0]        mark;
+  logic                    pick_ack_d;
+  logic [LIST_W-1:0]       pick_list_d;
+  logic                    srch_ack_d;
+  logic                    srch_hit_d;
+  logic                    probe_valid_d;
+  logic                    match_d;
+  logic                    over_left;
+  logic                    over_right;
+  logic                    right_larger;
+  entry_t                  child;
+  logic                    table_ready;
+
+  assign over_left = is_less(sift_x, left_q);
+  assign over_right = is_less(sift_x, ram_entry);
+  assign right_larger = is_less(left_q, ram_entry);
+  assign child = pick_q ? right_q : left_q;
+  assign left_child = {descend_node, 1'b1};
+  assign table_ready = table_seen && !sorted_q && op == OP_IDLE && !x_valid && !y_valid && fifo_count == '0;
+
+  always_comb begin
+    op_d = op;
+    state_d = state;
+    walk_d = walk;
+    node_d = node;
+    sift_x_d = sift_x;
+    left_d = left_q;
+    right_d = right_q;
+    right_valid_d = right_valid;
+    swap_d = swap_q;
+    pick_d = pick_q;
+    hsize_d = hsize;
+    count_d = count_q;
+    full_d = full;
+    root_d = root;
+    pend_set = 1'b0;
+    pend_addr_d = pend_addr;
+    pend_data_d = pend_data;
+    sort_after_build_d = sort_after_build;
+    sorted_d = sorted_q;
+    step_done = 1'b0;
+    descend = 1'b0;
+    descend_node = node;
+    descend_size = hsize;
+    read_en = 1'b0;
+    read_addr = '0;
+    mark = '0;
+    pick_ack_d = 1'b0;
+    pick_list_d = pick_list_q;
+    srch_ack_d = 1'b0;
+    srch_hit_d = srch_hit_q;
+    probe_valid_d = 1'b0;
+    match_d = 1'b0;
+
+    case (op)
+      OP_INSERT, OP_BUILD, OP_SORT: begin
+        case (state)
+          ST_LEFT: begin
+            descend = 1'b1;
+          end
+
+          ST_RIGHT: begin
+            left_d = ram_entry;
+            right_valid_d = {node, 1'b0} + 8'd2 < hsize;
+            read_en = right_valid_d;
+            read_addr = ROW_A'({node, 1'b0} + 8'd2);
+            state_d = ST_COMPARE;
+          end
+
+          // three compares in parallel keep one comparator after the SRAM
+          ST_COMPARE: begin
+            right_d = ram_entry;
+            pick_d = right_valid && right_larger;
+            swap_d = pick_d ? over_right : over_left;
+            state_d = ST_MOVE;
+          end
+
+          ST_MOVE: begin
+            if (swap_q) begin
+              if (node == 7'd0) begin
+                root_d = child;
+              end else begin
+                pend_set = 1'b1;
+                pend_addr_d = node;
+                pend_data_d = child;
+              end
+              node_d = {node[ROW_A-2:0], 1'b1} + {6'b0, pick_q};
+              descend = 1'b1;
+              descend_node = node_d;
+            end else begin
+              if (node == 7'd0) begin
+                root_d = sift_x;
+              end else begin
+                pend_set = 1'b1;
+                pend_addr_d = node;
+                pend_data_d = sift_x;
+              end
+              step_done = 1'b1;
+            end
+          end
+
+          ST_PLACE: begin
+            if (node == 7'd0) begin
+              root_d = sift_x;
+            end else begin
+              pend_set = 1'b1;
+              pend_addr_d = node;
+              pend_data_d = sift_x;
+            end
+            step_done = 1'b1;
+          end
+
+          ST_LOAD: begin
+            if (!pend_valid) begin
+              read_en = 1'b1;
+              read_addr = walk[ROW_A-1:0];
+              state_d = ST_TAKE;
+            end
+          end
+
+          // build: the node's own value sifts down; sort: the root goes to
+          // the last node and that node's value sifts down from the root
+          default: begin
+            sift_x_d = ram_entry;
+            descend = 1'b1;
+            if (op == OP_BUILD) begin
+              node_d = walk[ROW_A-1:0];
+              descend_node = walk[ROW_A-1:0];
+            end else begin
+              pend_set = 1'b1;
+              pend_addr_d = walk[ROW_A-1:0];
+              pend_data_d = root;
+              hsize_d = walk;
+              node_d = 7'd0;
+              descend_node = 7'd0;
+              descend_size = walk;
+            end
+          end
+        endcase
+      end
+
+      OP_PICK: begin
+        if (state == ST_TAKE) begin
+          pick_list_d = ram_entry[ENTRY_W-1:DIST_W];
+          pick_ack_d = 1'b1;
+          mark[first_free_q[ROW_A-1:0]] = 1'b1;
+          op_d = OP_IDLE;
+        end else if (!pend_valid) begin
+          if (first_free_q == 8'd0) begin
+            pick_list_d = root[ENTRY_W-1:DIST_W];
+            pick_ack_d = 1'b1;
+            mark[0] = 1'b1;
+            op_d = OP_IDLE;
+          end else begin
+            read_en = 1'b1;
+            read_addr = first_free_q[ROW_A-1:0];
+            state_d = ST_TAKE;
+          end
+        end
+      end
+
+      // rank 0 is the root, ranks from 1 are read one a cycle
+      OP_SEARCH: begin
+        if (probe_valid) begin
+          match_d = ram_entry[ENTRY_W-1:DIST_W] == srch_list_q;
+        end
+        if (match_q) begin
+          mark[match_rank] = 1'b1;
+          srch_hit_d = 1'b1;
+        end
+        if (walk < count_q && !pend_valid) begin
+          if (walk == 8'd0) begin
+            match_d = root[ENTRY_W-1:DIST_W] == srch_list_q;
+          end else begin
+            read_en = 1'b1;
+            read_addr = walk[ROW_A-1:0];
+            probe_valid_d = 1'b1;
+          end
+          walk_d = walk + 8'd1;
+        end else if (!probe_valid && !match_q && walk == count_q) begin
+          srch_ack_d = 1'b1;
+          op_d = OP_IDLE;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    // go down to the children of descend_node, or place the value there
+    if (descend) begin
+      if (left_child < descend_size) begin
+        read_en = 1'b1;
+        read_addr = left_child[ROW_A-1:0];
+        state_d = ST_RIGHT;
+      end else begin
+        state_d = ST_PLACE;
+      end
+    end
+
+    if (step_done) begin
+      state_d = ST_LOAD;
+      if (op == OP_INSERT) begin
+        op_d = OP_IDLE;
+      end else if (walk == 8'd1) begin
+        op_d = OP_IDLE;
+        if (op == OP_SORT) begin
+          sorted_d = 1'b1;
+        end
+        if (op == OP_BUILD && sort_after_build) begin
+          op_d = OP_SORT;
+          walk_d = count_q - 8'd1;
+          sort_after_build_d = 1'b0;
+        end
+      end else begin
+        walk_d = walk - 8'd1;
+      end
+    end
+
+    // appends until 128 are held, the largest kept in the root
+    if (x_append) begin
+      count_d = count_q + 8'd1;
+      hsize_d = hsize + 8'd1;
+      if (count_q == 8'd0 || !x_less) begin
+        root_d = x_data;
+      end
+      if (count_q != 8'd0) begin
+        pend_set = 1'b1;
+        pend_addr_d = count_q[ROW_A-1:0];
+        pend_data_d = x_less ? x_data : root;
+      end
+      if (count_q == 8'(DEPTH - 1)) begin
+        full_d = 1'b1;
+        op_d = OP_BUILD;
+        state_d = ST_LOAD;
+        walk_d = 8'((DEPTH - 2) / 2);
+      end
+    end
+
+    if (x_insert) begin
+      sift_x_d = x_data;
+      node_d = 7'd0;
+      op_d = OP_INSERT;
+      state_d = ST_LEFT;
+    end
+
+    // a ranking short of 128 is built before the sort
+    if (table_ready) begin
+      state_d = ST_LOAD;
+      if (!full && count_q >= 8'd4) begin
+        op_d = OP_BUILD;
+        walk_d = (count_q - 8'd2) >> 1;
+        sort_after_build_d = 1'b1;
+      end else if (count_q >= 8'd2) begin
+        op_d = OP_SORT;
+        walk_d = count_q - 8'd1;
+      end else begin
+        sorted_d = 1'b1;
+      end
+    end
+
+    if (op == OP_IDLE && sorted_q && pick_req) begin
+      op_d = OP_PICK;
+      state_d = ST_LOAD;
+    end
+    if (op == OP_IDLE && sorted_q && srch_req) begin
+      op_d = OP_SEARCH;
+      walk_d = 8'd0;
+      srch_hit_d = 1'b0;
+    end
+  end
+
+  // FLAGS
+  logic [DEPTH-1:0]        consumed_d;
+  logic [DEPTH-1:0]        free_rank;
+  logic [15:0]             group_free;
+  logic [15:0][2:0]        group_first;
+  logic [NODE_W-1:0]       first_free_d;
+
+  assign consumed_d = consumed | mark;
+
+  always_comb begin
+    for (int rank = 0; rank < DEPTH; rank++) begin
+      free_rank[rank] = !consumed_d[rank] && NODE_W'(rank) < count_q;
+    end
+    for (int group = 0; group < 16; group++) begin
+      group_free[group] = |free_rank[group*8 +: 8];
+      group_first[group] = 3'd0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (free_rank[group*8 + bit_index]) begin
+          group_first[group] = 3'(bit_index);
+        end
+      end
+    end
+    first_free_d = count_q;
+    for (int group = 15; group >= 0; group--) begin
+      if (group_free[group]) begin
+        first_free_d = {1'b0, 4'(group), group_first[group]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      root <= '0;
+      full <= 1'b0;
+      count_q <= '0;
+      hsize <= '0;
+      op <= OP_IDLE;
+      state <= ST_LOAD;
+      walk <= '0;
+      node <= '0;
+      sift_x <= '0;
+      left_q <= '0;
+      right_q <= '0;
+      right_valid <= 1'b0;
+      swap_q <= 1'b0;
+      pick_q <= 1'b0;
+      pend_valid <= 1'b0;
+      pend_addr <= '0;
+      pend_data <= '0;
+      sort_after_build <= 1'b0;
+      table_seen <= 1'b0;
+      sorted_q <= 1'b0;
+      consumed <= '0;
+      first_free_q <= '0;
+      pick_ack_q <= 1'b0;
+      pick_list_q <= '0;
+      srch_ack_q <= 1'b0;
+      srch_hit_q <= 1'b0;
+      srch_list_q <= '0;
+      probe_valid <= 1'b0;
+      probe_rank <= '0;
+      match_q <= 1'b0;
+      match_rank <= '0;
+    end else begin
+      root <= root_d;
+      full <= full_d;
+      count_q <= count_d;
+      hsize <= hsize_d;
+      op <= op_d;
+      state <= state_d;
+      walk <= walk_d;
+      node <= node_d;
+      sift_x <= sift_x_d;
+      left_q <= left_d;
+      right_q <= right_d;
+      right_valid <= right_valid_d;
+      swap_q <= swap_d;
+      pick_q <= pick_d;
+      if (pend_set) begin
+        pend_valid <= 1'b1;
+        pend_addr <= pend_addr_d;
+        pend_data <= pend_data_d;
+      end else if (pend_write) begin
+        pend_valid <= 1'b0;
+      end
+      sort_after_build <= sort_after_build_d;
+      if (table_done) begin
+        table_seen <= 1'b1;
+      end
+      sorted_q <= sorted_d;
+      consumed <= consumed_d;
+      first_free_q <= first_free_d;
+      pick_ack_q <= pick_ack_d;
+      pick_list_q <= pick_list_d;
+      srch_ack_q <= srch_ack_d;
+      srch_hit_q <= srch_hit_d;
+      if (op == OP_IDLE && srch_req) begin
+        srch_list_q <= srch_list;
+      end
+      probe_valid <= probe_valid_d;
+      probe_rank <= walk[ROW_A-1:0];
+      match_q <= match_d;
+      match_rank <= probe_valid ? probe_rank : walk[ROW_A-1:0];
+    end
+  end
+
+  // SRAM
+  assign pend_write = pend_valid && !read_en;
+  assign ram_ce = read_en || pend_write;
+  assign ram_we = !read_en;
+  assign ram_addr = read_en ? read_addr : pend_addr;
+  assign ram_wdata = {{(64-ENTRY_W){1'b0}}, pend_data};
+
+  ram_128x64 u_ram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ce(ram_ce),
+    .we(ram_we),
+    .addr(ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata),
+    .bist_run(bist_run),
+    .bist_status(bist_status)
+  );
+
+  // OUTPUTS
+  assign cent_stall = stall_q;
+  assign sorted = sorted_q;
+  assign count = count_q;
+  assign first_free = first_free_q;
+  assign pick_ack = pick_ack_q;
+  assign pick_list = pick_list_q;
+  assign srch_ack = srch_ack_q;
+  assign srch_hit = srch_hit_q;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int part = 0; part < 4; part++) begin
+        assert (!(cent_valid[part] && fifo_count[part] == 3'(FIFO_D) && !grant[part]));
+      end
+      assert (!(read_en && pend_valid && read_addr == pend_addr));
+      assert (!(pend_set && pend_valid && read_en));
+      assert (!((pick_req || srch_req) && !(sorted_q && op == OP_IDLE)));
+      assert (!(pick_req && first_free_q == count_q));
+    end
+  end
+
+endmodule
