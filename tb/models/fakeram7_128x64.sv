@@ -1,5 +1,4 @@
 module fakeram7_128x64
-  import ram_fault_pkg::*;
 (
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,
@@ -20,8 +19,8 @@ module fakeram7_128x64
   function automatic logic [WIDTH-1:0] with_fault(logic [WIDTH-1:0] word, int address);
     logic [WIDTH-1:0] result;
     result = word;
-    if (fault_hit(instance_name, address, WIDTH))
-      result[fault_bit] = fault_value;
+    if (ram_fault_pkg::fault_hit(instance_name, address, WIDTH))
+      result[ram_fault_pkg::fault_bit] = ram_fault_pkg::fault_value;
     return result;
   endfunction
 

@@ -1,0 +1,65 @@
+FLOW_HOME ?= /opt/orfs/flow
+BENCH_BUILD = build/bench
+BENCH_JOBS ?= 2
+
+# SOURCES
+BENCH_RTL = rtl/ivf_pkg.sv $(filter-out rtl/ivf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS = tb/models/ram_fault_pkg.sv $(filter-out tb/models/ram_fault_pkg.sv,$(sort $(wildcard tb/models/*.sv)))
+BENCH_FILES = tb/ivf_tb_pkg.sv tb/axi_lite_master.sv tb/jtag_driver.sv tb/chn_model.sv \
+              tb/noc_source.sv tb/res_sink.sv tb/dsc_scoreboard.sv tb/ivf_tb.sv
+BENCH_DATA = $(sort $(wildcard tests/cases/*.hex))
+
+# The kit's flip-flop models are UDP tables, which Verilator does not read, so
+# the flow's plain flip-flop stands in; the gates come from the kit files.
+BENCH_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELLS = $(BENCH_CELL_DIR)/dff.v \
+              -v $(BENCH_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+              -v $(BENCH_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+              -v $(BENCH_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+# RUNS
+BENCH_PERIOD_NS = 0.8333
+BENCH_RUNS = workload allpass stale expand limits backpressure tlast resets csr mixed tap_bist bist_fault
+BENCH_PLUSARGS = $(foreach run,$(BENCH_RUNS),+test=$(run))
+
+BENCH_BIN = $(BENCH_BUILD)/obj/bench
+
+.PHONY: bench bench-build bench-cases xcheck
+
+bench-cases:
+	python3 tests/cases/gen_cases.py
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-ZERODLY \
+	  --top-module ivf_tb -Mdir $(BENCH_BUILD)/obj -o bench -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+
+bench-build: $(BENCH_BIN)
+
+# A run passes when its last line before Verilator's own report is BENCH PASS
+# and nothing failed on the way.
+bench: $(BENCH_BIN) $(BENCH_DATA)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/run.$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; failed=1; \
+	  fi; \
+	  printf '%-14s %-5s %6.1f s  %s\n' $$run $$verdict $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# FOUR-STATE CHECK
+XCHECK_BUILD = build/bench/xcheck
+
+xcheck:
+	XCHECK_BUILD=$(XCHECK_BUILD) FLOW_HOME=$(FLOW_HOME) tb/xcheck/run_xcheck.sh $(BENCH_RTL) $(BENCH_MODELS)
