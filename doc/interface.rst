@@ -56,6 +56,8 @@ Both functional resets are asynchronous at the pins and pass two-register
 synchronizers. Inside, every register uses a synchronous reset.
 
 * A core reset clears every job, slot, ranking, heap, ring and stream state.
+  The list directory keeps its contents, because it is an SRAM, while the
+  CSRs return to their reset values.
   The divider is cleared in the first cycle of the reset only, so
   ``lite_clk`` keeps running. The AXI4-Lite side is held in reset by the
   synchronized core reset too, and leaves reset two ``lite_clk`` edges after
@@ -222,7 +224,8 @@ NoC job
 ~~~~~~~
 
 A job is exactly ``9 + TERMS`` beats of 256 bits, with ``qry_tlast`` on the
-last beat.
+last beat. Each vector beat is one query-store row. Every beat after the
+header is written unchanged to row beat-1 of the job's slot.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +245,12 @@ last beat.
    * - 0
      - others
      - reserved, write 0
-   * - 1 to 4
-     - byte m
-     - query A dimension 32(beat-1)+m, signed INT8
-   * - 5 to 8
-     - byte m
-     - query B dimension 32(beat-5)+m
+   * - 1 to 8
+     - [127:0], byte m at [8m+7:8m]
+     - query A dimension 16(beat-1)+m, signed INT8
+   * - 1 to 8
+     - [255:128], byte m at [128+8m+7:128+8m]
+     - query B dimension 16(beat-1)+m, signed INT8
    * - 9 to 8+TERMS
      - [127:0], [255:128]
      - terms 2(beat-9) and 2(beat-9)+1 of the flat term list

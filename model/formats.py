@@ -116,9 +116,12 @@ def pack_job(job, terms):
     head |= _check(job.tag, 32, "tag") << 64
     beats = [head]
 
-    for query in (job.a, job.b):
-        vector = _full_vector(query.vector)
-        beats += [pack_bytes(vector[32 * row:32 * row + 32]) for row in range(4)]
+    # Each vector beat is one query-store row, query A in its low half.
+    vector_a = _full_vector(job.a.vector)
+    vector_b = _full_vector(job.b.vector)
+    for row in range(8):
+        dims = slice(16 * row, 16 * row + 16)
+        beats.append(pack_bytes(vector_a[dims]) | pack_bytes(vector_b[dims]) << 128)
 
     for pair in range(terms):
         beats.append(pack_term(flat[2 * pair]) | pack_term(flat[2 * pair + 1]) << 128)
@@ -133,11 +136,13 @@ def unpack_job(beats, terms):
     for beat in beats[JOB_HEAD_BEATS:]:
         flat += [unpack_term(_bits(beat, 0, 128)), unpack_term(_bits(beat, 128, 128))]
 
+    vectors = ([], [])
+    for beat in beats[1:9]:
+        vectors[0].extend(unpack_bytes(beat, 16))
+        vectors[1].extend(unpack_bytes(beat >> 128, 16))
+
     queries = []
-    for index in range(2):
-        vector = []
-        for beat in beats[1 + 4 * index:5 + 4 * index]:
-            vector += unpack_bytes(beat, 32)
+    for index, vector in enumerate(vectors):
         queries.append(Query(vector=vector,
                              k=_bits(head, 32 * index, K_BITS),
                              nprobe=_bits(head, 32 * index + 16, NPROBE_BITS),

@@ -57,6 +57,21 @@ class Formats(unittest.TestCase):
         self.assertEqual(job.b.terms, [Term()] * 4)
         self.assertEqual((job.a.k, job.a.nprobe, job.b.k, job.b.nprobe, job.tag), (300, 0, 0, 128, 0xDEADBEEF))
 
+    def test_job_vector_beats_are_store_rows(self):
+        a = Query([(3 * d) % 256 - 128 for d in range(128)])
+        b = Query([127 - d for d in range(128)])
+        rows = []
+        for row in range(8):
+            word = 0
+            for m in range(16):
+                word |= (a.vector[16 * row + m] & 0xFF) << 8 * m
+                word |= (b.vector[16 * row + m] & 0xFF) << 128 + 8 * m
+            rows.append(word)
+        beats = pack_job(Job(5, a, b), 2)
+        self.assertEqual(beats[1:9], rows)
+        job = unpack_job([beats[0]] + rows + beats[9:], 2)
+        self.assertEqual((job.a.vector, job.b.vector), (a.vector, b.vector))
+
     def test_entries_round_trip(self):
         rng = random.Random(2)
         entries = [Entry(rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(32),

@@ -32,16 +32,13 @@ module qry_ingress
 );
 
   localparam int BEAT_W = $clog2(JOB_BEATS);
-  localparam int FIRST_B_BEAT = 5;
-  localparam int FIRST_TERM_BEAT = 9;
 
   // BEAT PARSER
   logic [BEAT_W-1:0]          job_beat;
   logic                       discarding;     // dropping beats through the next qry_tlast
   logic                       take;
+  logic                       header_beat;
   logic                       final_beat;
-  logic                       b_beat;
-  logic                       term_beat;
   logic                       early;
   logic                       missing;
   logic                       complete;
@@ -63,17 +60,11 @@ module qry_ingress
 
   // ROW WRITES
   logic [255:0]               beat_data;      // input register, loaded while ready
-  logic                       taken;          // beat_data holds the beat taken last cycle
   logic                       taken_header;
-  logic                       taken_row;
-  logic [3:0][255:0]          window;         // the last four beats that are done, newest in [3]
-  logic                       advance;
-  logic [1:0]                 rows_due;       // rows of beat_data still to be written
-  logic [1:0]                 rows_next;
-  logic                       rows_term;
-  logic                       rows_final;     // beat_data is the last beat of its job
-  logic [1:0]                 rows_slot;
-  logic [3:0]                 next_row;
+  logic                       row_due;        // beat_data is a row not yet issued
+  logic                       row_next;
+  logic [5:0]                 row_addr;
+  logic                       row_final;      // beat_data is the last beat of its job
   logic                       writing;        // a write is out, waiting for qwr_done
   logic                       write_final;
   logic [3:0]                 done_seen;
@@ -82,13 +73,12 @@ module qry_ingress
 
   // BEAT DECODE
   assign take = qry_tvalid && qry_tready;
+  assign header_beat = job_beat == '0;
   assign final_beat = job_beat == BEAT_W'(JOB_BEATS - 1);
-  assign b_beat = job_beat >= BEAT_W'(FIRST_B_BEAT) && job_beat < BEAT_W'(FIRST_TERM_BEAT);
-  assign term_beat = job_beat >= BEAT_W'(FIRST_TERM_BEAT);
   assign early = take && !discarding && qry_tlast && !final_beat;
   assign missing = take && !discarding && !qry_tlast && final_beat;
   assign complete = take && !discarding && qry_tlast && final_beat;
-  assign row_beat = take && !discarding && !early && !missing && (b_beat || term_beat);
+  assign row_beat = take && !discarding && !early && !missing && !header_beat;
 
   always_comb begin
     job_beat_next = job_beat;
@@ -127,13 +117,9 @@ module qry_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken <= 1'b0;
       taken_header <= 1'b0;
-      taken_row <= 1'b0;
     end else begin
-      taken <= take;
-      taken_header <= take && !discarding && job_beat == '0;
-      taken_row <= row_beat;
+      taken_header <= take && !discarding && header_beat;
     end
   end
 
@@ -185,69 +171,37 @@ module qry_ingress
   assign job_k_b = slot_k_b[offer_slot];
   assign job_nprobe_b = slot_nprobe_b[offer_slot];
 
-  // BEAT WINDOW
-  // Query A's beats wait here for query B's. A beat enters once its rows are issued, so
-  // window[0] holds A beat 1+j while B beat 5+j is in beat_data.
-  assign advance = (taken && !taken_row) || (issue && rows_due == 2'd1);
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      window[2:0] <= window[3:1];
-      window[3] <= beat_data;
-    end
-  end
-
   // ROW SEQUENCE
-  always_comb begin
-    rows_next = rows_due - 2'(issue);
-    if (row_beat) begin
-      rows_next = b_beat ? 2'd2 : 2'd1;
-    end
-  end
+  // Beat n of a job, header excepted, is row n-1 of its slot.
+  assign row_next = row_beat || (row_due && !issue);
 
   always_ff @(posedge clk) begin
     if (row_beat) begin
-      rows_term <= term_beat;
-      rows_final <= complete;
-      rows_slot <= load_slot;
+      row_addr <= {load_slot, 4'(job_beat - BEAT_W'(1))};
+      row_final <= complete;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rows_due <= '0;
-      next_row <= '0;
+      row_due <= 1'b0;
     end else begin
-      rows_due <= rows_next;
-      if (row_beat) begin
-        if (b_beat) begin
-          next_row <= 4'({job_beat - BEAT_W'(FIRST_B_BEAT), 1'b0});
-        end else begin
-          next_row <= 4'(job_beat - BEAT_W'(1));
-        end
-      end else if (issue) begin
-        next_row <= next_row + 4'd1;
-      end
+      row_due <= row_next;
     end
   end
 
   // ROW WRITES
-  // Row 2j is {B[127:0], A[127:0]} of beats 5+j and 1+j, row 2j+1 their upper halves.
-  assign issue = rows_due != 2'd0 && !writing;
+  // qwr_data is driven straight from beat_data, with no copy. qry_tready stays low
+  // from the take until the cycle after issue, so beat_data still holds the row
+  // in its qwr_valid cycle, when the partition links sample it.
+  assign issue = row_due && !writing;
   assign written = writing && &(done_seen | qwr_done);
+  assign qwr_data = beat_data;
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      qwr_addr <= {rows_slot, next_row};
-      if (rows_term) begin
-        qwr_data[127:0] <= beat_data[127:0];
-      end else if (rows_due[1]) begin
-        qwr_data[127:0] <= window[0][127:0];
-      end else begin
-        qwr_data[127:0] <= window[0][255:128];
-      end
-      qwr_data[255:128] <= rows_due[1] ? beat_data[127:0] : beat_data[255:128];
-      write_final <= rows_final;
+      qwr_addr <= row_addr;
+      write_final <= row_final;
     end
   end
 
@@ -276,7 +230,7 @@ module qry_ingress
     if (!rst_n) begin
       qry_tready <= 1'b0;
     end else begin
-      qry_tready <= rows_next == 2'd0 && !(job_beat_next == '0 && !discarding_next && held_next == 3'd4);
+      qry_tready <= !row_next && !(job_beat_next == '0 && !discarding_next && held_next == 3'd4);
     end
   end
 
