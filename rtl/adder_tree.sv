@@ -16,23 +16,24 @@ module adder_tree
   // no counter ever carries out of the top bit. Bits above 19 of the tree are
   // constant zero and are removed by synthesis.
   localparam int LEVELS = 5;
-  localparam int COUNT [LEVELS + 1] = '{16, 11, 8, 6, 4, 3};
 
   // 16 TO 3 (P3)
-  logic [LEVELS:0][15:0][DIST_W-1:0] level;
+  for (genvar step = 0; step <= LEVELS; step++) begin : g_level
+    logic [count(step)-1:0][DIST_W-1:0] operand;
 
-  always_comb begin
-    level = '0;
-    for (int lane = 0; lane < 16; lane++) begin
-      level[0][lane] = DIST_W'(square[lane]);
-    end
-    for (int step = 0; step < LEVELS; step++) begin
-      for (int group = 0; group < COUNT[step] / 3; group++) begin
-        level[step + 1][2 * group] = level[step][3 * group] ^ level[step][3 * group + 1] ^ level[step][3 * group + 2];
-        level[step + 1][2 * group + 1] = majority(level[step][3 * group], level[step][3 * group + 1], level[step][3 * group + 2]) << 1;
+    if (step == 0) begin : g_input
+      for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+        assign operand[lane] = DIST_W'(square[lane]);
       end
-      for (int rest = 0; rest < COUNT[step] % 3; rest++) begin
-        level[step + 1][2 * (COUNT[step] / 3) + rest] = level[step][3 * (COUNT[step] / 3) + rest];
+    end else begin : g_counter
+      localparam int GROUPS = count(step - 1) / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        assign operand[2 * group] = g_level[step - 1].operand[3 * group] ^ g_level[step - 1].operand[3 * group + 1] ^ g_level[step - 1].operand[3 * group + 2];
+        assign operand[2 * group + 1] = majority(g_level[step - 1].operand[3 * group], g_level[step - 1].operand[3 * group + 1], g_level[step - 1].operand[3 * group + 2]) << 1;
+      end
+      for (genvar rest = 0; rest < count(step - 1) % 3; rest++) begin : g_rest
+        assign operand[2 * GROUPS + rest] = g_level[step - 1].operand[3 * GROUPS + rest];
       end
     end
   end
@@ -40,7 +41,7 @@ module adder_tree
   logic [2:0][DIST_W-1:0] partial;
 
   always_ff @(posedge clk) begin
-    partial <= level[LEVELS][2:0];
+    partial <= g_level[LEVELS].operand;
   end
 
   // ACCUMULATE (P4)
@@ -66,6 +67,17 @@ module adder_tree
       dist_carry <= majority(second_sum, second_carry, base_carry) << 1;
     end
   end
+
+  // TREE SIZE
+  // operands at each level
+  function automatic int count(int step);
+    int operands;
+    operands = 16;
+    for (int i = 0; i < step; i++) begin
+      operands = 2 * (operands / 3) + operands % 3;
+    end
+    return operands;
+  endfunction
 
   // COUNTER
   function automatic logic [DIST_W-1:0] majority(logic [DIST_W-1:0] a, logic [DIST_W-1:0] b, logic [DIST_W-1:0] c);
