@@ -184,27 +184,13 @@ module merge_heap
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buf_head <= '0;
-      buf_tail <= '0;
       buf_count <= '0;
       rr <= '0;
       x_valid <= 1'b0;
-      x_data <= '0;
       y_valid <= 1'b0;
-      y_data <= '0;
       cand_credit <= '0;
     end else begin
       for (int part = 0; part < 4; part++) begin
-        if (grant[part]) begin
-          buf_head[part] <= buf_tail[part];
-        end
-        if (cand_valid[part]) begin
-          if (buf_count[part] - {1'b0, grant[part]} == 2'd0) begin
-            buf_head[part] <= cand_data[part];
-          end else begin
-            buf_tail[part] <= cand_data[part];
-          end
-        end
         buf_count[part] <= buf_count[part] + {1'b0, cand_valid[part]} - {1'b0, grant[part]};
       end
       cand_credit <= grant;
@@ -213,12 +199,37 @@ module merge_heap
       end
       if (!x_valid || x_take) begin
         x_valid <= y_valid || |grant;
-        x_data <= y_valid ? y_data : buf_head[grant_part];
       end
       y_valid <= (y_valid && x_valid && !x_take) || (|grant && x_valid && !x_take);
-      if (|grant) begin
-        y_data <= buf_head[grant_part];
+    end
+  end
+
+  // entries
+  cand_t                   pop_data;
+
+  always_comb begin
+    pop_data = '0;
+    for (int part = 0; part < 4; part++) begin
+      pop_data = pop_data | ({CAND_W{grant[part]}} & buf_head[part]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      if (cand_valid[part] && buf_count[part] - {1'b0, grant[part]} == 2'd0) begin
+        buf_head[part] <= cand_data[part];
+      end else if (grant[part]) begin
+        buf_head[part] <= buf_tail[part];
       end
+      if (cand_valid[part] && buf_count[part] - {1'b0, grant[part]} != 2'd0) begin
+        buf_tail[part] <= cand_data[part];
+      end
+    end
+    if ((!x_valid || x_take) && (y_valid || |grant)) begin
+      x_data <= ({CAND_W{y_valid}} & y_data) | pop_data;
+    end
+    if (|grant) begin
+      y_data <= pop_data;
     end
   end
 
@@ -230,7 +241,6 @@ module merge_heap
   logic                    engine_free;
   logic                    cmp_candidate;    // the unit is free for the candidate's first level
   cand_t                   cmp_x;
-  row_t                    cmp_held;
   row_t                    cmp_row;
   logic [3:0]              cmp_over;         // child above the moving value
   logic [5:0]              cmp_less;         // pairs 01, 02, 03, 12, 13, 23
@@ -240,15 +250,23 @@ module merge_heap
   assign cmp_candidate = op == OP_IDLE || step == STEP_ADVANCE;
   assign cmp_x = cmp_candidate ? x_data : sift_x;
 
+  // The row sources are selected one-hot, as an AND-OR, because a mux tree
+  // of this width costs about three times the cells.
+  logic                    cmp_top;
+  logic                    cmp_even;
+  logic                    cmp_odd;
+  logic                    cmp_ram;
+
+  assign cmp_top = cmp_candidate || src == SRC_TOP;
+  assign cmp_even = !cmp_candidate && src == SRC_EVEN;
+  assign cmp_odd = !cmp_candidate && src == SRC_ODD;
+  assign cmp_ram = !cmp_candidate && src == SRC_RAM;
+
   always_comb begin
-    if (cmp_candidate || src == SRC_TOP) begin
-      cmp_held = top_row;
-    end else if (src == SRC_ODD) begin
-      cmp_held = odd_row;
-    end else begin
-      cmp_held = even_row;
+    for (int slot = 0; slot < 4; slot++) begin
+      cmp_row[slot] = ({CAND_W{cmp_top}} & top_row[slot]) | ({CAND_W{cmp_even}} & even_row[slot])
+                    | ({CAND_W{cmp_odd}} & odd_row[slot]) | ({CAND_W{cmp_ram}} & ram_row[slot]);
     end
-    cmp_row = (!cmp_candidate && src == SRC_RAM) ? ram_row : cmp_held;
   end
 
   always_comb begin
@@ -328,7 +346,6 @@ module merge_heap
   logic [3:0]              kid_mask;
   logic                    kid_odd;
   logic                    kid_hit;
-  logic [1:0]              kid_slot;
   logic                    walk_odd;
   logic                    walk_resident;    // the row that holds walk is in its register
   logic                    walk_resident_d;
@@ -350,22 +367,30 @@ module merge_heap
 
   assign kid_row = step == STEP_ADVANCE ? adv_child[ROW_A-1:0] : walk[ROW_A-1:0];
   assign kid_level = step == STEP_ADVANCE ? cur_level + 3'd1 : walk_level;
-  assign kid_slot = step == STEP_ADVANCE ? adv_pick : walk_slot;
   assign kid_mask = step == STEP_ADVANCE ? adv_kids : child_mask(walk, hsize);
   assign kid_odd = kid_level == 3'd2;
   assign kid_hit = step == STEP_ADVANCE ? |(win & child_hit) : (kid_odd ? odd_valid && odd_tag == kid_row : even_valid && even_tag == kid_row);
 
   assign walk_odd = walk_level == 3'd3;
 
+  logic [3:0]              kid_pick;         // one-hot kid_slot
+  logic                    kid_root;
+  logic                    kid_top;
+  logic                    kid_even;
+  logic                    kid_odd_row;
+
+  assign kid_pick = step == STEP_ADVANCE ? win : 4'(1) << walk_slot;
+  assign kid_root = kid_level == 3'd0;
+  assign kid_top = kid_level == 3'd1;
+  assign kid_odd_row = kid_level == 3'd3;
+  assign kid_even = kid_level == 3'd2 || kid_level == 3'd4;
+
   always_comb begin
-    if (kid_level == 3'd0) begin
-      kid_value = root;
-    end else if (kid_level == 3'd1) begin
-      kid_value = top_row[kid_slot];
-    end else if (kid_level == 3'd3) begin
-      kid_value = odd_row[kid_slot];
-    end else begin
-      kid_value = even_row[kid_slot];
+    kid_value = {CAND_W{kid_root}} & root;
+    for (int slot = 0; slot < 4; slot++) begin
+      kid_value = kid_value | ({CAND_W{kid_pick[slot] && kid_top}} & top_row[slot])
+                | ({CAND_W{kid_pick[slot] && kid_even}} & even_row[slot])
+                | ({CAND_W{kid_pick[slot] && kid_odd_row}} & odd_row[slot]);
     end
   end
 
@@ -418,6 +443,28 @@ module merge_heap
   logic                    evict_en;
   logic                    evict_odd;
 
+  // node values, one-hot
+  logic                    node1_x;
+  logic                    node1_root;
+  logic                    node1_kid;
+  logic                    node1_sift;
+  logic                    node2_x;
+  logic                    node2_root;
+  logic                    node2_sift;
+
+  assign node1_x = x_append && (held_q == 9'd0 || !x_less);
+  assign node1_root = x_append && held_q != 9'd0 && x_less;
+  assign node1_kid = !x_append && adv_swap;
+  assign node1_sift = !x_append && !adv_swap;
+  assign node2_x = x_append && x_less;
+  assign node2_root = (x_append && !x_less) || (!x_append && op == OP_SORT && step == STEP_NEXT);
+  assign node2_sift = !node2_x && !node2_root;
+
+  assign node1_value = ({CAND_W{node1_x}} & x_data) | ({CAND_W{node1_root}} & root)
+                     | ({CAND_W{node1_kid}} & kid_value) | ({CAND_W{node1_sift}} & sift_x);
+  assign node2_value = ({CAND_W{node2_x}} & x_data) | ({CAND_W{node2_root}} & root)
+                     | ({CAND_W{node2_sift}} & sift_x);
+
   assign engine_free = op == OP_IDLE || (op == OP_INSERT && step == STEP_ADVANCE && cur_level >= 3'd2 && !adv_descend);
 
   always_comb begin
@@ -449,11 +496,9 @@ module merge_heap
     node1_en = 1'b0;
     node1_level = cur_level;
     node1_slot = cur_slot;
-    node1_value = adv_swap ? kid_value : sift_x;
     node2_en = 1'b0;
     node2_level = cur_level + 3'd1;
     node2_slot = adv_pick;
-    node2_value = sift_x;
     evict_en = 1'b0;
     evict_odd = append_level == 3'd3;
 
@@ -516,7 +561,6 @@ module merge_heap
               node2_en = 1'b1;
               node2_level = walk_level;
               node2_slot = walk_slot;
-              node2_value = root;
               hsize_d = walk;
               cur_node_d = 9'd0;
               cur_level_d = 3'd0;
@@ -582,11 +626,9 @@ module merge_heap
       hsize_d = hsize + 9'd1;
       node1_en = 1'b1;
       node1_level = 3'd0;
-      node1_value = (held_q == 9'd0 || !x_less) ? x_data : root;
       node2_en = held_q != 9'd0;
       node2_level = append_level;
       node2_slot = slot_of(held_q);
-      node2_value = x_less ? x_data : root;
       evict_en = held_q >= 9'd5 && !append_resident;
       if (held_q + 9'd1 == {1'b0, k_q}) begin
         full_d = 1'b1;
@@ -678,13 +720,11 @@ module merge_heap
       cur_node <= '0;
       cur_level <= '0;
       cur_slot <= '0;
-      sift_x <= '0;
       over_q <= '0;
       less_q <= '0;
       mask_q <= '0;
       src <= SRC_TOP;
       cap_valid <= 1'b0;
-      cap_row <= '0;
       cap_odd <= 1'b0;
       sort_after_build <= 1'b0;
       out_valid_q <= 1'b0;
@@ -705,13 +745,11 @@ module merge_heap
       cur_node <= cur_node_d;
       cur_level <= cur_level_d;
       cur_slot <= cur_slot_d;
-      sift_x <= sift_x_d;
       over_q <= over_d;
       less_q <= less_d;
       mask_q <= mask_d;
       src <= src_d;
       cap_valid <= cap_valid_d;
-      cap_row <= cap_row_d;
       cap_odd <= cap_odd_d;
       sort_after_build <= sort_after_build_d;
       out_valid_q <= out_valid_d;
@@ -720,62 +758,82 @@ module merge_heap
     end
   end
 
-  // ROW REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      root <= '0;
-      top_row <= '0;
-      even_row <= '0;
-      odd_row <= '0;
-      even_tag <= '0;
-      odd_tag <= '0;
-      even_valid <= 1'b0;
-      odd_valid <= 1'b0;
-      even_dirty <= 1'b0;
-      odd_dirty <= 1'b0;
-    end else if (start) begin
+    sift_x <= sift_x_d;
+    cap_row <= cap_row_d;
+  end
+
+  // ROW REGISTERS
+  logic [3:0]              top_write1;
+  logic [3:0]              top_write2;
+  logic [3:0]              even_write1;
+  logic [3:0]              even_write2;
+  logic [3:0]              odd_write1;
+  logic [3:0]              odd_write2;
+  logic                    even_capture;
+  logic                    odd_capture;
+  cand_t                   top_value;
+  cand_t                   even_value;
+  cand_t                   odd_value;
+
+  assign even_capture = cap_valid && !cap_odd;
+  assign odd_capture = cap_valid && cap_odd;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      top_write1[slot] = node1_en && node1_level == 3'd1 && node1_slot == 2'(slot);
+      top_write2[slot] = node2_en && node2_level == 3'd1 && node2_slot == 2'(slot);
+      odd_write1[slot] = node1_en && node1_level == 3'd3 && node1_slot == 2'(slot);
+      odd_write2[slot] = node2_en && node2_level == 3'd3 && node2_slot == 2'(slot);
+      even_write1[slot] = node1_en && (node1_level == 3'd2 || node1_level == 3'd4) && node1_slot == 2'(slot);
+      even_write2[slot] = node2_en && (node2_level == 3'd2 || node2_level == 3'd4) && node2_slot == 2'(slot);
+    end
+  end
+
+  // The two nodes written in one cycle are never in the same row.
+  assign top_value = |top_write1 ? node1_value : node2_value;
+  assign even_value = |even_write1 ? node1_value : node2_value;
+  assign odd_value = |odd_write1 ? node1_value : node2_value;
+
+  always_ff @(posedge clk) begin
+    if (node1_en && node1_level == 3'd0) begin
+      root <= node1_value;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (top_write1[slot] || top_write2[slot]) begin
+        top_row[slot] <= top_value;
+      end
+      if (odd_capture || odd_write1[slot] || odd_write2[slot]) begin
+        odd_row[slot] <= odd_capture ? ram_row[slot] : odd_value;
+      end
+      if (even_capture || even_write1[slot] || even_write2[slot]) begin
+        even_row[slot] <= even_capture ? ram_row[slot] : even_value;
+      end
+    end
+    even_tag <= even_tag_d;
+    odd_tag <= odd_tag_d;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
       even_valid <= 1'b0;
       odd_valid <= 1'b0;
       even_dirty <= 1'b0;
       odd_dirty <= 1'b0;
     end else begin
-      even_tag <= even_tag_d;
       even_valid <= even_valid_d;
-      odd_tag <= odd_tag_d;
       odd_valid <= odd_valid_d;
-      if (cap_valid && cap_odd) begin
-        odd_row <= ram_row;
+      if (odd_capture) begin
         odd_dirty <= 1'b0;
       end
-      if (cap_valid && !cap_odd) begin
-        even_row <= ram_row;
+      if (even_capture) begin
         even_dirty <= 1'b0;
       end
-
-      if (node1_en) begin
-        if (node1_level == 3'd0) begin
-          root <= node1_value;
-        end else if (node1_level == 3'd1) begin
-          top_row[node1_slot] <= node1_value;
-        end else if (node1_level == 3'd3) begin
-          odd_row[node1_slot] <= node1_value;
-          odd_dirty <= 1'b1;
-        end else begin
-          even_row[node1_slot] <= node1_value;
-          even_dirty <= 1'b1;
-        end
+      if (|odd_write1 || |odd_write2) begin
+        odd_dirty <= 1'b1;
       end
-
-      if (node2_en) begin
-        if (node2_level == 3'd1) begin
-          top_row[node2_slot] <= node2_value;
-        end else if (node2_level == 3'd3) begin
-          odd_row[node2_slot] <= node2_value;
-          odd_dirty <= 1'b1;
-        end else begin
-          even_row[node2_slot] <= node2_value;
-          even_dirty <= 1'b1;
-        end
+      if (|even_write1 || |even_write2) begin
+        even_dirty <= 1'b1;
       end
     end
   end

@@ -106,18 +106,25 @@ module probe_ranker
   assign grant = (!y_valid && |request) ? 4'(1) << grant_part : 4'b0;
 
   // The stall ignores this cycle's pop, which only raises it earlier.
+  // Reads are one-hot AND-OR selects, which take far fewer cells than mux
+  // trees of this width.
+  entry_t                  pop_data;
+
   always_comb begin
+    pop_data = '0;
     for (int part = 0; part < 4; part++) begin
-      fifo_head[part] = fifo_data[part][fifo_read[part]];
+      fifo_head[part] = '0;
+      for (int entry = 0; entry < FIFO_D; entry++) begin
+        fifo_head[part] = fifo_head[part] | ({ENTRY_W{fifo_read[part] == 2'(entry)}} & fifo_data[part][entry]);
+      end
+      pop_data = pop_data | ({ENTRY_W{grant[part]}} & fifo_head[part]);
       fifo_high[part] = fifo_count[part] + {2'b0, cent_valid[part]} >= STALL_AT;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      if (!rst_n) begin
-        fifo_data[part] <= '0;
-      end else if (cent_valid[part]) begin
+      if (cent_valid[part]) begin
         fifo_data[part][fifo_write[part]] <= {cent_list[part], cent_dist[part]};
       end
     end
@@ -130,9 +137,7 @@ module probe_ranker
       fifo_read <= '0;
       rr <= '0;
       x_valid <= 1'b0;
-      x_data <= '0;
       y_valid <= 1'b0;
-      y_data <= '0;
       stall_q <= 1'b0;
     end else begin
       for (int part = 0; part < 4; part++) begin
@@ -142,14 +147,21 @@ module probe_ranker
       end
       if (|grant) begin
         rr <= grant_part + 2'd1;
-        y_data <= fifo_head[grant_part];
       end
       if (!x_valid || x_take) begin
         x_valid <= y_valid || |grant;
-        x_data <= y_valid ? y_data : fifo_head[grant_part];
       end
       y_valid <= (y_valid || |grant) && x_valid && !x_take;
       stall_q <= |fifo_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|grant) begin
+      y_data <= pop_data;
+    end
+    if ((!x_valid || x_take) && (y_valid || |grant)) begin
+      x_data <= ({ENTRY_W{y_valid}} & y_data) | pop_data;
     end
   end
 
@@ -240,7 +252,8 @@ module probe_ranker
   logic [ROW_A-1:0]        descend_node;
   logic [NODE_W-1:0]       descend_size;
   logic [NODE_W-1:0]       left_child;
-  logic [DEPTH-1:0]        mark;
+  logic                    mark_free;        // the rank in first_free_q is taken
+  logic                    mark_match;       // the rank in match_rank is taken
   logic                    pick_ack_d;
   logic [LIST_W-1:0]       pick_list_d;
   logic                    srch_ack_d;
@@ -286,7 +299,8 @@ module probe_ranker
     descend_size = hsize;
     read_en = 1'b0;
     read_addr = '0;
-    mark = '0;
+    mark_free = 1'b0;
+    mark_match = 1'b0;
     pick_ack_d = 1'b0;
     pick_list_d = pick_list_q;
     srch_ack_d = 1'b0;
@@ -385,13 +399,13 @@ module probe_ranker
         if (state == ST_TAKE) begin
           pick_list_d = ram_entry[ENTRY_W-1:DIST_W];
           pick_ack_d = 1'b1;
-          mark[first_free_q[ROW_A-1:0]] = 1'b1;
+          mark_free = 1'b1;
           op_d = OP_IDLE;
         end else if (!pend_valid) begin
           if (first_free_q == 8'd0) begin
             pick_list_d = root[ENTRY_W-1:DIST_W];
             pick_ack_d = 1'b1;
-            mark[0] = 1'b1;
+            mark_free = 1'b1;
             op_d = OP_IDLE;
           end else begin
             read_en = 1'b1;
@@ -407,7 +421,7 @@ module probe_ranker
           match_d = ram_entry[ENTRY_W-1:DIST_W] == srch_list_q;
         end
         if (match_q) begin
-          mark[match_rank] = 1'b1;
+          mark_match = 1'b1;
           srch_hit_d = 1'b1;
         end
         if (walk < count_q && !pend_valid) begin
@@ -513,38 +527,59 @@ module probe_ranker
   end
 
   // FLAGS
+  logic [DEPTH-1:0]        mark;
   logic [DEPTH-1:0]        consumed_d;
   logic [DEPTH-1:0]        free_rank;
   logic [15:0]             group_free;
+  logic                    lower;            // a lower group has a free rank
   logic [15:0][2:0]        group_first;
   logic [NODE_W-1:0]       first_free_d;
-
-  assign consumed_d = consumed | mark;
+  logic [15:0]             group_below;      // groups wholly below count_q
+  logic [15:0]             group_at;
+  logic [7:0]              index_below;
 
   always_comb begin
     for (int rank = 0; rank < DEPTH; rank++) begin
-      free_rank[rank] = !consumed_d[rank] && NODE_W'(rank) < count_q;
+      mark[rank] = (mark_free && first_free_q[ROW_A-1:0] == ROW_A'(rank)) || (mark_match && match_rank == ROW_A'(rank));
+    end
+  end
+
+  assign consumed_d = consumed | mark;
+
+  // first free rank, by groups of eight
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_below[group] = count_q[7:3] > 5'(group);
+      group_at[group] = count_q[7:3] == 5'(group);
+    end
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      index_below[bit_index] = count_q[2:0] > 3'(bit_index);
+    end
+    for (int rank = 0; rank < DEPTH; rank++) begin
+      free_rank[rank] = !consumed_d[rank] && (group_below[rank / 8] || (group_at[rank / 8] && index_below[rank % 8]));
     end
     for (int group = 0; group < 16; group++) begin
-      group_free[group] = |free_rank[group*8 +: 8];
-      group_first[group] = 3'd0;
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        if (free_rank[group*8 + bit_index]) begin
-          group_first[group] = 3'(bit_index);
-        end
-      end
+      logic [7:0] bits;
+      logic [2:0] first;
+      bits = free_rank[group*8 +: 8];
+      first[2] = !(|bits[3:0]);
+      first[1] = bits[1:0] == 2'b00 && (bits[3:2] != 2'b00 || bits[5:4] == 2'b00);
+      first[0] = !bits[0] && (bits[1] || (!bits[2] && (bits[3] || (!bits[4] && (bits[5] || !bits[6])))));
+      group_free[group] = |bits;
+      group_first[group] = first;
     end
-    first_free_d = count_q;
-    for (int group = 15; group >= 0; group--) begin
-      if (group_free[group]) begin
-        first_free_d = {1'b0, 4'(group), group_first[group]};
+    lower = 1'b0;
+    first_free_d = |group_free ? '0 : count_q;
+    for (int group = 0; group < 16; group++) begin
+      if (group_free[group] && !lower) begin
+        first_free_d = first_free_d | {1'b0, 4'(group), group_first[group]};
       end
+      lower = lower || group_free[group];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      root <= '0;
       full <= 1'b0;
       count_q <= '0;
       hsize <= '0;
@@ -552,15 +587,10 @@ module probe_ranker
       state <= ST_LOAD;
       walk <= '0;
       node <= '0;
-      sift_x <= '0;
-      left_q <= '0;
-      right_q <= '0;
       right_valid <= 1'b0;
       swap_q <= 1'b0;
       pick_q <= 1'b0;
       pend_valid <= 1'b0;
-      pend_addr <= '0;
-      pend_data <= '0;
       sort_after_build <= 1'b0;
       table_seen <= 1'b0;
       sorted_q <= 1'b0;
@@ -570,13 +600,9 @@ module probe_ranker
       pick_list_q <= '0;
       srch_ack_q <= 1'b0;
       srch_hit_q <= 1'b0;
-      srch_list_q <= '0;
       probe_valid <= 1'b0;
-      probe_rank <= '0;
       match_q <= 1'b0;
-      match_rank <= '0;
     end else begin
-      root <= root_d;
       full <= full_d;
       count_q <= count_d;
       hsize <= hsize_d;
@@ -584,16 +610,11 @@ module probe_ranker
       state <= state_d;
       walk <= walk_d;
       node <= node_d;
-      sift_x <= sift_x_d;
-      left_q <= left_d;
-      right_q <= right_d;
       right_valid <= right_valid_d;
       swap_q <= swap_d;
       pick_q <= pick_d;
       if (pend_set) begin
         pend_valid <= 1'b1;
-        pend_addr <= pend_addr_d;
-        pend_data <= pend_data_d;
       end else if (pend_write) begin
         pend_valid <= 1'b0;
       end
@@ -608,14 +629,25 @@ module probe_ranker
       pick_list_q <= pick_list_d;
       srch_ack_q <= srch_ack_d;
       srch_hit_q <= srch_hit_d;
-      if (op == OP_IDLE && srch_req) begin
-        srch_list_q <= srch_list;
-      end
       probe_valid <= probe_valid_d;
-      probe_rank <= walk[ROW_A-1:0];
       match_q <= match_d;
-      match_rank <= probe_valid ? probe_rank : walk[ROW_A-1:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    root <= root_d;
+    sift_x <= sift_x_d;
+    left_q <= left_d;
+    right_q <= right_d;
+    if (pend_set) begin
+      pend_addr <= pend_addr_d;
+      pend_data <= pend_data_d;
+    end
+    if (op == OP_IDLE && srch_req) begin
+      srch_list_q <= srch_list;
+    end
+    probe_rank <= walk[ROW_A-1:0];
+    match_rank <= probe_valid ? probe_rank : walk[ROW_A-1:0];
   end
 
   // SRAM
