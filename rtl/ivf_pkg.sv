@@ -2,7 +2,7 @@
 package ivf_pkg;
 
   // SIZING
-  localparam int TERMS = 4;                 // attribute terms per query, 2 to 8
+  localparam int TERMS = 8;                 // attribute terms per query, 2 to 8
   localparam int DIMS = 128;
   localparam int LANES = 16;                // lanes per query in one partition
   localparam int BEATS = 9;                 // header and eight vector beats

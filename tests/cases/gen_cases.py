@@ -11,7 +11,7 @@ from model.formats import (TERM_MASKED, TERM_RANGE, Entry, Job, Query, Term, pac
                            transfer_beats)
 from model.ivf_model import EVENT_TLAST, Engine, distance
 
-TERMS = 4
+TERMS = 8
 HERE = Path(__file__).resolve().parent
 
 # RECORD KINDS
@@ -33,11 +33,19 @@ CSR_CENT_COUNT = 0x014
 TERMS_A = [Term(TERM_RANGE, 0, 0x1000_0000, 0xFFFF_FFFF),
            Term(TERM_MASKED, 1, 0x0000_0003, 0x0000_000F),
            Term(TERM_RANGE, 1, 0x0000_0000, 0xEFFF_FFFF),
-           Term(TERM_MASKED, 0, 0x0000_0000, 0x0000_0100)]
+           Term(TERM_MASKED, 0, 0x0000_0000, 0x0000_0100),
+           Term(TERM_MASKED, 0, 0x0500_0000, 0x0F00_0000),
+           Term(TERM_MASKED, 1, 0x00A0_0000, 0x00F0_0000),
+           Term(TERM_RANGE, 0, 0x0000_0000, 0xF7FF_FFFF),
+           Term(TERM_RANGE, 1, 0x00A0_0000, 0xFFFF_FFFF)]
 TERMS_B = [Term(TERM_RANGE, 0, 0x0000_0000, 0xEFFF_FFFF),
            Term(TERM_MASKED, 1, 0x0000_0050, 0x0000_00F0),
            Term(TERM_RANGE, 1, 0x0100_0000, 0xFFFF_FFFF),
-           Term(TERM_MASKED, 0, 0x0000_0200, 0x0000_0200)]
+           Term(TERM_MASKED, 0, 0x0000_0200, 0x0000_0200),
+           Term(TERM_MASKED, 0, 0x0400_0000, 0x0C00_0000),
+           Term(TERM_MASKED, 1, 0x0080_0000, 0x00C0_0000),
+           Term(TERM_RANGE, 0, 0x0500_0000, 0xFFFF_FFFF),
+           Term(TERM_RANGE, 1, 0x0000_0000, 0xFFAF_FFFF)]
 
 
 def attributes(rng, pass_a, pass_b):
@@ -63,8 +71,10 @@ def attributes(rng, pass_a, pass_b):
         high_b = rng.choice([0, 4, 6, 10]) if broken == 1 else high_b
         top1 = 0x00 if broken == 2 else top1
         bit_b = 0 if broken == 3 else bit_b
-    attr0 = top0 << 28 | rng.getrandbits(18) << 10 | bit_b << 9 | bit_a << 8 | rng.getrandbits(8)
-    attr1 = top1 << 24 | rng.getrandbits(16) << 8 | high_b << 4 | low_a
+    # Terms 4 to 7 of both queries hold on the fixed fields (attr0[27:24] = 5,
+    # attr1[23:20] = 0xA), so every term is enabled and the first four decide.
+    attr0 = top0 << 28 | 0x5 << 24 | rng.getrandbits(14) << 10 | bit_b << 9 | bit_a << 8 | rng.getrandbits(8)
+    attr1 = top1 << 24 | 0xA << 20 | rng.getrandbits(12) << 8 | high_b << 4 | low_a
     return attr0, attr1
 
 
