@@ -362,6 +362,36 @@ entries a query in all, absorbs the backlog until the k-th distance has
 fallen far enough that most candidates are dropped. The sustained workload
 with every entry passing measures this.
 
-Cells. The plan is 26,000 cells a partition and 17,000 at the top. Predicate
-terms per query (``TERMS``) move the partition's size most, and are set from
-the first synthesis.
+Cells. The plan is 26,000 cells a partition and 17,000 at the top.
+Predicate terms per query (``TERMS``) move the partition's size most. The
+flow's synthesis of ``ivf_part`` (hierarchical, clock gating, the slow
+corner, macros as black boxes; run record "First synthesis and TERMS") gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TERMS``
+     - cells
+   * - 2
+     - 20,307
+   * - 3
+     - 21,324
+   * - 4
+     - 22,126
+   * - 7
+     - 24,729
+   * - 8
+     - 25,870
+
+We set ``TERMS`` to 8, the value nearest 26,000. A slot then holds eight
+vector rows and eight term rows, exactly its 16 rows.
+
+The top came out at 53,666 cells in the same synthesis, of which 10,618 are
+buffers that ABC adds for fan-out, so about 43,000 logic cells, 2.5 times the
+plan. The plan's figure leaves out registers that its own structure needs:
+the top holds about 10,800 flops. The channel's input and south-edge
+registers are 1,100 of them, the registered links beside the four partitions
+2,200, and each merged heap 1,530 (three rows of 220 bits, the root, the
+moving entry and two input entries for each partition). Each ranker holds
+1,050 and the controller 600. Nothing was added to reach a size and no
+function was cut.
