@@ -32,6 +32,15 @@ model = ["tb/models/ram_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/ram_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
+# The engine's bench also holds the top's memories.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/ram_fault_pkg.sv", "tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/ram_fault_pkg.sv", "tb/models/fakeram7_2048x39.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
