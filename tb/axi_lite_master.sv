@@ -49,6 +49,7 @@ module axi_lite_master
   bit stable_checks;
   bit reset_checks;
   bit phase_checks;
+  bit core_rate;                // every clk edge is a lite_clk edge, as under SCAN_MODE
   int phase_low_run;
   int phase_high_run;
 
@@ -69,6 +70,7 @@ module axi_lite_master
     stable_checks = 0;
     reset_checks = 1;
     phase_checks = 0;
+    core_rate = 0;
     phase_low_run = 0;
     phase_high_run = 0;
   end
@@ -81,7 +83,7 @@ module axi_lite_master
   // where an 833 ps output budget puts them, and must hold until the next edge.
   always @(negedge clk) begin
     edge_last = edge_next;
-    edge_next = csr_phase;
+    edge_next = csr_phase || core_rate;
     if (edge_last)
       seen = outputs_now;
     else if (stable_checks && outputs_now !== seen)
@@ -174,6 +176,16 @@ module axi_lite_master
 
   // Inputs change at the core edge after a lite_clk edge, late in the
   // allowed window, so a design that samples them on core edges misses them.
+  // At core rate they change at the falling clk edge, because lite_clk then
+  // rises a few deltas after clk in simulation and would take a change made at
+  // the rising edge one edge early.
+  task automatic half_cycle();
+    if (core_rate)
+      @(negedge clk);
+    else
+      @(posedge clk);
+  endtask
+
   task automatic write_status(input logic [11:0] addr, input logic [31:0] data,
                               input logic [3:0] strb, output bit ok);
     bit aw_done;
@@ -196,7 +208,7 @@ module axi_lite_master
         w_delay = $urandom_range(2, 1);
     end
     wait_edge();
-    @(posedge clk);
+    half_cycle();
     if (!lite_rst_n)
       return;
     csr_awaddr <= addr;
@@ -226,7 +238,7 @@ module axi_lite_master
                        addr, TIMEOUT_EDGES, aw_done, w_done));
         break;
       end
-      @(posedge clk);
+      half_cycle();
       if (aw_done && csr_awvalid) begin
         csr_awvalid <= 1'b0;
         csr_awaddr <= 12'($urandom);
@@ -265,7 +277,7 @@ module axi_lite_master
     ok = 0;
     data = '0;
     wait_edge();
-    @(posedge clk);
+    half_cycle();
     if (!lite_rst_n)
       return;
     csr_araddr <= addr;
@@ -291,7 +303,7 @@ module axi_lite_master
                        addr, TIMEOUT_EDGES, ar_done));
         break;
       end
-      @(posedge clk);
+      half_cycle();
       if (ar_done && csr_arvalid) begin
         csr_arvalid <= 1'b0;
         csr_araddr <= 12'($urandom);

@@ -194,6 +194,8 @@ module ivf_tb;
   // CORE PORTS IN RESET
   // The pin passes a two-register synchronizer, so the ports must be quiet
   // from the fourth edge after it falls to the third edge after it rises.
+  // Under SCAN_MODE the synchronizer is bypassed and the window starts at
+  // the third edge.
   logic s_chn_tready;
   logic s_qry_tready;
   logic s_dsc_valid;
@@ -201,6 +203,7 @@ module ivf_tb;
   int core_low_edges;
   int core_high_edges;
   bit port_checks;
+  bit reset_bypass;
 
   initial begin
     s_chn_tready = 1'b0;
@@ -210,6 +213,7 @@ module ivf_tb;
     core_low_edges = 0;
     core_high_edges = 100;
     port_checks = 1;
+    reset_bypass = 0;
   end
 
   always @(negedge clk) begin
@@ -227,7 +231,8 @@ module ivf_tb;
       core_high_edges++;
       core_low_edges = 0;
     end
-    if (port_checks && (core_low_edges >= 4 || (core_high_edges >= 1 && core_high_edges <= 3))
+    if (port_checks && (core_low_edges >= (reset_bypass ? 3 : 4)
+                        || (core_high_edges >= 1 && core_high_edges <= (reset_bypass ? 1 : 3)))
         && (s_chn_tready || s_qry_tready || s_dsc_valid || s_res_tvalid))
       fail($sformatf("port active in core reset: chn_tready %b qry_tready %b dsc_valid %b res_tvalid %b",
                      s_chn_tready, s_qry_tready, s_dsc_valid, s_res_tvalid));
@@ -553,7 +558,7 @@ module ivf_tb;
     run_case(0, 0, 50000);
     u_chn.gap_percent = 5;
     u_res.ready_percent = 80;
-    for (int number = 1; number < 4; number++)
+    for (int number = 1; number < 256 && case_jobs[number] > 0; number++)
       run_case(number, 1, 50000);
   endtask
 
@@ -575,7 +580,7 @@ module ivf_tb;
     u_noc.gap_percent = 20;
     u_res.ready_percent = 70;
     for (int number = 0; number < 256 && case_jobs[number] > 0; number++)
-      run_case(number, 1, 25000);
+      run_case(number, 1, 40000);
   endtask
 
   task automatic test_backpressure();
@@ -948,6 +953,36 @@ module ivf_tb;
     mbist_fault(10, "u_dir.u_ram.u_macro", 'h6C3, 38, 1'b0);
   endtask
 
+  // Under SCAN_MODE the AXI4-Lite side runs on clk, and rst_n reaches the core
+  // and the AXI4-Lite side without synchronizer delay. scan_en stays low.
+  task automatic scan_mode_clocking();
+    logic [31:0] value;
+    logic ready_before;
+    value = {6'd0, 26'($urandom)};
+    u_lite.core_rate = 1;
+    u_lite.write(CSR_CENT_START, value);
+    u_lite.write(CSR_DIR_START, ~value & 32'h03FF_FFFF);
+    u_lite.expect_reg(CSR_CENT_START, value, "CENT_START written at core rate under SCAN_MODE");
+    u_lite.expect_reg(CSR_DIR_START, ~value & 32'h03FF_FFFF, "DIR_START written at core rate under SCAN_MODE");
+
+    // rst_n at its minimum length, with qry_tready low in the second cycle
+    reset_bypass = 1;
+    @(posedge clk);
+    ready_before = qry_tready;
+    rst_n <= 1'b0;
+    repeat (2) @(negedge clk);
+    if (ready_before !== 1'b1 || qry_tready !== 1'b0)
+      fail($sformatf("qry_tready %b before rst_n under SCAN_MODE and %b in the second cycle after it falls",
+                     ready_before, qry_tready));
+    repeat (15) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    reset_bypass = 0;
+    u_lite.expect_reg(CSR_CENT_START, 32'd0, "CENT_START after rst_n under SCAN_MODE");
+    u_lite.expect_reg(CSR_ID, ID_VALUE, "ID after rst_n under SCAN_MODE");
+    u_lite.core_rate = 0;
+  endtask
+
   task automatic test_tap_bist();
     power_up();
     u_tap.idle(1);
@@ -982,6 +1017,7 @@ module ivf_tb;
     u_tap.load_ir(IR_SCAN_MODE);
     u_tap.check_bypass("SCAN_MODE");
     repeat (200) @(posedge clk);
+    scan_mode_clocking();
     u_tap.load_ir(IR_IDCODE);
     u_tap.check_idcode("after SCAN_MODE");
     core_reset(16);
@@ -1035,6 +1071,7 @@ module ivf_tb;
     end else if (test == "csr") begin
       test_csr();
     end else if (test == "mixed") begin
+      watchdog_cycles = 120000;
       test_mixed();
     end else if (test == "tap_bist") begin
       watchdog_cycles = 120000;

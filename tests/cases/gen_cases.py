@@ -402,7 +402,47 @@ def expand(seed):
         case.decoy(number, 20)
     case.job(Job(tag(rng), Query(queries[0], k=20, nprobe=8, terms=TERMS_A), Query(queries[1], k=20, nprobe=8, terms=TERMS_B)))
     cases.append(case.finish())
+
+    # one query exactly at the expansion threshold after the first list, then one entry short of it
+    for chosen in (1, 0):
+        for short in (0, 1):
+            cases.append(threshold(file, chosen, short))
     return cases
+
+
+def threshold(file, chosen, short):
+    """Both queries share one ranking, and S = 160 and L_out = 160 when the first list ends.
+    The chosen query (k = 100) is then satisfied by exactly 50 passing entries and wants a
+    third list with 49. Quarter 0 holds 34 of them, so partition 0 reports more than 32."""
+    rng = file.rng
+    case = file.case()
+    query = random_vector(rng)
+    numbers = rng.sample(range(2048), 5)
+    case.centroid_table([(number, at_distance(rng, query, 3000 * (rank + 1))) for rank, number in enumerate(numbers)])
+
+    def made(count, passing):
+        entries = []
+        for index in range(count):
+            flags = [rng.random() < 0.6, rng.random() < 0.6]
+            flags[chosen] = index in passing
+            attr0, attr1 = attributes(rng, *flags)
+            entries.append(Entry(rng.getrandbits(32), attr0, attr1, random_vector(rng)))
+        return entries
+
+    quarter0 = rng.sample(range(0, 160, 4), 34)
+    others = rng.sample([index for index in range(160) if index % 4], 16 - short)
+    case.add_list(numbers[0], made(160, set(quarter0 + others)))
+    case.add_list(numbers[1], made(160, set(rng.sample(range(160), 60))))
+    case.add_list(numbers[2], made(100, set(rng.sample(range(100), 40))))
+    case.decoy(numbers[3], 50)
+    case.decoy(numbers[4], 50)
+    ks = [20, 20]
+    ks[chosen] = 100
+    result = case.job(Job(tag(rng), Query(query, k=ks[0], nprobe=1, terms=TERMS_A),
+                          Query(query, k=ks[1], nprobe=1, terms=TERMS_B)))
+    if len(result.descriptors) != 3 + short:
+        raise ValueError(f"threshold case {case.number}: {len(result.descriptors)} descriptors")
+    return case.finish()
 
 
 def limits(seed):
@@ -575,7 +615,68 @@ def mixed(seed):
             b = Query(vectors[1], k=rng.randint(1, 40), nprobe=rng.randint(1, 4), terms=terms_b)
             case.job(Job(tag(rng), a, b))
         cases.append(case.finish())
+
+    # terms of every kind around two target attributes, and k large enough to return every passing entry
+    for _ in range(2):
+        case = file.case()
+        targets = [rng.getrandbits(32), rng.getrandbits(32)]
+        jobs = [[target_terms(rng, targets), target_terms(rng, targets)] for _ in range(8)]
+        terms = [term for pair in jobs for query in pair for term in query]
+        numbers = rng.sample(range(2048), 10)
+        case.centroid_table([(number, random_vector(rng)) for number in numbers])
+        for number in numbers:
+            made = []
+            for _ in range(rng.randint(12, 40)):
+                word = rng.randrange(3)
+                attr0 = near_target(rng, targets[0], terms, 0) if word != 1 else targets[0]
+                attr1 = near_target(rng, targets[1], terms, 1) if word != 0 else targets[1]
+                made.append(Entry(rng.getrandbits(32), attr0, attr1, random_vector(rng)))
+            case.add_list(number, made)
+        for terms_a, terms_b in jobs:
+            a = Query(random_vector(rng), k=256, nprobe=rng.randint(1, 4), terms=terms_a)
+            b = Query(random_vector(rng), k=256, nprobe=rng.randint(1, 4), terms=terms_b)
+            result = case.job(Job(tag(rng), a, b))
+            if max(result.passed) > 256:
+                raise ValueError(f"mixed case {case.number}: {result.passed} entries passed, more than k")
+        cases.append(case.finish())
     return cases
+
+
+def spread(rng):
+    return rng.getrandbits(32) >> rng.randrange(33)
+
+
+def target_terms(rng, targets):
+    """Terms of every kind that the target attributes pass, with fields over all 32 bits."""
+    terms = []
+    for _ in range(TERMS):
+        kind = rng.choice([0, 1, 1, 1, 2, 2, 2, 3])
+        select = rng.randrange(2)
+        target = targets[select]
+        lo = rng.getrandbits(32)
+        hi = rng.getrandbits(32)
+        if kind == TERM_RANGE:
+            lo = max(0, target - spread(rng))
+            hi = min(0xFFFF_FFFF, target + spread(rng))
+        if kind == TERM_MASKED:
+            hi = rng.getrandbits(32) & rng.getrandbits(32) & (rng.getrandbits(32) if rng.random() < 0.5 else 0xFFFF_FFFF)
+            lo = (target & hi) | (lo & ~hi & 0xFFFF_FFFF)
+        terms.append(Term(kind, select, lo, hi))
+    return terms
+
+
+def near_target(rng, target, terms, select):
+    """The target, a range bound or one step from it, or the target with one or two bits flipped."""
+    roll = rng.random()
+    if roll < 0.3:
+        return target
+    ranges = [term for term in terms if term.kind == TERM_RANGE and term.select == select]
+    if roll < 0.5 and ranges:
+        term = rng.choice(ranges)
+        return (rng.choice([term.lo, term.hi]) + rng.choice([-1, 0, 0, 1])) & 0xFFFF_FFFF
+    for _ in range(rng.choice([1, 1, 2])):
+        target ^= 1 << rng.randrange(32)
+    return target
 
 
 RUNS = {
