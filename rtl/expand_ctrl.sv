@@ -175,7 +175,7 @@ module expand_ctrl
   logic [1:0]                 below;          // P_q x (S + L_out) < k_q x S
   logic [1:0]                 want;
   logic                       chosen;
-  logic                       quiet;
+  logic                       quiet;          // registered, partitions and heaps a cycle ago
   logic                       quiet_seen;
 
   // MULTIPLIERS
@@ -346,7 +346,6 @@ module expand_ctrl
   end
 
   assign chosen = turn ? want[1] : !want[0];
-  assign quiet = &part_empty && &hp_idle;
 
   // SEQUENCER
   always_ff @(posedge clk) begin
@@ -375,6 +374,7 @@ module expand_ctrl
       mul_run <= 1'b0;
       mul_query <= 1'b0;
       below <= '0;
+      quiet <= 1'b0;
       quiet_seen <= 1'b0;
       ctl_load <= 1'b0;
       rk_start <= '0;
@@ -404,6 +404,7 @@ module expand_ctrl
       ev_range <= 1'b0;
       ev_cent_range <= 1'b0;
       xfer_push <= 1'b0;
+      quiet <= state == DRAIN && &part_empty && &hp_idle;
       quiet_seen <= state == DRAIN && quiet;
 
       // descriptor handshake, shared by the centroid table and the lists
@@ -578,6 +579,9 @@ module expand_ctrl
         end
 
         // Candidates of the last group may still sit in registers ahead of the heaps.
+        // The heaps' idle is combinational, so it is registered with part_empty and
+        // the end is taken once both have held on 2 consecutive DRAIN cycles. The
+        // result phase therefore starts a cycle later than a test on the flags direct.
         DRAIN: begin
           if (quiet && quiet_seen) begin
             slot_free <= 1'b1;

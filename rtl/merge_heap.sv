@@ -98,8 +98,10 @@ module merge_heap
   endfunction
 
   // STATE
-  logic [3:0][CAND_W-1:0]  buf_head;
-  logic [3:0][CAND_W-1:0]  buf_tail;
+  logic [3:0][CAND_W-1:0]  buf_first;
+  logic [3:0][CAND_W-1:0]  buf_second;
+  logic [3:0]              buf_write;        // entry that the next arrival fills
+  logic [3:0]              buf_read;         // entry at the head
   logic [3:0][1:0]         buf_count;
   logic [1:0]              rr;               // partition with first claim
   logic                    x_valid;          // candidate under decision
@@ -145,6 +147,9 @@ module merge_heap
   logic                    out_valid_q;
   cand_t                   out_data_q;
   logic                    out_last_q;
+  logic                    skid_valid;
+  cand_t                   skid_data;
+  logic                    skid_last;
 
   // SRAM PORT
   logic                    ram_ce;
@@ -185,6 +190,8 @@ module merge_heap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buf_count <= '0;
+      buf_write <= '0;
+      buf_read <= '0;
       rr <= '0;
       x_valid <= 1'b0;
       y_valid <= 1'b0;
@@ -192,6 +199,8 @@ module merge_heap
     end else begin
       for (int part = 0; part < 4; part++) begin
         buf_count[part] <= buf_count[part] + {1'b0, cand_valid[part]} - {1'b0, grant[part]};
+        buf_write[part] <= buf_write[part] ^ cand_valid[part];
+        buf_read[part] <= buf_read[part] ^ grant[part];
       end
       cand_credit <= grant;
       if (|grant) begin
@@ -205,24 +214,24 @@ module merge_heap
   end
 
   // entries
+  // An arrival is written by its own pointer, so the grant never reaches the
+  // write enables of the buffer entries.
   cand_t                   pop_data;
 
   always_comb begin
     pop_data = '0;
     for (int part = 0; part < 4; part++) begin
-      pop_data = pop_data | ({CAND_W{grant[part]}} & buf_head[part]);
+      pop_data = pop_data | ({CAND_W{grant[part]}} & (buf_read[part] ? buf_second[part] : buf_first[part]));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      if (cand_valid[part] && buf_count[part] - {1'b0, grant[part]} == 2'd0) begin
-        buf_head[part] <= cand_data[part];
-      end else if (grant[part]) begin
-        buf_head[part] <= buf_tail[part];
+      if (cand_valid[part] && !buf_write[part]) begin
+        buf_first[part] <= cand_data[part];
       end
-      if (cand_valid[part] && buf_count[part] - {1'b0, grant[part]} != 2'd0) begin
-        buf_tail[part] <= cand_data[part];
+      if (cand_valid[part] && buf_write[part]) begin
+        buf_second[part] <= cand_data[part];
       end
     end
     if ((!x_valid || x_take) && (y_valid || |grant)) begin
@@ -420,9 +429,8 @@ module merge_heap
   logic                    full_d;
   logic [DIST_W-1:0]       kth_d;
   logic                    sort_after_build_d;
-  logic                    out_valid_d;
-  cand_t                   out_data_d;
-  logic                    out_last_d;
+  logic                    push;             // the drain sends kid_value
+  logic                    push_last;
   logic                    step_done;
   logic                    fetch_kids;
   logic                    fetch_walk_row;
@@ -484,9 +492,8 @@ module merge_heap
     full_d = full;
     kth_d = kth_q;
     sort_after_build_d = sort_after_build;
-    out_valid_d = out_valid_q && !out_ready;
-    out_data_d = out_data_q;
-    out_last_d = out_last_q;
+    push = 1'b0;
+    push_last = walk == held_q - 9'd1;
     step_done = 1'b0;
     fetch_kids = 1'b0;
     fetch_walk_row = 1'b0;
@@ -573,12 +580,10 @@ module merge_heap
           if (op == OP_STREAM) begin
             if (!walk_resident) begin
               fetch_walk_row = 1'b1;
-            end else if (!out_valid_q || out_ready) begin
-              out_valid_d = 1'b1;
-              out_data_d = kid_value;
-              out_last_d = walk == held_q - 9'd1;
+            end else if (!skid_valid) begin
+              push = 1'b1;
               walk_d = walk + 9'd1;
-              if (walk == held_q - 9'd1) begin
+              if (push_last) begin
                 op_d = OP_IDLE;
               end
             end
@@ -727,9 +732,6 @@ module merge_heap
       cap_valid <= 1'b0;
       cap_odd <= 1'b0;
       sort_after_build <= 1'b0;
-      out_valid_q <= 1'b0;
-      out_data_q <= '0;
-      out_last_q <= 1'b0;
     end else begin
       full <= full_d;
       held_q <= held_d;
@@ -752,9 +754,6 @@ module merge_heap
       cap_valid <= cap_valid_d;
       cap_odd <= cap_odd_d;
       sort_after_build <= sort_after_build_d;
-      out_valid_q <= out_valid_d;
-      out_data_q <= out_data_d;
-      out_last_q <= out_last_d;
     end
   end
 
@@ -864,10 +863,35 @@ module merge_heap
     .bist_status(bist_status)
   );
 
+  // OUTPUT REGISTER AND SKID
+  // The drain sends only while the skid is empty, so out_ready reaches these
+  // registers and not the walk. A stalled output parks one entry in the skid.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      out_valid_q <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!out_valid_q || out_ready) begin
+      out_valid_q <= skid_valid || push;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_valid_q || out_ready) begin
+      out_data_q <= skid_valid ? skid_data : kid_value;
+      out_last_q <= skid_valid ? skid_last : push_last;
+    end else if (push) begin
+      skid_data <= kid_value;
+      skid_last <= push_last;
+    end
+  end
+
   // OUTPUTS
   assign kth = kth_q;
   assign held = held_q;
-  assign idle = !(|cand_valid) && !(|request) && !x_valid && !y_valid && op == OP_IDLE && !out_valid_q;
+  assign idle = !(|cand_valid) && !(|request) && !x_valid && !y_valid && op == OP_IDLE && !out_valid_q && !skid_valid;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign out_last = out_last_q;
@@ -882,6 +906,7 @@ module merge_heap
       end
       assert (!(drain && !idle));
       assert (!(cap_valid && (node1_en || node2_en)));
+      assert (!(push && skid_valid));
     end
   end
 

@@ -226,11 +226,51 @@ module qry_ingress
 
   // STREAM READY
   // A beat is taken only when beat_data is free, and a header only when a slot is.
+  // The next ready is worked out for each value of qry_tvalid and qry_tlast and
+  // picked by the two ports last, because they arrive late in the cycle.
+  logic                       row_wait;
+  logic [2:0]                 held_left;
+
+  assign row_wait = row_due && !issue;
+  assign held_left = held - 3'(slot_free);
+
+  function automatic logic ready_after(input logic beat, input logic last, input logic dropping,
+                                       input logic first, input logic final_one, input logic [2:0] count);
+    logic fresh;
+    logic ends;
+    logic rows;
+    logic closes;
+    logic discard;
+    fresh = beat && !dropping;
+    ends = fresh && (last || final_one);
+    rows = fresh && !first && last == final_one;
+    closes = fresh ? ends : first;
+    discard = beat && dropping ? !last : ends ? !last : dropping;
+    ready_after = !rows && !(closes && !discard && count + 3'(fresh && last && final_one) == 3'd4);
+  endfunction
+
+  logic                       ready_idle;
+  logic                       ready_beat;
+  logic                       ready_last;
+  logic                       ready_next;
+
+  assign ready_idle = !row_wait && ready_after(1'b0, 1'b0, discarding, header_beat, final_beat, held_left);
+  assign ready_beat = !row_wait && ready_after(qry_tready, 1'b0, discarding, header_beat, final_beat, held_left);
+  assign ready_last = !row_wait && ready_after(qry_tready, 1'b1, discarding, header_beat, final_beat, held_left);
+  assign ready_next = qry_tvalid ? (qry_tlast ? ready_last : ready_beat) : ready_idle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       qry_tready <= 1'b0;
     end else begin
-      qry_tready <= !row_next && !(job_beat_next == '0 && !discarding_next && held_next == 3'd4);
+      qry_tready <= ready_next;
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (ready_next == (!row_next && !(job_beat_next == '0 && !discarding_next && held_next == 3'd4)));
     end
   end
 

@@ -37,6 +37,8 @@ module res_egress
   state_t            state;
   logic              part;           // 0 A, 1 B
   logic [K_W-1:0]    remaining;      // results not yet taken from the heap
+  logic              remaining_zero;
+  logic              remaining_one;
   logic              have_first;
   logic [CAND_W-1:0] first;
 
@@ -47,8 +49,10 @@ module res_egress
   logic [127:0]      header;
 
   // Entries are taken only into an empty output register, so in_ready does not depend on res_tready.
+  // The counter's end values are kept as flags, so in_ready, which reaches deep into
+  // the heaps, is a few gates from registers.
   assign beat_free = !res_tvalid;
-  assign take_allowed = state == BODY && remaining != '0 && (beat_free || (!have_first && remaining != K_W'(1)));
+  assign take_allowed = state == BODY && !remaining_zero && (beat_free || (!have_first && !remaining_one));
   assign in_ready[0] = take_allowed && !part;
   assign in_ready[1] = take_allowed && part;
   assign take = in_valid[part] && take_allowed;
@@ -106,9 +110,9 @@ module res_egress
             if (have_first) begin
               res_tdata <= {result_half(entry), result_half(first)};
               res_tvalid <= 1'b1;
-              res_tlast <= part && remaining == K_W'(1);
+              res_tlast <= part && remaining_one;
               have_first <= 1'b0;
-            end else if (remaining == K_W'(1)) begin
+            end else if (remaining_one) begin
               res_tdata <= {64'b0, result_half(entry)};
               res_tvalid <= 1'b1;
               res_tlast <= part;
@@ -116,10 +120,10 @@ module res_egress
               first <= entry;
               have_first <= 1'b1;
             end
-            if (part && remaining == K_W'(1)) begin
+            if (part && remaining_one) begin
               state <= LAST;
             end
-          end else if (remaining == '0) begin
+          end else if (remaining_zero) begin
             part <= 1'b1;
             state <= HEADER;
           end
@@ -135,8 +139,26 @@ module res_egress
     end
   end
 
+  // REMAINING FLAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remaining_zero <= 1'b1;
+      remaining_one <= 1'b0;
+    end else if (state == HEADER && beat_free) begin
+      remaining_zero <= held[part] == '0;
+      remaining_one <= held[part] == K_W'(1);
+    end else if (state == BODY && take) begin
+      remaining_zero <= remaining_one;
+      remaining_one <= remaining == K_W'(2);
+    end
+  end
+
   // CHECKS
   always @(posedge clk) begin
+    if (rst_n) begin
+      assert (remaining_zero == (remaining == '0));
+      assert (remaining_one == (remaining == K_W'(1)));
+    end
     if (rst_n && take) begin
       assert (in_last[part] == (remaining == K_W'(1)));
     end
