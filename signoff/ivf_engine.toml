@@ -3,7 +3,7 @@ design = "designs/ivf_engine.json"
 patience = 4
 
 [files]
-synth = "build/flow/ivf_engine/results/asap7/ivf_engine/base/1_synth.v"
+synth = "build/flow/ivf_engine/results/asap7/ivf_engine/base/1_2_yosys.v"
 odb = "build/flow/ivf_engine/results/asap7/ivf_engine/base/6_final.odb"
 gds = "build/flow/ivf_engine/results/asap7/ivf_engine/base/6_final.gds"
 
@@ -29,7 +29,7 @@ sdc = ["constraints/ivf_engine.sdc"]
 name = "ivf_part"
 lef = "build/flow/ivf_part/results/asap7/ivf_part/base/ivf_part.lef"
 gds = "build/flow/ivf_part/results/asap7/ivf_part/base/6_final.gds"
-lib = { slow = "build/flow/ivf_part/results/asap7/ivf_part/base/ivf_part_slow.lib", fast = "build/flow/ivf_part/results/asap7/ivf_part/base/ivf_part_fast.lib" }
+lib = { slow = "build/flow/ivf_part/results/asap7/ivf_part/base/ivf_part_slow.lib", typical = "build/flow/ivf_part/results/asap7/ivf_part/base/ivf_part_typ.lib", fast = "build/flow/ivf_part/results/asap7/ivf_part/base/ivf_part_fast.lib" }
 
 # MEMORIES
 [[macro]]

@@ -2,7 +2,7 @@ include = "signoff/ivf_part.limits.toml"
 design = "designs/ivf_part.json"
 
 [files]
-synth = "build/flow/ivf_part/results/asap7/ivf_part/base/1_synth.v"
+synth = "build/flow/ivf_part/results/asap7/ivf_part/base/1_2_yosys.v"
 odb = "build/flow/ivf_part/results/asap7/ivf_part/base/6_final.odb"
 gds = "build/flow/ivf_part/results/asap7/ivf_part/base/6_final.gds"
 
@@ -22,6 +22,26 @@ sdc = ["constraints/ivf_part.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/ivf_part.sdc"]
+
+# BOUNDARY BUDGETS
+# Every partition input goes to a register at its edge and every output leaves
+# one, so the top's side of a boundary path gets 60% of the period.
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 # MACROS
 [[macro]]

@@ -1,0 +1,108 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# The platform resets DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin. SDF* stays usable, so that the resizer can size
+# the scan flops that replace DFFHQN after the floorplan.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# PARTITION
+PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ivf_part/config.mk WORK_HOME=$(CURDIR)/build/flow/ivf_part
+PART_RESULTS = build/flow/ivf_part/results/asap7/ivf_part/base
+
+.PHONY: part-synth part-floorplan part-place part-check
+part-synth:
+	$(PART) synth
+
+part-floorplan:
+	$(PART) floorplan
+
+part-place:
+	$(PART) place
+
+part-check: part-place
+	LEVEL=ivf_part ODB=$(PART_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+
+# Abstract for the top, from the placed partition. Each Liberty view is
+# written in a session of its own, because with both corners loaded the fast
+# view gets the slow clock-to-output.
+$(PART_RESULTS)/3_place.odb: FORCE
+	$(PART) place
+
+$(PART_RESULTS)/ivf_part.lef: $(PART_RESULTS)/3_place.odb
+	$(PART) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(PART) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ
+	$(PART) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+
+# TOP
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ivf_engine/config.mk WORK_HOME=$(CURDIR)/build/flow/ivf_engine
+TOP_RESULTS = build/flow/ivf_engine/results/asap7/ivf_engine/base
+
+.PHONY: top-synth top-floorplan top-place top-check
+top-synth: $(PART_RESULTS)/ivf_part.lef
+	$(TOP) synth
+
+top-floorplan: $(PART_RESULTS)/ivf_part.lef
+	$(TOP) floorplan
+
+top-place: $(PART_RESULTS)/ivf_part.lef
+	$(TOP) place
+
+top-check: top-place
+	LEVEL=ivf_engine ODB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+
+# STAGE GATE
+# A stage fails on an open supply pin, a misplaced macro, an SDC name that
+# matches nothing or an unconstrained endpoint.
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS = $(shell ls $(NLDM)/*_SS_*.lib* | grep -v -e SRAM -e FAKE -e 250407)
+PART_GATE_LIBS = $(SS_LIBS) $(NLDM)/fakeram7_64x256.lib $(NLDM)/fakeram_256x64.lib
+
+.PHONY: part-gp part-gate
+part-gp:
+	$(PART) $(CURDIR)/$(PART_RESULTS)/3_3_place_gp.odb
+
+part-gate: part-gp
+	LEVEL=ivf_part ODB=$(PART_RESULTS)/3_3_place_gp.odb SDC=constraints/ivf_part.sdc LIBS='$(PART_GATE_LIBS)' \
+	  openroad -exit -no_init -threads 1 flow/check_stage.tcl
+	$(PART) place
+	LEVEL=ivf_part ODB=$(PART_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+
+TOP_GATE_LIBS = $(SS_LIBS) $(NLDM)/fakeram7_64x256.lib $(NLDM)/fakeram7_128x64.lib $(NLDM)/fakeram7_2048x39.lib $(PART_RESULTS)/ivf_part_slow.lib
+
+.PHONY: top-gate
+top-gate:
+	LEVEL=ivf_engine ODB=$(TOP_RESULTS)/3_3_place_gp.odb SDC=constraints/ivf_engine.sdc LIBS='$(TOP_GATE_LIBS)' \
+	  openroad -exit -no_init -threads 1 flow/check_stage.tcl
+
+# BOTH LEVELS
+.PHONY: place ci-flow
+place: part-place top-place
+
+ci-flow: part-gate
+
+# CI
+# The function checks and the layout checks run side by side: signoff takes
+# eight threads, the flow the rest.
+SIGNOFF_JOBS ?= 4
+CI_OUT = build/ci
+
+.PHONY: ci ci-function ci-layout
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	python3 -m unittest discover -s model
+	$(MAKE) --no-print-directory -f tb/bench.mk xcheck XCHECK_BUILD=$(CI_OUT)/xcheck
+	signoff run signoff/ivf_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/engine
+	signoff run signoff/ivf_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/part
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow NUM_CORES=6
+	signoff run signoff/ivf_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb -j 2 --out $(CI_OUT)/part_early
+	$(MAKE) --no-print-directory top-synth NUM_CORES=6
+	signoff run signoff/ivf_engine.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 2 --out $(CI_OUT)/engine_early
+
+FORCE:

@@ -1,0 +1,81 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ivf_engine
+export DESIGN_NICKNAME = ivf_engine
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export PROJECT_FLOW = $(PROJECT_DIR)/flow
+LEVEL_DIR = $(PROJECT_FLOW)/ivf_engine
+PART_VIEWS = $(PROJECT_DIR)/build/flow/ivf_part/results/asap7/ivf_part/base
+
+# SOURCES
+# The partition is a black box here, taken from its abstract's Liberty view.
+# Its own top file is left out, and so is its candidate queue wrapper, whose
+# SRAM has no view at this level.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/ivf_pkg.sv $(filter-out %/ivf_pkg.sv %/ivf_part.sv %/ram_256x64.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/ivf_engine.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# MACROS
+SRAMS = fakeram7_128x64 fakeram7_2048x39 fakeram7_64x256
+SRAM_LIBS = $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PART_VIEWS)/ivf_part.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PART_VIEWS)/ivf_part_slow.lib
+
+# CORNERS
+# Each corner reads the partition's view for that corner, written in a
+# session of its own.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_VIEWS)/ivf_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_VIEWS)/ivf_part_fast.lib
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(PROJECT_FLOW)/lib/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 833.3
+
+# Synthesis maps to LVT and RVT only. Mapped for delay, it made 37% of the
+# partition's cells SLVT against a limit of 35%, so SLVT is left to timing
+# repair, which swaps cells on failing paths alone.
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
+
+# FLOORPLAN
+# The outline is sized from the partition's abstract in outline.tcl.
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/lib/scan_swap.tcl
+export SCAN_EXCLUDE = u_tap/* u_csr/u_div/u_ff
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# Buffer removal before placement must keep the cells that the constraints name.
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/keep_cells.tcl
+
+# Buffers from placement repair need their supply pins joined.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/lib/connect_supplies.tcl
+
+# SCAN
+# Chains are stitched by placement once the cells have moved to their places.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/lib/post_global_place.tcl
+export SCAN_CHAINS = 32
+export SCAN_CHAIN_MAP = $(RESULTS_DIR)/ivf_engine_chains.csv
+export SCAN_PARTITION_MAP = $(PART_VIEWS)/ivf_part_chains.csv
+
+# CLOCK TREE
+# Port budgets follow the tree, so the constraints are read again once it is
+# built and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 15
