@@ -1,0 +1,68 @@
+Top placement
+=============
+
+``make top-place`` at eight threads. The die is 524.9 x 262.4 um (2:1),
+sized from the partition's abstract. The four partitions stand along the
+north edge with 10 um channels, the directory on the south edge east of
+centre facing west, the heaps and rankers at the centre. ``check_floorplan``
+passes on both runs.
+
+``top-place-1`` missed by 219 ps, with 1,627 failing endpoints (u_heap_b
+1,013, u_heap_a 443, u_expand 82, u_csr 72, u_qry 17). The worst path ran
+from a heap's input buffer count through the heap's combinational idle into
+expand_ctrl and a 33-fanout enable::
+
+    Startpoint: u_heap_b/buf_count[7]$_SDFF_PN0_
+    Endpoint: u_expand/res_tag[10]$_SDFFE_PN0P_
+        33   23.0  116.6  900.8 ^ u_expand/place15426/Y (BUFx3_ASAP7_75t_L)
+                     -219.4   slack (VIOLATED)
+
+The next ran from res_egress's ready into the heap's drain walk (-188 ps).
+We registered the heap's idle in expand_ctrl (the end of the list phase must
+hold for two cycles, so it is seen one cycle later), put a one-entry skid at
+the heap's output so that the ready stops at its output registers, gave the
+heap's input buffers fixed entries with write and read pointers, and
+precomputed ``qry_tready``.
+
+``top-place-2`` stitched 32 chains of 723 or 724 registers through both
+levels with 82 lockup latches (spread 0.14%, ``flow/check_chains.py``). It
+still misses by 203 ps. The failing endpoints are now almost all in the
+heaps (u_heap_b 750, u_heap_a 717), at ``x_data``: the round-robin grant over
+the four input buffers drives a 58-fanout select into the 55-bit multiplexer
+in the same cycle::
+
+    Startpoint: u_heap_b/buf_count[5]$_SDFF_PN0_
+    Endpoint: u_heap_b/x_data[6]$_DFFE_PP_
+        58   43.2  573.6 v u_heap_b/place16227/Y (BUFx5_ASAP7_75t_L)
+                     -203.2   slack (VIOLATED)
+
+The fix is to register the grant a cycle ahead from the buffers' next-state
+occupancy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-place-1``
+     - ``top-place-2``
+   * - WNS (ps)
+     - -219
+     - -203
+   * - TNS (ns)
+     - -45.4
+     - -52.7
+   * - failing endpoints
+     - 1,627
+     - 1,489
+   * - cells
+     - 56,402
+     - 57,116
+   * - SLVT share
+     - 0%
+     - 0%
+
+``signoff run signoff/ivf_engine.toml --early`` on ``top-place-2`` passes
+lock, placement, constrained, exceptions and sdc in every mode. The stage
+gate (``flow/check_stage.tcl``) passes. It was seen to fail on a copy with
+overlapping macros, on constraints naming a missing port, and on
+constraints with no port delays.

@@ -1,0 +1,76 @@
+# Kolding-IVFscan
+
+Kolding-IVFscan is the filtered IVF scan engine of one HBM3E channel of a
+vector search accelerator, in ASAP7 at 1.2 GHz. It takes a query pair from
+the NoC, ranks the index's centroids for both queries, fetches the nearest
+lists by descriptor, scores every entry against both queries in four
+identical hardened partitions and returns each query's k nearest entries that
+pass its attribute terms. It has full scan, an IEEE 1149.1 TAP and at-speed
+March C- BIST over its 13 SRAMs.
+
+![Placed engine: four partitions along the north edge, the list directory on the south edge, heaps and rankers at the centre](runs/ivf_engine_place.png)
+
+The design is **not signed off**. This release is the trial netlist: RTL,
+testbench, reference model, constraints by mode and the flow through
+placement at both levels. Routing, clock trees, the power analysis and the
+full sign-off run are the next work.
+
+## Targets and results
+
+Figures come from the runs named in `runs/runs.rst`. Timing is placement
+only: ideal clocks, no timing repair, 5% derate, 25 ps uncertainty, SS
+corner. Paths through the SRAMs rest on their typical-only Liberty and are
+estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, partition | 833.3 ps at SS | WNS +30.8 ps, TNS 0 after placement | `part-place-2` |
+| core clock, top | 833.3 ps at SS | WNS -203 ps after placement (heap input select) | `top-place-2` |
+| throughput | at most 2250 cycles per 1000 entry slots | 2250.0 (workload and all-pass runs, no stall) | bench |
+| partition cells | 26,000 planned | 25,870 at `TERMS` = 8 | `first-synthesis` |
+| top cells | 17,000 planned | 53,855 (48,732 logic cells) | `first-synthesis`, signoff `size` |
+| partition utilization | 54% | 53.4% of the core at synthesis, 55% placed | `part-place-2` |
+| outline | 2:1, partitions along the north edge | 524.9 x 262.4 um, channels 10 um | `top-place-2` |
+| SLVT share | at most 35% | 0% (synthesis maps LVT and RVT) | `check_floorplan` |
+| scan | 32 chains within 2%, lockup latches | 32 chains of 723 or 724, 82 lockup latches | `top-place-2` |
+| BIST | all 13 pass, first failing address | pass in RTL simulation; stuck-at found at its address | bench |
+| insertion delay, skew | 595 ps, 100 ps | not measured, no clock tree yet | |
+| IR drop | 1.8% top, 0.6% partition | not run | |
+| modes | func, shift, capture, bist closed | constraints written and read by `signoff --early` only | |
+
+## Status
+
+Closed in this release:
+
+- specification (`doc/plan.rst`), interface (`doc/interface.rst`) and design
+  review table (`doc/design_review.rst`);
+- reference model (`model/`) with its self-test;
+- every RTL unit at full size, `TERMS` = 8;
+- the self-checking testbench, 12 runs in about 5 s, passing on the RTL, with
+  mutants (30 of 30 and 19 of 20 caught) and coverage (99.6% of lines, 98.4%
+  of branches);
+- the four-state Icarus check and the scan shift simulation;
+- the flow through placement at both levels, with scan swap, stitching and
+  the floorplan, scan and stage checks.
+
+Open, each listed in `signoff/pending`:
+
+- placed setup of the top misses the 5% target (-203 ps, run `top-place-2`);
+- clock trees, routing, GDS, views of the routed partition, gate-level
+  simulation, power, IR drop, DRC and LVS;
+- the top has 3.2 times the planned cells (see the plan, Budgets);
+- the locked `cells` figures are twice the specification's estimates.
+
+## Use
+
+The project needs the `signoff` command (the sign-off), OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5,
+Icarus Verilog 13 and Python 3.
+
+    bash .ci/run            # the test command: model, benches, mutants, flow through placement, early checks
+    make -f tb/bench.mk bench
+    make -f tb/bench.mk xcheck
+    make part-place top-place
+    signoff run signoff/ivf_engine.toml --only lock,design,bench
+
+Build products go to `build/`, which may be a link to a cache folder.
