@@ -77,6 +77,27 @@ top-gate:
 	LEVEL=ivf_engine ODB=$(TOP_RESULTS)/3_3_place_gp.odb SDC=constraints/ivf_engine.sdc LIBS='$(TOP_GATE_LIBS)' \
 	  openroad -exit -no_init -threads 1 flow/check_stage.tcl
 
+# SCAN
+# The chain check and the shift simulation read the placed databases until
+# the levels are routed.
+SCAN_OUT = build/scan
+TOP_SCAN_EXCLUDE = --exclude 'u_tap/*' --exclude u_csr/u_div/u_ff
+
+.PHONY: scan-check scan-shift
+scan-check:
+	python3 flow/check_chains.py --map $(PART_RESULTS)/ivf_part_chains.csv --chains 8 $(PART_RESULTS)/3_place.odb
+	python3 flow/check_chains.py --map $(TOP_RESULTS)/ivf_engine_chains.csv --chains 32 $(TOP_SCAN_EXCLUDE) \
+	  $(TOP_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.odb
+
+scan-shift:
+	mkdir -p $(SCAN_OUT)
+	ODB=$(PART_RESULTS)/3_place.odb NETLIST=$(SCAN_OUT)/ivf_part.v openroad -exit -no_init flow/write_netlist.tcl
+	ODB=$(TOP_RESULTS)/3_place.odb NETLIST=$(SCAN_OUT)/ivf_engine.v openroad -exit -no_init flow/write_netlist.tcl
+	python3 tests/scan_shift/run_shift.py --level part --map $(PART_RESULTS)/ivf_part_chains.csv \
+	  --out $(SCAN_OUT)/shift_part $(SCAN_OUT)/ivf_part.v
+	python3 tests/scan_shift/run_shift.py --level engine --map $(TOP_RESULTS)/ivf_engine_chains.csv \
+	  --out $(SCAN_OUT)/shift_engine $(SCAN_OUT)/ivf_engine.v $(SCAN_OUT)/ivf_part.v
+
 # BOTH LEVELS
 .PHONY: place ci-flow
 place: part-place top-place

@@ -53,7 +53,8 @@ those edges.
        do the same
 
 Both functional resets are asynchronous at the pins and pass two-register
-synchronizers. Inside, every register uses a synchronous reset.
+synchronizers. Inside, every control register has a synchronous reset, and
+datapath registers that a valid qualifies have none.
 
 * A core reset clears every job, slot, ranking, heap, ring and stream state.
   The list directory keeps its contents, because it is an SRAM, while the

@@ -229,8 +229,11 @@ source. They are timed and have no synchronizer. ``csr_phase`` is a ``clk``
 register that follows the divider, because the AXI4-Lite master samples it on
 every core edge, and its output budget is 417 ps on ``clk``.
 
-Every functional register has a synchronous reset, because ASAP7's scan flop
-has none. ``rst_n`` and ``lite_rst_n`` pass two-register synchronizers. The
+Every control register has a synchronous reset, because ASAP7's scan flop
+has none. A datapath register that a valid, count or state qualifies has no
+reset at all: in ASAP7 the reset costs an AND gate at each D pin, and it keeps
+synthesis from gating the register's clock. In trial synthesis this took the
+partition from 18,016 to 17,073 cells. ``rst_n`` and ``lite_rst_n`` pass two-register synchronizers. The
 divider is cleared only in the first cycle of a core reset, so ``lite_clk``
 keeps running through it. The AXI4-Lite side is reset by ``lite_rst_n`` or by
 the synchronized core reset and leaves reset two ``lite_clk`` edges after the
