@@ -232,8 +232,9 @@ every core edge, and its output budget is 417 ps on ``clk``.
 Every control register has a synchronous reset, because ASAP7's scan flop
 has none. A datapath register that a valid, count or state qualifies has no
 reset at all: in ASAP7 the reset costs an AND gate at each D pin, and it keeps
-synthesis from gating the register's clock. In trial synthesis this took the
-partition from 18,016 to 17,073 cells. ``rst_n`` and ``lite_rst_n`` pass two-register synchronizers. The
+synthesis from gating the register's clock. A flat trial synthesis of the
+partition at ``TERMS`` = 4 (run record "First synthesis and TERMS") went
+from 18,016 to 17,073 cells. ``rst_n`` and ``lite_rst_n`` pass two-register synchronizers. The
 divider is cleared only in the first cycle of a core reset, so ``lite_clk``
 keeps running through it. The AXI4-Lite side is reset by ``lite_rst_n`` or by
 the synchronized core reset and leaves reset two ``lite_clk`` edges after the

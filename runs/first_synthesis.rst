@@ -36,6 +36,9 @@ from ABC's fan-out mapping.
 An earlier synthesis at ``TERMS`` = 4, before the reset was taken off the
 datapath registers, gave 28,498 cells. The reset cost an AND gate in front of
 most of the partition's 2,466 flops and kept Yosys from gating their clocks.
+A flat trial synthesis of the partition (Yosys, ``synth -flatten``, ABC at
+833 ps with the SS RVT libraries) gave 18,016 cells with the resets and
+17,073 without, and the flops with a reset fell from 2,465 to 223.
 
 The top, synthesized the same way with the partitions as black boxes, gave
 53,666 cells, 10,618 of them buffers. Before the area pass on the heaps and
