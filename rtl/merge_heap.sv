@@ -166,26 +166,35 @@ module merge_heap
   end
 
   // ARBITRATION
-  logic [3:0]              request;
-  logic [1:0]              grant_part;
+  // The buffer for the next pop is chosen a cycle ahead from the next
+  // occupancy, so a pop sees only the registered one-hot select.
+  logic [3:0][1:0]         count_d;
+  logic [3:0]              request_d;
+  logic [1:0]              rr_d;
+  logic [1:0]              pick_d;
+  logic [3:0]              select;           // buffer that a pop takes, one-hot
+  logic [1:0]              select_part;
   logic                    x_take;
   logic [3:0]              grant;
 
+  // A pop needs only a free second register, so the decision on x_data
+  // never reaches the arbiter, the buffers or the credits.
+  assign grant = y_valid ? 4'b0 : select;
+  assign select_part = {select[2] || select[3], select[1] || select[3]};
+
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      request[part] = buf_count[part] != 2'd0;
+      count_d[part] = buf_count[part] + {1'b0, cand_valid[part]} - {1'b0, grant[part]};
+      request_d[part] = count_d[part] != 2'd0;
     end
-    grant_part = rr;
+    rr_d = |grant ? select_part + 2'd1 : rr;
+    pick_d = rr_d;
     for (int offset = 3; offset >= 0; offset--) begin
-      if (request[rr + 2'(offset)]) begin
-        grant_part = rr + 2'(offset);
+      if (request_d[rr_d + 2'(offset)]) begin
+        pick_d = rr_d + 2'(offset);
       end
     end
   end
-
-  // A pop needs only a free second register, so the decision on x_data
-  // never reaches the arbiter, the buffers or the credits.
-  assign grant = (!y_valid && |request) ? 4'(1) << grant_part : 4'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,19 +202,19 @@ module merge_heap
       buf_write <= '0;
       buf_read <= '0;
       rr <= '0;
+      select <= '0;
       x_valid <= 1'b0;
       y_valid <= 1'b0;
       cand_credit <= '0;
     end else begin
+      buf_count <= count_d;
       for (int part = 0; part < 4; part++) begin
-        buf_count[part] <= buf_count[part] + {1'b0, cand_valid[part]} - {1'b0, grant[part]};
         buf_write[part] <= buf_write[part] ^ cand_valid[part];
         buf_read[part] <= buf_read[part] ^ grant[part];
       end
+      rr <= rr_d;
+      select <= |request_d ? 4'(1) << pick_d : 4'b0;
       cand_credit <= grant;
-      if (|grant) begin
-        rr <= grant_part + 2'd1;
-      end
       if (!x_valid || x_take) begin
         x_valid <= y_valid || |grant;
       end
@@ -891,7 +900,7 @@ module merge_heap
   // OUTPUTS
   assign kth = kth_q;
   assign held = held_q;
-  assign idle = !(|cand_valid) && !(|request) && !x_valid && !y_valid && op == OP_IDLE && !out_valid_q && !skid_valid;
+  assign idle = !(|cand_valid) && !(|select) && !x_valid && !y_valid && op == OP_IDLE && !out_valid_q && !skid_valid;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign out_last = out_last_q;
@@ -903,6 +912,7 @@ module merge_heap
       assert (!(writeback && evict_write));
       for (int part = 0; part < 4; part++) begin
         assert (!(cand_valid[part] && buf_count[part] == 2'd2 && !grant[part]));
+        assert (!(grant[part] && buf_count[part] == 2'd0));
       end
       assert (!(drain && !idle));
       assert (!(cap_valid && (node1_en || node2_en)));
