@@ -951,6 +951,10 @@ module ivf_tb;
     u_tap.idle(1);
     mbist_fault(6, "u_part2.u_cq.u_macro", 'h5A, 17, 1'b1);
     mbist_fault(10, "u_dir.u_ram.u_macro", 'h6C3, 38, 1'b0);
+
+    // The stuck-at-0 is placed away from both ends of the array, where only the
+    // up (r1, w0) element reads it back. A paired element that skips its reads passes it.
+    mbist_fault(1, "u_part1.u_qs.u_macro", 'h2B, 200, 1'b0);
   endtask
 
   // Under SCAN_MODE the AXI4-Lite side runs on clk, and rst_n reaches the core
@@ -1026,6 +1030,15 @@ module ivf_tb;
     start_checks();
     u_lite.expect_reg(CSR_ID, ID_VALUE, "ID after SCAN_MODE and a reset");
 
+    // BIST runs after a completed run and after one cut by a core reset
+    mbist_check(-1, 0);
+    core_reset(16);
+    mbist_check(-1, 0);
+    u_tap.load_ir(IR_MBIST_RUN);
+    repeat (5000) @(posedge clk);
+    u_tap.load_ir(IR_IDCODE);
+    core_reset(16);
+    repeat (12) @(posedge clk);
     mbist_check(-1, 0);
     u_tap.pulse_trst(40.0);
     u_tap.idle(1);
@@ -1074,7 +1087,7 @@ module ivf_tb;
       watchdog_cycles = 120000;
       test_mixed();
     end else if (test == "tap_bist") begin
-      watchdog_cycles = 120000;
+      watchdog_cycles = 200000;
       test_tap_bist();
     end else if (test == "bist_fault") begin
       watchdog_cycles = 150000;

@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.formats import (TERM_MASKED, TERM_RANGE, Entry, Job, Query, Term, pack_descriptor, pack_job,
+from model.formats import (QUARTERS, TERM_MASKED, TERM_RANGE, Entry, Job, Query, Term, pack_descriptor, pack_job,
                            transfer_beats)
 from model.ivf_model import EVENT_TLAST, Engine, distance
 
@@ -180,10 +180,12 @@ class Case:
         self.engine.cent_start = start
         self.engine.cent_count = len(entries) if self.fixed_count is None else self.fixed_count
 
-    def add_list(self, number, entries):
+    def add_list(self, number, entries, filler=()):
+        """filler: entries written into the empty quarters of the last group, which the engine must ignore."""
         if entries:
             start = self.file.allocate(transfer_beats(len(entries)))
-            self.engine.write_transfer(start, entries)
+            stored = list(entries) + list(filler)[:-len(entries) % QUARTERS]
+            self.engine.write_transfer(start, stored)
         else:
             start = self.rng.randrange(1 << 26)
         self.engine.directory[number] = (start, len(entries))
@@ -470,6 +472,21 @@ def limits(seed):
         case.job(Job(tag(rng), Query(random_vector(rng), k=8, nprobe=2, terms=TERMS_A),
                      Query(random_vector(rng), k=8, nprobe=2, terms=TERMS_B)))
         cases.append(case.finish())
+
+    # short last groups whose empty quarters hold entries that pass both queries at distance 0
+    case = file.case()
+    numbers = rng.sample(range(2048), 6)
+    case.centroid_table([(number, random_vector(rng)) for number in numbers])
+    queries = [random_vector(rng), random_vector(rng)]
+    for index, number in enumerate(numbers):
+        filler = [Entry(rng.getrandbits(8), *attributes(rng, True, True), queries[quarter % 2])
+                  for quarter in range(QUARTERS - 1)]
+        case.add_list(number, case.entries(4 * rng.randint(0, 3) + index % 3 + 1, 0.7, 0.7), filler)
+    case.job(Job(tag(rng), Query(queries[0], k=256, nprobe=6, terms=TERMS_A),
+                 Query(queries[1], k=256, nprobe=6, terms=TERMS_B)))
+    case.job(Job(tag(rng), Query(queries[1], k=3, nprobe=1, terms=TERMS_B),
+                 Query(queries[0], k=5, nprobe=2, terms=TERMS_A)))
+    cases.append(case.finish())
 
     case = file.case()
     number = rng.randrange(2048)
