@@ -69,3 +69,13 @@ and macros of the level, partitions counted as macros at the top.
      - 
      - 58,825
      - Top placement
+   * - ``top-place-3``
+     - ``ivf_engine``
+     - detailed placement, chains stitched
+     - -130
+     - -18.0
+     - 
+     - 
+     - 
+     - 58,723
+     - Top placement

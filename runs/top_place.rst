@@ -36,8 +36,21 @@ in the same cycle::
         58   43.2  573.6 v u_heap_b/place16227/Y (BUFx5_ASAP7_75t_L)
                      -203.2   slack (VIOLATED)
 
-The fix is to register the grant a cycle ahead from the buffers' next-state
-occupancy.
+We registered the grant a cycle ahead, from the buffers' next-state
+occupancy, so that a pop sees only a registered one-hot select.
+
+``top-place-3`` improved to -130 ps with 982 failing endpoints, all in the
+heaps. The worst path now runs from the heap's state register through the
+decode of the compare operands' sources, a buffer tree of 20, 16 and 12
+loads, the operand multiplexer and the 55-bit comparisons::
+
+    Startpoint: u_heap_b/op[1]$_SDFF_PP0_
+    Endpoint: u_heap_b/less_q[0]$_SDFFE_PP0P_
+        20   33.3   39.1  219.7 v u_heap_b/place17430/Y (BUFx10_ASAP7_75t_L)
+                     -130.0   slack (VIOLATED)
+
+The same cut, a registered operand select computed from the next state, is
+the next step.
 
 .. list-table::
    :header-rows: 1
@@ -45,19 +58,25 @@ occupancy.
    * - figure
      - ``top-place-1``
      - ``top-place-2``
+     - ``top-place-3``
    * - WNS (ps)
      - -219
      - -203
+     - -130
    * - TNS (ns)
      - -45.4
      - -52.7
+     - -18.0
    * - failing endpoints
      - 1,627
      - 1,489
+     - 982
    * - cells
      - 56,402
      - 57,116
+     - 55,837
    * - SLVT share
+     - 0%
      - 0%
      - 0%
 

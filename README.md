@@ -25,14 +25,14 @@ estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 833.3 ps at SS | WNS +30.8 ps, TNS 0 after placement | `part-place-2` |
-| core clock, top | 833.3 ps at SS | WNS -203 ps after placement (heap input select) | `top-place-2` |
+| core clock, top | 833.3 ps at SS | WNS -130 ps, TNS -18.0 ns after placement (heap compare operands) | `top-place-3` |
 | throughput | at most 2250 cycles per 1000 entry slots | 2250.0 (workload and all-pass runs, no stall) | bench |
 | partition cells | 26,000 planned | 25,870 at `TERMS` = 8 | `first-synthesis` |
 | top cells | 17,000 planned | 53,855 (48,732 logic cells) | `first-synthesis`, signoff `size` |
 | partition utilization | 54% | 53.4% of the core at synthesis, 55% placed | `part-place-2` |
-| outline | 2:1, partitions along the north edge | 524.9 x 262.4 um, channels 10 um | `top-place-2` |
+| outline | 2:1, partitions along the north edge | 524.9 x 262.4 um, channels 10 um | `top-place-3` |
 | SLVT share | at most 35% | 0% (synthesis maps LVT and RVT) | `check_floorplan` |
-| scan | 32 chains within 2%, lockup latches | 32 chains of 723 or 724, 82 lockup latches | `top-place-2` |
+| scan | 32 chains within 2%, lockup latches | 32 chains of 723 or 724 (spread 0.14%), 78 lockup latches; every chain shifts in simulation of the placed netlists | `top-place-3` |
 | BIST | all 13 pass, first failing address | pass in RTL simulation; stuck-at found at its address | bench |
 | insertion delay, skew | 595 ps, 100 ps | not measured, no clock tree yet | |
 | IR drop | 1.8% top, 0.6% partition | not run | |
@@ -46,16 +46,16 @@ Closed in this release:
   review table (`doc/design_review.rst`);
 - reference model (`model/`) with its self-test;
 - every RTL unit at full size, `TERMS` = 8;
-- the self-checking testbench, 12 runs in about 5 s, passing on the RTL, with
-  mutants (30 of 30 and 19 of 20 caught) and coverage (99.6% of lines, 98.4%
-  of branches);
+- the self-checking testbench, 12 runs in about 7 s, passing on the RTL, with
+  mutants (engine 30 of 30 and 19 of 20 caught, partition 29 of 30 and 18 of
+  20) and coverage (99.6% of lines, 98.4% of branches);
 - the four-state Icarus check and the scan shift simulation;
 - the flow through placement at both levels, with scan swap, stitching and
   the floorplan, scan and stage checks.
 
 Open, each listed in `signoff/pending`:
 
-- placed setup of the top misses the 5% target (-203 ps, run `top-place-2`);
+- placed setup of the top misses the 5% target (-130 ps, run `top-place-3`);
 - clock trees, routing, GDS, views of the routed partition, gate-level
   simulation, power, IR drop, DRC and LVS;
 - the top has 3.2 times the planned cells (see the plan, Budgets);
