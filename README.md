@@ -61,6 +61,28 @@ Open, each listed in `signoff/pending`:
 - the top has 3.2 times the planned cells (see the plan, Budgets);
 - the locked `cells` figures are twice the specification's estimates.
 
+Known weaknesses, found by probes and by reading the design:
+
+- In zero-delay simulation `lite_clk` rises a few deltas after `clk`, so a
+  `lite_clk` register sees a core value that changed at the same edge one edge
+  early. The event crossing is written to be immune; status bits and the
+  directory answer are not, which gate-level timing resolves but RTL
+  simulation does not show.
+- Four mutants survive because no engine port can show them: a BIST
+  sequencer's reset value (only visible before every macro is done), the
+  query store's load-slot enable (the slot is already stable), a filter flag
+  inverted in its hold path, and a ranker's pending-write reset that only
+  touches SRAM rows that are never read.
+- A decision of the expansion rule takes about 180 cycles with the ranker's
+  search, so back-to-back lists shorter than about 60 entries leave gaps in
+  the stream. Ranker inserts take about 23 cycles, so a 2048-centroid table
+  takes about 9,800 cycles; both lie outside the throughput window.
+- The partition's timing views come from its placed database with an ideal
+  clock, so the top's boundary timing is an estimate until the partition is
+  routed.
+- Paths through the SRAMs rest on their typical-only Liberty (10% derate) and
+  are estimates.
+
 ## Use
 
 The project needs the `signoff` command (the sign-off), OpenROAD with
