@@ -258,6 +258,10 @@ module merge_heap
   // registered bits in the next cycle.
   logic                    engine_free;
   logic                    cmp_candidate;    // the unit is free for the candidate's first level
+  logic                    cmp_top;          // row sources, one-hot
+  logic                    cmp_even;
+  logic                    cmp_odd;
+  logic                    cmp_ram;
   cand_t                   cmp_x;
   row_t                    cmp_row;
   logic [3:0]              cmp_over;         // child above the moving value
@@ -265,20 +269,11 @@ module merge_heap
   logic [3:0]              over_q;
   logic [5:0]              less_q;
 
-  assign cmp_candidate = op == OP_IDLE || step == STEP_ADVANCE;
+  // The operand selects are registers, set a cycle ahead from the next
+  // state, so the compare path starts at its own flops and not at the state
+  // decode. The row sources are an AND-OR, because a mux tree of this width
+  // costs about three times the cells.
   assign cmp_x = cmp_candidate ? x_data : sift_x;
-
-  // The row sources are selected one-hot, as an AND-OR, because a mux tree
-  // of this width costs about three times the cells.
-  logic                    cmp_top;
-  logic                    cmp_even;
-  logic                    cmp_odd;
-  logic                    cmp_ram;
-
-  assign cmp_top = cmp_candidate || src == SRC_TOP;
-  assign cmp_even = !cmp_candidate && src == SRC_EVEN;
-  assign cmp_odd = !cmp_candidate && src == SRC_ODD;
-  assign cmp_ram = !cmp_candidate && src == SRC_RAM;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -714,6 +709,11 @@ module merge_heap
     end
   end
 
+  // operand selects for the next cycle
+  logic                    cmp_candidate_d;
+
+  assign cmp_candidate_d = op_d == OP_IDLE || step_d == STEP_ADVANCE;
+
   // A k of 0 holds nothing, so kth is 0 and every candidate is dropped. Reset
   // leaves the heap in that state.
   always_ff @(posedge clk) begin
@@ -738,6 +738,11 @@ module merge_heap
       less_q <= '0;
       mask_q <= '0;
       src <= SRC_TOP;
+      cmp_candidate <= 1'b1;
+      cmp_top <= 1'b1;
+      cmp_even <= 1'b0;
+      cmp_odd <= 1'b0;
+      cmp_ram <= 1'b0;
       cap_valid <= 1'b0;
       cap_odd <= 1'b0;
       sort_after_build <= 1'b0;
@@ -760,6 +765,11 @@ module merge_heap
       less_q <= less_d;
       mask_q <= mask_d;
       src <= src_d;
+      cmp_candidate <= cmp_candidate_d;
+      cmp_top <= cmp_candidate_d || src_d == SRC_TOP;
+      cmp_even <= !cmp_candidate_d && src_d == SRC_EVEN;
+      cmp_odd <= !cmp_candidate_d && src_d == SRC_ODD;
+      cmp_ram <= !cmp_candidate_d && src_d == SRC_RAM;
       cap_valid <= cap_valid_d;
       cap_odd <= cap_odd_d;
       sort_after_build <= sort_after_build_d;
