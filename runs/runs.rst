@@ -79,3 +79,13 @@ and macros of the level, partitions counted as macros at the top.
      - 
      - 58,723
      - Top placement
+   * - ``top-place-4``
+     - ``ivf_engine``
+     - detailed placement, chains stitched
+     - -89.6
+     - -36.4
+     - 
+     - 
+     - 
+     - 58,754
+     - Top placement

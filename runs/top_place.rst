@@ -49,8 +49,26 @@ loads, the operand multiplexer and the 55-bit comparisons::
         20   33.3   39.1  219.7 v u_heap_b/place17430/Y (BUFx10_ASAP7_75t_L)
                      -130.0   slack (VIOLATED)
 
-The same cut, a registered operand select computed from the next state, is
-the next step.
+We made the operand selects registers, loaded a cycle ahead from the next
+state.
+
+``top-place-4`` reached -89.6 ps. The worst endpoints are now the scan
+outputs of the chains that end far from the west edge, which carry 40% of
+the core period in the functional constraints, and the heap's held rows
+from the SRAM read::
+
+    scan_out[30] (output)                 475.30  564.93  -89.63 (VIOLATED)
+    u_heap_b/even_row[120]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  784.53  872.36  -87.83 (VIOLATED)
+
+TNS grew from -18.0 to -36.4 ns over nearly the same number of endpoints
+(981), so the average miss doubled. Unplaced, the SRAM-to-comparison cone
+of the heap lost 59 ps when the decode path left it, which suggests ABC now
+maps that cone for area. Failing endpoints moved between the two heaps from
+run to run (u_heap_b 541 and u_heap_a 332 in ``top-place-3``, 790 and 168
+here), so part of the difference is placement noise. We kept the change for
+its WNS. Neither run meets the 5% target. The next steps are a stitch order
+that ends every top segment near the west edge, and the heap's SRAM read
+paths, which rest on the SRAM's typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -59,28 +77,35 @@ the next step.
      - ``top-place-1``
      - ``top-place-2``
      - ``top-place-3``
+     - ``top-place-4``
    * - WNS (ps)
      - -219
      - -203
      - -130
+     - -89.6
    * - TNS (ns)
      - -45.4
      - -52.7
      - -18.0
+     - -36.4
    * - failing endpoints
      - 1,627
      - 1,489
      - 982
+     - 981
    * - cells
      - 56,402
      - 57,116
      - 55,837
+     - 55,737
    * - SLVT share
      - 0%
      - 0%
      - 0%
+     - 0%
 
-``signoff run signoff/ivf_engine.toml --early`` on ``top-place-2`` passes
+``signoff run signoff/ivf_engine.toml --early`` on ``top-place-2`` and on
+``top-place-3`` passes
 lock, placement, constrained, exceptions and sdc in every mode. The stage
 gate (``flow/check_stage.tcl``) passes. It was seen to fail on a copy with
 overlapping macros, on constraints naming a missing port, and on

@@ -25,7 +25,7 @@ estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 833.3 ps at SS | WNS +30.8 ps, TNS 0 after placement | `part-place-2` |
-| core clock, top | 833.3 ps at SS | WNS -130 ps, TNS -18.0 ns after placement (heap compare operands) | `top-place-3` |
+| core clock, top | 833.3 ps at SS | WNS -89.6 ps, TNS -36.4 ns after placement (scan outputs, heap rows) | `top-place-4` |
 | throughput | at most 2250 cycles per 1000 entry slots | 2250.0 (workload and all-pass runs, no stall) | bench |
 | partition cells | 26,000 planned | 25,870 at `TERMS` = 8 | `first-synthesis` |
 | top cells | 17,000 planned | 53,855 (48,732 logic cells) | `first-synthesis`, signoff `size` |
@@ -55,7 +55,7 @@ Closed in this release:
 
 Open, each listed in `signoff/pending`:
 
-- placed setup of the top misses the 5% target (-130 ps, run `top-place-3`);
+- placed setup of the top misses the 5% target (-89.6 ps, run `top-place-4`);
 - clock trees, routing, GDS, views of the routed partition, gate-level
   simulation, power, IR drop, DRC and LVS;
 - the top has 3.2 times the planned cells (see the plan, Budgets);
