@@ -122,7 +122,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow NUM_CORES=6
-	signoff run signoff/ivf_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb -j 2 --out $(CI_OUT)/part_early
+	signoff run signoff/ivf_part.toml --early $(PART_RESULTS)/3_place.odb -j 2 --out $(CI_OUT)/part_early
 	$(MAKE) --no-print-directory top-synth NUM_CORES=6
 	signoff run signoff/ivf_engine.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 2 --out $(CI_OUT)/engine_early
 
