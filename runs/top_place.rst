@@ -66,7 +66,9 @@ of the heap lost 59 ps when the decode path left it, which suggests ABC now
 maps that cone for area. Failing endpoints moved between the two heaps from
 run to run (u_heap_b 541 and u_heap_a 332 in ``top-place-3``, 790 and 168
 here), so part of the difference is placement noise. We kept the change for
-its WNS. Neither run meets the 5% target. The next steps are a stitch order
+its WNS. On ``top-place-4`` the 32 chains hold 723 or 724 registers with 79
+lockup latches, and every chain shifts in the simulation of the placed
+netlists (``make scan-shift``). Neither run meets the 5% target. The next steps are a stitch order
 that ends every top segment near the west edge, and the heap's SRAM read
 paths, which rest on the SRAM's typical-only view and are estimates.
 
@@ -104,8 +106,8 @@ paths, which rest on the SRAM's typical-only view and are estimates.
      - 0%
      - 0%
 
-``signoff run signoff/ivf_engine.toml --early`` on ``top-place-2`` and on
-``top-place-3`` passes
+``signoff run signoff/ivf_engine.toml --early`` on ``top-place-2``,
+``top-place-3`` and ``top-place-4`` passes
 lock, placement, constrained, exceptions and sdc in every mode. The stage
 gate (``flow/check_stage.tcl``) passes. It was seen to fail on a copy with
 overlapping macros, on constraints naming a missing port, and on

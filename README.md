@@ -30,9 +30,9 @@ estimates.
 | partition cells | 26,000 planned | 25,870 at `TERMS` = 8 | `first-synthesis` |
 | top cells | 17,000 planned | 53,855 (48,732 logic cells) | `first-synthesis`, signoff `size` |
 | partition utilization | 54% | 53.4% of the core at synthesis, 55% placed | `part-place-2` |
-| outline | 2:1, partitions along the north edge | 524.9 x 262.4 um, channels 10 um | `top-place-3` |
+| outline | 2:1, partitions along the north edge | 524.9 x 262.4 um, channels 10 um | `top-place-4` |
 | SLVT share | at most 35% | 0% (synthesis maps LVT and RVT) | `check_floorplan` |
-| scan | 32 chains within 2%, lockup latches | 32 chains of 723 or 724 (spread 0.14%), 78 lockup latches; every chain shifts in simulation of the placed netlists | `top-place-3` |
+| scan | 32 chains within 2%, lockup latches | 32 chains of 723 or 724 (spread 0.14%), 79 lockup latches; every chain shifts in simulation of the placed netlists | `top-place-4` |
 | BIST | all 13 pass, first failing address | pass in RTL simulation; stuck-at found at its address | bench |
 | insertion delay, skew | 595 ps, 100 ps | not measured, no clock tree yet | |
 | IR drop | 1.8% top, 0.6% partition | not run | |
