@@ -90,9 +90,10 @@ Partition pipeline
      - filter: pass and distance at most the k-th distance, push to the ring,
        counts and reports
 
-The plan first had the adder tree and its accumulation in two stages. A
-multi-operand carry-propagate add of 16-bit words took 0.82 to 1.1 ns at SS
-in ASAP7, while three 3:2 carry-save levels took about 0.36 ns. The trees
+The plan first had the adder tree and its accumulation in two stages. In
+unplaced trial synthesis of the lane unit (Yosys and ABC, OpenSTA at SS, not
+a recorded run) a multi-operand carry-propagate add of 16-bit words took 0.82
+to 1.1 ns, while three 3:2 carry-save levels took about 0.36 ns. The trees
 therefore stay in carry-save form until a single 23-bit add, and the filter
 moves from P5 to P6. The extra stage costs almost no registers.
 
