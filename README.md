@@ -17,7 +17,9 @@ full sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`. Timing is placement
+Figures come from the runs named in `runs/runs.rst`, on the RTL of commit
+43998b4 (the partition's RTL has been the same since f91bfef, which set
+`TERMS`). Timing is placement
 only: ideal clocks, no timing repair, 5% derate, 25 ps uncertainty, SS
 corner. Paths through the SRAMs rest on their typical-only Liberty and are
 estimates.
