@@ -6,13 +6,16 @@ NUM_CORES ?= 8
 # the scan flops that replace DFFHQN after the floorplan.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+# The flow's own make runs one job at a time. Its 2_1_floorplan.sdc has no
+# rule and is written on the side by the floorplan step, so under a caller's
+# -j another job asks for it before it exists.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # PARTITION
 PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ivf_part/config.mk WORK_HOME=$(CURDIR)/build/flow/ivf_part
 PART_RESULTS = build/flow/ivf_part/results/asap7/ivf_part/base
 
-.PHONY: part-synth part-floorplan part-place part-check
+.PHONY: part-synth part-floorplan part-place part-check part-cts part-route part-final
 part-synth:
 	$(PART) synth
 
@@ -21,6 +24,15 @@ part-floorplan:
 
 part-place:
 	$(PART) place
+
+part-cts:
+	$(PART) cts
+
+part-route:
+	$(PART) route
+
+part-final:
+	$(PART) finish
 
 part-check: part-place
 	LEVEL=ivf_part ODB=$(PART_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
