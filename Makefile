@@ -37,22 +37,31 @@ part-final:
 part-check: part-place
 	LEVEL=ivf_part ODB=$(PART_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
 
-# Abstract for the top, from the placed partition. Each Liberty view is
-# written in a session of its own, because with both corners loaded the fast
-# view gets the slow clock-to-output.
+# Views for the top. Each Liberty view is written in a session of its own,
+# because with several corners loaded the fast view gets the slow
+# clock-to-output. The top is built on the routed partition. CI synthesizes
+# the top on views of the placed partition, which it builds in minutes.
+PART_VIEW_SOURCE ?= 6_final
+
 $(PART_RESULTS)/3_place.odb: FORCE
 	$(PART) place
 
-$(PART_RESULTS)/ivf_part.lef: $(PART_RESULTS)/3_place.odb
-	$(PART) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(PART) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ
-	$(PART) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+$(PART_RESULTS)/6_final.odb: FORCE
+	$(PART) finish
+
+$(PART_RESULTS)/ivf_part.lef: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb
+	$(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=slow
+	$(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=typ
+	$(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=fast
+
+.PHONY: part-views
+part-views: $(PART_RESULTS)/ivf_part.lef
 
 # TOP
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ivf_engine/config.mk WORK_HOME=$(CURDIR)/build/flow/ivf_engine
 TOP_RESULTS = build/flow/ivf_engine/results/asap7/ivf_engine/base
 
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
 top-synth: $(PART_RESULTS)/ivf_part.lef
 	$(TOP) synth
 
@@ -61,6 +70,15 @@ top-floorplan: $(PART_RESULTS)/ivf_part.lef
 
 top-place: $(PART_RESULTS)/ivf_part.lef
 	$(TOP) place
+
+top-cts: $(PART_RESULTS)/ivf_part.lef
+	$(TOP) cts
+
+top-route: $(PART_RESULTS)/ivf_part.lef
+	$(TOP) route
+
+top-final: $(PART_RESULTS)/ivf_part.lef
+	$(TOP) finish
 
 top-check: top-place
 	LEVEL=ivf_engine ODB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
@@ -90,21 +108,22 @@ top-gate:
 	  openroad -exit -no_init -threads 1 flow/check_stage.tcl
 
 # SCAN
-# The chain check and the shift simulation read the placed databases until
-# the levels are routed.
-SCAN_OUT = build/scan
+# The chain check and the shift simulation read the databases of one stage,
+# the placed ones in a trial and the final ones at sign-off.
+SCAN_STAGE ?= 6_final
+SCAN_OUT = build/scan/$(SCAN_STAGE)
 TOP_SCAN_EXCLUDE = --exclude 'u_tap/*' --exclude u_csr/u_div/u_ff
 
 .PHONY: scan-check scan-shift
 scan-check:
-	python3 flow/check_chains.py --map $(PART_RESULTS)/ivf_part_chains.csv --chains 8 $(PART_RESULTS)/3_place.odb
+	python3 flow/check_chains.py --map $(PART_RESULTS)/ivf_part_chains.csv --chains 8 $(PART_RESULTS)/$(SCAN_STAGE).odb
 	python3 flow/check_chains.py --map $(TOP_RESULTS)/ivf_engine_chains.csv --chains 32 $(TOP_SCAN_EXCLUDE) \
-	  $(TOP_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.odb
+	  $(TOP_RESULTS)/$(SCAN_STAGE).odb $(PART_RESULTS)/$(SCAN_STAGE).odb
 
 scan-shift:
 	mkdir -p $(SCAN_OUT)
-	ODB=$(PART_RESULTS)/3_place.odb NETLIST=$(SCAN_OUT)/ivf_part.v openroad -exit -no_init flow/write_netlist.tcl
-	ODB=$(TOP_RESULTS)/3_place.odb NETLIST=$(SCAN_OUT)/ivf_engine.v openroad -exit -no_init flow/write_netlist.tcl
+	ODB=$(PART_RESULTS)/$(SCAN_STAGE).odb NETLIST=$(SCAN_OUT)/ivf_part.v openroad -exit -no_init flow/write_netlist.tcl
+	ODB=$(TOP_RESULTS)/$(SCAN_STAGE).odb NETLIST=$(SCAN_OUT)/ivf_engine.v openroad -exit -no_init flow/write_netlist.tcl
 	python3 tests/scan_shift/run_shift.py --level part --map $(PART_RESULTS)/ivf_part_chains.csv \
 	  --out $(SCAN_OUT)/shift_part $(SCAN_OUT)/ivf_part.v
 	python3 tests/scan_shift/run_shift.py --level engine --map $(TOP_RESULTS)/ivf_engine_chains.csv \
@@ -135,7 +154,7 @@ ci-function:
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow NUM_CORES=6
 	signoff run signoff/ivf_part.toml --early $(PART_RESULTS)/3_place.odb -j 2 --out $(CI_OUT)/part_early
-	$(MAKE) --no-print-directory top-synth NUM_CORES=6
+	$(MAKE) --no-print-directory top-synth NUM_CORES=6 PART_VIEW_SOURCE=3_place
 	signoff run signoff/ivf_engine.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 2 --out $(CI_OUT)/engine_early
 
 FORCE:

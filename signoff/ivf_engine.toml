@@ -1,4 +1,4 @@
-include = "signoff/ivf_engine.limits.toml"
+include = ["signoff/ivf_engine.limits.toml", "signoff/ivf_engine.power.toml"]
 design = "designs/ivf_engine.json"
 patience = 4
 

@@ -1,12 +1,14 @@
 # BUMPS
 # A 50 um array centred on the die, VDD where column plus row is even, so
-# each rail's bumps are 70.7 um apart. Every bump feeds the M9 strap of its
-# own rail nearest its centre. The points are written for sign-off's
-# power.sources.
+# each rail's bumps are 70.7 um apart. A bump's pad is taken as 16 um square.
+# It feeds every M9 strap of its own rail under the pad, at three points
+# along the strap, because M9 is thin enough that a single point per bump
+# overstates the drop. The points are written for sign-off's power.sources.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set pitch 50.0
+set pad 16.0
 set columns [expr {int([$die dx] / $dbu / $pitch)}]
 set rows [expr {int([$die dy] / $dbu / $pitch)}]
 set first_x [expr {([$die dx] / $dbu - ($columns - 1) * $pitch) / 2}]
@@ -30,24 +32,26 @@ for {set column 0} {$column < $columns} {incr column} {
     set name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     set x [expr {$first_x + $column * $pitch}]
     set y [expr {$first_y + $row * $pitch}]
-    set best ""
+    set found 0
     foreach strap [dict get $straps $name] {
       lassign $strap centre bottom top
-      if {$y < $bottom || $y > $top} {
+      if {abs($centre - $x) > $pad / 2 || $y < $bottom || $y > $top} {
         continue
       }
-      if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
-        set best $centre
+      foreach offset [list [expr {-$pad / 2 + 2}] 0.0 [expr {$pad / 2 - 2}]] {
+        set point_y [expr {min(max($y + $offset, $bottom), $top)}]
+        dict lappend points $name [format {["M9", %.3f, %.3f]} $centre $point_y]
       }
+      incr found
     }
-    if {$best eq "" || abs($best - $x) > 8.0} {
+    if {!$found} {
       utl::error FLW 908 "No $name strap on M9 under the bump at $x $y."
     }
-    dict lappend points $name [format {["M9", %.3f, %.3f]} $best $y]
   }
 }
 
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $sources "# Written by flow/ivf_engine/bumps.tcl at the floorplan."
 puts $sources "\[power.sources\]"
 foreach name {VDD VSS} {
   puts $sources "$name = \[[join [dict get $points $name] {, }]\]"

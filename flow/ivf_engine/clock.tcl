@@ -1,3 +1,7 @@
+# SRAM CLOCKS
+source $::env(PROJECT_FLOW)/lib/sram_clock_attach.tcl
+global_connect
+
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the constraints are read again here and
@@ -7,4 +11,5 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose

@@ -20,6 +20,7 @@ SRAMS = fakeram7_128x64 fakeram7_2048x39 fakeram7_64x256
 SRAM_LIBS = $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PART_VIEWS)/ivf_part.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PART_VIEWS)/ivf_part_slow.lib
+export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
 
 # CORNERS
 # Each corner reads the partition's view for that corner, written in a
@@ -74,8 +75,12 @@ export SCAN_CHAIN_MAP = $(RESULTS_DIR)/ivf_engine_chains.csv
 export SCAN_PARTITION_MAP = $(PART_VIEWS)/ivf_part_chains.csv
 
 # CLOCK TREE
-# Port budgets follow the tree, so the constraints are read again once it is
-# built and timing is repaired there.
+# The tree is built of LVT buffers up to x12 on M5 wires (setup.tcl), with
+# the SRAM clock pins hung on the register tree afterwards. Port budgets
+# follow the tree, so the constraints are read again once it is built and
+# timing is repaired there.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/lib/sram_clock_detach.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15

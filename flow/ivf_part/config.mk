@@ -65,8 +65,12 @@ export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAP = $(RESULTS_DIR)/ivf_part_chains.csv
 
 # CLOCK TREE
-# Port budgets follow the tree, so the constraints are read again once it is
-# built and timing is repaired there.
+# The tree is built of LVT buffers up to x12 on M5 wires (setup.tcl), with
+# the SRAM clock pins hung on the register tree afterwards. Port budgets
+# follow the tree, so the constraints are read again once it is built and
+# timing is repaired there.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/lib/sram_clock_detach.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15

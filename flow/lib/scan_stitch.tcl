@@ -233,6 +233,44 @@ set units [lmap unit $units {
   }
   set unit
 }]
+
+# CHAIN ENDS
+# A chain's last register drives its scan_out pin in every mode, against the
+# test ports' budget of 40% of the core period. At the top each chain
+# therefore ends on a core-tree register next to its pin on the west edge,
+# however far east its partition lies.
+set terminals {}
+if {[llength $partitions]} {
+  set root_counts {}
+  foreach unit $units {
+    dict incr root_counts [dict get $roots [lindex $unit 3 0]]
+  }
+  set core_root [lindex [lsort -integer -stride 2 -index 1 -decreasing $root_counts] 0]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pin [[$block findBTerm scan_out\[$chain\]] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach unit $units {
+      lassign $unit x y weight names
+      if {$weight == 1 && [dict get $roots [lindex $names 0]] eq $core_root} {
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      utl::error FLW 916 "No register left to end chain $chain."
+    }
+    dict set terminals $chain [lindex $units $best 3 0]
+    set units [lreplace $units $best $best]
+  }
+}
 set total [scan_weight $units]
 
 # SEGMENT SIZES
@@ -325,7 +363,7 @@ foreach chain $strip_chains strip $strips {
   lassign [scan_split $strip [dict get $segment_sizes $chain]] west east
   set first [scan_group_roots [scan_path $west $north $row_height] $roots]
   set second [scan_group_roots [scan_path $east [expr {!$north}] $row_height] $roots]
-  dict set elements $chain [concat [lmap name $first {list register $name}] [list [list partition [$part getName] $k]] [lmap name $second {list register $name}]]
+  dict set elements $chain [concat [lmap name $first {list register $name}] [list [list partition [$part getName] $k]] [lmap name $second {list register $name}] [list [list register [dict get $terminals $chain]]]]
 }
 
 # STITCH
