@@ -129,11 +129,86 @@ scan-shift:
 	python3 tests/scan_shift/run_shift.py --level engine --map $(TOP_RESULTS)/ivf_engine_chains.csv \
 	  --out $(SCAN_OUT)/shift_engine $(SCAN_OUT)/ivf_engine.v $(SCAN_OUT)/ivf_part.v
 
+# FLAT TIMING
+# The engine is timed flat across the partitions, with clock insertion delay
+# and skew, in one session for each mode and corner. Every run goes ahead
+# after a failing one, and the target fails at the end.
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_PART_SPEF ?= $(PART_RESULTS)/6_final.spef
+FLAT_MODES ?= func shift capture bist
+FLAT_CORNERS ?= slow fast
+FLAT_OUT ?= build/flat_timing
+
+.PHONY: flat-timing
+flat-timing:
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    out=$(FLAT_OUT)/$${mode}_$${corner}; \
+	    mkdir -p $$out; \
+	    FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$$corner OUT=$$out \
+	      TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
+	      TOP_SPEF=$(FLAT_TOP_SPEF) PART_SPEF=$(FLAT_PART_SPEF) \
+	      sta -no_init -exit flow/flat_timing.tcl > $$out/sta.log 2>&1 || status=1; \
+	    echo "$$mode $$corner: `tail -n 1 $$out/sta.log`"; \
+	  done; \
+	done; \
+	exit $$status
+
+# HAND-OFF
+# GDS, abstract, Liberty at three corners, netlist, SPEF, constraints and
+# chain map of both levels, from the final databases.
+VIEWS = build/views
+
+.PHONY: top-views views
+top-views: top-final
+	$(TOP) do-generate_abstract CORNERS=slow
+	$(TOP) do-generate_abstract CORNERS=typ
+	$(TOP) do-generate_abstract CORNERS=fast
+
+views: part-views top-views
+	mkdir -p $(VIEWS)
+	for level in ivf_part ivf_engine; do \
+	  results=build/flow/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(VIEWS)/$$level.gds; \
+	  cp $$results/6_final.v $(VIEWS)/$$level.v; \
+	  cp $$results/6_final.spef $(VIEWS)/$$level.spef; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib $(VIEWS)/; \
+	  cp $$results/$${level}_chains.csv $(VIEWS)/; \
+	  cp constraints/$$level.sdc $(VIEWS)/; \
+	done
+
 # BOTH LEVELS
 .PHONY: place ci-flow
 place: part-place top-place
 
 ci-flow: part-gate
+
+# SIGN-OFF
+# Builds both levels to GDS and the hand-off views, then runs the sign-off
+# command at both levels and the project's own checks. Every step runs even
+# when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_OUT = build/signoff
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff final-checks
+final-checks:
+	status=0; \
+	LEVEL=ivf_part ODB=$(PART_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl || status=1; \
+	LEVEL=ivf_engine ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
+
+signoff: views
+	status=0; \
+	signoff run signoff/ivf_part.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ivf_part || status=1; \
+	signoff run signoff/ivf_engine.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ivf_engine || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
 
 # CI
 # The function checks and the layout checks run side by side: signoff takes
