@@ -643,8 +643,25 @@ module expand_ctrl
   assign status[3] = result_busy;
 
   // CHECKS
+  // Gate-level runs start from random state, so nothing is judged until a
+  // core reset of the minimum length (16 cycles) has been seen.
+  logic checks_on;
+  int   reset_cycles;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_cycles = 0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 15) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(xfer_end && state != CENT_WAIT && outstanding == '0));
       assert ((rep_valid & held_valid & ~scan_onehot) == '0);
       assert (!(serve_next && next_seen[serve_index]));

@@ -916,8 +916,25 @@ module merge_heap
   assign out_last = out_last_q;
 
   // CHECKS
+  // Gate-level runs start from random state, so nothing is judged until a
+  // core reset of the minimum length (16 cycles) has been seen.
+  logic checks_on;
+  int   reset_cycles;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 15) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(fetch_en && (writeback || evict_write)));
       assert (!(writeback && evict_write));
       for (int part = 0; part < 4; part++) begin

@@ -680,8 +680,25 @@ module probe_ranker
   assign srch_hit = srch_hit_q;
 
   // CHECKS
+  // Gate-level runs start from random state, so nothing is judged until a
+  // core reset of the minimum length (16 cycles) has been seen.
+  logic checks_on;
+  int   reset_cycles;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 15) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       for (int part = 0; part < 4; part++) begin
         assert (!(cent_valid[part] && fifo_count[part] == 3'(FIFO_D) && !grant[part]));
       end

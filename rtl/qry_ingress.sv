@@ -268,8 +268,25 @@ module qry_ingress
   end
 
   // CHECKS
+  // Gate-level runs start from random state, so nothing is judged until a
+  // core reset of the minimum length (16 cycles) has been seen.
+  logic checks_on;
+  int   reset_cycles;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_cycles = 0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 15) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (ready_next == (!row_next && !(job_beat_next == '0 && !discarding_next && held_next == 3'd4)));
     end
   end

@@ -154,12 +154,29 @@ module res_egress
   end
 
   // CHECKS
+  // Gate-level runs start from random state, so nothing is judged until a
+  // core reset of the minimum length (16 cycles) has been seen.
+  logic checks_on;
+  int   reset_cycles;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_cycles = 0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 15) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (remaining_zero == (remaining == '0));
       assert (remaining_one == (remaining == K_W'(1)));
     end
-    if (rst_n && take) begin
+    if (checks_on && rst_n && take) begin
       assert (in_last[part] == (remaining == K_W'(1)));
     end
   end

@@ -16,6 +16,7 @@ module dsc_scoreboard
   logic held_valid;
   logic [38:0] held_data;
   logic rst_last;
+  logic reset_seen;   // a random start state is judged only after a reset
 
   initial begin
     issued = 0;
@@ -24,6 +25,7 @@ module dsc_scoreboard
     held_valid = 1'b0;
     held_data = '0;
     rst_last = 1'b1;
+    reset_seen = 1'b0;
   end
 
   function automatic void push(input logic [38:0] descriptor);
@@ -48,7 +50,8 @@ module dsc_scoreboard
       if (rst_last)
         flush();
       held_valid = 1'b0;
-    end else begin
+      reset_seen = 1'b1;
+    end else if (reset_seen) begin
       if (held_valid && (!s_valid || s_data !== held_data))
         fail($sformatf("descriptor 0x%010h withdrawn or changed before dsc_ready", held_data));
       held_valid = s_valid && !dsc_ready;

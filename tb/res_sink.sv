@@ -21,6 +21,7 @@ module res_sink
   logic held_valid;             // a beat was offered and not taken at the last edge
   logic [128:0] held_beat;
   logic rst_last;
+  logic reset_seen;             // a random start state is judged only after a reset
 
   initial begin
     res_tready = 1'b0;
@@ -34,6 +35,7 @@ module res_sink
     held_valid = 1'b0;
     held_beat = '0;
     rst_last = 1'b1;
+    reset_seen = 1'b0;
   end
 
   function automatic void push(input logic [127:0] data, input logic last);
@@ -61,7 +63,8 @@ module res_sink
       if (rst_last)
         flush();
       held_valid = 1'b0;
-    end else begin
+      reset_seen = 1'b1;
+    end else if (reset_seen) begin
       if (held_valid && (!s_tvalid || {s_tlast, s_tdata} !== held_beat))
         fail($sformatf("res_ beat %h withdrawn or changed before res_tready", held_beat[127:0]));
       held_valid = s_tvalid && !res_tready;
