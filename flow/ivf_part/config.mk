@@ -7,7 +7,9 @@ export PROJECT_FLOW = $(PROJECT_DIR)/flow
 LEVEL_DIR = $(PROJECT_FLOW)/ivf_part
 
 # SOURCES
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/ivf_pkg.sv $(filter-out %/ivf_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+PART_MODULES = ivf_part part_ingress query_store ram_64x256 score_lanes lane_square adder_tree \
+  predicate filter cand_rings ram_256x64 part_counts mbist_march
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/ivf_pkg.sv $(foreach module,$(PART_MODULES),$(PROJECT_DIR)/rtl/$(module).sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/ivf_part.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
@@ -40,6 +42,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 833.3
 # partition's cells SLVT against a limit of 35%, so SLVT is left to timing
 # repair, which swaps cells on failing paths alone.
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
+export CLOCK_GATES = 1
 
 # FLOORPLAN
 # The outline is sized from the synthesized area in outline.tcl.
