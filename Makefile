@@ -131,12 +131,11 @@ scan-shift:
 
 # FLAT TIMING
 # The engine is timed flat across the partitions, with clock insertion delay
-# and skew, in one session for each mode and corner. Every run goes ahead
-# after a failing one, and the target fails at the end.
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-FLAT_PART_SPEF ?= $(PART_RESULTS)/6_final.spef
+# and skew, in one session for each mode and corner. The netlists and the
+# parasitics of each corner are the ones that the sign-off runs extracted.
+# Every run goes ahead after a failing one, and the target fails at the end.
+FLAT_TOP = $(SIGNOFF_OUT)/ivf_engine
+FLAT_PART = $(SIGNOFF_OUT)/ivf_part
 FLAT_MODES ?= func shift capture bist
 FLAT_CORNERS ?= slow fast
 FLAT_OUT ?= build/flat_timing
@@ -148,9 +147,10 @@ flat-timing:
 	  for corner in $(FLAT_CORNERS); do \
 	    out=$(FLAT_OUT)/$${mode}_$${corner}; \
 	    mkdir -p $$out; \
+	    rc=`[ $$corner = slow ] && echo SS || echo FF`; \
 	    FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$$corner OUT=$$out \
-	      TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
-	      TOP_SPEF=$(FLAT_TOP_SPEF) PART_SPEF=$(FLAT_PART_SPEF) \
+	      TOP_NETLIST=$(FLAT_TOP)/layout/final.v PART_NETLIST=$(FLAT_PART)/layout/final.v \
+	      TOP_SPEF=$(FLAT_TOP)/parasitics/$$rc.spef PART_SPEF=$(FLAT_PART)/parasitics/$$rc.spef \
 	      sta -no_init -exit flow/flat_timing.tcl > $$out/sta.log 2>&1 || status=1; \
 	    echo "$$mode $$corner: `tail -n 1 $$out/sta.log`"; \
 	  done; \
@@ -223,8 +223,8 @@ ci:
 ci-function:
 	python3 -m unittest discover -s model
 	$(MAKE) --no-print-directory -f tb/bench.mk xcheck XCHECK_BUILD=$(CI_OUT)/xcheck
-	signoff run signoff/ivf_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/engine
-	signoff run signoff/ivf_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/part
+	signoff run signoff/ivf_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/engine
+	signoff run signoff/ivf_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/part
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow NUM_CORES=6

@@ -180,4 +180,13 @@ if {$mode eq "flow"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {clk lite_clk*}] ;# test_mode and bist_mode
   set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk lite_clk*}]                       ;# asynchronous clocks
   set_max_delay 5000 -from [get_ports scan_en]                                           ;# shift rate
+
+  # A scan input (a flop's SI or a partition's scan_in) is read only while
+  # scan_en is high, which sign-off times in shift at 5 ns and disables by
+  # case analysis in every other mode. The flow leaves scan_en free so that
+  # these paths get hold repair, and gives their setup the same six core
+  # cycles as shift. The hold check stays on the launching edge.
+  set scan_inputs [concat [get_pins -hierarchical -filter "lib_pin_name == SI"] [get_pins u_part*/scan_in*]]
+  set_multicycle_path 6 -setup -to $scan_inputs ;# shift rate
+  set_multicycle_path 5 -hold -to $scan_inputs  ;# keeps the hold edge
 }

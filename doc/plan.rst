@@ -283,6 +283,33 @@ trees) and 714 ps to every ``lite_clk`` sink, with skew within 100 ps. The
 top's tree delivers each partition's clock pin at the same latency, and SRAM
 clock pins hang on the register tree.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built by the flow's tree builder from LVT buffers up to
+x12, estimated on M5 wires. The SRAM clock pins are taken off the clock net
+before the tree is built and joined to the leaf net of the nearest register
+of the same root afterwards, so that an SRAM is clocked with the registers
+that launch its address and capture its data.
+
+In a partition the tree is about 240 ps at SS from the partition's clock
+pin (run record "Partition to GDS"). The top's tree must therefore reach the
+partitions' clock pins about 240 ps before its own registers, and both within
+595 ps. The tree builder handles the partitions as macros with that insertion
+delay.
+
+The top has no clock gates. With them, the tree builder put the 109 gates on
+a tree of its own beside the free registers and padded the register tree with
+delay buffers to balance the two, which left the top's registers at 620 to
+690 ps (run record "Top clock tree"). The partitions keep their 18 gates
+each, because their tree stays well inside its share.
+
+The divider register's clock pin is also taken off the net before the tree is
+built. Afterwards it joins the output of the core-tree buffer whose arrival
+places the ``lite_clk`` registers at the mean arrival of the core registers,
+since the ``lite_clk`` tree hangs below the divider and would otherwise come
+a whole core tree late.
+
 Test
 ----
 
@@ -400,3 +427,28 @@ registers are 1,100 of them, the registered links beside the four partitions
 moving entry and two input entries for each partition). Each ranker holds
 1,050 and the controller 600. Nothing was added to reach a size and no
 function was cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that carries this section. From here on an
+RTL change needs a reason from a report, a review or a failing test, and the
+change and its reason go into the run records.
+
+The figures at freeze, from ``part-route-1`` and the top's floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - partition cell area, synthesized
+     - 3,226 um2 (25,868 cells)
+   * - partition cell area, placed
+     - 3,429 um2 with taps and scan flops
+   * - partition SRAM area
+     - 2,258 um2
+   * - partition outline at 54% (53.4% reached on the row grid)
+     - 122.6 x 87.5 um
+   * - die outline
+     - 524.9 x 262.4 um (2:1), partitions 10 um apart on the north edge

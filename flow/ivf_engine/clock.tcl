@@ -1,5 +1,8 @@
 # SRAM CLOCKS
 source $::env(PROJECT_FLOW)/lib/sram_clock_attach.tcl
+
+# DIVIDER CLOCK
+source $::env(PROJECT_FLOW)/ivf_engine/divider_tap.tcl
 global_connect
 
 # PORT BUDGETS

@@ -45,6 +45,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 833.3
 # repair, which swaps cells on failing paths alone.
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
 
+# The top has no clock gates. The tree builder puts every gate on a tree of
+# its own beside the free registers and pads the register tree with delay
+# buffers to balance the two, which took the top's registers to 650 ps of
+# insertion against the 595 ps that must also cover the partitions' trees.
+export CLOCK_GATES = 0
+
 # FLOORPLAN
 # The outline is sized from the partition's abstract in outline.tcl.
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
@@ -79,7 +85,7 @@ export SCAN_PARTITION_MAP = $(PART_VIEWS)/ivf_part_chains.csv
 # the SRAM clock pins hung on the register tree afterwards. Port budgets
 # follow the tree, so the constraints are read again once it is built and
 # timing is repaired there.
-export PRE_CTS_TCL = $(PROJECT_FLOW)/lib/sram_clock_detach.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_detach.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl

@@ -21,7 +21,9 @@ opt -purge
 # SE is tied low here and moved to scan_en by the scan swap after the
 # floorplan. Enables of fewer than eight flops keep their muxes, which are
 # smaller than a gate.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+if {$::env(CLOCK_GATES)} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+}
 
 # FLOPS
 set dont_use {}

@@ -1,0 +1,75 @@
+Top clock tree
+==============
+
+``top-place-5`` repeated ``top-place-4`` with the new chain ends. Every
+chain now ends on a core register next to its ``scan_out`` pin, and no
+scan output fails. The stitch log reads::
+
+    [INFO FLW-0915] Scan stitch: 10693 registers at this level, 32 chains of 723 to 724 registers, 87 lockup latches
+
+Placed WNS moved from -89.6 to -85.0 ps with 990 failing endpoints. All of
+them are in the heaps: the 55-bit compare of the candidate with the root
+runs on into the row-write selects in one cycle::
+
+    u_heap_b/even_row[175]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  784.56  869.59  -85.03 (VIOLATED)
+
+``top-cts-1`` then ran the stock tree builder on the routed partition's
+views, with the SRAM clock pins hung on the register tree afterwards. We
+stopped it during hold repair. The tree builder had put the 109 clock gates
+and the four partitions on a tree of its own, beside the 5,051 free
+registers, and padded the register tree with four delay buffers (125 ps) to
+balance the two. Read at SS after the tree, with placement parasitics (an OpenSTA session of
+our own, not a sign-off figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - clock arrival (ps)
+   * - partition clock pins
+     - 343 to 372
+   * - top registers on ``clk``
+     - 348 to 698, most 620 to 690
+   * - SRAM clock pins
+     - 647 to 666
+   * - ``lite_clk`` registers
+     - up to 1,246
+
+The top's registers were thus over the 595 ps limit before the partitions'
+own 240 ps was counted. The divider register sat on a leaf of the core tree,
+so the ``lite_clk`` registers came a whole core tree late, and hold repair
+met 10,643 failing endpoints with the worst at -822 ps (``u_csr/event_bits``,
+``clk`` into ``lite_clk``).
+
+We tried the builder's options on the placed database (one session each,
+slow corner only): a BUFx12 root on the clock pin, ``-no_insertion_delay``
+and ``-balance_levels``. Each made the tree slower or more skewed (register
+arrivals up to 1.4 ns). The next run therefore changes the structure, not the
+options:
+
+* the top is synthesized without clock gates, so the register tree has no
+  second tree to be balanced against;
+* the divider register's clock pin comes off the net before the tree is
+  built and goes afterwards to the core-tree buffer whose arrival puts the
+  ``lite_clk`` registers at the mean arrival of the core registers
+  (``flow/ivf_engine/divider_tap.tcl``). On the gated netlist this left the
+  ``lite_clk`` mean at 626 ps against 652 ps for ``clk``.
+
+``top-cts-2`` rebuilt the top that way. Synthesis without clock gates gave
+64,010 cells, 57,710 of them logic cells, against the 51,000 that the
+``size`` check allows (1.5 times the locked 34,000); with gates it had been
+48,732. The tree then had a single register tree of 10,530 sinks and the
+four partitions as macros::
+
+    [INFO FLW-0922] Divider on clknet_1_0_0_clk_regs: lite_clk mean 580.5 ps, clk mean 527.5 ps, divider delay 389.9 ps.
+
+We stopped this run too. Timing repair after the tree spent its effort on
+scan inputs at the core period (-584 ps at ``u_res/first[17]/SI``, the hop
+from a chain's last top segment to its end register by the west edge). The
+flow's constraints leave ``scan_en`` free, so that shift paths get hold
+repair, and so timed these paths at 833 ps as well. They now get six core
+cycles for setup in the flow, as in shift, with the hold check unchanged.
+The next run also carries the heap's registered candidate compare.
+
+Not judged in this record: routed timing, and whether the partitions' pins
+are reached early enough once the register tree is faster.
