@@ -310,30 +310,48 @@ check slvt [expr {$share <= 35.0}] [format "%d of %d cells (%.1f%%), limit 35%%"
 proc follow {net} {
   set length 0
   set seen {}
-  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-    dict set seen [$net getName] 1
+  while {$net ne "NULL"} {
+    # The next scan input is searched breadth first through buffers,
+    # inverters and latches, since hold buffers on a scan hop share the
+    # register's output with its functional loads.
     set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|INV|HB|DLL)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
+    set frontier [list $net]
+    while {[llength $frontier] && $next eq "NULL"} {
+      set following {}
+      foreach hop $frontier {
+        if {[dict exists $seen [$hop getName]]} {
+          continue
+        }
+        dict set seen [$hop getName] 1
+        foreach iterm [$hop getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {[string match SDFH* $master] && $pin eq "SI"} {
+            set next [[$inst findITerm QN] getNet]
+            break
+          }
+          if {[regexp {^(BUF|INV|HB|DLL)} $master]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend following [$output getNet]
+              }
+            }
           }
         }
-        break
+        if {$next ne "NULL"} {
+          break
+        }
       }
+      set frontier $following
     }
+    if {$next eq "NULL"} {
+      break
+    }
+    incr length
     set net $next
   }
   return $length

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Timing is at the SS corner with 5% derate and 25 ps uncertainty, from
-placement with ideal clocks and no timing repair. Overflow and DRC counts
-come with routing, which no run has reached yet. Area is the standard cells
-and macros of the level, partitions counted as macros at the top.
+Timing is at the SS corner with 5% derate and 25 ps uncertainty. Placement
+runs have ideal clocks and no timing repair. Routed runs give the sign-off
+command's figures: setup at SS, hold at FF, both with extracted parasitics
+and propagated clocks. Area is the standard cells and macros of the level,
+partitions counted as macros at the top.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,43 @@ and macros of the level, partitions counted as macros at the top.
      - 
      - 58,754
      - Top placement
+   * - ``top-place-5``
+     - ``ivf_engine``
+     - detailed placement, chains end by their pins
+     - -85.0
+     - -35.8
+     - 
+     - 
+     - 
+     - 58,754
+     - Top clock tree
+   * - ``part-route-1``, ``part-signoff-1``
+     - ``ivf_part``
+     - GDS, full sign-off
+     - +18.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 6,129
+     - Partition to GDS
+   * - ``top-cts-1``
+     - ``ivf_engine``
+     - clock tree, stopped in hold repair
+     - 
+     - 
+     - -822
+     - 
+     - 
+     - 
+     - Top clock tree
+   * - ``top-cts-2``
+     - ``ivf_engine``
+     - clock tree without clock gates, stopped in setup repair
+     - -584
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Top clock tree
