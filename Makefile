@@ -49,10 +49,14 @@ $(PART_RESULTS)/3_place.odb: FORCE
 $(PART_RESULTS)/6_final.odb: FORCE
 	$(PART) finish
 
+# The database rule always runs, so that the flow's own make decides, and the
+# views are written again only when the database is newer than them.
 $(PART_RESULTS)/ivf_part.lef: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb
-	$(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=slow
-	$(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=typ
-	$(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=fast
+	if [ ! -e $@ ] || [ $< -nt $@ ]; then \
+	  $(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=slow && \
+	  $(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=typ && \
+	  $(PART) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNERS=fast; \
+	fi
 
 .PHONY: part-views
 part-views: $(PART_RESULTS)/ivf_part.lef

@@ -185,8 +185,9 @@ if {$mode eq "flow"} {
   # scan_en is high, which sign-off times in shift at 5 ns and disables by
   # case analysis in every other mode. The flow leaves scan_en free so that
   # these paths get hold repair, and gives their setup the same six core
-  # cycles as shift. The hold check stays on the launching edge.
+  # cycles as shift. Both counts are in periods of the capturing clock, so
+  # the hold check stays on the launching edge between clk and lite_clk too.
   set scan_inputs [concat [get_pins -hierarchical -filter "lib_pin_name == SI"] [get_pins u_part*/scan_in*]]
-  set_multicycle_path 6 -setup -to $scan_inputs ;# shift rate
-  set_multicycle_path 5 -hold -to $scan_inputs  ;# keeps the hold edge
+  set_multicycle_path 6 -setup -end -to $scan_inputs ;# shift rate
+  set_multicycle_path 5 -hold -end -to $scan_inputs  ;# keeps the hold edge
 }

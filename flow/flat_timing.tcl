@@ -212,10 +212,17 @@ if {$mode in {func bist}} {
   dict set judged lite_clk LITE_LATENCY_LIMIT
 }
 
+# The divider register is the root of the lite_clk tree and is tapped early
+# on the core tree on purpose, so it is no core sink.
+set divider u_csr/u_div/u_ff/CLK
 set sinks {}
 set unclocked {}
 set shared {}
 foreach pin [all_registers -clock_pins] {
+  if {[get_full_name $pin] eq $divider} {
+    note "NOTE $divider, the root of the lite_clk tree, is left out of the clk limits"
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
     lappend unclocked [get_full_name $pin]

@@ -71,5 +71,25 @@ repair, and so timed these paths at 833 ps as well. They now get six core
 cycles for setup in the flow, as in shift, with the hold check unchanged.
 The next run also carries the heap's registered candidate compare.
 
-Not judged in this record: routed timing, and whether the partitions' pins
-are reached early enough once the register tree is faster.
+A probe of that tree (one session at SS, placement parasitics) put the
+partitions' clock pins at 800 to 880 ps: the tree builder reached them after
+the top's registers (505 to 582 ps), where the partitions' own 224 ps of
+tree needs them earlier. The partitions' pins now come off the net too and
+get a branch of their own after the tree is built
+(``flow/ivf_engine/partition_clock.tcl``): a BUFx12 beside the clock pin
+feeds both the register tree and the branch, which runs through a repeater
+halfway north to a BUFx24 at the centre of the partition row and one between
+each pair of partitions. The clock pin's weak driver thus sees one short net,
+which took 46 ps off every sink. A delay chain after the root is sized to put
+the partitions' registers at the top's mean, and came out empty.
+
+``top-cts-3`` ran the whole structure in the flow::
+
+    [INFO FLW-0931] Partition clock pins at 268.6 ps with 0 delay buffers of 41.8 ps: registers at 492.4 ps inside against the top's mean of 476.3 ps.
+    [INFO FLW-0922] Divider on clknet_0_clk: lite_clk mean 447.4 ps, clk mean 480.7 ps, divider delay 372.3 ps.
+
+The four pins arrive within 2 ps of each other. Repair after the tree took
+setup from -173.6 ps (2,796 endpoints) to -72.6 ps (608). Hold repair met
+4,255 endpoints. The worst, ``csr_phase`` at -226 ps, follows the divider
+register, whose early tap leads the core registers by about 370 ps, and
+takes a chain of hold buffers.

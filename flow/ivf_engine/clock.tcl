@@ -1,6 +1,9 @@
 # SRAM CLOCKS
 source $::env(PROJECT_FLOW)/lib/sram_clock_attach.tcl
 
+# CLOCK ROOT AND PARTITION CLOCKS
+source $::env(PROJECT_FLOW)/ivf_engine/partition_clock.tcl
+
 # DIVIDER CLOCK
 source $::env(PROJECT_FLOW)/ivf_engine/divider_tap.tcl
 global_connect

@@ -10,3 +10,18 @@ set divider [[ord::get_db_block] findInst u_csr/u_div/u_ff]
 set ::divider_clock_pin [$divider findITerm CLK]
 set ::divider_clock_net [[$::divider_clock_pin getNet] getName]
 $::divider_clock_pin disconnect
+
+# PARTITION CLOCKS
+# The tree builder reached the partitions' clock pins after the top's
+# registers, where the partitions' own trees need them about 240 ps before.
+# The pins come off the net here and get a branch of their own once the
+# tree is built (partition_clock.tcl).
+set ::partition_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ivf_part"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend ::partition_clock_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}

@@ -21,6 +21,7 @@ SRAM_LIBS = $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef) $(PART_VIEWS)/ivf_part.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PART_VIEWS)/ivf_part_slow.lib
 export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
+export PART_SLOW_LIB = $(PART_VIEWS)/ivf_part_slow.lib
 
 # CORNERS
 # Each corner reads the partition's view for that corner, written in a
