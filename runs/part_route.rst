@@ -79,5 +79,15 @@ Two checks stayed open:
   because the netlist names the SRAM ``\u_cq/u_macro`` and the gate-level
   copy ``\u_u_cq.u_macro``. The fault hook now reads both forms.
 
+``part-signoff-2`` repeated the whole sign-off on the same layout with those
+fixes and the pending rows removed, and gave::
+
+    SIGNOFF PASS ivf_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+gatesim passed 24 of 24 items (every run on the synthesized and the final
+netlist, from three random starts and from all ones), mutants 2 of 2 and
+coverage 100% of lines and branches. The figures are recorded in
+``runs/signoff.csv``.
+
 Not run here: the flat timing of the partition inside the top, which needs
 the routed top.

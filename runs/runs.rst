@@ -100,9 +100,9 @@ partitions counted as macros at the top.
      - 
      - 58,754
      - Top clock tree
-   * - ``part-route-1``, ``part-signoff-1``
+   * - ``part-route-1``, ``part-signoff-2``
      - ``ivf_part``
-     - GDS, full sign-off
+     - GDS, SIGNOFF PASS
      - +18.3
      - 0
      - +7.4
