@@ -15,6 +15,8 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+set ::env(TNS_END_PERCENT) 100
+set ::env(SETUP_SLACK_MARGIN) 0
 repair_timing_helper
 detailed_placement
 global_connect

@@ -91,3 +91,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Timing repair after global routing made little headway on the heaps'
+# SRAM paths (-365 ps) and ran past half an hour at every endpoint and at 5%
+# of them. It is left to misses of more than 600 ps, so that the stage keeps
+# its slew and capacitance repair. The tree stage repairs every endpoint to
+# zero (clock.tcl).
+export TNS_END_PERCENT = 5
+export SETUP_SLACK_MARGIN = -600
