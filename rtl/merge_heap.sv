@@ -226,8 +226,6 @@ module merge_heap
   // An arrival is written by its own pointer, so the grant never reaches the
   // write enables of the buffer entries.
   cand_t                   pop_data;
-  cand_t                   x_arrival;        // the value that x_data takes on a load
-  logic                    x_load;
 
   always_comb begin
     pop_data = '0;
@@ -235,9 +233,6 @@ module merge_heap
       pop_data = pop_data | ({CAND_W{grant[part]}} & (buf_read[part] ? buf_second[part] : buf_first[part]));
     end
   end
-
-  assign x_arrival = ({CAND_W{y_valid}} & y_data) | pop_data;
-  assign x_load = (!x_valid || x_take) && (y_valid || |grant);
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
@@ -248,8 +243,8 @@ module merge_heap
         buf_second[part] <= cand_data[part];
       end
     end
-    if (x_load) begin
-      x_data <= x_arrival;
+    if ((!x_valid || x_take) && (y_valid || |grant)) begin
+      x_data <= ({CAND_W{y_valid}} & y_data) | pop_data;
     end
     if (|grant) begin
       y_data <= pop_data;
@@ -268,7 +263,6 @@ module merge_heap
   logic                    cmp_odd;
   logic                    cmp_ram;
   cand_t                   cmp_x;
-  cand_t                   next_x;           // the candidate that the root is compared with
   row_t                    cmp_row;
   logic [3:0]              cmp_over;         // child above the moving value
   logic [5:0]              cmp_less;         // pairs 01, 02, 03, 12, 13, 23
@@ -277,10 +271,9 @@ module merge_heap
 
   // The operand selects are registers, set a cycle ahead from the next
   // state, so the compare path starts at its own flops and not at the state
-  // decode. At an engine step at level 0 no insert can start, so the
-  // candidate compare serves the next root compare instead. The row sources are an AND-OR, because a mux tree of this width
+  // decode. The row sources are an AND-OR, because a mux tree of this width
   // costs about three times the cells.
-  assign cmp_x = cmp_candidate ? next_x : sift_x;
+  assign cmp_x = cmp_candidate ? x_data : sift_x;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -344,61 +337,18 @@ module merge_heap
   // A candidate is compared with the root as it is now, because the partition
   // filter may have passed it against an older k-th distance. A drop against a
   // root that is being replaced is still right, since the root only falls.
-  logic                    x_less;           // is_less(x_data, root), registered
+  logic                    x_less;
   logic                    heap_open;
   logic                    x_drop;
   logic                    x_append;
   logic                    x_insert;
 
+  assign x_less = is_less(x_data, root);
   assign heap_open = op == OP_IDLE || op == OP_INSERT || op == OP_BUILD;
   assign x_drop = x_valid && (k_zero || (full && heap_open && !x_less));
   assign x_append = x_valid && !k_zero && !full && op == OP_IDLE;
   assign x_insert = x_valid && full && x_less && engine_free;
   assign x_take = x_drop || x_append || x_insert;
-
-  // NEXT ROOT COMPARE
-  // x_less is worked out a cycle ahead for the x_data and the root of the
-  // next cycle, so the decision and the row writes start from a flop. An
-  // append sets the root to the larger of x_data and the root. An engine
-  // step at level 0 sets it to the largest of sift_x and the present top
-  // children, and the next x_data is below that when it is below any of them.
-  logic                    root_engine;      // the engine writes the root
-  logic                    engine_load;      // x_load in such a cycle
-  cand_t                   other_x;
-  cand_t                   other_root;
-  logic                    arrival_less_root;
-  logic                    other_less;
-  logic                    x_less_d;
-
-  assign root_engine = op != OP_IDLE && step == STEP_ADVANCE && cur_level == 3'd0;
-
-  // Only a drop can take x_data while the engine is at level 0.
-  assign engine_load = (!x_valid || x_drop) && (y_valid || |grant);
-  assign next_x = root_engine && engine_load ? x_arrival : x_data;
-
-  assign other_x = root_engine ? next_x : x_arrival;
-  assign other_root = root_engine ? sift_x : x_data;
-
-  assign arrival_less_root = is_less(x_arrival, root);
-  assign other_less = is_less(other_x, other_root);
-
-  always_comb begin
-    if (root_engine) begin
-      x_less_d = other_less || |(mask_q & cmp_over);
-    end else if (x_load && x_append) begin
-      x_less_d = other_less || (held_q != 9'd0 && arrival_less_root);
-    end else if (x_load) begin
-      x_less_d = arrival_less_root;
-    end else begin
-      x_less_d = x_less;
-    end
-  end
-
-  // Like x_data and root, x_less has no reset. It is right whenever
-  // x_valid is set, because x_valid rises only with a load.
-  always_ff @(posedge clk) begin
-    x_less <= x_less_d;
-  end
 
   // NODE ACCESS
   logic [NODE_W-1:0]       adv_child;
@@ -994,7 +944,6 @@ module merge_heap
       assert (!(drain && !idle));
       assert (!(cap_valid && (node1_en || node2_en)));
       assert (!(push && skid_valid));
-      assert (!x_valid || x_less == is_less(x_data, root));
     end
   end
 
