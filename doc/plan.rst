@@ -431,9 +431,12 @@ function was cut.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that carries this section. From here on an
-RTL change needs a reason from a report, a review or a failing test, and the
-change and its reason go into the run records.
+The RTL froze with the first clock-tree runs of the top. From then on an RTL
+change needs a reason from a report, a review or a failing test, and the
+change and its reason go into the run records. One change came after the
+freeze: a registered compare of the heap's candidate with the root, tried in
+``top-cts-3``, was taken back because the placed top lost 156 ps with it
+(run record "Top clock tree").
 
 The figures at freeze, from ``part-route-1`` and the top's floorplan:
 

@@ -2,9 +2,10 @@ Runs
 ====
 
 Timing is at the SS corner with 5% derate and 25 ps uncertainty. Placement
-runs have ideal clocks and no timing repair. Routed runs give the sign-off
-command's figures: setup at SS, hold at FF, both with extracted parasitics
-and propagated clocks. Area is the standard cells and macros of the level,
+runs have ideal clocks and no timing repair. Clock-tree and global-route rows
+give the flow's own repair report at that stage (placement or global-route
+parasitics). Routed runs give the sign-off command's figures: setup at SS,
+hold at FF, both with extracted parasitics and propagated clocks. Area is the standard cells and macros of the level,
 partitions counted as macros at the top.
 
 .. list-table::
@@ -130,3 +131,34 @@ partitions counted as macros at the top.
      - 
      - 
      - Top clock tree
+   * - ``top-place-6``
+     - ``ivf_engine``
+     - detailed placement, no clock gates, registered heap compare
+     - -241
+     - -36.7
+     - 
+     - 
+     - 
+     - 
+     - Top clock tree
+   * - ``top-cts-3``
+     - ``ivf_engine``
+     - clock tree with the partition branch
+     - -72.6
+     - -16.4
+     - -38.6
+     - 
+     - 
+     - 
+     - Top clock tree
+   * - ``top-route-1``
+     - ``ivf_engine``
+     - global route, stopped in repair
+     - -365
+     - -128
+     - -296
+     - 0
+     - 
+     - 
+     - Top clock tree
+

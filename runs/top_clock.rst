@@ -71,6 +71,17 @@ repair, and so timed these paths at 833 ps as well. They now get six core
 cycles for setup in the flow, as in shift, with the hold check unchanged.
 The next run also carries the heap's registered candidate compare.
 
+That placement (``top-place-6``, ideal clocks, SS) gave -241.3 ps with 1,220
+failing endpoints, where ``top-place-5`` gave -85.0 ps. The registered
+compare had moved the heaps' worst path to the input buffers' pop select and
+the compare of the arriving candidate::
+
+    u_heap_b/x_less$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  776.58 1013.51 -236.93 (VIOLATED)
+
+The compare was taken back after these runs, so ``top-cts-3`` and
+``top-route-1`` below rest on RTL that is no longer current. Paths through
+the SRAM model are estimates.
+
 A probe of that tree (one session at SS, placement parasitics) put the
 partitions' clock pins at 800 to 880 ps: the tree builder reached them after
 the top's registers (505 to 582 ps), where the partitions' own 224 ps of
@@ -93,3 +104,30 @@ setup from -173.6 ps (2,796 endpoints) to -72.6 ps (608). Hold repair met
 4,255 endpoints. The worst, ``csr_phase`` at -226 ps, follows the divider
 register, whose early tap leads the core registers by about 370 ps, and
 takes a chain of hold buffers.
+
+Global routing
+--------------
+
+``top-route-1`` continued from ``top-cts-3``. Global routing converged with
+no overflow (13.5% of the M2 to M7 resources used, 1.21 m of wire), in ten
+minutes. Read with global-routing parasitics, setup fell to -365 ps at 2,053
+endpoints, led by the heaps' SRAM-to-compare paths, which the registered
+candidate compare now starts from::
+
+    0* | ... | -510.625 | -119345.3 | -157553.2 | 2053 | u_heap_a/over_q\[1\]$_SDFFE_PP0P_/D
+
+Repair at every endpoint and then at 5% of them made little headway (TNS
+-157 to -128 ns in 25 minutes, WNS unchanged), so both runs were stopped and
+the stage now repairs setup only beyond 600 ps. The third try met 3,714 hold
+misses, worst -296 ps at ``u_part2/scan_in[5]``, and was stopped as well.
+
+A probe of the tree at FF with placement parasitics reads that path at
++39 ps. It starts at a lockup latch on ``lite_clk``: chain 21's first top
+segment ends on an AXI4-Lite register, and in the flow's constraints the
+latch opens on ``lite_clk``'s falling edge, which is the very core edge that
+the partition captures on. In shift, the only mode in which the path is
+used, the test mux passes ``clk`` instead and the latch opens half a core
+period after its register. The flow's constraints should time these scan
+paths on the test clock only. The partition pins arrive at 190 ps at FF.
+
+Not run: detailed routing, GDS and the sign-off of the top.
