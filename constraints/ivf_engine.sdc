@@ -190,4 +190,12 @@ if {$mode eq "flow"} {
   set scan_inputs [concat [get_pins -hierarchical -filter "lib_pin_name == SI"] [get_pins u_part*/scan_in*]]
   set_multicycle_path 6 -setup -end -to $scan_inputs ;# shift rate
   set_multicycle_path 5 -hold -end -to $scan_inputs  ;# keeps the hold edge
+
+  # Shift clocks the AXI4-Lite registers and their lockup latches with clk
+  # through the test mux, which lite_clk_test stands for once the tree is
+  # built. The divided clock never runs with scan_en high, so its scan
+  # paths are cut. Otherwise a latch that opens on lite_clk's falling edge
+  # is held against the very core edge that the next segment captures on.
+  set_false_path -from [get_clocks lite_clk] -to $scan_inputs                     ;# lite_clk stops in shift
+  set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks lite_clk] ;# lite_clk stops in shift
 }
