@@ -198,4 +198,10 @@ if {$mode eq "flow"} {
   # is held against the very core edge that the next segment captures on.
   set_false_path -from [get_clocks lite_clk] -to $scan_inputs                     ;# lite_clk stops in shift
   set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks lite_clk] ;# lite_clk stops in shift
+
+  # The AXI4-Lite reset bypass passes its input only with test_mode high,
+  # when the test mux clocks those registers with clk. Timed on lite_clk, the
+  # core reset through it looked like a half-cycle path into every
+  # AXI4-Lite register.
+  set_false_path -through [get_pins u_csr/u_lite_rst_sync/u_bypass/A1] -to [get_clocks lite_clk] ;# test_mode only
 }

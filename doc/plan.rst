@@ -310,6 +310,56 @@ places the ``lite_clk`` registers at the mean arrival of the core registers,
 since the ``lite_clk`` tree hangs below the divider and would otherwise come
 a whole core tree late.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Sign-off reads the constraints once for each mode. Its exceptions are
+bounds on asynchronous pins and crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``rst_n`` and ``lite_rst_n`` bounded to one core period, no hold check
+     - ``func``, ``bist``
+     - asynchronous pins into two-register synchronizers
+   * - ``jtag_trst_n`` bounded to one core period, no hold check
+     - every mode
+     - asynchronous clear of the TAP
+   * - ``clk`` to ``tck`` bounded to one core period, no hold check
+     - every mode
+     - BIST results and the done flag cross to an asynchronous clock
+       through a synchronizer
+
+The flow reads the same file with ``scan_en``, ``test_mode`` and
+``bist_mode`` free, so that it repairs shift paths for hold as well. It adds
+exceptions that sign-off never reads, because there the three signals are
+held by case analysis and the shift mode times the scan paths at 5 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception (flow only)
+     - reason
+   * - ``tck`` to the core clocks bounded to 5 ns, no hold check
+     - ``test_mode`` and ``bist_mode`` change only when the TAP updates its
+       instruction
+   * - ``scan_en`` bounded to 5 ns; in the partition six core cycles
+     - ``scan_en`` changes only at the shift rate
+   * - scan inputs (``SI`` pins and the partitions' ``scan_in``) get six
+       core cycles of setup, with the hold check on the launching edge
+     - a scan input is read only while ``scan_en`` is high, which is shift
+       at 5 ns
+   * - no scan path launched or captured on ``lite_clk``
+     - in shift the test mux clocks the AXI4-Lite registers with ``clk``,
+       which the flow times as ``lite_clk_test`` once the tree is built
+
+The flow-only exceptions within ``clk`` have neither a proof nor a
+testbench assertion. They only steer the flow's repair, and sign-off's
+``shift`` mode times the same paths without them.
+
 Test
 ----
 
