@@ -199,9 +199,11 @@ if {$mode eq "flow"} {
   set_false_path -from [get_clocks lite_clk] -to $scan_inputs                     ;# lite_clk stops in shift
   set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks lite_clk] ;# lite_clk stops in shift
 
-  # The AXI4-Lite reset bypass passes its input only with test_mode high,
-  # when the test mux clocks those registers with clk. Timed on lite_clk, the
-  # core reset through it looked like a half-cycle path into every
-  # AXI4-Lite register.
-  set_false_path -through [get_pins u_csr/u_lite_rst_sync/u_bypass/A1] -to [get_clocks lite_clk] ;# test_mode only
+  # The core reset synchronizer's output passes its bypass only with
+  # test_mode low (the B term), and the AXI4-Lite bypass passes its input
+  # only with test_mode high (the A term). Both selects are the TAP's one
+  # test_mode bit, so no path runs through both. Timed, it looked like a
+  # half-cycle path into every AXI4-Lite register. The pins are named by
+  # term, because repair swaps the pins within one.
+  set_false_path -through [get_pins u_rst_sync/u_bypass/B*] -through [get_pins u_csr/u_lite_rst_sync/u_bypass/A*] ;# selects exclude each other
 }
