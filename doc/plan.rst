@@ -355,10 +355,17 @@ held by case analysis and the shift mode times the scan paths at 5 ns:
    * - no scan path launched or captured on ``lite_clk``
      - in shift the test mux clocks the AXI4-Lite registers with ``clk``,
        which the flow times as ``lite_clk_test`` once the tree is built
+   * - no path through both the core reset synchronizer's output and the
+       AXI4-Lite reset bypass
+     - the first passes with ``test_mode`` low and the second with
+       ``test_mode`` high, and both select on the TAP's one ``test_mode``
+       register, so the path cannot be sensitized
 
-The flow-only exceptions within ``clk`` have neither a proof nor a
-testbench assertion. They only steer the flow's repair, and sign-off's
-``shift`` mode times the same paths without them.
+The last row rests on the two bypass cells' functions and their common
+select, which the netlist shows. The other flow-only exceptions within
+``clk`` have neither a proof nor a testbench assertion. They only steer the
+flow's repair, and sign-off's ``shift`` mode times the same paths without
+them.
 
 Test
 ----
