@@ -93,10 +93,9 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
-# Timing repair after global routing made little headway on the heaps'
-# SRAM paths (-365 ps) and ran past half an hour at every endpoint and at 5%
-# of them. It is left to misses of more than 600 ps, so that the stage keeps
-# its slew and capacitance repair. The tree stage repairs every endpoint to
-# zero (clock.tcl).
-export TNS_END_PERCENT = 5
-export SETUP_SLACK_MARGIN = -600
+# Global routing runs without repair. Its slew repair placed 37 long-wire
+# buffers where the detailed placer found no row within reach (DPL-0036,
+# top-route-2), and its setup repair had made little headway on the heaps'
+# SRAM paths (top-route-1). The tree stage repairs every endpoint to zero
+# (clock.tcl), and the routed top is repaired with extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
