@@ -104,10 +104,14 @@ module merge_heap
   logic [3:0]              buf_read;         // entry at the head
   logic [3:0][1:0]         buf_count;
   logic [1:0]              rr;               // partition with first claim
-  logic                    x_valid;          // candidate under decision
-  cand_t                   x_data;
+  logic                    head_valid;       // candidate compared with the root
+  cand_t                   head_data;
   logic                    y_valid;          // the next one
   cand_t                   y_data;
+  logic                    x_valid;          // candidate under decision
+  cand_t                   x_data;
+  logic                    x_less;           // x_data below the root of the cycle before
+  logic                    root_moved;       // the root was written in the cycle before
 
   cand_t                   root;
   row_t                    top_row;
@@ -175,6 +179,7 @@ module merge_heap
   logic [3:0]              select;           // buffer that a pop takes, one-hot
   logic [1:0]              select_part;
   logic                    x_take;
+  logic                    head_move;        // head_data goes on to x_data
   logic [3:0]              grant;
 
   // A pop needs only a free second register, so the decision on x_data
@@ -203,8 +208,9 @@ module merge_heap
       buf_read <= '0;
       rr <= '0;
       select <= '0;
-      x_valid <= 1'b0;
+      head_valid <= 1'b0;
       y_valid <= 1'b0;
+      x_valid <= 1'b0;
       cand_credit <= '0;
     end else begin
       buf_count <= count_d;
@@ -215,10 +221,13 @@ module merge_heap
       rr <= rr_d;
       select <= |request_d ? 4'(1) << pick_d : 4'b0;
       cand_credit <= grant;
-      if (!x_valid || x_take) begin
-        x_valid <= y_valid || |grant;
+      if (!head_valid || head_move) begin
+        head_valid <= y_valid || |grant;
       end
-      y_valid <= (y_valid && x_valid && !x_take) || (|grant && x_valid && !x_take);
+      y_valid <= (y_valid && head_valid && !head_move) || (|grant && head_valid && !head_move);
+      if (head_move) begin
+        x_valid <= head_valid;
+      end
     end
   end
 
@@ -243,12 +252,26 @@ module merge_heap
         buf_second[part] <= cand_data[part];
       end
     end
-    if ((!x_valid || x_take) && (y_valid || |grant)) begin
-      x_data <= ({CAND_W{y_valid}} & y_data) | pop_data;
+    if ((!head_valid || head_move) && (y_valid || |grant)) begin
+      head_data <= ({CAND_W{y_valid}} & y_data) | pop_data;
     end
     if (|grant) begin
       y_data <= pop_data;
     end
+    if (head_move) begin
+      x_data <= head_data;
+    end
+  end
+
+  // ROOT COMPARE
+  // A candidate spends a cycle at the head, where it is compared with the
+  // root, and is decided from the registered result. The result is worked
+  // out again every cycle that the candidate waits, so it lags the root by
+  // one cycle.
+  assign head_move = !x_valid || x_take;
+
+  always_ff @(posedge clk) begin
+    x_less <= head_move ? is_less(head_data, root) : is_less(x_data, root);
   end
 
   // COMPARE UNIT
@@ -334,20 +357,20 @@ module merge_heap
   assign adv_pick = {win[2] || win[3], win[1] || win[3]};
 
   // CANDIDATE DECISION
-  // A candidate is compared with the root as it is now, because the partition
-  // filter may have passed it against an older k-th distance. A drop against a
-  // root that is being replaced is still right, since the root only falls.
-  logic                    x_less;
+  // A candidate is compared with the root, because the partition filter may
+  // have passed it against an older k-th distance. Once the heap is full the
+  // root only falls, so a drop decided against the root of the cycle before
+  // is still right, but an insert waits a cycle after every root write.
+  // Candidates wait during the build, whose root is not yet the largest.
   logic                    heap_open;
   logic                    x_drop;
   logic                    x_append;
   logic                    x_insert;
 
-  assign x_less = is_less(x_data, root);
-  assign heap_open = op == OP_IDLE || op == OP_INSERT || op == OP_BUILD;
+  assign heap_open = op == OP_IDLE || op == OP_INSERT;
   assign x_drop = x_valid && (k_zero || (full && heap_open && !x_less));
   assign x_append = x_valid && !k_zero && !full && op == OP_IDLE;
-  assign x_insert = x_valid && full && x_less && engine_free;
+  assign x_insert = x_valid && full && x_less && !root_moved && engine_free;
   assign x_take = x_drop || x_append || x_insert;
 
   // NODE ACCESS
@@ -421,8 +444,6 @@ module merge_heap
   logic [NODE_W-1:0]       cur_node_d;
   logic [2:0]              cur_level_d;
   cand_t                   sift_x_d;
-  logic [3:0]              over_d;
-  logic [5:0]              less_d;
   logic [3:0]              mask_d;
   src_t                    src_d;
   logic                    cap_valid_d;
@@ -454,26 +475,37 @@ module merge_heap
   logic [1:0]              cur_slot_d;
   logic                    evict_en;
   logic                    evict_odd;
+  logic [DIST_W-1:0]       fill_max;         // largest distance appended
+  logic [DIST_W-1:0]       fill_max_d;
+
+  // LARGEST APPENDED DISTANCE
+  // While the heap fills, the root holds node 0 and not the largest entry,
+  // so the k-th distance that is broadcast at k comes from here.
+  assign fill_max_d = held_q == 9'd0 || x_data[DIST_W-1:0] > fill_max ? x_data[DIST_W-1:0] : fill_max;
+
+  always_ff @(posedge clk) begin
+    if (x_append) begin
+      fill_max <= fill_max_d;
+    end
+  end
 
   // node values, one-hot
   logic                    node1_x;
-  logic                    node1_root;
   logic                    node1_kid;
   logic                    node1_sift;
   logic                    node2_x;
   logic                    node2_root;
   logic                    node2_sift;
 
-  assign node1_x = x_append && (held_q == 9'd0 || !x_less);
-  assign node1_root = x_append && held_q != 9'd0 && x_less;
+  assign node1_x = x_append;
   assign node1_kid = !x_append && adv_swap;
   assign node1_sift = !x_append && !adv_swap;
-  assign node2_x = x_append && x_less;
-  assign node2_root = (x_append && !x_less) || (!x_append && op == OP_SORT && step == STEP_NEXT);
+  assign node2_x = x_append;
+  assign node2_root = !x_append && op == OP_SORT && step == STEP_NEXT;
   assign node2_sift = !node2_x && !node2_root;
 
-  assign node1_value = ({CAND_W{node1_x}} & x_data) | ({CAND_W{node1_root}} & root)
-                     | ({CAND_W{node1_kid}} & kid_value) | ({CAND_W{node1_sift}} & sift_x);
+  assign node1_value = ({CAND_W{node1_x}} & x_data) | ({CAND_W{node1_kid}} & kid_value)
+                     | ({CAND_W{node1_sift}} & sift_x);
   assign node2_value = ({CAND_W{node2_x}} & x_data) | ({CAND_W{node2_root}} & root)
                      | ({CAND_W{node2_sift}} & sift_x);
 
@@ -486,8 +518,6 @@ module merge_heap
     cur_node_d = cur_node;
     cur_level_d = cur_level;
     sift_x_d = sift_x;
-    over_d = over_q;
-    less_d = less_q;
     mask_d = mask_q;
     src_d = src;
     cap_odd_d = cap_odd;
@@ -516,8 +546,6 @@ module merge_heap
     if (op != OP_IDLE) begin
       case (step)
         STEP_COMPARE: begin
-          over_d = cmp_over;
-          less_d = cmp_less;
           step_d = STEP_ADVANCE;
         end
 
@@ -542,8 +570,9 @@ module merge_heap
         end
 
         default: begin
+          // the build ends when walk steps down past the root
           if (op == OP_BUILD) begin
-            if (walk == 9'd0) begin
+            if (walk == '1) begin
               op_d = OP_IDLE;
               if (sort_after_build) begin
                 op_d = OP_SORT;
@@ -557,7 +586,13 @@ module merge_heap
               cur_node_d = walk;
               cur_level_d = walk_level;
               cur_slot_d = walk_slot;
-              fetch_kids = 1'b1;
+              if (walk_level == 3'd0) begin
+                mask_d = child_mask(9'd0, hsize);
+                src_d = SRC_TOP;
+                step_d = STEP_COMPARE;
+              end else begin
+                fetch_kids = 1'b1;
+              end
             end
           end
 
@@ -629,11 +664,13 @@ module merge_heap
       end
     end
 
-    // appends until k are held, the largest kept in the root
+    // Appends fill the nodes in order until k are held, and the build then
+    // starts at the parent of the last node. With k of 1 there is no parent,
+    // and the build ends at once.
     if (x_append) begin
       held_d = held_q + 9'd1;
       hsize_d = hsize + 9'd1;
-      node1_en = 1'b1;
+      node1_en = held_q == 9'd0;
       node1_level = 3'd0;
       node2_en = held_q != 9'd0;
       node2_level = append_level;
@@ -641,12 +678,10 @@ module merge_heap
       evict_en = held_q >= 9'd5 && !append_resident;
       if (held_q + 9'd1 == {1'b0, k_q}) begin
         full_d = 1'b1;
-        kth_d = node1_value[DIST_W-1:0];
-        if (held_q >= 9'd5) begin
-          op_d = OP_BUILD;
-          step_d = STEP_NEXT;
-          walk_d = (held_q - 9'd1) >> 2;
-        end
+        kth_d = fill_max_d;
+        op_d = OP_BUILD;
+        step_d = STEP_NEXT;
+        walk_d = held_q == 9'd0 ? '1 : (held_q - 9'd1) >> 2;
       end
     end
 
@@ -654,8 +689,6 @@ module merge_heap
       sift_x_d = x_data;
       cur_node_d = 9'd0;
       cur_level_d = 3'd0;
-      over_d = cmp_over;
-      less_d = cmp_less;
       mask_d = child_mask(9'd0, hsize);
       op_d = OP_INSERT;
       step_d = STEP_ADVANCE;
@@ -665,7 +698,7 @@ module merge_heap
     // sends nothing.
     if (drain && op == OP_IDLE && held_q != 9'd0) begin
       step_d = STEP_NEXT;
-      if (!full && held_q >= 9'd6) begin
+      if (!full && held_q >= 9'd2) begin
         op_d = OP_BUILD;
         walk_d = (held_q - 9'd2) >> 2;
         sort_after_build_d = 1'b1;
@@ -734,8 +767,6 @@ module merge_heap
       cur_node <= '0;
       cur_level <= '0;
       cur_slot <= '0;
-      over_q <= '0;
-      less_q <= '0;
       mask_q <= '0;
       src <= SRC_TOP;
       cmp_candidate <= 1'b1;
@@ -761,8 +792,6 @@ module merge_heap
       cur_node <= cur_node_d;
       cur_level <= cur_level_d;
       cur_slot <= cur_slot_d;
-      over_q <= over_d;
-      less_q <= less_d;
       mask_q <= mask_d;
       src <= src_d;
       cmp_candidate <= cmp_candidate_d;
@@ -776,9 +805,14 @@ module merge_heap
     end
   end
 
+  // The compare bits are loaded in every cycle, because only the advance
+  // step reads them, and it always follows a compare step or an insert. An
+  // enable here would sit at the end of the SRAM read path.
   always_ff @(posedge clk) begin
     sift_x <= sift_x_d;
     cap_row <= cap_row_d;
+    over_q <= cmp_over;
+    less_q <= cmp_less;
   end
 
   // ROW REGISTERS
@@ -817,6 +851,7 @@ module merge_heap
     if (node1_en && node1_level == 3'd0) begin
       root <= node1_value;
     end
+    root_moved <= node1_en && node1_level == 3'd0;
     for (int slot = 0; slot < 4; slot++) begin
       if (top_write1[slot] || top_write2[slot]) begin
         top_row[slot] <= top_value;
@@ -910,7 +945,7 @@ module merge_heap
   // OUTPUTS
   assign kth = kth_q;
   assign held = held_q;
-  assign idle = !(|cand_valid) && !(|select) && !x_valid && !y_valid && op == OP_IDLE && !out_valid_q && !skid_valid;
+  assign idle = !(|cand_valid) && !(|select) && !head_valid && !y_valid && !x_valid && op == OP_IDLE && !out_valid_q && !skid_valid;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign out_last = out_last_q;
@@ -944,6 +979,8 @@ module merge_heap
       assert (!(drain && !idle));
       assert (!(cap_valid && (node1_en || node2_en)));
       assert (!(push && skid_valid));
+      assert (!x_insert || is_less(x_data, root));
+      assert (!(x_drop && !k_zero) || !is_less(x_data, root));
     end
   end
 
