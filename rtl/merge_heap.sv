@@ -900,9 +900,11 @@ module merge_heap
   assign evict_write = evict_en && (evict_odd ? odd_valid && odd_dirty : even_valid && even_dirty);
   assign write_odd = writeback ? cap_odd : evict_odd;
 
+  // A read and a write never meet, so the address and write enable follow
+  // the write alone and the row hit, which is late, reaches only ram_ce.
   assign ram_ce = fetch_en || writeback || evict_write;
-  assign ram_we = !fetch_en;
-  assign ram_addr = fetch_en ? fetch_row : write_odd ? odd_tag : even_tag;
+  assign ram_we = writeback || evict_write;
+  assign ram_addr = ram_we ? (write_odd ? odd_tag : even_tag) : fetch_row;
   assign ram_wdata = pack_row(write_odd ? odd_row : even_row);
 
   ram_64x256 u_ram (
