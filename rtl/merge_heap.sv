@@ -233,13 +233,15 @@ module merge_heap
 
   // entries
   // An arrival is written by its own pointer, so the grant never reaches the
-  // write enables of the buffer entries.
+  // write enables of the buffer entries. The popped entry is chosen by the
+  // registered select alone, because a pop only loads it when the grant
+  // equals the select.
   cand_t                   pop_data;
 
   always_comb begin
     pop_data = '0;
     for (int part = 0; part < 4; part++) begin
-      pop_data = pop_data | ({CAND_W{grant[part]}} & (buf_read[part] ? buf_second[part] : buf_first[part]));
+      pop_data = pop_data | ({CAND_W{select[part]}} & (buf_read[part] ? buf_second[part] : buf_first[part]));
     end
   end
 
@@ -253,7 +255,7 @@ module merge_heap
       end
     end
     if ((!head_valid || head_move) && (y_valid || |grant)) begin
-      head_data <= ({CAND_W{y_valid}} & y_data) | pop_data;
+      head_data <= y_valid ? y_data : pop_data;
     end
     if (|grant) begin
       y_data <= pop_data;
@@ -324,6 +326,8 @@ module merge_heap
   logic [3:0][3:0]         child_kids;       // which children each child has
   logic [3:0]              child_hit;        // that child's own children row is held
   logic [3:0]              deep;             // children that have children
+  logic [3:0]              child_hit_d;
+  logic [3:0]              deep_d;
   logic                    adv_swap;         // a child beats sift_x
   logic                    adv_descend;      // and has children of its own
   logic [1:0]              adv_pick;         // that child's slot
@@ -333,22 +337,17 @@ module merge_heap
   assign win[2] = mask_q[2] && (!mask_q[0] || less_q[1]) && (!mask_q[1] || less_q[3]) && (!mask_q[3] || !less_q[5]);
   assign win[3] = mask_q[3] && (!mask_q[0] || less_q[2]) && (!mask_q[1] || less_q[4]) && (!mask_q[2] || less_q[5]);
 
-  // Every child's number, children and row hit are worked out from
-  // registers beside the choice, which then only selects among them.
+  // Every child's number and children are worked out from registers beside
+  // the choice, which then only selects among them. Whether a child has
+  // children and whether its row is held are registers of their own, set a
+  // cycle ahead from the next state, because they gate the descent and the
+  // SRAM enable.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [NODE_W-1:0] node;
-      logic [3:0] kids;
       node = {cur_node[6:0], 2'b01} + 9'(slot);
-      kids = child_mask(node, hsize);
       child_node[slot] = node;
-      child_kids[slot] = kids;
-      deep[slot] = kids[0];
-      if (cur_level == 3'd1) begin
-        child_hit[slot] = odd_valid && odd_tag == node[ROW_A-1:0];
-      end else begin
-        child_hit[slot] = even_valid && even_tag == node[ROW_A-1:0];
-      end
+      child_kids[slot] = child_mask(node, hsize);
     end
   end
 
@@ -740,6 +739,17 @@ module merge_heap
     end else begin
       walk_resident_d = even_valid_d && even_tag_d == walk_row_d;
     end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [NODE_W-1:0] node;
+      node = {cur_node_d[6:0], 2'b01} + 9'(slot);
+      deep_d[slot] = {node, 2'b01} < {2'b00, hsize_d};
+      if (cur_level_d == 3'd1) begin
+        child_hit_d[slot] = odd_valid_d && odd_tag_d == node[ROW_A-1:0];
+      end else begin
+        child_hit_d[slot] = even_valid_d && even_tag_d == node[ROW_A-1:0];
+      end
+    end
   end
 
   // operand selects for the next cycle
@@ -767,6 +777,8 @@ module merge_heap
       cur_node <= '0;
       cur_level <= '0;
       cur_slot <= '0;
+      deep <= '0;
+      child_hit <= '0;
       mask_q <= '0;
       src <= SRC_TOP;
       cmp_candidate <= 1'b1;
@@ -792,6 +804,8 @@ module merge_heap
       cur_node <= cur_node_d;
       cur_level <= cur_level_d;
       cur_slot <= cur_slot_d;
+      deep <= deep_d;
+      child_hit <= child_hit_d;
       mask_q <= mask_d;
       src <= src_d;
       cmp_candidate <= cmp_candidate_d;
