@@ -146,9 +146,11 @@ Top units
    * - ``mbist_march``
      - one March C- sequencer in the wrapper of each SRAM
 
-Until a heap holds k it appends candidates four to a row and keeps their
-maximum in the root register. At k it builds the heap once (about 270 cycles
-at k = 256) and from then on broadcasts the root. An insert replaces the root
+Until a heap holds k it appends candidates in node order, four to a row, and
+keeps the largest distance in a register of its own, which gives the k-th
+distance at k. It then builds the heap once, from the parent of the last node
+up to the root (about 280 cycles at k = 256), and from then on broadcasts the
+root. Candidates wait while it builds. An insert replaces the root
 and sifts down. Each level costs one read and one write of the single-port
 SRAM, and the write of one level is overlapped with the read of the next, so
 a level takes two cycles and an insert eight at k = 256. The new root is on
@@ -156,6 +158,12 @@ the heap's output register two cycles after an insert starts. The broadcast
 is registered once more in the top near each partition and once at the
 partition's input, so it reaches every filter within six cycles of the
 insert.
+
+A candidate is compared with the root in the cycle before it is decided, and
+again in every cycle that it waits. Once the heap is full the root only
+falls, so a drop decided on a result one cycle old is still right. An insert
+waits one cycle after each root write, so that it always acts on a current
+result.
 
 Memories
 --------
@@ -433,10 +441,14 @@ RTL freeze
 
 The RTL froze with the first clock-tree runs of the top. From then on an RTL
 change needs a reason from a report, a review or a failing test, and the
-change and its reason go into the run records. One change came after the
-freeze: a registered compare of the heap's candidate with the root, tried in
+change and its reason go into the run records. Two changes came after the
+freeze. A registered compare of the heap's candidate with the root, tried in
 ``top-cts-3``, was taken back because the placed top lost 156 ps with it
-(run record "Top clock tree").
+(run record "Top clock tree"). The heap was then restructured because its
+candidate decision and SRAM reads held the placed top's misses: a candidate
+is compared with the root a cycle before it is decided, appends leave the
+root alone, and the SRAM address and the descent start at registers (run
+record "Heap timing after the freeze").
 
 The figures at freeze, from ``part-route-1`` and the top's floorplan:
 

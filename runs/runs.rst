@@ -161,4 +161,23 @@ partitions counted as macros at the top.
      - 
      - 
      - Top clock tree
-
+   * - ``top-place-7``
+     - ``ivf_engine``
+     - detailed placement, heap decided from a registered root compare
+     - -202
+     - -22.9
+     - 
+     - 
+     - 
+     - 
+     - Heap timing after the freeze
+   * - ``top-place-8``
+     - ``ivf_engine``
+     - detailed placement, heap pop and child facts from registers
+     - -143
+     - -11.2
+     - 
+     - 
+     - 
+     - 
+     - Heap timing after the freeze
