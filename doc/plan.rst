@@ -160,10 +160,12 @@ partition's input, so it reaches every filter within six cycles of the
 insert.
 
 A candidate is compared with the root in the cycle before it is decided, and
-again in every cycle that it waits. Once the heap is full the root only
-falls, so a drop decided on a result one cycle old is still right. An insert
-waits one cycle after each root write, so that it always acts on a current
-result.
+again in every cycle that it waits. In a cycle that writes the root, a waiting
+candidate is compared instead with the value moving down and with each present
+top child, whose largest becomes the new root, so the next insert can start
+two cycles after the last. A candidate that enters the decision register in
+that cycle is compared with the old root. Once the heap is full the root only
+falls, so a drop on that result is still right, and an insert waits one cycle.
 
 Memories
 --------

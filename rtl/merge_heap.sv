@@ -110,8 +110,8 @@ module merge_heap
   cand_t                   y_data;
   logic                    x_valid;          // candidate under decision
   cand_t                   x_data;
-  logic                    x_less;           // x_data below the root of the cycle before
-  logic                    root_moved;       // the root was written in the cycle before
+  logic                    x_less;           // x_data below the root, registered
+  logic                    root_moved;       // the root was written as head_data moved on
 
   cand_t                   root;
   row_t                    top_row;
@@ -268,12 +268,33 @@ module merge_heap
   // ROOT COMPARE
   // A candidate spends a cycle at the head, where it is compared with the
   // root, and is decided from the registered result. The result is worked
-  // out again every cycle that the candidate waits, so it lags the root by
-  // one cycle.
+  // out again every cycle that the candidate waits.
+  logic                    root_step;        // the engine writes the root
+  logic [4:0]              x_under;          // x_data below each top child and sift_x
+  logic                    x_less_next;      // x_data below the next root
+
   assign head_move = !x_valid || x_take;
+  assign root_step = op != OP_IDLE && step == STEP_ADVANCE && cur_level == 3'd0;
+
+  // An engine step at the root writes the largest of sift_x and the present
+  // top children, so a waiting candidate is below the new root when it is
+  // below any of them. These compares start at registers, and the next
+  // insert need not wait for the new root. A candidate that moves into
+  // x_data in that cycle is compared with the old root, and an insert waits
+  // a cycle for it. That follows only a drop or an empty x_data, and a second
+  // set for head_data would cost five more comparators.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      x_under[slot] = mask_q[slot] && is_less(x_data, top_row[slot]);
+    end
+    x_under[4] = is_less(x_data, sift_x);
+  end
+
+  assign x_less_next = root_step ? |x_under : is_less(x_data, root);
 
   always_ff @(posedge clk) begin
-    x_less <= head_move ? is_less(head_data, root) : is_less(x_data, root);
+    x_less <= head_move ? is_less(head_data, root) : x_less_next;
+    root_moved <= root_step && head_move;
   end
 
   // COMPARE UNIT
@@ -357,10 +378,13 @@ module merge_heap
 
   // CANDIDATE DECISION
   // A candidate is compared with the root, because the partition filter may
-  // have passed it against an older k-th distance. Once the heap is full the
-  // root only falls, so a drop decided against the root of the cycle before
-  // is still right, but an insert waits a cycle after every root write.
-  // Candidates wait during the build, whose root is not yet the largest.
+  // have passed it against an older k-th distance. The registered result
+  // holds for the root of its own cycle, except when root_moved is set. It
+  // was then taken against the root before an insert's first step, and that
+  // root only falls, so a drop is still right but an insert waits. It is also
+  // stale just after an append to node 0, while the heap is short of k or
+  // building. Candidates wait during the build, whose root is not yet the
+  // largest.
   logic                    heap_open;
   logic                    x_drop;
   logic                    x_append;
@@ -865,7 +889,6 @@ module merge_heap
     if (node1_en && node1_level == 3'd0) begin
       root <= node1_value;
     end
-    root_moved <= node1_en && node1_level == 3'd0;
     for (int slot = 0; slot < 4; slot++) begin
       if (top_write1[slot] || top_write2[slot]) begin
         top_row[slot] <= top_value;
@@ -997,6 +1020,7 @@ module merge_heap
       assert (!(push && skid_valid));
       assert (!x_insert || is_less(x_data, root));
       assert (!(x_drop && !k_zero) || !is_less(x_data, root));
+      assert (!(x_valid && full && heap_open && !root_moved) || x_less == is_less(x_data, root));
     end
   end
 

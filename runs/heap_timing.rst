@@ -89,6 +89,20 @@ with no stall, but its list phase ended 1.4 us later, and ``allpass`` fell
 to 2297.0 scan cycles per 1000 entries with 87 stall cycles, so it was not
 kept.
 
+The wait after each root write in the first step cost every insert that ends
+at the root a cycle, so with k of 5 or less the heap took one candidate in
+three cycles against four in nine offered. In a unit bench of the heap (every
+entry passing, distances falling, one entry per partition every 9 cycles,
+8,000 entries) it took 23,970 cycles at k = 4 against 17,992 before the first
+step, with 499 queued at the peak, and 27,164 at k = 6 against 22,373. The
+waiting candidate is now also compared with the value moving down and each
+present top child in the cycle that writes the root, which gives 17,992 cycles
+again at k = 1, 2, 4 and 5, 22,375 at k = 6 and an unchanged 53,251 at
+k = 256, and in the bench the workload's list phase ends 3.4 ns sooner while
+``allpass`` takes 4 more cycles, from one more insert after a changed
+candidate order.
+
 Placement has ideal clocks and no timing repair, and the SRAM paths rest on
-its typical-only view and are estimates. Not run on this RTL: the clock tree,
-routing and the gate-level benches.
+its typical-only view and are estimates. The root compare change has not
+been synthesized or placed. Not run on this RTL: the clock tree, routing and
+the gate-level benches.
