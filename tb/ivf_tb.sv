@@ -260,6 +260,7 @@ module ivf_tb;
   endtask
 
   // CASE FILES
+  localparam int SMALL_K_CASE = 5;   // last case of limits.hex
   string case_folder;
   record_t records [CASE_DEPTH];
   int record_count;
@@ -567,8 +568,59 @@ module ivf_tb;
     power_up();
     u_chn.gap_percent = 10;
     u_res.ready_percent = 70;
-    for (int number = 0; number < 256 && case_jobs[number] > 0; number++)
+    for (int number = 0; number < SMALL_K_CASE; number++)
       run_case(number, 1, 50000);
+    test_small_k();
+  endtask
+
+  function automatic int job_k(input int number, input int job);
+    for (int i = 0; i < record_count; i++)
+      if (rec_kind(records[i]) == REC_JOB && int'(rec_case(records[i])) == number && int'(rec_job(records[i])) == job)
+        return int'(rec_data(records[i])[8:0]);
+    return -1;
+  endfunction
+
+  // Every entry passes and is nearer than the one before, so at k = 4 each
+  // candidate is inserted. At k = 1 the four candidates of a group reach the
+  // heap together in an order the heap chooses, so some of them may be
+  // dropped. The jobs run one at a time, so each list phase is measured alone.
+  task automatic test_small_k();
+    longint valid_start;
+    longint stall_start;
+    longint slots_start;
+    longint valid;
+    longint stalls;
+    longint slots;
+    real per_kentry;
+    string what;
+    timing_back_to_back();
+    setup_case(SMALL_K_CASE, 1);
+    for (int job = 0; job < case_jobs[SMALL_K_CASE]; job++) begin
+      what = $sformatf("small_k%0d", job_k(SMALL_K_CASE, job));
+      valid_start = u_chn.list_valid_cycles;
+      stall_start = u_chn.list_stall_cycles;
+      slots_start = u_chn.list_slots;
+      send_job(SMALL_K_CASE, job);
+      wait_done(50000, what);
+      check_events(what);
+
+      valid = u_chn.list_valid_cycles - valid_start;
+      stalls = u_chn.list_stall_cycles - stall_start;
+      slots = u_chn.list_slots - slots_start;
+      if (slots == 0) begin
+        fail($sformatf("%s: no list transfer was served", what));
+        continue;
+      end
+      per_kentry = real'(valid) * 1000.0 / real'(slots);
+      $display("FIGURE %s_cycles_per_kentry %0.1f", what, per_kentry);
+      $display("FIGURE %s_stall_cycles %0d", what, stalls);
+      note($sformatf("%s list phase: %0d cycles with chn_tvalid high, %0d with chn_tready low, %0d entry slots",
+                     what, valid, stalls, slots));
+      if (per_kentry > 2250.0)
+        fail($sformatf("%s: %0.1f cycles with chn_tvalid high per 1000 entry slots, above 2250", what, per_kentry));
+      if (stalls > 0)
+        fail($sformatf("%s: chn_tready low in %0d list-phase cycles", what, stalls));
+    end
   endtask
 
   task automatic test_mixed();
@@ -1074,6 +1126,7 @@ module ivf_tb;
       watchdog_cycles = 120000;
       test_expand();
     end else if (test == "limits") begin
+      watchdog_cycles = 100000;
       test_limits();
     end else if (test == "backpressure") begin
       test_backpressure();

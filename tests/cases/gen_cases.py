@@ -90,11 +90,11 @@ def near(rng, base, spread):
     return [clamp(value + rng.randint(-spread, spread)) for value in base]
 
 
-def at_distance(rng, base, target):
-    """A vector whose squared distance from base is exactly target."""
+def at_distance(rng, base, target, dims=range(128)):
+    """A vector whose squared distance from base is exactly target, differing from base only in dims."""
     vector = list(base)
     left = target
-    dims = list(range(128))
+    dims = list(dims)
     rng.shuffle(dims)
     for dim in dims:
         if left == 0:
@@ -495,7 +495,51 @@ def limits(seed):
     case.job(Job(tag(rng), Query(random_vector(rng), k=10, nprobe=1, terms=TERMS_A),
                  Query(random_vector(rng), k=10, nprobe=1, terms=TERMS_B)))
     cases.append(case.finish())
+
+    cases.append(small_k(file))
     return cases
+
+
+def small_k(file):
+    """Eight lists of 512 entries that all pass, each entry nearer to both queries than the one
+    before, so at k = 4 the heap inserts every candidate. Job 0 runs at k = 4 and job 1 at k = 1."""
+    rng = file.rng
+    case = file.case()
+    lists = 8
+    size = 512
+
+    # Query B differs from query A in eight dimensions that no vector moves, so B's
+    # distances are A's plus a constant and both fall together.
+    query_a = [rng.randint(-60, 60) for _ in range(128)]
+    fixed = rng.sample(range(128), 8)
+    free = [dim for dim in range(128) if dim not in fixed]
+    query_b = list(query_a)
+    for dim in fixed:
+        query_b[dim] = query_a[dim] + rng.choice([-20, 20])
+
+    numbers = rng.sample(range(2048), lists + 2)
+    case.centroid_table([(number, at_distance(rng, query_a, 2000 * (rank + 1), free))
+                         for rank, number in enumerate(numbers)])
+    falling = iter(range(400_000, 0, -90))
+    for number in numbers[:lists]:
+        made = []
+        for _ in range(size):
+            attr0, attr1 = attributes(rng, True, True)
+            made.append(Entry(rng.getrandbits(32), attr0, attr1, at_distance(rng, query_a, next(falling), free)))
+        case.add_list(number, made)
+    for number in numbers[lists:]:
+        case.decoy(number, size)
+
+    for k in (4, 1):
+        result = case.job(Job(tag(rng), Query(query_a, k=k, nprobe=lists, terms=TERMS_A),
+                              Query(query_b, k=k, nprobe=lists, terms=TERMS_B)))
+        if result.lists != numbers[:lists] or result.passed != (lists * size, lists * size):
+            raise ValueError(f"small-k case: lists {result.lists}, passed {result.passed}")
+        for vector in (query_a, query_b):
+            scored = [distance(vector, entry.vector) for number in result.lists for entry in case.lists[number]]
+            if any(later >= earlier for earlier, later in zip(scored, scored[1:])):
+                raise ValueError("small-k case: distances do not fall through the list phase")
+    return case.finish()
 
 
 def backpressure(seed):
