@@ -1,7 +1,7 @@
 Heap timing after the freeze
 ============================
 
-The placement of ``eaea126`` in the current flow, with no clock gates at the
+``top-place-7``, the placement of ``eaea126`` in the current flow, with no clock gates at the
 top, read -160.8 ps with 1,818 failing endpoints, 1,655 of them in
 the two heaps. Two families failed there. The compare of the candidate with
 the root ran on into the drop, append and insert decision and from there
@@ -30,10 +30,10 @@ cycle counts in every run:
 * The pop is chosen by the registered select, and whether each child has
   children and whether its row is held are set a cycle ahead.
 
-``top-place-7`` (the first two steps) reached -202.3 ps, now led by the
+``heap-place-1`` (the first two steps) reached -202.3 ps, now led by the
 rankers' candidate load (outside the heaps), and 561 failing endpoints, 384
 in the heaps. The heaps' worst was the pop into ``head_data`` (-177.9 ps).
-``top-place-8`` (all three) gave::
+``heap-place-2`` (all three) gave::
 
     worst slack max -143.21
     tns max -11228.26
@@ -44,9 +44,9 @@ in the heaps. The heaps' worst was the pop into ``head_data`` (-177.9 ps).
    :header-rows: 1
 
    * - figure
-     - ``eaea126``
      - ``top-place-7``
-     - ``top-place-8``
+     - ``heap-place-1``
+     - ``heap-place-2``
    * - WNS (ps)
      - -160.8
      - -202.3

@@ -161,7 +161,7 @@ partitions counted as macros at the top.
      - 
      - 
      - Top clock tree
-   * - ``top-place-7``
+   * - ``heap-place-1``
      - ``ivf_engine``
      - detailed placement, heap decided from a registered root compare
      - -202
@@ -171,7 +171,7 @@ partitions counted as macros at the top.
      - 
      - 
      - Heap timing after the freeze
-   * - ``top-place-8``
+   * - ``heap-place-2``
      - ``ivf_engine``
      - detailed placement, heap pop and child facts from registers
      - -143

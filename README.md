@@ -31,7 +31,7 @@ is the 1.5 mW counted for each SRAM.
 
 | target | specification | partition (`part-signoff-2`) | top |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, every mode | +18.3 ps | -143.2 ps placed, ideal clocks (`top-place-8`); -365 ps at global routing (`top-route-1`) |
+| core clock, setup | 833.3 ps at SS, every mode | +18.3 ps | -143.2 ps placed, ideal clocks (`heap-place-2`); -365 ps at global routing (`top-route-1`) |
 | hold | at FF, every mode | +7.4 ps | -38.6 ps after the tree, placement parasitics (`top-cts-3`) |
 | insertion delay | 595 ps core, 714 ps `lite_clk` | 240 ps inside the partition | register mean 476 ps, partitions' pins 268.6 ps (their registers about 492 ps), `lite_clk` mean 447 ps, at SS with placement parasitics (`top-cts-3`); not measured flat |
 | skew | 100 ps | 35 ps | about 90 ps over the top's registers (453 to 543 ps) in a probe session of the same tree; not measured flat |
