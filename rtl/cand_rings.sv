@@ -179,11 +179,32 @@ module cand_rings
     end
   end
 
-  // RING RULES
-  ring_a_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(write_a && held_a == 8'd128));
-  ring_b_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(write_b && held_b == 8'd128));
-  credit_a_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(credit_a_in && credit_a == 2'd2 && !read_a));
-  credit_b_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(credit_b_in && credit_b == 2'd2 && !read_b));
-  push_overrun : assert property (@(posedge clk) disable iff (!rst_n) !((push_a || push_b) && push_busy));
+  // CHECKS
+  // Gate-level runs start from random state, so nothing is judged until a
+  // core reset of the minimum length (16 cycles) has been seen.
+  logic checks_on;
+  int   reset_cycles;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 15) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      assert (!(write_a && held_a == 8'd128));
+      assert (!(write_b && held_b == 8'd128));
+      assert (!(credit_a_in && credit_a == 2'd2 && !read_a));
+      assert (!(credit_b_in && credit_b == 2'd2 && !read_b));
+      assert (!((push_a || push_b) && push_busy));
+    end
+  end
 
 endmodule

@@ -132,8 +132,29 @@ module query_store
     end
   end
 
-  // HANDSHAKE RULES
-  write_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(qwr_valid && write_pending && !write_go));
-  load_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(ctl_load && (load_issue || load_request || capture_valid)));
+  // CHECKS
+  // Gate-level runs start from random state, so nothing is judged until a
+  // core reset of the minimum length (16 cycles) has been seen.
+  logic checks_on;
+  int   reset_cycles;
+
+  initial begin
+    checks_on = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 15) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      assert (!(qwr_valid && write_pending && !write_go));
+      assert (!(ctl_load && (load_issue || load_request || capture_valid)));
+    end
+  end
 
 endmodule
