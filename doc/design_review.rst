@@ -130,3 +130,30 @@ below.
      - Check ``qry_tlast`` against the fixed beat count; on a mismatch
        discard through ``qry_tlast``, free the slot, set ``JOB_LENGTH``.
      - bench run ``tlast``
+
+The heap's restructure after the RTL freeze (plan, Top units) was reviewed
+the same way by a reviewer who had no part in it. About 2,000 randomized
+unit runs (k from 0 to 256, heavy ties, filtered and unfiltered, candidates
+during the build) gave the right results and a k-th distance that never fell
+below the true one. One case failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - k = 4, every entry passing, distances strictly descending: each
+       insert ends at the root, the root write blocks the next insert for a
+       cycle, and inserts fall to one in three cycles against 4/9 offered.
+       The channel is throttled to 2,670 cycles per 1000 entry slots.
+     - minor
+     - In the cycle the root is written, compare the waiting candidate with
+       the value moving down and the top row, which gives its compare with
+       the new root.
+     - bench run ``limits`` (``FIGURE small_k4_cycles_per_kentry`` and
+       ``small_k1``, stall counts)

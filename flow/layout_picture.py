@@ -36,7 +36,7 @@ for inst in block.getInsts():
     if master.isBlock():
         fill(inst.getBBox(), (60, 60, 70) if master.getName().startswith("fake") else (150, 150, 160))
         continue
-    if master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith("TAPCELL"):
+    if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER") or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     suffix = master.getName().rsplit("ASAP7_75t", 1)[-1]
     fill(inst.getBBox(), colours.get(suffix, (110, 150, 210)))

@@ -161,4 +161,73 @@ partitions counted as macros at the top.
      - 
      - 
      - Top clock tree
-
+   * - ``top-place-7``
+     - ``ivf_engine``
+     - placement of the current RTL, first try
+     - -161
+     - -123
+     - 
+     - 
+     - 
+     - 
+     - Top to GDS
+   * - ``top-cts-4``
+     - ``ivf_engine``
+     - clock tree, stopped in repair on a false reset path
+     - -75.4
+     - -77.4
+     - 
+     - 
+     - 
+     - 
+     - Top to GDS
+   * - ``top-cts-5``
+     - ``ivf_engine``
+     - clock tree, exception on a swapped pin, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Top to GDS
+   * - ``top-place-8``
+     - ``ivf_engine``
+     - placement, rebuilt from synthesis
+     - -163
+     - -140
+     - 
+     - 
+     - 
+     - 
+     - Top to GDS
+   * - ``top-cts-6``
+     - ``ivf_engine``
+     - clock tree with the partition branch
+     - -43.6
+     - -0.1
+     - +15 (margin)
+     - 
+     - 
+     - 60,103
+     - Top to GDS
+   * - ``top-route-2``
+     - ``ivf_engine``
+     - global route, detailed placement failed after repair (DPL-0036)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Top to GDS
+   * - ``top-route-3``
+     - ``ivf_engine``
+     - detailed route, no repair at global routing
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 60,629
+     - Top to GDS

@@ -111,3 +111,121 @@ These are long-wire buffers, which repair puts on the net's route, so some
 of them fell over a macro farther from a row than the placer searches. The
 stage now routes without repair (``SKIP_INCREMENTAL_REPAIR``), and
 ``top-route-3`` routed again from the same tree.
+
+Detailed routing
+----------------
+
+``top-route-3`` routed from the same tree without repair at global routing
+(no overflow again, 18.6 minutes), and detailed routing converged to no
+violations in 44 minutes at twelve threads, with 36.8 GB of peak memory::
+
+    [INFO DRT-0199]   Number of violations = 28702.
+    [INFO DRT-0199]   Number of violations = 3725.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1067079 um.
+    Total number of vias = 855437.
+
+The finish stage (``top-final-7``) wrote the GDS. Its own report reads the
+SPEF once for both corners and is not a sign-off figure, but it shows the
+cost of the skipped repair: -670 ps of setup, with slews up to 490 ps on long
+nets that only the global-route stage would have buffered, such as the BIST
+results into the TAP's data register::
+
+    489.62  163.51  319.32 v u_tap/_1776_/A (OR4x1_ASAP7_75t_L)
+    -198.03   slack (VIOLATED)    u_link2/bist_status[11] to u_tap/dr[1], bounded to one core period
+
+Sign-off
+--------
+
+``top-signoff-1`` ran ``signoff run signoff/ivf_engine.toml`` on
+``top-route-3`` at twelve threads in 34 minutes::
+
+    SIGNOFF FAIL ivf_engine (not signed off): 6 passed; failed: placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, record; open: gatesim, size, equiv, rtl, structure, crossings, slack, clocks, electrical, levels
+
+Every check in the failed list failed only on its pending row, which no
+longer failed: placement, macros, the grid, routing, power, IR with the
+bumps, DRC, LVS, the corners, parasitics and all three constraint checks
+pass on the routed top. The open checks are the misses now listed in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -670 ps at SS (2,158 endpoints, the rankers' candidate load),
+       hold -79 ps at SS and -150 ps at FF (into the partitions)
+   * - electrical
+     - 990 pins over the 320 ps slew limit, worst 1.26 ns, since global
+       routing ran without repair
+   * - clocks
+     - port-register skew up to 58 ps (func) and 215 ps (capture) against
+       41.7 ps, clock slew 189 ps at two heap registers
+   * - gatesim
+     - every run stopped at time 0 on a partition RTL check that judged
+       random state before a reset
+   * - crossings, structure
+     - no ``[[crossing]]`` or ``[[allow]]`` entries yet for the top's
+       synchronizers, the BIST results into the TAP, and its constant and
+       unread port bits
+   * - equiv, rtl
+     - the partitions' ``scan_in`` pins, stitched after placement, and ten
+       heap registers in rtl, not yet diagnosed
+   * - size, levels
+     - 57,710 logic cells against 51,000; the partition's GDS was streamed
+       again after its own sign-off run
+
+Figures of the run (``runs/signoff.csv``): 62.6 mW, 98,190 timed
+endpoints, 1.07 m of wire. The power and IR figures rest on the SRAMs'
+1.5 mW and the partitions' Liberty power, so they are estimates.
+
+The partition's checks in ``query_store`` and ``cand_rings`` now wait for a
+core reset of the minimum length, as the top's units already did. Gate
+simulation alone (``top-gatesim-1``, ``signoff run --only gatesim`` on the
+same final netlists) then passed 24 of 24 runs, ``tap_bist`` and
+``bist_fault`` among them, so BIST passes on the final netlists of both
+levels. The partition's synthesis of the changed RTL differs from the routed
+netlist in cell order and a few gates, and ``signoff run --only equiv`` of
+the partition proves the routed netlist equal to the changed RTL.
+
+Own checks on the final databases:
+
+* ``check_floorplan`` passes at both levels: outline 2.000:1, partitions
+  10 um apart, pins on their edges, SLVT 2.4% of the top's cells and 0.2% of
+  the partition's, 32 chains within 2%.
+* ``make scan-check`` and ``make scan-shift`` pass: 32 chains of 723 or 724
+  registers shift through both levels' final netlists.
+* ``make flat-timing`` fails in every mode and corner. At SS in func:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - sinks
+       - earliest
+       - mean
+       - latest
+     * - top registers
+       - 480.3 ps
+       - 528.8 ps
+       - 699.3 ps
+     * - partitions' registers
+       - 678.0 ps
+       - 712 ps
+       - 748.5 ps
+     * - partitions' SRAMs
+       - 723.0 ps
+       -
+       - 771.5 ps
+
+  The flow's tree stage put the partitions' clock pins at 270 ps and their
+  registers at 494 ps with placement parasitics. Extracted, the branch to
+  the partitions is about 200 ps slower, which breaks the 595 ps insertion
+  limit, takes skew to 291 ps and causes the hold misses into the
+  partitions. The branch's long nets need upper layers and repeaters sized
+  on extracted parasitics, and the delay chain then set from the routed
+  arrival.
+
+Not run: a timing ECO on the routed top, which would repair slew with
+extracted parasitics before any further timing work.

@@ -8,42 +8,45 @@ identical hardened partitions and returns each query's k nearest entries that
 pass its attribute terms. It has full scan, an IEEE 1149.1 TAP and at-speed
 March C- BIST over its 13 SRAMs.
 
-![Routed partition: the query store on the west edge, the candidate SRAM on the east edge, lanes and adder trees between](runs/ivf_part_route.png)
+![Routed engine: the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_route.png)
 
 The engine is **not signed off**. The partition `ivf_part` is routed to GDS
-and gives SIGNOFF PASS (run `part-signoff-2`). The top `ivf_engine` has its
-clock tree and global routing; its detailed routing and sign-off are the next
-work.
-Its misses stand in `signoff/pending` with their figures. The RTL is frozen
-(plan, RTL freeze).
+and gives SIGNOFF PASS (run `part-signoff-2`). The top `ivf_engine` is routed
+to GDS with no routing violations, and its full sign-off run (`top-signoff-1`)
+fails on timing, slew, clock skew and insertion, and on configuration that is
+not yet written. Its misses stand in `signoff/pending` with their figures.
+The RTL is frozen (plan, RTL freeze); the changes since are listed there.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`: the partition's from
-the sign-off command on the RTL of commit fdbddd9 (its RTL has not changed
-since f91bfef), the top's from the flow and our own OpenSTA sessions, which
-the cells name. The partition's setup is at SS 0.63 V 100 C and its hold at
-FF, with 5% derate, 25 ps setup and 8 ps hold uncertainty and extracted
-parasitics; the top's figures use the same corners and derates with
-placement or global-route parasitics. Paths through the
-SRAMs rest on their typical-only Liberty (10% derate) and are estimates, as
-is the 1.5 mW counted for each SRAM.
+Figures come from the runs named in `runs/runs.rst`. The partition's come
+from the sign-off command on the RTL of commit fdbddd9 (its RTL has not
+changed since f91bfef apart from simulation checks), the top's from the
+sign-off command on commit 75eacb3 (run `top-signoff-1`) and from
+`make flat-timing` on that run's netlists and parasitics. Setup is at SS
+0.63 V 100 C and hold at FF, with 5% derate, 25 ps setup and 8 ps hold
+uncertainty and extracted parasitics. Paths through the SRAMs rest on their
+typical-only Liberty (10% derate) and are estimates, as is the 1.5 mW counted
+for each SRAM. The heap's RTL changed after `top-signoff-1`, so the top's
+figures are of the previous heap (see Status).
 
-| target | specification | partition (`part-signoff-2`) | top |
+| target | specification | partition (`part-signoff-2`) | top (`top-signoff-1`) |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, every mode | +18.3 ps | -85.0 ps placed, ideal clocks (`top-place-5`); -365 ps at global routing (`top-route-1`) |
-| hold | at FF, every mode | +7.4 ps | -38.6 ps after the tree, placement parasitics (`top-cts-3`) |
-| insertion delay | 595 ps core, 714 ps `lite_clk` | 240 ps inside the partition | register mean 476 ps, partitions' pins 268.6 ps (their registers about 492 ps), `lite_clk` mean 447 ps, at SS with placement parasitics (`top-cts-3`); not measured flat |
-| skew | 100 ps | 35 ps | about 90 ps over the top's registers (453 to 543 ps) in a probe session of the same tree; not measured flat |
-| IR drop | 1.8% top, 0.6% partition (3% a rail in all) | 0.28% | not run |
-| SLVT share | at most 35% | 0.2% | not counted on a final database |
-| throughput | at most 2250 cycles per 1000 entry slots | 2250.0, no stall (workload and all-pass runs) | same bench |
-| scan | 32 chains within 2%, lockup latches between trees | 8 chains of 388 or 389 | 32 chains of 723 or 724 (spread 0.14%) with 88 lockup latches (`top-place-6`); every chain shifted in simulation of the placed netlists of `top-place-4` |
-| BIST | all 13 pass, first failing address | pass and fault runs pass in gate simulation | pass in RTL simulation with the partitions' netlists; the top's final netlist does not exist |
+| core clock, setup | 833.3 ps at SS, every mode | +18.3 ps | -670 ps (2,158 endpoints); placed -163.4 ps with ideal clocks (`top-place-8`), -143.2 ps with the restructured heap (`heap-place-2`) |
+| hold | at FF, every mode | +7.4 ps | -150 ps (into the partitions) |
+| insertion delay | 595 ps core, 714 ps `lite_clk` | 240 ps inside the partition | 771.5 ps latest core sink, flat at SS (partition SRAMs; top registers 480 to 699 ps); `lite_clk` 465.5 ps |
+| skew | 100 ps | 35 ps | 291 ps flat; `lite_clk` 16.3 ps |
+| IR drop | 1.8% top, 0.6% partition (3% a rail in all) | 0.28% | passes with the bump array as sources |
+| slew | 320 ps data, 60 ps clock | passes | 990 pins over, worst 1.26 ns; clock 189 ps at two pins |
+| SLVT share | at most 35% | 0.2% | 2.4% (`check_floorplan` on the final database) |
+| throughput | at most 2250 cycles per 1000 entry slots | 2250.0, no stall (workload and all-pass runs) | same bench; 2250.0 at k = 4 and k = 1 with descending distances |
+| scan | 32 chains within 2%, lockup latches between trees | 8 chains of 388 or 389 | 32 chains of 723 or 724 (spread 0.14%) with 78 lockup latches; every chain shifts in simulation of the final netlists |
+| BIST | all 13 pass, first failing address | pass and fault runs pass in gate simulation | pass and fault runs pass in gate simulation of the final netlists (`top-gatesim-1`) |
 | partition utilization | 54% at RTL freeze | 53.4% at synthesis, 59.6% routed | |
 | outline | 2:1, partitions along the north edge, channels at most 12 um | 122.6 x 87.5 um | 524.9 x 262.4 um, channels 10 um |
 | cells | 26,000 and 17,000 planned | 25,868 synthesized | 64,010 synthesized (57,710 logic) |
-| power | workload | 17.4 mW | not run |
+| power | workload | 17.4 mW | 62.6 mW (estimate) |
+| DRC, LVS | no class beyond a stock block's | pass | pass |
 
 ## Status
 
@@ -53,27 +56,40 @@ Closed:
   review table (`doc/design_review.rst`), reference model (`model/`);
 - every RTL unit at full size, `TERMS` = 8, frozen;
 - the self-checking testbench, 12 runs, passing on the RTL and in gate-level
-  simulation of the partition's netlists, with coverage (100% of the
-  partition's lines and branches) and mutants at both levels;
+  simulation of both levels' final netlists, with coverage and mutants at
+  both levels;
 - the partition through GDS with SIGNOFF PASS;
+- the top through GDS with a full sign-off run in every mode, and the own
+  checks on its final database: floorplan and SLVT share, chain balance,
+  scan shift through every chain, flat timing with insertion delay and skew;
 - CI (`.ci/run`): model, four-state check, design, bench, coverage and
   mutants at both levels, the partition through placement with its stage
   and floorplan checks, and the early runs at both levels.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's detailed routing, GDS and full sign-off, with flat timing,
-  insertion delay and skew, IR drop with the bumps, and the scan shift and
-  BIST runs on its final netlist;
-- the top's setup: the heaps' candidate decision and their SRAM-to-compare
-  paths (-85.0 ps placed at best, -365 ps at global routing), and a hold
-  miss at global routing on scan paths from `lite_clk` lockup latches into
-  the partitions, which the flow's constraints time on `lite_clk` where
-  shift uses `clk`;
+- the top's timing: setup -670 ps at SS, led by the rankers' candidate load,
+  and hold -150 ps at FF into the partitions;
+- the top's clock: the branch to the partitions arrives about 200 ps later
+  with extracted parasitics than the flow estimated, so the latest core sink
+  is at 771.5 ps against 595 ps and skew is 291 ps;
+- the top's slew (990 pins over at SS), since global routing ran without
+  repair, which had placed buffers out of the placer's reach;
+- configuration not yet written for the top: `[[crossing]]` entries for its
+  synchronizers and the BIST results into the TAP, and `[[allow]]` entries
+  for its constant and unread port bits;
 - the top's size: 57,710 logic cells against the 51,000 that the `size`
-  check allows, since the top has no clock gates;
-- the top's planned 17,000 cells and the locked `cells` figures, which are
-  twice the specification's estimates.
+  check allows, since the top has no clock gates, and the locked `cells`
+  figures, which are twice the specification's estimates.
+
+The heap was restructured after `top-signoff-1` to take its candidate
+decision and SRAM reads off the placed top's worst paths (run record "Heap
+timing after the freeze"): placed, the heaps' misses fell from 1,655
+endpoints to 206. That RTL passes the bench, the four-state check and the
+mutants, but the top has not been built on it, so the top's figures above are
+of the previous heap. The change had a design review of its own, whose one
+finding (inserts at small k a cycle slower) is fixed and covered by a bench
+case.
 
 Known weaknesses, found by probes and by reading the design:
 
@@ -99,6 +115,12 @@ Known weaknesses, found by probes and by reading the design:
   takes about 9,800 cycles; both lie outside the throughput window.
 - The SDC sets no clock-path slew limit, so the project has no clock-slew
   script of its own; sign-off's clocks check reads clock-pin slew.
+- The flow-only timing exceptions within `clk` (scan inputs, `scan_en`) have
+  neither a proof nor a testbench assertion (plan, Timing exceptions).
+- `make flat-timing` counts the tree builder's dummy load cells (`clkload*`)
+  as driven nets without parasitics; why they are not filtered as drivers of
+  nothing is not yet diagnosed.
+- No timing ECO has been run on the routed top.
 - ASAP7 has no metal fill rules in the flow, so no density fill is inserted.
 
 ## Use
