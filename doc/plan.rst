@@ -507,7 +507,12 @@ freeze. A registered compare of the heap's candidate with the root, tried in
 candidate decision and SRAM reads held the placed top's misses: a candidate
 is compared with the root a cycle before it is decided, appends leave the
 root alone, and the SRAM address and the descent start at registers (run
-record "Heap timing after the freeze").
+record "Heap timing after the freeze"). Its design review found inserts at
+small k a cycle slower, which a compare with the new root fixed. The
+partition's simulation checks in the query store and the candidate rings
+now wait for a core reset, because gate simulation of the top started them
+on random state (run record "Top to GDS"); the synthesized logic is
+unchanged, which the partition's equivalence check shows.
 
 The figures at freeze, from ``part-route-1`` and the top's floorplan:
 
