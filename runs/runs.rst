@@ -241,6 +241,16 @@ partitions counted as macros at the top.
      - 0
      - 60,629
      - Top to GDS
+   * - ``part-signoff-3``
+     - ``ivf_part``
+     - full sign-off again, on the GDS streamed again this pass
+     - +18.3
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 
+     - Top to GDS
    * - ``heap-place-1``
      - ``ivf_engine``
      - detailed placement, heap decided from a registered root compare (after ``top-signoff-1``)

@@ -227,5 +227,10 @@ Own checks on the final databases:
   on extracted parasitics, and the delay chain then set from the routed
   arrival.
 
+The partition's sign-off ran again on its GDS as streamed in this pass
+(``part-signoff-3``, SIGNOFF PASS, 27 checks, the same figures as
+``part-signoff-2``), so the top's ``levels`` check has a partition run to
+read next time.
+
 Not run: a timing ECO on the routed top, which would repair slew with
 extracted parasitics before any further timing work.

@@ -11,7 +11,7 @@ March C- BIST over its 13 SRAMs.
 ![Routed engine: the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_route.png)
 
 The engine is **not signed off**. The partition `ivf_part` is routed to GDS
-and gives SIGNOFF PASS (run `part-signoff-2`). The top `ivf_engine` is routed
+and gives SIGNOFF PASS (runs `part-signoff-2` and, on the GDS as streamed again in this pass, `part-signoff-3`). The top `ivf_engine` is routed
 to GDS with no routing violations, and its full sign-off run (`top-signoff-1`)
 fails on timing, slew, clock skew and insertion, and on configuration that is
 not yet written. Its misses stand in `signoff/pending` with their figures.
