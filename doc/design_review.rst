@@ -132,7 +132,7 @@ below.
      - bench run ``tlast``
 
 The heap's restructure after the RTL freeze (plan, Top units) was reviewed
-the same way by a reviewer who had no part in it. About 2,000 randomized
+the same way. About 2,000 randomized
 unit runs (k from 0 to 256, heavy ties, filtered and unfiltered, candidates
 during the build) gave the right results and a k-th distance that never fell
 below the true one. One case failed:
