@@ -408,7 +408,9 @@ module expand_ctrl
       quiet_seen <= state == DRAIN && quiet;
 
       // descriptor handshake, shared by the centroid table and the lists
-      if ((state == CENT_ISSUE || state == ISSUE) && !dsc_valid && framed) begin
+      // The sequencer leaves the issue states on xfer_push, the registered
+      // handshake, so that dsc_ready reaches only these two registers.
+      if ((state == CENT_ISSUE || state == ISSUE) && !dsc_valid && !xfer_push && framed) begin
         dsc_valid <= 1'b1;
       end
       if (dsc_fire) begin
@@ -451,7 +453,7 @@ module expand_ctrl
         end
 
         CENT_ISSUE: begin
-          if (dsc_fire) begin
+          if (xfer_push) begin
             state <= CENT_WAIT;
           end
         end
@@ -538,7 +540,7 @@ module expand_ctrl
         end
 
         ISSUE: begin
-          if (dsc_fire) begin
+          if (xfer_push) begin
             state <= POST;
           end
         end
@@ -620,7 +622,7 @@ module expand_ctrl
   assign rk_srch_list = list;
   assign dir_addr = list;
   assign xfer_count = dsc_data[COUNT_W-1:0];
-  assign xfer_cent = state == CENT_WAIT;
+  assign xfer_cent = state == CENT_ISSUE;
   assign xfer_slot = slot;
   assign hp_k = k;
 

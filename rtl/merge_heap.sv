@@ -71,6 +71,15 @@ module merge_heap
     is_less = {a[DIST_W-1:0], a[CAND_W-1:DIST_W]} < {b[DIST_W-1:0], b[CAND_W-1:DIST_W]};
   endfunction
 
+  function automatic logic [5:0] row_order(input row_t row);
+    row_order[0] = is_less(row[0], row[1]);
+    row_order[1] = is_less(row[0], row[2]);
+    row_order[2] = is_less(row[0], row[3]);
+    row_order[3] = is_less(row[1], row[2]);
+    row_order[4] = is_less(row[1], row[3]);
+    row_order[5] = is_less(row[2], row[3]);
+  endfunction
+
   function automatic logic [2:0] level_of(input logic [NODE_W-1:0] node);
     level_of = node == 9'd0 ? 3'd0 : node < 9'd5 ? 3'd1 : node < 9'd21 ? 3'd2 : node < 9'd85 ? 3'd3 : 3'd4;
   endfunction
@@ -104,10 +113,12 @@ module merge_heap
   logic [3:0]              buf_read;         // entry at the head
   logic [3:0][1:0]         buf_count;
   logic [1:0]              rr;               // partition with first claim
+  logic [1:0]              pop_count;        // popped entries waiting for the head
+  logic                    pop_write;        // entry that the next pop fills
+  logic                    pop_read;
+  cand_t                   pop_queue [2];
   logic                    head_valid;       // candidate compared with the root
   cand_t                   head_data;
-  logic                    y_valid;          // the next one
-  cand_t                   y_data;
   logic                    x_valid;          // candidate under decision
   cand_t                   x_data;
   logic                    x_less;           // x_data below the root, registered
@@ -180,11 +191,15 @@ module merge_heap
   logic [1:0]              select_part;
   logic                    x_take;
   logic                    head_move;        // head_data goes on to x_data
+  logic                    head_load;
   logic [3:0]              grant;
 
-  // A pop needs only a free second register, so the decision on x_data
-  // never reaches the arbiter, the buffers or the credits.
-  assign grant = y_valid ? 4'b0 : select;
+  // A pop needs only a free entry in the pop queue, so the decision on
+  // x_data never reaches the arbiter, the buffers or the credits. The head
+  // loads only from the queue, because the buffers stand beside their
+  // partitions and a pop's select and data cross most of the die.
+  assign grant = pop_count == 2'd2 ? 4'b0 : select;
+  assign head_load = (!head_valid || head_move) && pop_count != 2'd0;
   assign select_part = {select[2] || select[3], select[1] || select[3]};
 
   always_comb begin
@@ -208,8 +223,10 @@ module merge_heap
       buf_read <= '0;
       rr <= '0;
       select <= '0;
+      pop_count <= '0;
+      pop_write <= 1'b0;
+      pop_read <= 1'b0;
       head_valid <= 1'b0;
-      y_valid <= 1'b0;
       x_valid <= 1'b0;
       cand_credit <= '0;
     end else begin
@@ -221,10 +238,16 @@ module merge_heap
       rr <= rr_d;
       select <= |request_d ? 4'(1) << pick_d : 4'b0;
       cand_credit <= grant;
-      if (!head_valid || head_move) begin
-        head_valid <= y_valid || |grant;
+      pop_count <= pop_count + {1'b0, |grant} - {1'b0, head_load};
+      if (|grant) begin
+        pop_write <= !pop_write;
       end
-      y_valid <= (y_valid && head_valid && !head_move) || (|grant && head_valid && !head_move);
+      if (head_load) begin
+        pop_read <= !pop_read;
+      end
+      if (!head_valid || head_move) begin
+        head_valid <= pop_count != 2'd0;
+      end
       if (head_move) begin
         x_valid <= head_valid;
       end
@@ -254,11 +277,11 @@ module merge_heap
         buf_second[part] <= cand_data[part];
       end
     end
-    if ((!head_valid || head_move) && (y_valid || |grant)) begin
-      head_data <= y_valid ? y_data : pop_data;
-    end
     if (|grant) begin
-      y_data <= pop_data;
+      pop_queue[pop_write] <= pop_data;
+    end
+    if (head_load) begin
+      head_data <= pop_queue[pop_read];
     end
     if (head_move) begin
       x_data <= head_data;
@@ -299,8 +322,9 @@ module merge_heap
 
   // COMPARE UNIT
   // The four children and the moving value are compared pairwise in parallel
-  // and only the comparison bits are registered, so the path from the SRAM
-  // output holds a 2:1 mux and one comparator. The child is chosen from the
+  // and only the comparison bits are registered. The SRAM row has
+  // comparators of its own, so the path from the SRAM output holds one
+  // comparator and the final select. The child is chosen from the
   // registered bits in the next cycle.
   logic                    engine_free;
   logic                    cmp_candidate;    // the unit is free for the candidate's first level
@@ -309,7 +333,11 @@ module merge_heap
   logic                    cmp_odd;
   logic                    cmp_ram;
   cand_t                   cmp_x;
-  row_t                    cmp_row;
+  row_t                    cmp_row;          // register sources
+  logic [3:0]              row_over;
+  logic [5:0]              row_less;
+  logic [3:0]              ram_over;
+  logic [5:0]              ram_less;
   logic [3:0]              cmp_over;         // child above the moving value
   logic [5:0]              cmp_less;         // pairs 01, 02, 03, 12, 13, 23
   logic [3:0]              over_q;
@@ -324,21 +352,21 @@ module merge_heap
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       cmp_row[slot] = ({CAND_W{cmp_top}} & top_row[slot]) | ({CAND_W{cmp_even}} & even_row[slot])
-                    | ({CAND_W{cmp_odd}} & odd_row[slot]) | ({CAND_W{cmp_ram}} & ram_row[slot]);
+                    | ({CAND_W{cmp_odd}} & odd_row[slot]);
     end
   end
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      cmp_over[slot] = is_less(cmp_x, cmp_row[slot]);
+      row_over[slot] = is_less(cmp_x, cmp_row[slot]);
+      ram_over[slot] = is_less(cmp_x, ram_row[slot]);
     end
-    cmp_less[0] = is_less(cmp_row[0], cmp_row[1]);
-    cmp_less[1] = is_less(cmp_row[0], cmp_row[2]);
-    cmp_less[2] = is_less(cmp_row[0], cmp_row[3]);
-    cmp_less[3] = is_less(cmp_row[1], cmp_row[2]);
-    cmp_less[4] = is_less(cmp_row[1], cmp_row[3]);
-    cmp_less[5] = is_less(cmp_row[2], cmp_row[3]);
+    row_less = row_order(cmp_row);
+    ram_less = row_order(ram_row);
   end
+
+  assign cmp_over = cmp_ram ? ram_over : row_over;
+  assign cmp_less = cmp_ram ? ram_less : row_less;
 
   // CHILD CHOICE
   // the largest present child, the lower slot on a tie
@@ -984,7 +1012,7 @@ module merge_heap
   // OUTPUTS
   assign kth = kth_q;
   assign held = held_q;
-  assign idle = !(|cand_valid) && !(|select) && !head_valid && !y_valid && !x_valid && op == OP_IDLE && !out_valid_q && !skid_valid;
+  assign idle = !(|cand_valid) && !(|select) && pop_count == 2'd0 && !head_valid && !x_valid && op == OP_IDLE && !out_valid_q && !skid_valid;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign out_last = out_last_q;

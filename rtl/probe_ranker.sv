@@ -78,7 +78,6 @@ module probe_ranker
   logic [3:0][2:0]         fifo_count;
   logic [3:0][ENTRY_W-1:0] fifo_head;
   logic [3:0]              fifo_high;
-  logic [3:0]              request;
   logic [3:0]              grant;
   logic [1:0]              grant_part;
   logic [1:0]              rr;
@@ -89,21 +88,44 @@ module probe_ranker
   logic                    x_take;
   logic                    stall_q;
 
-  always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      request[part] = fifo_count[part] != 3'd0;
-    end
-    grant_part = rr;
+  // The pop is chosen a cycle ahead, from the next cycle's buffer counts and
+  // rotation, so that the wide select after it starts at a register.
+  function automatic logic [3:0] first_request(input logic [1:0] start_part, input logic [3:0] requests);
+    first_request = '0;
     for (int offset = 3; offset >= 0; offset--) begin
-      if (request[rr + 2'(offset)]) begin
-        grant_part = rr + 2'(offset);
+      if (requests[start_part + 2'(offset)]) begin
+        first_request = 4'(1) << (start_part + 2'(offset));
+      end
+    end
+  endfunction
+
+  logic [3:0][2:0]         fifo_count_d;
+  logic [3:0]              request_d;
+  logic [1:0]              rr_d;
+  logic [3:0]              pop_sel;          // buffer that a pop takes
+  logic [3:0]              pop_sel_d;
+
+  always_comb begin
+    grant_part = '0;
+    for (int part = 0; part < 4; part++) begin
+      if (pop_sel[part]) begin
+        grant_part = 2'(part);
       end
     end
   end
 
   // A pop needs only a free second register, so the decision on x_data
   // never reaches the arbiter or the buffers.
-  assign grant = (!y_valid && |request) ? 4'(1) << grant_part : 4'b0;
+  assign grant = y_valid ? 4'b0 : pop_sel;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      fifo_count_d[part] = fifo_count[part] + {2'b0, cent_valid[part]} - {2'b0, grant[part]};
+      request_d[part] = fifo_count_d[part] != 3'd0;
+    end
+    rr_d = |grant ? grant_part + 2'd1 : rr;
+    pop_sel_d = first_request(rr_d, request_d);
+  end
 
   // The stall ignores this cycle's pop, which only raises it earlier.
   // Reads are one-hot AND-OR selects, which take far fewer cells than mux
@@ -136,18 +158,18 @@ module probe_ranker
       fifo_write <= '0;
       fifo_read <= '0;
       rr <= '0;
+      pop_sel <= '0;
       x_valid <= 1'b0;
       y_valid <= 1'b0;
       stall_q <= 1'b0;
     end else begin
+      fifo_count <= fifo_count_d;
       for (int part = 0; part < 4; part++) begin
-        fifo_count[part] <= fifo_count[part] + {2'b0, cent_valid[part]} - {2'b0, grant[part]};
         fifo_write[part] <= fifo_write[part] + {1'b0, cent_valid[part]};
         fifo_read[part] <= fifo_read[part] + {1'b0, grant[part]};
       end
-      if (|grant) begin
-        rr <= grant_part + 2'd1;
-      end
+      rr <= rr_d;
+      pop_sel <= pop_sel_d;
       if (!x_valid || x_take) begin
         x_valid <= y_valid || |grant;
       end
@@ -160,7 +182,7 @@ module probe_ranker
     if (|grant) begin
       y_data <= pop_data;
     end
-    if ((!x_valid || x_take) && (y_valid || |grant)) begin
+    if (x_load) begin
       x_data <= ({ENTRY_W{y_valid}} & y_data) | pop_data;
     end
   end
@@ -214,18 +236,53 @@ module probe_ranker
   assign ram_entry = ram_rdata[ENTRY_W-1:0];
 
   // CANDIDATE DECISION
-  // A drop against a root that is being replaced is still right, since the
-  // root only falls.
-  logic                    x_less;
+  // Drops and inserts use a compare with the root that is registered as the
+  // candidate arrives and made again in every cycle that it waits. Once the
+  // ranking is full the root only falls, so a drop on an older compare is
+  // still right. An insert waits for a compare with the present root, and a
+  // drop waits a cycle after the last append, which can raise the root.
+  logic                    x_load;
+  logic [3:0]              head_less;
+  logic                    pop_less;
+  logic                    y_less;
+  logic                    x_less;           // appends, against the present root
+  logic                    x_less_d;
+  logic                    x_less_q;
+  logic                    root_we;
+  logic                    root_fresh;       // no root write in the last cycle
+  logic                    root_rose;        // an append in the last cycle
   logic                    x_drop;
   logic                    x_append;
   logic                    x_insert;
 
+  assign x_load = (!x_valid || x_take) && (y_valid || |grant);
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      head_less[part] = is_less(fifo_head[part], root);
+    end
+  end
+
+  assign pop_less = |(grant & head_less);
+  assign y_less = is_less(y_data, root);
   assign x_less = is_less(x_data, root);
-  assign x_drop = x_valid && full && !x_less && (op == OP_IDLE || op == OP_INSERT || op == OP_BUILD);
+  assign x_less_d = x_load ? (y_valid ? y_less : pop_less) : x_less;
+
+  assign x_drop = x_valid && full && !x_less_q && !root_rose && (op == OP_IDLE || op == OP_INSERT || op == OP_BUILD);
   assign x_append = x_valid && !full && op == OP_IDLE;
-  assign x_insert = x_valid && full && x_less && op == OP_IDLE && !pend_valid;
+  assign x_insert = x_valid && full && x_less_q && root_fresh && op == OP_IDLE && !pend_valid;
   assign x_take = x_drop || x_append || x_insert;
+
+  always_ff @(posedge clk) begin
+    x_less_q <= x_less_d;
+    if (!rst_n || start) begin
+      root_fresh <= 1'b1;
+      root_rose <= 1'b0;
+    end else begin
+      root_fresh <= !root_we;
+      root_rose <= x_append;
+    end
+  end
 
   // ENGINE
   op_t                     op_d;
@@ -288,6 +345,7 @@ module probe_ranker
     count_d = count_q;
     full_d = full;
     root_d = root;
+    root_we = 1'b0;
     pend_set = 1'b0;
     pend_addr_d = pend_addr;
     pend_data_d = pend_data;
@@ -335,6 +393,7 @@ module probe_ranker
             if (swap_q) begin
               if (node == 7'd0) begin
                 root_d = child;
+                root_we = 1'b1;
               end else begin
                 pend_set = 1'b1;
                 pend_addr_d = node;
@@ -346,6 +405,7 @@ module probe_ranker
             end else begin
               if (node == 7'd0) begin
                 root_d = sift_x;
+                root_we = 1'b1;
               end else begin
                 pend_set = 1'b1;
                 pend_addr_d = node;
@@ -358,6 +418,7 @@ module probe_ranker
           ST_PLACE: begin
             if (node == 7'd0) begin
               root_d = sift_x;
+              root_we = 1'b1;
             end else begin
               pend_set = 1'b1;
               pend_addr_d = node;
@@ -479,6 +540,7 @@ module probe_ranker
       hsize_d = hsize + 8'd1;
       if (count_q == 8'd0 || !x_less) begin
         root_d = x_data;
+        root_we = 1'b1;
       end
       if (count_q != 8'd0) begin
         pend_set = 1'b1;
