@@ -423,7 +423,10 @@ the middle. Every partition pin is on the south edge.
 In the top each quarter's 128 bits enter on the south edge under its
 partition, are registered there and run north once to the partition's input
 register. The heaps, rankers and controller sit in the north half of the band
-at the centre. The directory stands on the south edge east of centre with its
+at the centre. Each query's heap and ranker SRAMs stand back to back at the
+centre line, query A's with their pins facing west and query B's facing east,
+so each heap's 780 pins open onto the half of the band that holds its own
+logic. The directory stands on the south edge east of centre with its
 pins facing west. The west edge carries the NoC, AXI4-Lite, TAP and scan
 ports. Macros sit flush with a core edge or at least 14 um from it, so no
 short row lacks taps.

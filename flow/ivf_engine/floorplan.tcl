@@ -34,11 +34,12 @@ place_macro -macro_name [$directory getName] -location [list [expr {$centre + 60
 set directory_left [lindex [box_um [$directory getBBox]] 0]
 
 # HEAPS AND RANKERS
-# The north half of the band at the centre. Query A's SRAMs stand west of a
-# 23.5 um channel, mirrored so that their pins face it, and query B's east of
-# it.
+# The north half of the band at the centre. Each query's SRAMs stand back to
+# back at the centre line, query A's facing west and query B's facing east,
+# so that each heap's 780 pins open onto the half of the band that holds its
+# own logic. With the pins of both heaps in one channel, heap_b's logic was
+# spread around the macros and its compare loops missed by 108 ps.
 set gap 6.0
-set channel 11.75
 set heap_height [expr {[[[$block findInst u_heap_a/u_ram/u_macro] getMaster] getHeight] / $dbu}]
 set rank_height [expr {[[[$block findInst u_rank_a/u_ram/u_macro] getMaster] getHeight] / $dbu}]
 set heap_bottom [expr {$band_top - $gap - $heap_height}]
@@ -51,9 +52,9 @@ foreach {name side} {u_heap_a/u_ram/u_macro west u_heap_b/u_ram/u_macro east u_r
   set width [expr {[[$inst getMaster] getWidth] / $dbu}]
   set bottom [expr {[string match *heap* $name] ? $heap_bottom : $rank_bottom}]
   if {$side eq "west"} {
-    place_macro -macro_name $name -location [list [expr {$centre - $channel - $width}] $bottom] -orientation MY
+    place_macro -macro_name $name -location [list [expr {$centre - $width}] $bottom] -orientation R0
   } else {
-    place_macro -macro_name $name -location [list [expr {$centre + $channel}] $bottom] -orientation R0
+    place_macro -macro_name $name -location [list $centre $bottom] -orientation MY
   }
 }
 
