@@ -84,6 +84,30 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 top-final: $(PART_RESULTS)/ivf_part.lef
 	$(TOP) finish
 
+# ECO
+# Slew, setup and hold repair on the routed top with extracted parasitics,
+# as a flow variant of its own that is finished and streamed from there. It
+# runs again only when the routed database is newer than its result, and the
+# target fails when the repair wrote no newer database, since the flow's run
+# step does not return the tool's status.
+TOP_ECO = $(TOP) FLOW_VARIANT=eco
+TOP_ECO_RESULTS = build/flow/ivf_engine/results/asap7/ivf_engine/eco
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+ECO_MAX_PASSES ?= 1000
+
+.PHONY: top-eco
+top-eco: top-route
+	mkdir -p build/flow/ivf_engine/logs/asap7/ivf_engine/eco
+	if [ ! -e $(TOP_ECO_RESULTS)/5_route.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_RESULTS)/5_route.odb ]; then \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_PASSES=$(ECO_MAX_PASSES); \
+	fi
+	test $(TOP_ECO_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_route.odb
+	$(TOP_ECO) do-finish do-gds
+
 top-check: top-place
 	LEVEL=ivf_engine ODB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
 

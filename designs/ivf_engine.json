@@ -13,6 +13,7 @@
     "rtl/ivf_engine.sv",
     "rtl/ivf_part.sv",
     "rtl/jtag_tap.sv",
+    "rtl/key_less.sv",
     "rtl/lane_square.sv",
     "rtl/list_dir.sv",
     "rtl/mbist_march.sv",
@@ -29,6 +30,7 @@
     "rtl/ram_256x64.sv",
     "rtl/ram_64x256.sv",
     "rtl/res_egress.sv",
+    "rtl/reset_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/score_lanes.sv",
     "rtl/seq_multiply.sv",

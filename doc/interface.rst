@@ -70,13 +70,17 @@ datapath registers that a valid qualifies have none.
   instruction register. This ends SCAN_MODE and MBIST_RUN. The core is not
   reset by it.
 
-The minimum lengths cover the two-register synchronizers, the registered
-reset that the partitions take from the top (two cycles), two ``lite_clk``
-edges for the AXI4-Lite side, and a margin of eight cycles.
+The minimum lengths cover the two-register synchronizers, the register
+through which each unit of the top takes the core reset, the registered reset
+that the partitions take from the top (two cycles more), two ``lite_clk``
+edges for the AXI4-Lite side, and a margin of seven cycles.
 
 No port accepts a transfer while the logic behind it is in reset, or in the
 first cycle after. During a core reset ``chn_tready``, ``qry_tready`` are low
-and ``dsc_valid``, ``res_tvalid`` are low. During either AXI4-Lite reset
+and ``dsc_valid``, ``res_tvalid`` are low. They are low from the fifth rising
+``clk`` edge at which ``rst_n`` is low (the fourth under SCAN_MODE, which
+bypasses the synchronizer), and stay low for at least the first three edges
+after ``rst_n`` rises (the first under SCAN_MODE). During either AXI4-Lite reset
 ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and
 ``csr_rvalid`` are low.
 

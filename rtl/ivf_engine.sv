@@ -83,6 +83,101 @@ module ivf_engine
     .rst_n_out  (core_rst_n)
   );
 
+  // Each unit takes the core reset through a register of its own, so that no
+  // single reset net spans the die. The AXI4-Lite side and the BIST control
+  // below take it directly.
+  logic                          rst_chn_n;
+  logic                          rst_qry_n;
+  logic                          rst_expand_n;
+  logic                          rst_rank_a_n;
+  logic                          rst_rank_b_n;
+  logic                          rst_dir_n;
+  logic                          rst_heap_a_n;
+  logic                          rst_heap_b_n;
+  logic                          rst_res_n;
+  logic                          rst_link0_n;
+  logic                          rst_link1_n;
+  logic                          rst_link2_n;
+  logic                          rst_link3_n;
+
+  reset_stage u_rst_chn (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_chn_n)
+  );
+
+  reset_stage u_rst_qry (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_qry_n)
+  );
+
+  reset_stage u_rst_expand (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_expand_n)
+  );
+
+  reset_stage u_rst_rank_a (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_rank_a_n)
+  );
+
+  reset_stage u_rst_rank_b (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_rank_b_n)
+  );
+
+  reset_stage u_rst_dir (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_dir_n)
+  );
+
+  reset_stage u_rst_heap_a (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_heap_a_n)
+  );
+
+  reset_stage u_rst_heap_b (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_heap_b_n)
+  );
+
+  reset_stage u_rst_res (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_res_n)
+  );
+
+  reset_stage u_rst_link0 (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_link0_n)
+  );
+
+  reset_stage u_rst_link1 (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_link1_n)
+  );
+
+  reset_stage u_rst_link2 (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_link2_n)
+  );
+
+  reset_stage u_rst_link3 (
+    .clk,
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (rst_link3_n)
+  );
+
   sync_2ff u_bist_sync (
     .clk,
     .d          (bist_mode),
@@ -120,7 +215,7 @@ module ivf_engine
 
   chn_ingress u_chn (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_chn_n),
     .chn_tdata,
     .chn_tvalid,
     .chn_tlast,
@@ -162,7 +257,7 @@ module ivf_engine
 
   qry_ingress u_qry (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_qry_n),
     .qry_tdata,
     .qry_tvalid,
     .qry_tlast,
@@ -226,7 +321,7 @@ module ivf_engine
 
   expand_ctrl u_expand (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_expand_n),
     .job_valid,
     .job_ready,
     .job_slot,
@@ -297,7 +392,7 @@ module ivf_engine
 
   probe_ranker u_rank_a (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_rank_a_n),
     .start      (rk_start[0]),
     .cent_valid,
     .cent_list,
@@ -320,7 +415,7 @@ module ivf_engine
 
   probe_ranker u_rank_b (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_rank_b_n),
     .start      (rk_start[1]),
     .cent_valid,
     .cent_list,
@@ -352,7 +447,7 @@ module ivf_engine
 
   list_dir u_dir (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_dir_n),
     .rd_req     (dir_req),
     .rd_addr    (dir_addr),
     .rd_ack     (dir_ack),
@@ -387,7 +482,7 @@ module ivf_engine
 
   merge_heap u_heap_a (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_heap_a_n),
     .start      (hp_start),
     .k          (hp_k[0]),
     .cand_valid (cand_a_valid),
@@ -407,7 +502,7 @@ module ivf_engine
 
   merge_heap u_heap_b (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_heap_b_n),
     .start      (hp_start),
     .k          (hp_k[1]),
     .cand_valid (cand_b_valid),
@@ -428,7 +523,7 @@ module ivf_engine
   // RESULTS
   res_egress u_res (
     .clk,
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_res_n),
     .start      (res_start),
     .tag        (res_tag),
     .events     (res_events),
@@ -563,7 +658,7 @@ module ivf_engine
 
   part_link u_link0 (
     .clk,
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_link0_n),
     .part_rst_n         (part_rst_n[0]),
     .bist_run,
     .part_bist_run      (part_bist_run[0]),
@@ -669,7 +764,7 @@ module ivf_engine
 
   part_link u_link1 (
     .clk,
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_link1_n),
     .part_rst_n         (part_rst_n[1]),
     .bist_run,
     .part_bist_run      (part_bist_run[1]),
@@ -775,7 +870,7 @@ module ivf_engine
 
   part_link u_link2 (
     .clk,
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_link2_n),
     .part_rst_n         (part_rst_n[2]),
     .bist_run,
     .part_bist_run      (part_bist_run[2]),
@@ -881,7 +976,7 @@ module ivf_engine
 
   part_link u_link3 (
     .clk,
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_link3_n),
     .part_rst_n         (part_rst_n[3]),
     .bist_run,
     .part_bist_run      (part_bist_run[3]),

@@ -71,15 +71,6 @@ module merge_heap
     is_less = {a[DIST_W-1:0], a[CAND_W-1:DIST_W]} < {b[DIST_W-1:0], b[CAND_W-1:DIST_W]};
   endfunction
 
-  function automatic logic [5:0] row_order(input row_t row);
-    row_order[0] = is_less(row[0], row[1]);
-    row_order[1] = is_less(row[0], row[2]);
-    row_order[2] = is_less(row[0], row[3]);
-    row_order[3] = is_less(row[1], row[2]);
-    row_order[4] = is_less(row[1], row[3]);
-    row_order[5] = is_less(row[2], row[3]);
-  endfunction
-
   function automatic logic [2:0] level_of(input logic [NODE_W-1:0] node);
     level_of = node == 9'd0 ? 3'd0 : node < 9'd5 ? 3'd1 : node < 9'd21 ? 3'd2 : node < 9'd85 ? 3'd3 : 3'd4;
   endfunction
@@ -306,17 +297,44 @@ module merge_heap
   // x_data in that cycle is compared with the old root, and an insert waits
   // a cycle for it. That follows only a drop or an empty x_data, and a second
   // set for head_data would cost five more comparators.
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      x_under[slot] = mask_q[slot] && is_less(x_data, top_row[slot]);
-    end
-    x_under[4] = is_less(x_data, sift_x);
+  logic [3:0]              x_below_top;
+  logic                    x_below_root;
+  logic                    head_below_root;
+
+  // Every compare is a module of its own, so that synthesis maps it for its
+  // own delay rather than sizing it down beside the heap's longest cone.
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_x_top
+    key_less #(.WIDTH(CAND_W), .DIST_BITS(DIST_W)) u_less (
+      .a(x_data),
+      .b(top_row[slot]),
+      .less(x_below_top[slot])
+    );
   end
 
-  assign x_less_next = root_step ? |x_under : is_less(x_data, root);
+  key_less #(.WIDTH(CAND_W), .DIST_BITS(DIST_W)) u_x_sift (
+    .a(x_data),
+    .b(sift_x),
+    .less(x_under[4])
+  );
+
+  key_less #(.WIDTH(CAND_W), .DIST_BITS(DIST_W)) u_x_root (
+    .a(x_data),
+    .b(root),
+    .less(x_below_root)
+  );
+
+  key_less #(.WIDTH(CAND_W), .DIST_BITS(DIST_W)) u_head_root (
+    .a(head_data),
+    .b(root),
+    .less(head_below_root)
+  );
+
+  assign x_under[3:0] = mask_q & x_below_top;
+  assign x_less_next = root_step ? |x_under : x_below_root;
 
   always_ff @(posedge clk) begin
-    x_less <= head_move ? is_less(head_data, root) : x_less_next;
+    x_less <= head_move ? head_below_root : x_less_next;
     root_moved <= root_step && head_move;
   end
 
@@ -356,13 +374,36 @@ module merge_heap
     end
   end
 
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      row_over[slot] = is_less(cmp_x, cmp_row[slot]);
-      ram_over[slot] = is_less(cmp_x, ram_row[slot]);
-    end
-    row_less = row_order(cmp_row);
-    ram_less = row_order(ram_row);
+  for (genvar slot = 0; slot < 4; slot++) begin : g_over
+    key_less #(.WIDTH(CAND_W), .DIST_BITS(DIST_W)) u_row (
+      .a(cmp_x),
+      .b(cmp_row[slot]),
+      .less(row_over[slot])
+    );
+
+    key_less #(.WIDTH(CAND_W), .DIST_BITS(DIST_W)) u_ram (
+      .a(cmp_x),
+      .b(ram_row[slot]),
+      .less(ram_over[slot])
+    );
+  end
+
+  // pairs 01, 02, 03, 12, 13, 23
+  localparam logic [11:0] PAIR_FIRST = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [11:0] PAIR_SECOND = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
+
+  for (genvar pair = 0; pair < 6; pair++) begin : g_order
+    key_less #(.WIDTH(CAND_W), .DIST_BITS(DIST_W)) u_row (
+      .a(cmp_row[PAIR_FIRST[2*pair +: 2]]),
+      .b(cmp_row[PAIR_SECOND[2*pair +: 2]]),
+      .less(row_less[pair])
+    );
+
+    key_less #(.WIDTH(CAND_W), .DIST_BITS(DIST_W)) u_ram (
+      .a(ram_row[PAIR_FIRST[2*pair +: 2]]),
+      .b(ram_row[PAIR_SECOND[2*pair +: 2]]),
+      .less(ram_less[pair])
+    );
   end
 
   assign cmp_over = cmp_ram ? ram_over : row_over;

@@ -67,10 +67,6 @@ module probe_ranker
     ST_TAKE
   } state_t;
 
-  function automatic logic is_less(input entry_t a, input entry_t b);
-    is_less = {a[DIST_W-1:0], a[ENTRY_W-1:DIST_W]} < {b[DIST_W-1:0], b[ENTRY_W-1:DIST_W]};
-  endfunction
-
   // INPUT BUFFERS
   logic [FIFO_D-1:0][ENTRY_W-1:0] fifo_data [4];
   logic [3:0][1:0]         fifo_write;
@@ -257,15 +253,29 @@ module probe_ranker
 
   assign x_load = (!x_valid || x_take) && (y_valid || |grant);
 
-  always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      head_less[part] = is_less(fifo_head[part], root);
-    end
+  // Every compare is a module of its own, so that synthesis maps it for its
+  // own delay rather than sizing it down beside the ranker's longest cone.
+  for (genvar part = 0; part < 4; part++) begin : g_head
+    key_less #(.WIDTH(ENTRY_W), .DIST_BITS(DIST_W)) u_less (
+      .a(fifo_head[part]),
+      .b(root),
+      .less(head_less[part])
+    );
   end
 
+  key_less #(.WIDTH(ENTRY_W), .DIST_BITS(DIST_W)) u_y_root (
+    .a(y_data),
+    .b(root),
+    .less(y_less)
+  );
+
+  key_less #(.WIDTH(ENTRY_W), .DIST_BITS(DIST_W)) u_x_root (
+    .a(x_data),
+    .b(root),
+    .less(x_less)
+  );
+
   assign pop_less = |(grant & head_less);
-  assign y_less = is_less(y_data, root);
-  assign x_less = is_less(x_data, root);
   assign x_less_d = x_load ? (y_valid ? y_less : pop_less) : x_less;
 
   assign x_drop = x_valid && full && !x_less_q && !root_rose && (op == OP_IDLE || op == OP_INSERT || op == OP_BUILD);
@@ -323,9 +333,23 @@ module probe_ranker
   entry_t                  child;
   logic                    table_ready;
 
-  assign over_left = is_less(sift_x, left_q);
-  assign over_right = is_less(sift_x, ram_entry);
-  assign right_larger = is_less(left_q, ram_entry);
+  key_less #(.WIDTH(ENTRY_W), .DIST_BITS(DIST_W)) u_over_left (
+    .a(sift_x),
+    .b(left_q),
+    .less(over_left)
+  );
+
+  key_less #(.WIDTH(ENTRY_W), .DIST_BITS(DIST_W)) u_over_right (
+    .a(sift_x),
+    .b(ram_entry),
+    .less(over_right)
+  );
+
+  key_less #(.WIDTH(ENTRY_W), .DIST_BITS(DIST_W)) u_right_larger (
+    .a(left_q),
+    .b(ram_entry),
+    .less(right_larger)
+  );
   assign child = pick_q ? right_q : left_q;
   assign left_child = {descend_node, 1'b1};
   assign table_ready = table_seen && !sorted_q && op == OP_IDLE && !x_valid && !y_valid && fifo_count == '0;

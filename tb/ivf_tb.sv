@@ -231,7 +231,7 @@ module ivf_tb;
       core_high_edges++;
       core_low_edges = 0;
     end
-    if (port_checks && (core_low_edges >= (reset_bypass ? 3 : 4)
+    if (port_checks && (core_low_edges >= (reset_bypass ? 4 : 5)
                         || (core_high_edges >= 1 && core_high_edges <= (reset_bypass ? 1 : 3)))
         && (s_chn_tready || s_qry_tready || s_dsc_valid || s_res_tvalid))
       fail($sformatf("port active in core reset: chn_tready %b qry_tready %b dsc_valid %b res_tvalid %b",
@@ -1021,14 +1021,15 @@ module ivf_tb;
     u_lite.expect_reg(CSR_CENT_START, value, "CENT_START written at core rate under SCAN_MODE");
     u_lite.expect_reg(CSR_DIR_START, ~value & 32'h03FF_FFFF, "DIR_START written at core rate under SCAN_MODE");
 
-    // rst_n at its minimum length, with qry_tready low in the second cycle
+    // rst_n at its minimum length, with qry_tready low in the third cycle,
+    // two cycles before the synchronizer would let it fall
     reset_bypass = 1;
     @(posedge clk);
     ready_before = qry_tready;
     rst_n <= 1'b0;
-    repeat (2) @(negedge clk);
+    repeat (3) @(negedge clk);
     if (ready_before !== 1'b1 || qry_tready !== 1'b0)
-      fail($sformatf("qry_tready %b before rst_n under SCAN_MODE and %b in the second cycle after it falls",
+      fail($sformatf("qry_tready %b before rst_n under SCAN_MODE and %b in the third cycle after it falls",
                      ready_before, qry_tready));
     repeat (15) @(posedge clk);
     rst_n <= 1'b1;
