@@ -82,6 +82,7 @@ module probe_ranker
   logic                    y_valid;          // the next one
   entry_t                  y_data;
   logic                    x_take;
+  logic                    x_load;
   logic                    stall_q;
 
   // The pop is chosen a cycle ahead, from the next cycle's buffer counts and
@@ -237,7 +238,6 @@ module probe_ranker
   // ranking is full the root only falls, so a drop on an older compare is
   // still right. An insert waits for a compare with the present root, and a
   // drop waits a cycle after the last append, which can raise the root.
-  logic                    x_load;
   logic [3:0]              head_less;
   logic                    pop_less;
   logic                    y_less;
