@@ -68,7 +68,9 @@ datapath registers that a valid qualifies have none.
   Directory contents are kept (the directory is an SRAM).
 * ``jtag_trst_n`` resets the TAP to Test-Logic-Reset with IDCODE in the
   instruction register. This ends SCAN_MODE and MBIST_RUN. The core is not
-  reset by it.
+  reset by it. It is not synchronized to ``jtag_tck``, so
+  ``jtag_tms`` must be high when it is released. The TAP then stays in
+  Test-Logic-Reset at the next TCK edge, however close the release is to it.
 
 The minimum lengths cover the two-register synchronizers, the registered
 reset that the partitions take from the top (two cycles), two ``lite_clk``

@@ -95,13 +95,18 @@ module jtag_driver
     step(1'b0, 1'b0, tdo);
   endtask
 
+  // TMS is high whenever TRST is released, as IEEE 1149.1 asks.
   task automatic set_trst(input logic value);
+    if (value) begin
+      jtag_tms = 1'b1;
+    end
     jtag_trst_n = value;
   endtask
 
   task automatic pulse_trst(input real length_ns);
     jtag_trst_n = 1'b0;
     #(length_ns * 1ns);
+    jtag_tms = 1'b1;
     jtag_trst_n = 1'b1;
   endtask
 
