@@ -172,12 +172,16 @@ module merge_heap
   end
 
   // ARBITRATION
-  // The buffer for the next pop is chosen a cycle ahead from the next
-  // occupancy, so a pop sees only the registered one-hot select.
+  // The buffer for the next pop is chosen a cycle ahead, so a pop sees only
+  // the registered one-hot select. The choice leaves out this cycle's pop,
+  // which keeps the buffer counts out of the loop. A buffer whose only entry
+  // was just taken can then be chosen, but only when no other buffer holds an
+  // entry, and last_taken holds its grant back for that cycle.
   logic [3:0][1:0]         count_d;
   logic [3:0]              request_d;
   logic [1:0]              rr_d;
   logic [1:0]              pick_d;
+  logic [3:0]              last_taken;
   logic [3:0]              select;           // buffer that a pop takes, one-hot
   logic [1:0]              select_part;
   logic                    x_take;
@@ -189,14 +193,14 @@ module merge_heap
   // x_data never reaches the arbiter, the buffers or the credits. The head
   // loads only from the queue, because the buffers stand beside their
   // partitions and a pop's select and data cross most of the die.
-  assign grant = pop_count == 2'd2 ? 4'b0 : select;
+  assign grant = pop_count == 2'd2 ? 4'b0 : select & ~last_taken;
   assign head_load = (!head_valid || head_move) && pop_count != 2'd0;
   assign select_part = {select[2] || select[3], select[1] || select[3]};
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       count_d[part] = buf_count[part] + {1'b0, cand_valid[part]} - {1'b0, grant[part]};
-      request_d[part] = count_d[part] != 2'd0;
+      request_d[part] = buf_count[part] != 2'd0 || cand_valid[part];
     end
     rr_d = |grant ? select_part + 2'd1 : rr;
     pick_d = rr_d;
@@ -214,6 +218,7 @@ module merge_heap
       buf_read <= '0;
       rr <= '0;
       select <= '0;
+      last_taken <= '0;
       pop_count <= '0;
       pop_write <= 1'b0;
       pop_read <= 1'b0;
@@ -228,6 +233,9 @@ module merge_heap
       end
       rr <= rr_d;
       select <= |request_d ? 4'(1) << pick_d : 4'b0;
+      for (int part = 0; part < 4; part++) begin
+        last_taken[part] <= grant[part] && buf_count[part] == 2'd1 && !cand_valid[part];
+      end
       cand_credit <= grant;
       pop_count <= pop_count + {1'b0, |grant} - {1'b0, head_load};
       if (|grant) begin
@@ -501,17 +509,18 @@ module merge_heap
 
   assign walk_odd = walk_level == 3'd3;
 
+  // The node's level and, outside an advance, its slot are registers set a
+  // cycle ahead from the next state, so the step decode stays off the value
+  // select that feeds the row writes.
   logic [3:0]              kid_pick;         // one-hot kid_slot
+  logic                    kid_advance;
+  logic [3:0]              walk_pick;
   logic                    kid_root;
   logic                    kid_top;
   logic                    kid_even;
   logic                    kid_odd_row;
 
-  assign kid_pick = step == STEP_ADVANCE ? win : 4'(1) << walk_slot;
-  assign kid_root = kid_level == 3'd0;
-  assign kid_top = kid_level == 3'd1;
-  assign kid_odd_row = kid_level == 3'd3;
-  assign kid_even = kid_level == 3'd2 || kid_level == 3'd4;
+  assign kid_pick = kid_advance ? win : walk_pick;
 
   always_comb begin
     kid_value = {CAND_W{kid_root}} & root;
@@ -845,6 +854,11 @@ module merge_heap
     end
   end
 
+  // node selects for the next cycle
+  logic [2:0]              kid_level_d;
+
+  assign kid_level_d = step_d == STEP_ADVANCE ? cur_level_d + 3'd1 : walk_level_d;
+
   // operand selects for the next cycle
   logic                    cmp_candidate_d;
 
@@ -874,6 +888,12 @@ module merge_heap
       child_hit <= '0;
       mask_q <= '0;
       src <= SRC_TOP;
+      kid_advance <= 1'b0;
+      walk_pick <= 4'b0001;
+      kid_root <= 1'b1;
+      kid_top <= 1'b0;
+      kid_even <= 1'b0;
+      kid_odd_row <= 1'b0;
       cmp_candidate <= 1'b1;
       cmp_top <= 1'b1;
       cmp_even <= 1'b0;
@@ -901,6 +921,12 @@ module merge_heap
       child_hit <= child_hit_d;
       mask_q <= mask_d;
       src <= src_d;
+      kid_advance <= step_d == STEP_ADVANCE;
+      walk_pick <= 4'(1) << walk_slot_d;
+      kid_root <= kid_level_d == 3'd0;
+      kid_top <= kid_level_d == 3'd1;
+      kid_even <= kid_level_d == 3'd2 || kid_level_d == 3'd4;
+      kid_odd_row <= kid_level_d == 3'd3;
       cmp_candidate <= cmp_candidate_d;
       cmp_top <= cmp_candidate_d || src_d == SRC_TOP;
       cmp_even <= !cmp_candidate_d && src_d == SRC_EVEN;
@@ -1087,6 +1113,8 @@ module merge_heap
       assert (!(drain && !idle));
       assert (!(cap_valid && (node1_en || node2_en)));
       assert (!(push && skid_valid));
+      assert (kid_pick == (step == STEP_ADVANCE ? win : 4'(1) << walk_slot));
+      assert ({kid_root, kid_top, kid_even, kid_odd_row} == {kid_level == 3'd0, kid_level == 3'd1, kid_level == 3'd2 || kid_level == 3'd4, kid_level == 3'd3});
       assert (!x_insert || is_less(x_data, root));
       assert (!(x_drop && !k_zero) || !is_less(x_data, root));
       assert (!(x_valid && full && heap_open && !root_moved) || x_less == is_less(x_data, root));

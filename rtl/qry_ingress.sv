@@ -138,32 +138,45 @@ module qry_ingress
   // A discarded job leaves load_slot where it was, so its slot is taken by the next job.
   assign held_next = held + 3'(complete) - 3'(slot_free);
 
+  // The offer is a register of its own, worked out from the next state,
+  // because it crosses the die to the controller and enables every field
+  // that the controller takes.
+  logic [1:0]                 offer_slot_d;
+  logic [SLOTS-1:0]           loaded_d;
+  logic                       offer_valid;
+
+  always_comb begin
+    offer_slot_d = offer_slot + 2'(job_valid && job_ready);
+    for (int s = 0; s < SLOTS; s++) begin
+      loaded_d[s] = loaded[s];
+      if (written && write_final && qwr_addr[5:4] == 2'(s)) begin
+        loaded_d[s] = 1'b1;
+      end else if (job_valid && job_ready && offer_slot == 2'(s)) begin
+        loaded_d[s] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_slot <= '0;
       offer_slot <= '0;
       held <= '0;
       loaded <= '0;
+      offer_valid <= 1'b0;
     end else begin
       if (complete) begin
         load_slot <= load_slot + 2'd1;
       end
-      if (job_valid && job_ready) begin
-        offer_slot <= offer_slot + 2'd1;
-      end
+      offer_slot <= offer_slot_d;
       held <= held_next;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (written && write_final && qwr_addr[5:4] == 2'(s)) begin
-          loaded[s] <= 1'b1;
-        end else if (job_valid && job_ready && offer_slot == 2'(s)) begin
-          loaded[s] <= 1'b0;
-        end
-      end
+      loaded <= loaded_d;
+      offer_valid <= loaded_d[offer_slot_d];
     end
   end
 
   assign jobs_held = held;
-  assign job_valid = loaded[offer_slot];
+  assign job_valid = offer_valid;
   assign job_slot = offer_slot;
   assign job_tag = slot_tag[offer_slot];
   assign job_k_a = slot_k_a[offer_slot];
