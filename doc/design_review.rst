@@ -157,3 +157,34 @@ below the true one. One case failed:
        the new root.
      - bench run ``limits`` (``FIGURE small_k4_cycles_per_kentry`` and
        ``small_k1``, stall counts)
+
+The changes for the top's placed timing (plan, RTL freeze) were reviewed the
+same way. The reviewer checked the rankers' new pop choice against the old
+arbiter in every cycle of 927,531 with a request, ran 400 unit tables of up to
+600 centroids (random, all inserts, all drops, heavy ties) through the
+rankers and checked each ranking against a sorted reference, and ran the heap
+with credit loops of 2 to 4 cycles, k from 0 to 260 and random output
+back-pressure. All of them matched. Two faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H2
+     - The ranker uses ``x_load`` before it declares it. Verilator takes the
+       file, so the bench passed, but the synthesis front end (slang) and
+       Icarus stop on it, so the change could not be synthesized.
+     - blocker
+     - Declare ``x_load`` with the other candidate registers.
+     - ``make xcheck``, top synthesis
+   * - H3
+     - The plan's register count and freeze section and the run records did
+       not describe the change.
+     - minor
+     - The plan and the run record "Top placement on the final RTL" now do.
+     - this review

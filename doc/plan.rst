@@ -250,8 +250,10 @@ divider is cleared only in the first cycle of a core reset, so ``lite_clk``
 keeps running through it. The AXI4-Lite side is reset by ``lite_rst_n`` or by
 the synchronized core reset and leaves reset two ``lite_clk`` edges after the
 later of them. ``jtag_trst_n`` resets the TAP asynchronously, and the TAP's
-registers are not scanned. The partitions take a registered, synchronous
-reset from the top.
+registers are not scanned. Each unit of the top takes the synchronized core
+reset through a register of its own, placed among its flops, because one
+reset net across the die took 680 ps of buffers in placement. The partitions
+take a registered, synchronous reset from their links.
 
 .. list-table::
    :header-rows: 1
@@ -423,10 +425,11 @@ the middle. Every partition pin is on the south edge.
 In the top each quarter's 128 bits enter on the south edge under its
 partition, are registered there and run north once to the partition's input
 register. The heaps, rankers and controller sit in the north half of the band
-at the centre. Each query's heap and ranker SRAMs stand back to back at the
-centre line, query A's with their pins facing west and query B's facing east,
-so each heap's 780 pins open onto the half of the band that holds its own
-logic. The directory stands on the south edge east of centre with its
+at the centre. Each query's heap and ranker SRAMs stand back to back, query
+A's with their pins facing west and query B's facing east, so each heap's 780
+pins open onto the part of the band that holds its own logic. The pair stands
+west of centre, with 80 um of band between query B's heap and the directory.
+The directory stands on the south edge east of centre with its
 pins facing west. The west edge carries the NoC, AXI4-Lite, TAP and scan
 ports. Macros sit flush with a core edge or at least 14 um from it, so no
 short row lacks taps.
@@ -503,7 +506,7 @@ RTL freeze
 
 The RTL froze with the first clock-tree runs of the top. From then on an RTL
 change needs a reason from a report, a review or a failing test, and the
-change and its reason go into the run records. Two changes came after the
+change and its reason go into the run records. Three changes came after the
 freeze. A registered compare of the heap's candidate with the root, tried in
 ``top-cts-3``, was taken back because the placed top lost 156 ps with it
 (run record "Top clock tree"). The heap was then restructured because its
@@ -516,6 +519,19 @@ partition's simulation checks in the query store and the candidate rings
 now wait for a core reset, because gate simulation of the top started them
 on random state (run record "Top to GDS"); the synthesized logic is
 unchanged, which the partition's equivalence check shows.
+
+The third change answered the top's placed timing (run record "Top placement
+on the final RTL"). The rankers choose their pop a cycle ahead and decide a
+candidate from a registered compare with the root, as the heaps do. Each heap
+takes its pops through a two-entry queue ahead of the head register (110
+flops more), compares its SRAM rows on comparators of their own, chooses its
+next pop without the buffer counts, and sets its node selects a cycle ahead.
+Every entry compare is a module of its own. Each unit of the top takes the
+core reset through a register of its own, the job offer is a register, and
+the controller leaves its issue states on the registered handshake. The
+ports' reset latency grew by one cycle, and the interface gives it. Its
+design review (H2 and H3) found a declaration that slang and Icarus reject,
+fixed before synthesis.
 
 The figures at freeze, from ``part-route-1`` and the top's floorplan:
 

@@ -34,16 +34,20 @@ place_macro -macro_name [$directory getName] -location [list [expr {$centre + 60
 set directory_left [lindex [box_um [$directory getBBox]] 0]
 
 # HEAPS AND RANKERS
-# The north half of the band at the centre. Each query's SRAMs stand back to
-# back at the centre line, query A's facing west and query B's facing east,
-# so that each heap's 780 pins open onto the half of the band that holds its
-# own logic. With the pins of both heaps in one channel, heap_b's logic was
-# spread around the macros and its compare loops missed by 108 ps.
+# The north half of the band. Each query's SRAMs stand back to back, query
+# A's facing west and query B's facing east, so that each heap's 780 pins
+# open onto the part of the band that holds its own logic. The pair stands
+# west of centre, with 80 um of band between heap_b's pins and the directory.
+# At the centre line that gap was 27 um, and heap_b's control logic spread
+# south, 45 um from its rows.
 set gap 6.0
+set heap_room 80.0
 set heap_height [expr {[[[$block findInst u_heap_a/u_ram/u_macro] getMaster] getHeight] / $dbu}]
+set heap_width [expr {[[[$block findInst u_heap_a/u_ram/u_macro] getMaster] getWidth] / $dbu}]
 set rank_height [expr {[[[$block findInst u_rank_a/u_ram/u_macro] getMaster] getHeight] / $dbu}]
 set heap_bottom [expr {$band_top - $gap - $heap_height}]
 set rank_bottom [expr {$heap_bottom - $gap - $rank_height}]
+set pair_line [expr {$directory_left - $heap_room - $heap_width}]
 foreach {name side} {u_heap_a/u_ram/u_macro west u_heap_b/u_ram/u_macro east u_rank_a/u_ram/u_macro west u_rank_b/u_ram/u_macro east} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -52,9 +56,9 @@ foreach {name side} {u_heap_a/u_ram/u_macro west u_heap_b/u_ram/u_macro east u_r
   set width [expr {[[$inst getMaster] getWidth] / $dbu}]
   set bottom [expr {[string match *heap* $name] ? $heap_bottom : $rank_bottom}]
   if {$side eq "west"} {
-    place_macro -macro_name $name -location [list [expr {$centre - $width}] $bottom] -orientation R0
+    place_macro -macro_name $name -location [list [expr {$pair_line - $width}] $bottom] -orientation R0
   } else {
-    place_macro -macro_name $name -location [list $centre $bottom] -orientation MY
+    place_macro -macro_name $name -location [list $pair_line $bottom] -orientation MY
   }
 }
 
