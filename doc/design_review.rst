@@ -188,3 +188,28 @@ back-pressure. All of them matched. Two faults were shown:
      - minor
      - The plan and the run record "Top placement on the final RTL" now do.
      - this review
+
+A second review took the later changes: compares as modules, a reset
+register for each unit, the registered job offer, the heap's pop choice
+without the buffer counts and its node selects set a cycle ahead. It proved
+the old and new pop choice equal by induction on a miter, ran the old and new
+heap side by side for 9.3 million cycles and the old and new job offer for
+3 million, with every output equal in every cycle, and found one fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H4
+     - The interface's new reset latency did not match the design under
+       SCAN_MODE, and gave a release figure lower than the design holds.
+     - minor
+     - The interface gives the figures as sampled at rising edges (low from
+       the fifth edge, the fourth under SCAN_MODE, and at four edges after
+       release, two under SCAN_MODE), and the bench checks exactly those.
+     - bench runs ``resets``, ``tlast``, ``tap_bist``

@@ -9,7 +9,7 @@ Everything at the ports is synchronous to ``clk`` except the AXI4-Lite port
 (``lite_clk``, half the core rate) and the TAP (``jtag_tck``).
 
 This note gives what is seen at the ports and registers. It is the reference
-for the testbench and the reference model. ``TERMS`` is 4 in this release.
+for the testbench and the reference model. ``TERMS`` is 8 in this release.
 
 Clocks and resets
 -----------------
@@ -79,10 +79,10 @@ edges for the AXI4-Lite side, and a margin of seven cycles.
 
 No port accepts a transfer while the logic behind it is in reset, or in the
 first cycle after. During a core reset ``chn_tready``, ``qry_tready`` are low
-and ``dsc_valid``, ``res_tvalid`` are low. They are low from the fifth rising
-``clk`` edge at which ``rst_n`` is low (the fourth under SCAN_MODE, which
-bypasses the synchronizer), and stay low for at least the first three edges
-after ``rst_n`` rises (the first under SCAN_MODE). During either AXI4-Lite reset
+and ``dsc_valid``, ``res_tvalid`` are low. Sampled at rising ``clk`` edges,
+they are low from the fifth edge at which ``rst_n`` is low (the fourth under
+SCAN_MODE, which bypasses the synchronizer), and at the first four edges
+after ``rst_n`` rises (two under SCAN_MODE). During either AXI4-Lite reset
 ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and
 ``csr_rvalid`` are low.
 

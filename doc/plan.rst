@@ -253,7 +253,9 @@ later of them. ``jtag_trst_n`` resets the TAP asynchronously, and the TAP's
 registers are not scanned. Each unit of the top takes the synchronized core
 reset through a register of its own, placed among its flops, because one
 reset net across the die took 680 ps of buffers in placement. The partitions
-take a registered, synchronous reset from their links.
+take a registered, synchronous reset from their links. The units' reset
+registers are scan flops, so in ``capture`` the unit resets take the values
+shifted into them.
 
 .. list-table::
    :header-rows: 1

@@ -271,3 +271,53 @@ partitions counted as macros at the top.
      - 
      - 
      - Heap timing after the freeze
+   * - ``top-place-9``
+     - ``ivf_engine``
+     - placement of 716064a (heap small-k fix)
+     - -103
+     - -3.8
+     - 
+     - 
+     - 
+     - 
+     - Top placement on the final RTL
+   * - ``top-place-10``
+     - ``ivf_engine``
+     - placement, ranker and heap pops, heap SRAM comparators
+     - -108
+     - -30.1
+     - 
+     - 
+     - 
+     - 
+     - Top placement on the final RTL
+   * - ``top-place-11``
+     - ``ivf_engine``
+     - placement, SRAM pairs back to back
+     - -123
+     - -19.4
+     - 
+     - 
+     - 
+     - 
+     - Top placement on the final RTL
+   * - ``top-place-12``
+     - ``ivf_engine``
+     - placement, compare modules, unit reset registers
+     - -91
+     - -7.7
+     - 
+     - 
+     - 
+     - 
+     - Top placement on the final RTL
+   * - ``top-place-13``
+     - ``ivf_engine``
+     - placement, registered job offer, heap selects
+     - -128
+     - -15.8
+     - 
+     - 
+     - 
+     - 
+     - Top placement on the final RTL

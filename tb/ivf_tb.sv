@@ -232,7 +232,7 @@ module ivf_tb;
       core_low_edges = 0;
     end
     if (port_checks && (core_low_edges >= (reset_bypass ? 4 : 5)
-                        || (core_high_edges >= 1 && core_high_edges <= (reset_bypass ? 1 : 3)))
+                        || (core_high_edges >= 1 && core_high_edges <= (reset_bypass ? 2 : 4)))
         && (s_chn_tready || s_qry_tready || s_dsc_valid || s_res_tvalid))
       fail($sformatf("port active in core reset: chn_tready %b qry_tready %b dsc_valid %b res_tvalid %b",
                      s_chn_tready, s_qry_tready, s_dsc_valid, s_res_tvalid));

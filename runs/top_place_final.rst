@@ -1,0 +1,108 @@
+Top placement on the final RTL
+==============================
+
+The top was placed again on the current RTL, the heap's small-k fix
+included, to close the placed timing target (WNS of -42 ps or better at SS).
+Every run here is ``make top-place`` from synthesis at eight threads (seven
+for ``top-place-10``), read in an OpenSTA session of its own with the SS
+Liberty, placement parasitics and ideal clocks. The failing endpoints are
+grouped below by their worst path's start and end register.
+
+Baseline
+--------
+
+``top-place-9`` placed ``716064a`` as it stood::
+
+    worst slack max -102.6
+    tns max -3832.9
+    failing endpoints 153
+      -102.6     2  u_heap_b/u_ram/u_macro/rd_out -> u_heap_b/less_q
+       -79.0    20  u_rank_a/fifo_count -> u_rank_a/x_data
+       -71.0     4  dsc_ready -> u_expand/state
+       -63.2    44  u_heap_b/select -> u_heap_b/head_data
+
+The heap's SRAM read went through the operand select into the 55-bit
+compares (117 ps before the first compare gate), the rankers still decided a
+candidate in the cycle of its pop, ``dsc_ready`` (375 ps budget) drove the
+controller's state, and a heap pop carried the select across the die to the
+four input buffers beside the partitions and back into the head register.
+
+Changes
+-------
+
+We changed the RTL in four rounds, each run through the bench (12 of 12,
+``scan_cycles_per_kentry`` 2250.0, no stall) and ``make xcheck``:
+
+* The rankers choose the next pop a cycle ahead and decide a candidate from a
+  registered compare with the root, as the heaps do. The heaps take pops
+  through a two-entry queue ahead of the head register, and compare their
+  SRAM rows on comparators of their own. The controller leaves its issue
+  states on the registered handshake (``top-place-10``).
+* Each query's heap and ranker SRAMs stand back to back, their pins facing
+  away from each other (``top-place-11``). Before, both heaps' 1,560 pins
+  faced one 23.5 um channel.
+* Every entry compare is a module of its own, so that ABC maps it for its
+  own delay rather than sizing it down beside the heap's longest cone. Each
+  unit takes the core reset through a register of its own, since one reset
+  net spanning the die took 680 ps of buffers (``top-place-12``). The ports'
+  reset latency grew by a cycle, and the interface now gives it.
+* The job offer is a register, the heap chooses its next pop without the
+  buffer counts, and its node selects are set a cycle ahead
+  (``top-place-13``).
+
+The pop choice and the node selects give the same cycles in every bench run,
+and assertions check the node selects against the old decode in every
+cycle. Two design reviews covered the changes (rows H2 and H3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+     - synthesized cells
+     - worst family
+   * - ``top-place-9``
+     - -102.6
+     - -3.8
+     - 153
+     -
+     - heap_b SRAM to compare bits
+   * - ``top-place-10``
+     - -107.7
+     - -30.1
+     - 873
+     - 71,521
+     - heap_b SRAM to compare bits, then its node writes
+   * - ``top-place-11``
+     - -122.5
+     - -19.4
+     - 671
+     - 71,521
+     - heap_b candidate compare, core reset tree (-93.6 ps)
+   * - ``top-place-12``
+     - -91.3
+     - -7.7
+     - 374
+     - 74,171
+     - job offer into the controller, heap_b pop choice
+   * - ``top-place-13``
+     - -128.3
+     - -15.8
+     - 571
+     - 74,557
+     - heap_b child mask to its rows
+
+Heap B
+------
+
+Each round fixed the paths that it aimed at: the rankers, ``dsc_ready``, the
+reset tree, the SRAM compares and the job offer leave the list and do not
+return. Query B's heap failed in every run, each time on other paths, while
+query A's heap, with the same netlist, passed. ``top-place-13`` put heap_b's
+child mask and compare bits at y = 56 um, 45 um south of its rows and 80 um
+from its SRAM, and placed heap_a's compact beside its own SRAM. The cause is
+the floorplan: heap_b's pins faced a 27 um corridor to the directory, which
+stands 167 um tall on the south edge east of centre, so 18,800 cells of
+heap_b spread around it.
