@@ -321,3 +321,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Top placement on the final RTL
+   * - ``top-place-14``
+     - ``ivf_engine``
+     - placement, SRAM pairs west of centre
+     - -41.4
+     - -0.70
+     - 
+     - 
+     - 
+     - 
+     - Top placement on the final RTL

@@ -49,6 +49,8 @@ We changed the RTL in four rounds, each run through the bench (12 of 12,
 * The job offer is a register, the heap chooses its next pop without the
   buffer counts, and its node selects are set a cycle ahead
   (``top-place-13``).
+* The SRAM pairs stand west of centre, 80 um from the directory
+  (``top-place-14``, below).
 
 The pop choice and the node selects give the same cycles in every bench run,
 and assertions check the node selects against the old decode in every
@@ -93,6 +95,12 @@ cycle. Two design reviews covered the changes (rows H2 and H3).
      - 571
      - 74,557
      - heap_b child mask to its rows
+   * - ``top-place-14``
+     - -41.4
+     - -0.70
+     - 70
+     - 74,557
+     - heap_b compare selects to compare bits
 
 Heap B
 ------
@@ -106,3 +114,22 @@ from its SRAM, and placed heap_a's compact beside its own SRAM. The cause is
 the floorplan: heap_b's pins faced a 27 um corridor to the directory, which
 stands 167 um tall on the south edge east of centre, so 18,800 cells of
 heap_b spread around it.
+
+``top-place-14`` moved the pair of SRAM stacks west, so that 80 um of band
+lie between heap_b's pins and the directory, on the same netlist as
+``top-place-13``::
+
+    worst slack max -41.4
+    tns max -704.1
+    failing endpoints 70
+       -41.4     3  u_heap_b/cmp_top -> u_heap_b/over_q
+       -40.0     2  u_heap_b/cmp_even -> u_heap_b/less_q
+       -35.2     6  u_heap_b/held -> u_heap_b/u_ram/u_macro/addr_in
+
+This meets the target of -42 ps. All 70 failing endpoints but one (a
+ranker's compare, -8.4 ps) are still in heap_b, so heap_b keeps less margin
+than heap_a. ``check_floorplan`` passes on it (SLVT 0%, 32 chains within
+2%). Placement has ideal clocks and no timing repair, and the paths from
+the SRAMs rest on their typical-only view, so these figures are estimates.
+Not run here: the partition, whose placement met the target before
+(``part-place-2``, +30.8 ps) and whose RTL has not changed since.

@@ -32,7 +32,7 @@ figures are of the previous heap (see Status).
 
 | target | specification | partition (`part-signoff-2`) | top (`top-signoff-1`) |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, every mode | +18.3 ps | -670 ps (2,158 endpoints); placed -163.4 ps with ideal clocks (`top-place-8`), -143.2 ps with the restructured heap (`heap-place-2`) |
+| core clock, setup | 833.3 ps at SS, every mode | +18.3 ps | -670 ps (2,158 endpoints, previous RTL); placed -41.4 ps with ideal clocks on the current RTL against -42 ps (`top-place-14`, an estimate) |
 | hold | at FF, every mode | +7.4 ps | -150 ps (into the partitions) |
 | insertion delay | 595 ps core, 714 ps `lite_clk` | 240 ps inside the partition | 771.5 ps latest core sink, flat at SS (partition SRAMs; top registers 480 to 699 ps); `lite_clk` 465.5 ps |
 | skew | 100 ps | 35 ps | 291 ps flat; `lite_clk` 16.3 ps |
