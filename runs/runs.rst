@@ -331,3 +331,23 @@ partitions counted as macros at the top.
      - 
      - 
      - Top placement on the final RTL
+   * - ``top-cts-7``
+     - ``ivf_engine``
+     - clock tree on ``top-place-14``; the divider and the ``lite_clk`` mux cloned
+     - -1031
+     - -31.1
+     - -608
+     - 
+     - 
+     - 
+     - Top placement on the final RTL
+   * - ``top-route-4``
+     - ``ivf_engine``
+     - global route of ``top-cts-7``, stopped before detailed routing
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Top placement on the final RTL

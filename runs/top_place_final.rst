@@ -133,3 +133,27 @@ than heap_a. ``check_floorplan`` passes on it (SLVT 0%, 32 chains within
 the SRAMs rest on their typical-only view, so these figures are estimates.
 Not run here: the partition, whose placement met the target before
 (``part-place-2``, +30.8 ps) and whose RTL has not changed since.
+
+Clock tree
+----------
+
+``top-cts-7`` built the tree on ``top-place-14`` at twelve threads. The tree
+builder cloned the divider's output buffer and the ``lite_clk`` mux
+(``clone_1_u_csr/u_div/u_clkbuf``, ``clone_1_u_csr/u_mux/u_out``) to drive 16
+of the AXI4-Lite sinks, although the buffer is marked do-not-touch. The
+constraints define ``lite_clk`` on the original buffer only, so those sinks
+lost their clock, and the divider's tap was set from a wrong mean::
+
+    [INFO CTS-0010]  Clock net "clonenet_1_u_csr/lite_clk" has 16 sinks.
+    [INFO FLW-0922] Divider on clknet_1_0_0_clk_regs: lite_clk mean 967.1 ps, clk mean 504.2 ps, divider delay 804.8 ps.
+
+``top-cts-6`` had read 448.2 ps and 374.0 ps there. Repair after the tree
+took setup from -1,247 ps at 1,056 endpoints to -1,031 ps at 39, every one of
+them an AXI4-Lite register (``u_csr/csr_rdata``), so the core clock's paths
+were repaired in full. Hold stopped at -608 ps on ``csr_rdata`` with 7,604
+buffers. The partition clock pins came out at 255.1 ps, with their registers
+at 478.9 ps against the top's mean of 486.5 ps. Global routing then finished
+with no overflow (12.3% of the M2 to M7 resources). We stopped the run there,
+since a routed top with this ``lite_clk`` tree would not answer anything new.
+What clones the divider has not been found; the tree stage's clock-net
+repair is the first suspect.
