@@ -16,6 +16,10 @@ to GDS with no routing violations, and its full sign-off run (`top-signoff-1`)
 fails on timing, slew, clock skew and insertion, and on configuration that is
 not yet written. Its misses stand in `signoff/pending` with their figures.
 The RTL is frozen (plan, RTL freeze); the changes since are listed there.
+On the current RTL the top meets the placed timing target, -41.4 ps at SS
+against -42 ps (`top-place-14`), but it has not been routed again: its tree
+stage cloned the AXI4-Lite clock divider (`top-cts-7`), so the routed and
+signed-off figures below are still those of the previous RTL.
 
 ## Targets and results
 
@@ -44,7 +48,7 @@ figures are of the previous heap (see Status).
 | BIST | all 13 pass, first failing address | pass and fault runs pass in gate simulation | pass and fault runs pass in gate simulation of the final netlists (`top-gatesim-1`) |
 | partition utilization | 54% at RTL freeze | 53.4% at synthesis, 59.6% routed | |
 | outline | 2:1, partitions along the north edge, channels at most 12 um | 122.6 x 87.5 um | 524.9 x 262.4 um, channels 10 um |
-| cells | 26,000 and 17,000 planned | 25,868 synthesized | 64,010 synthesized (57,710 logic) |
+| cells | 26,000 and 17,000 planned | 25,868 synthesized | 64,010 synthesized (57,710 logic) at `top-signoff-1`; 74,557 synthesized on the current RTL |
 | power | workload | 17.4 mW | 62.6 mW (estimate) |
 | DRC, LVS | no class beyond a stock block's | pass | pass |
 
@@ -62,6 +66,12 @@ Closed:
 - the top through GDS with a full sign-off run in every mode, and the own
   checks on its final database: floorplan and SLVT share, chain balance,
   scan shift through every chain, flat timing with insertion delay and skew;
+- the top's placed timing on the current RTL: -41.4 ps at SS with ideal
+  clocks, 70 endpoints, against -42 ps (run record "Top placement on the final
+  RTL"), with `check_floorplan` passing;
+- the top's `[[crossing]]` and `[[allow]]` entries and the partitions' scan
+  inputs held low in comparison: crossings, structure and equiv pass with them
+  on the final netlists of `top-signoff-1` (`signoff run --only`);
 - CI (`.ci/run`): model, four-state check, design, bench, coverage and
   mutants at both levels, the partition through placement with its stage
   and floorplan checks, and the early runs at both levels.
@@ -75,21 +85,23 @@ Open, each listed in `signoff/pending` with its figure:
   is at 771.5 ps against 595 ps and skew is 291 ps;
 - the top's slew (990 pins over at SS), since global routing ran without
   repair, which had placed buffers out of the placer's reach;
-- configuration not yet written for the top: `[[crossing]]` entries for its
-  synchronizers and the BIST results into the TAP, and `[[allow]]` entries
-  for its constant and unread port bits;
+- the top on the current RTL past placement: the tree builder cloned the
+  divider's buffer and the `lite_clk` mux, so 16 AXI4-Lite sinks lost their
+  clock and hold stopped at -608 ps (`top-cts-7`); the core clock's paths
+  were repaired in full there;
 - the top's size: 57,710 logic cells against the 51,000 that the `size`
   check allows, since the top has no clock gates, and the locked `cells`
   figures, which are twice the specification's estimates.
 
-The heap was restructured after `top-signoff-1` to take its candidate
-decision and SRAM reads off the placed top's worst paths (run record "Heap
-timing after the freeze"): placed, the heaps' misses fell from 1,655
-endpoints to 206. That RTL passes the bench, the four-state check and the
-mutants, but the top has not been built on it, so the top's figures above are
-of the previous heap. The change had a design review of its own, whose one
-finding (inserts at small k a cycle slower) is fixed and covered by a bench
-case.
+The heap was restructured after `top-signoff-1` (run record "Heap timing
+after the freeze"), and the rankers, heaps, controller, job offer, reset
+distribution and the top's SRAM floorplan then changed for placed timing (run
+record "Top placement on the final RTL"). The bench, the four-state check
+and the placement pass on that RTL, and two design reviews found one blocker
+(a declaration that slang rejects) and three minor faults, all fixed (rows
+H1 to H4). The ports' reset latency grew by one cycle, and the interface
+gives it. The top has not been routed on this RTL, so its routed figures
+above are of the previous one.
 
 Known weaknesses, found by probes and by reading the design:
 
@@ -120,7 +132,18 @@ Known weaknesses, found by probes and by reading the design:
 - `make flat-timing` counts the tree builder's dummy load cells (`clkload*`)
   as driven nets without parasitics; why they are not filtered as drivers of
   nothing is not yet diagnosed.
-- No timing ECO has been run on the routed top.
+- No timing ECO has been run on the routed top. `make top-eco` (slew, setup
+  and hold repair with extracted parasitics, `flow/ivf_engine/eco.tcl`) is
+  written but has not been run.
+- The BIST results are taken into the TAP qualified by the synchronized done,
+  but a core reset clears the results while that done can still read high
+  for two TCK cycles, so a capture in that window can read changing bits.
+  The crossing is listed as qualified on the done alone.
+- The units' reset registers are scan flops, so in capture mode the unit
+  resets take the values shifted into them; the plan held every reset
+  inactive in the scan modes.
+- In the placed top every failing endpoint but one is in query B's heap
+  (70 endpoints, -41.4 ps), so that heap has the least margin.
 - ASAP7 has no metal fill rules in the flow, so no density fill is inserted.
 
 ## Use
