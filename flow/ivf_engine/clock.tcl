@@ -1,3 +1,6 @@
+# DIVIDER CLONES
+source $::env(PROJECT_FLOW)/ivf_engine/divider_clones.tcl
+
 # SRAM CLOCKS
 source $::env(PROJECT_FLOW)/lib/sram_clock_attach.tcl
 
