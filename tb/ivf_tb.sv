@@ -542,7 +542,7 @@ module ivf_tb;
   task automatic test_stale();
     load_cases("stale");
     power_up();
-    for (int number = 0; number < 3; number++) begin
+    for (int number = 0; number < 4; number++) begin
       timing_back_to_back();
       run_case(number, 1, 15000);
       timing_gapped();

@@ -353,6 +353,22 @@ def stale(seed):
     case.job(Job(tag(rng), Query(query_a, k=10, nprobe=1, terms=TERMS_A),
                  Query(random_vector(rng), k=4, nprobe=1, terms=TERMS_B)))
     cases.append(case.finish())
+
+    # every entry at one distance, so each order decision falls to the ID
+    case = file.case()
+    query_a = random_vector(rng)
+    numbers = rng.sample(range(2048), 3)
+    case.centroid_table([(number, at_distance(rng, query_a, 3000 * (rank + 1))) for rank, number in enumerate(numbers)])
+    same = at_distance(rng, query_a, 2500)
+    for number in numbers:
+        made = []
+        for _ in range(48):
+            attr0, attr1 = attributes(rng, rng.random() < 0.8, rng.random() < 0.8)
+            made.append(Entry(rng.getrandbits(32), attr0, attr1, same))
+        case.add_list(number, made)
+    case.job(Job(tag(rng), Query(query_a, k=40, nprobe=3, terms=TERMS_A),
+                 Query(query_a, k=100, nprobe=3, terms=TERMS_B)))
+    cases.append(case.finish())
     return cases
 
 
