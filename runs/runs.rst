@@ -351,3 +351,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Top placement on the final RTL
+   * - ``top-cts-8``
+     - ``ivf_engine``
+     - clock tree with the divider clones removed; ``lite_clk`` mux and divider unsized
+     - -484
+     - -34.3
+     - -791
+     - 
+     - 
+     - 
+     - Top placement on the final RTL

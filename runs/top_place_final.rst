@@ -155,5 +155,26 @@ buffers. The partition clock pins came out at 255.1 ps, with their registers
 at 478.9 ps against the top's mean of 486.5 ps. Global routing then finished
 with no overflow (12.3% of the M2 to M7 resources). We stopped the run there,
 since a routed top with this ``lite_clk`` tree would not answer anything new.
-What clones the divider has not been found; the tree stage's clock-net
-repair is the first suspect.
+The tree builder clones clock cells whose sinks form distant clusters
+(clock-gater cloning in its 26Q2 release), and the do-not-touch mark does
+not stop it.
+
+``top-cts-8`` ran the tree stage again with a step that moves each clone's
+sinks back onto ``u_csr/lite_clk`` and removes the clones (2 removed). The
+``lite_clk`` mean stayed high (1,053.6 ps, divider delay 891.4 ps), so the
+clone was not the cause of the delay. A probe of its database (SS, placement
+parasitics, propagated clocks) read the clock path to ``u_csr/csr_rdata[3]``::
+
+    200.5 ^ u_csr/u_div/u_ff/CLK (DFFHQNx1_ASAP7_75t_R)
+     3   20.6  326.5  220.7  421.2 ^ u_csr/u_div/u_ff/QN (DFFHQNx1_ASAP7_75t_R)
+     1    0.5   28.5  142.5  563.7 ^ u_csr/u_div/u_clkbuf/Y (BUFx4_ASAP7_75t_R)
+     2   43.2  680.7  290.0  853.7 ^ u_csr/u_mux/u_out/Y (AO22x1_ASAP7_75t_R)
+
+The divider's x1 flop drives 20.6 fF and the x1 mux 43.2 fF of wire to the
+root of the ``lite_clk`` tree, with slews of 327 and 681 ps, and neither is
+sized, since they sit on clock nets that repair leaves alone. Every path
+between ``lite_clk`` and ``clk`` then misses: setup -483.9 ps at 177
+endpoints and hold -790.9 ps after repair with 8,132 buffers. The fix is a
+stronger mux and divider flop in their wrappers, and the mux placed at the
+root of its tree, followed by a new tree. It was not made in this pass, and
+the top was not routed on the current RTL.

@@ -18,8 +18,8 @@ not yet written. Its misses stand in `signoff/pending` with their figures.
 The RTL is frozen (plan, RTL freeze); the changes since are listed there.
 On the current RTL the top meets the placed timing target, -41.4 ps at SS
 against -42 ps (`top-place-14`), but it has not been routed again: its tree
-stage cloned the AXI4-Lite clock divider (`top-cts-7`), so the routed and
-signed-off figures below are still those of the previous RTL.
+stage left the AXI4-Lite clock 550 ps late (`top-cts-7`, `top-cts-8`), so
+the routed and signed-off figures below are still those of the previous RTL.
 
 ## Targets and results
 
@@ -86,9 +86,11 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's slew (990 pins over at SS), since global routing ran without
   repair, which had placed buffers out of the placer's reach;
 - the top on the current RTL past placement: the tree builder cloned the
-  divider's buffer and the `lite_clk` mux, so 16 AXI4-Lite sinks lost their
-  clock and hold stopped at -608 ps (`top-cts-7`); the core clock's paths
-  were repaired in full there;
+  divider's buffer and the `lite_clk` mux (`top-cts-7`), and with the clones
+  removed (`top-cts-8`) the unsized x1 divider flop and mux still put the
+  `lite_clk` sinks 550 ps after the core's, so every path between the two
+  clocks misses (setup -484 ps, hold -791 ps); the fix is stronger cells in
+  the divider and mux wrappers and a new tree;
 - the top's size: 57,710 logic cells against the 51,000 that the `size`
   check allows, since the top has no clock gates, and the locked `cells`
   figures, which are twice the specification's estimates.
