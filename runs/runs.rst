@@ -361,3 +361,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Top placement on the final RTL
+   * - ``top-cts-9``
+     - ``ivf_engine``
+     - clock tree with the divider and mux sized and moved to the middle of their sinks
+     - -288
+     - -17.5
+     - -611
+     - 
+     - 
+     - 
+     - Top placement on the final RTL

@@ -178,3 +178,27 @@ endpoints and hold -790.9 ps after repair with 8,132 buffers. The fix is a
 stronger mux and divider flop in their wrappers, and the mux placed at the
 root of its tree, followed by a new tree. It was not made in this pass, and
 the top was not routed on the current RTL.
+
+``top-cts-9`` sized the divider's register (DFFHQNx3) and the mux (AO22x2)
+before the tree and moved both, with the divider's buffer, to the middle of
+the 283 ``lite_clk`` sinks (262.2, 53.4 um)::
+
+    [INFO FLW-0922] Divider on delaynet_13_clk: lite_clk mean 561.4 ps, clk mean 496.4 ps, divider delay 466.7 ps.
+
+``lite_clk`` now ends 65 ps after the core registers, within its 714 ps
+limit. Repair after the tree reached setup -288.5 ps at 21 endpoints and hold
+-610.9 ps with 365 buffers. A probe of its database found both on
+``lite_clk_test``, the core clock through the mux's test input, which the
+flow times because it leaves ``test_mode`` free::
+
+    Startpoint: u_csr/cent_count[7]$_SDFFE_PN0P_
+    Endpoint: u_expand/cent_bad$_SDFFE_PN0P_
+       0.0    0.0   clock lite_clk_test (rise edge)
+     994.0  994.0   clock network delay (propagated)
+           -279.7   slack (VIOLATED)
+
+and the hold miss is the core reset into the AXI4-Lite reset synchronizer on
+the same clock (-392.4 ps there, +41.2 ps on ``lite_clk``). The mux's core
+clock input hangs on the tree builder's macro tree, and its arrival through
+the moved mux has not been balanced. That is the next step, ahead of
+routing.

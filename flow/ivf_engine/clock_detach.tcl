@@ -1,6 +1,39 @@
 # SRAM CLOCKS
 source $::env(PROJECT_FLOW)/lib/sram_clock_detach.tcl
 
+# DIVIDER DRIVE
+# The divider's register and the lite_clk mux drive the wires to the root of
+# the AXI4-Lite tree. Repair leaves clock nets alone, and at x1 they gave 327
+# and 681 ps of slew (top-cts-8), so they are sized here.
+replace_cell u_csr/u_div/u_ff DFFHQNx3_ASAP7_75t_L
+replace_cell u_csr/u_mux/u_out AO22x2_ASAP7_75t_L
+
+# The divider, its buffer and the mux move to the middle of the AXI4-Lite
+# registers, where the tree's root will stand, so that the mux drives no long
+# wire. The tree stage legalizes them with the tree's buffers.
+set block [ord::get_db_block]
+set lite_net [[[$block findInst u_csr/u_mux/u_out] findITerm Y] getNet]
+set sum_x 0
+set sum_y 0
+set sinks 0
+foreach iterm [$lite_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+}
+set centre_x [expr {$sum_x / $sinks}]
+set centre_y [expr {$sum_y / $sinks}]
+foreach name {u_csr/u_div/u_ff u_csr/u_div/u_clkbuf u_csr/u_mux/u_out} {
+  set inst [$block findInst $name]
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 942 [format "Divider moved to %.1f %.1f um, the middle of %d lite_clk sinks." \
+  [expr {$centre_x / double([$block getDbUnitsPerMicron])}] [expr {$centre_y / double([$block getDbUnitsPerMicron])}] $sinks]
+
 # DIVIDER CLOCK
 # The AXI4-Lite tree hangs below the divider register, so on a leaf of the
 # core tree its registers would be clocked a whole core tree late. The

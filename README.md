@@ -18,8 +18,8 @@ not yet written. Its misses stand in `signoff/pending` with their figures.
 The RTL is frozen (plan, RTL freeze); the changes since are listed there.
 On the current RTL the top meets the placed timing target, -41.4 ps at SS
 against -42 ps (`top-place-14`), but it has not been routed again: its tree
-stage left the AXI4-Lite clock 550 ps late (`top-cts-7`, `top-cts-8`), so
-the routed and signed-off figures below are still those of the previous RTL.
+stage left the AXI4-Lite clock late (`top-cts-7` to `top-cts-9`), so the
+routed and signed-off figures below are still those of the previous RTL.
 
 ## Targets and results
 
@@ -89,8 +89,10 @@ Open, each listed in `signoff/pending` with its figure:
   divider's buffer and the `lite_clk` mux (`top-cts-7`), and with the clones
   removed (`top-cts-8`) the unsized x1 divider flop and mux still put the
   `lite_clk` sinks 550 ps after the core's, so every path between the two
-  clocks misses (setup -484 ps, hold -791 ps); the fix is stronger cells in
-  the divider and mux wrappers and a new tree;
+  clocks misses (setup -484 ps, hold -791 ps); sized and moved to the middle
+  of their sinks (`top-cts-9`), `lite_clk` ends 65 ps after the core, but the
+  core clock through the mux's test input (`lite_clk_test`) arrives at
+  994 ps, which leaves setup -288 ps and hold -611 ps after the tree;
 - the top's size: 57,710 logic cells against the 51,000 that the `size`
   check allows, since the top has no clock gates, and the locked `cells`
   figures, which are twice the specification's estimates.
