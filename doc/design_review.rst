@@ -159,12 +159,13 @@ below the true one. One case failed:
        ``small_k1``, stall counts)
 
 The changes for the top's placed timing (plan, RTL freeze) were reviewed the
-same way. The reviewer checked the rankers' new pop choice against the old
+same way. The review checked the rankers' new pop choice against the old
 arbiter in every cycle of 927,531 with a request, ran 400 unit tables of up to
 600 centroids (random, all inserts, all drops, heavy ties) through the
 rankers and checked each ranking against a sorted reference, and ran the heap
 with credit loops of 2 to 4 cycles, k from 0 to 260 and random output
-back-pressure. All of them matched. Two faults were shown:
+back-pressure. All of them matched. Its unit benches are not part of the
+repository. Two faults were shown:
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +195,8 @@ register for each unit, the registered job offer, the heap's pop choice
 without the buffer counts and its node selects set a cycle ahead. It proved
 the old and new pop choice equal by induction on a miter, ran the old and new
 heap side by side for 9.3 million cycles and the old and new job offer for
-3 million, with every output equal in every cycle, and found one fault:
+3 million, with every output equal in every cycle, and found one fault. Its
+proof and benches are not part of the repository either.
 
 .. list-table::
    :header-rows: 1

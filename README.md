@@ -124,7 +124,10 @@ Known weaknesses, found by probes and by reading the design:
   load-slot enable (the slot is already stable), a filter flag inverted in
   its hold path, a ranker's pending-write reset that only touches SRAM rows
   that are never read, and a channel-quarter valid stuck high at one
-  partition's beat register, which only loads data that nothing reads.
+  partition's beat register, which only loads data that nothing reads. A
+  sixth, an ID bit of a heap's row compare stuck at 1, survived the mutant
+  run of this pass until a bench case with every entry at one distance was
+  added; that case now catches it.
 - A decision of the expansion rule takes about 180 cycles with the ranker's
   search, so back-to-back lists shorter than about 60 entries leave gaps in
   the stream. Ranker inserts take about 23 cycles, so a 2048-centroid table
