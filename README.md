@@ -13,8 +13,8 @@ March C- BIST over its 13 SRAMs.
 The engine is **not signed off**. The partition `ivf_part` is routed to GDS
 and gives SIGNOFF PASS (runs `part-signoff-2` and, on the GDS as streamed again in this pass, `part-signoff-3`). The top `ivf_engine` is routed
 to GDS with no routing violations, and its full sign-off run (`top-signoff-1`)
-fails on timing, slew, clock skew and insertion, and on configuration that is
-not yet written. Its misses stand in `signoff/pending` with their figures.
+fails on timing, slew, clock skew and insertion. Its misses stand in
+`signoff/pending` with their figures.
 The RTL is frozen (plan, RTL freeze); the changes since are listed there.
 On the current RTL the top meets the placed timing target, -41.4 ps at SS
 against -42 ps (`top-place-14`), but it has not been routed again: its tree
@@ -76,7 +76,7 @@ Closed:
   mutants at both levels, the partition through placement with its stage
   and floorplan checks, and the early runs at both levels.
 
-Open, each listed in `signoff/pending` with its figure:
+Open (the sign-off misses stand in `signoff/pending` with their figures):
 
 - the top's timing: setup -670 ps at SS, led by the rankers' candidate load,
   and hold -150 ps at FF into the partitions;
