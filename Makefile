@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# The top was closed at twelve threads, and its runs repeat only at a fixed
+# count.
+NUM_CORES ?= 12
 
 # The platform resets DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin. SDF* stays usable, so that the resizer can size
@@ -100,7 +102,9 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 	test -e $(TOP_TRIM_DONE) && test ! $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_TRIM_DONE)
 	$(TOP) route
 
-top-final: $(PART_RESULTS)/ivf_part.lef
+# The flow's own finish would route without the hold steps, so the final
+# stage comes after top-route.
+top-final: top-route
 	$(TOP) finish
 
 # ECO
