@@ -225,8 +225,10 @@ VIEW_LIBS_slow = $(call kit_libs,SS) $(VIEW_SRAM_LIBS)
 VIEW_LIBS_typ = $(call kit_libs,TT) $(VIEW_SRAM_LIBS)
 VIEW_LIBS_fast = $(call kit_libs,FF) $(VIEW_SRAM_LIBS)
 
-VIEW_TARGETS = $(VIEWS)/ivf_engine.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ivf_engine_$(corner).lib) \
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ivf_engine_$(corner).lib)
+VIEW_EARLY_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ivf_engine_$(corner)_early.lib)
+MODEL_WORK = build/model
+VIEW_TARGETS = $(VIEWS)/ivf_engine.lef $(VIEW_MODELS) $(VIEW_EARLY_MODELS) \
   $(foreach level,ivf_part ivf_engine,$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(level)_$(mode).sdc)) \
   $(VIEWS)/ivf_part_scan_order.csv $(VIEWS)/ivf_engine_scan_order.csv $(VIEWS)/ivf_engine_tap.csv
 TOP_FLAT = TOP_NETLIST=$(TOP_RESULTS)/6_final.v PART_NETLIST=$(PART_RESULTS)/6_final.v \
@@ -254,12 +256,23 @@ $(VIEWS)/ivf_engine.lef: $(TOP_RESULTS)/6_final.v flow/write_abstract.tcl
 	  > $(VIEWS)/logs/ivf_engine_lef.log 2>&1
 	mv $@.tmp $@
 
-$(VIEWS)/ivf_engine_%.lib: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(PART_RESULTS)/6_final.v \
-  $(PART_RESULTS)/6_final.spef constraints/ivf_engine.sdc flow/write_model.tcl
+# The session writes the functional and test mux models and the measured
+# port timing into the work folder, and the late and early views are made
+# from them.
+$(VIEW_MODELS): $(VIEWS)/ivf_engine_%.lib: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+  $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef constraints/ivf_engine.sdc flow/write_model.tcl \
+  flow/finish_model.py
 	mkdir -p $(VIEWS)/logs
 	LIBS='$(VIEW_LIBS_$*)' CORNER=$* MODE=$(VIEW_MODEL_MODE) CONSTRAINTS=constraints/ivf_engine.sdc $(TOP_FLAT) \
-	  LIBERTY=$@.tmp sta -no_init -exit flow/write_model.tcl > $(VIEWS)/logs/ivf_engine_$*_lib.log 2>&1
+	  WORK=$(MODEL_WORK)/$* sta -no_init -exit flow/write_model.tcl > $(VIEWS)/logs/ivf_engine_$*_lib.log 2>&1
+	python3 flow/finish_model.py --func $(MODEL_WORK)/$*/func.lib --capture $(MODEL_WORK)/$*/capture.lib \
+	  --boundary $(MODEL_WORK)/$*/boundary.csv --latency $(MODEL_WORK)/$*/latency.rpt --library ivf_engine_$* \
+	  --late $@.tmp --early $(VIEWS)/ivf_engine_$*_early.lib.tmp >> $(VIEWS)/logs/ivf_engine_$*_lib.log 2>&1
+	mv $(VIEWS)/ivf_engine_$*_early.lib.tmp $(VIEWS)/ivf_engine_$*_early.lib
 	mv $@.tmp $@
+
+$(VIEWS)/ivf_engine_%_early.lib: $(VIEWS)/ivf_engine_%.lib
+	test -f $@
 
 # Each mode is read as sign-off reads it, at the slow corner, where the port
 # budgets take their reference registers.
@@ -299,12 +312,13 @@ $(VIEWS)/ivf_engine_tap.csv: rtl/jtag_tap.sv flow/write_tap_table.py
 # at the end.
 MODEL_CHECK_OUT = build/model_check
 
-model-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ivf_engine_$(corner).lib)
+model-check: $(VIEW_MODELS) $(VIEW_EARLY_MODELS)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  out=$(MODEL_CHECK_OUT)/$$corner; \
 	  mkdir -p $$out; \
-	  python3 flow/check_model.py --liberty $(VIEWS)/ivf_engine_$$corner.lib --corner $$corner --mode $(VIEW_MODEL_MODE) \
+	  python3 flow/check_model.py --liberty $(VIEWS)/ivf_engine_$$corner.lib \
+	    --early-liberty $(VIEWS)/ivf_engine_$${corner}_early.lib --corner $$corner --mode $(VIEW_MODEL_MODE) \
 	    --top-netlist $(TOP_RESULTS)/6_final.v --part-netlist $(PART_RESULTS)/6_final.v \
 	    --top-spef $(TOP_RESULTS)/6_final.spef --part-spef $(PART_RESULTS)/6_final.spef \
 	    --out $$out > $$out/check.log 2>&1 || status=1; \

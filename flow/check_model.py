@@ -125,6 +125,9 @@ def compare(arguments):
     libraries = kit_libraries(arguments.corner)
 
     cell, ports = model_ports(arguments.liberty)
+    early_cell, early_ports = model_ports(arguments.early_liberty)
+    if (early_cell, early_ports) != (cell, ports):
+        errors.append("the early model has other ports than the late one")
     wrapper = out / "model_wrapper.v"
     write_wrapper(cell, ports, wrapper)
 
@@ -132,7 +135,8 @@ def compare(arguments):
     flat = run_session("flat", {**common, "LIBS": " ".join(libraries), "OUT": str(out / "flat.csv"),
                                 "TOP_NETLIST": arguments.top_netlist, "PART_NETLIST": arguments.part_netlist,
                                 "TOP_SPEF": arguments.top_spef, "PART_SPEF": arguments.part_spef}, out)
-    model = run_session("model", {**common, "LIBS": arguments.liberty, "OUT": str(out / "model.csv"),
+    model = run_session("model", {**common, "LIBS": f"{arguments.liberty} {arguments.early_liberty}",
+                                  "OUT": str(out / "model.csv"),
                                   "WRAPPER": str(wrapper)}, out)
     flat_slacks = read_slacks(flat)
     model_slacks = read_slacks(model)
@@ -179,7 +183,8 @@ def compare(arguments):
 
     timed = [row for row in rows if row[4] is not None]
     worst = max(timed, key=lambda row: abs(row[4]), default=None)
-    print(f"model {arguments.liberty}, corner {arguments.corner}, mode {arguments.mode}, tolerance {arguments.tolerance:.1f} ps")
+    print(f"model {arguments.liberty} and {arguments.early_liberty}, corner {arguments.corner}, "
+          f"mode {arguments.mode}, tolerance {arguments.tolerance:.1f} ps")
     over = [row for row in timed if abs(row[4]) > arguments.tolerance]
     print(f"{len(timed)} arcs compared, {len(over)} beyond the tolerance, {len(rows) - len(timed)} timed in one view only")
     if worst:
@@ -189,7 +194,8 @@ def compare(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--liberty", required=True, help="timing model of ivf_engine")
+    parser.add_argument("--liberty", required=True, help="timing model of ivf_engine, late paths")
+    parser.add_argument("--early-liberty", required=True, help="the same model with the early paths")
     parser.add_argument("--corner", choices=sorted(KIT_CORNERS), required=True)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--top-netlist", required=True)
@@ -202,7 +208,7 @@ def main():
     try:
         if arguments.tolerance > TOLERANCE:
             raise RuntimeError(f"tolerance {arguments.tolerance} ps is over {TOLERANCE} ps")
-        for name in ("liberty", "top_netlist", "part_netlist", "top_spef", "part_spef"):
+        for name in ("liberty", "early_liberty", "top_netlist", "part_netlist", "top_spef", "part_spef"):
             if not Path(getattr(arguments, name)).is_file():
                 raise RuntimeError(f"{getattr(arguments, name)} is missing")
         errors = compare(arguments)

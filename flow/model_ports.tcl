@@ -13,8 +13,14 @@ if {$view ni {flat model}} {
 # level's parasitics. The model view wraps the timing model in a netlist of
 # one instance.
 suppress_msg 1212 198
-foreach file $::env(LIBS) {
-  read_liberty $file
+if {$view eq "flat"} {
+  foreach file $::env(LIBS) {
+    read_liberty $file
+  }
+} else {
+  # The late view serves setup and the early view hold, as in the chip.
+  read_liberty -max [lindex $::env(LIBS) 0]
+  read_liberty -min [lindex $::env(LIBS) 1]
 }
 if {$view eq "flat"} {
   read_verilog $::env(PART_NETLIST)
@@ -43,10 +49,11 @@ if {$view eq "flat"} {
 set_load 5 [all_outputs]
 
 # CONSTRAINTS
-# The flat view takes the mode's clocks and case analysis as the model was
-# written from them. Derates, port budgets and exceptions are left out in
-# both views, because the model writer sets them aside too.
-set left_out {set_driving_cell set_load set_input_delay set_output_delay set_timing_derate
+# The flat view takes the mode's clocks, case analysis and derates, as
+# sign-off times the engine. The model holds the derates itself and is read
+# without them. Port budgets and exceptions are left out in both views,
+# because the model writer sets them aside too.
+set left_out {set_driving_cell set_load set_input_delay set_output_delay
   set_max_delay set_false_path set_multicycle_path}
 if {$view eq "flat"} {
   foreach command $left_out {
@@ -92,10 +99,14 @@ foreach port [concat [all_inputs] [all_outputs]] {
   if {$name in {clk jtag_tck}} {
     continue
   }
-  # A port held by case analysis reports a slack of zero, so it is left empty.
+  # A port held by case analysis, or an input that drives nothing, reports a
+  # slack of zero, so it is left empty.
+  set pin [sta::get_port_pin_error port $port]
   set setup ""
   set hold ""
-  if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] ni {0 1}} {
+  set unused [expr {[get_property $port direction] eq "input"
+    && [llength [get_fanout -from $pin -endpoints_only]] == 0}]
+  if {!$unused && [sta::pin_sim_logic_value $pin] ni {0 1}} {
     set setup [get_property $port slack_max]
     set hold [get_property $port slack_min]
   }
