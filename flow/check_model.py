@@ -135,9 +135,12 @@ def compare(arguments):
     flat = run_session("flat", {**common, "LIBS": " ".join(libraries), "OUT": str(out / "flat.csv"),
                                 "TOP_NETLIST": arguments.top_netlist, "PART_NETLIST": arguments.part_netlist,
                                 "TOP_SPEF": arguments.top_spef, "PART_SPEF": arguments.part_spef}, out)
-    model = run_session("model", {**common, "LIBS": f"{arguments.liberty} {arguments.early_liberty}",
-                                  "OUT": str(out / "model.csv"),
-                                  "WRAPPER": str(wrapper)}, out)
+    driver = Path(str(flat) + ".driver")
+    if not driver.is_file() or not driver.read_text().strip():
+        raise RuntimeError(f"the flat session wrote no input driver to {driver}")
+    model = run_session("model", {**common, "LIBS": " ".join([arguments.liberty, arguments.early_liberty] + libraries),
+                                  "OUT": str(out / "model.csv"), "WRAPPER": str(wrapper),
+                                  "DRIVER": str(driver)}, out)
     flat_slacks = read_slacks(flat)
     model_slacks = read_slacks(model)
 

@@ -7,6 +7,7 @@ from collections import defaultdict
 from pathlib import Path
 
 TAP_CLOCK_PIN = "jtag_tck"
+SLEW_TEMPLATE = "input_transition"
 
 
 # LIBERTY TEXT
@@ -77,27 +78,27 @@ def interpolate(index, values, load):
 
 
 # MEASUREMENTS
-def read_boundary_rows(path):
-    # output rows carry max rise, max fall, min rise, min fall in the last four columns
+def read_boundary(path):
+    # periods, {input: {(related, edge, check): {slew: (rise, fall)}}} and
+    # {output: {state: [max rise, max fall, min rise, min fall]}}
     periods = {}
-    inputs = defaultdict(list)
+    inputs = defaultdict(lambda: defaultdict(dict))
     outputs = defaultdict(dict)
     with open(path) as source:
         reader = csv.reader(source)
         header = next(reader)
-        if header != ["kind", "port", "related", "edge", "check", "rise", "fall"]:
+        if header != ["kind", "port", "related", "edge", "check", "slew", "rise", "fall", "min_rise", "min_fall"]:
             raise RuntimeError(f"{path}: unexpected header {header}")
         for row in reader:
-            kind = row[0]
-            if kind == "period":
-                periods[row[1]] = float(row[5])
-            elif kind == "input":
-                inputs[row[1]].append({"related": row[2], "edge": row[3], "check": row[4],
-                                       "rise": row[5], "fall": row[6]})
-            elif kind == "output":
-                if len(row) != 9:
-                    raise RuntimeError(f"{path}: output row of {len(row)} fields: {row}")
-                outputs[row[1]][row[2]] = [None if text == "" else float(text) for text in row[5:9]]
+            if len(row) != len(header):
+                raise RuntimeError(f"{path}: row of {len(row)} fields: {row}")
+            values = [None if text == "" else float(text) for text in row[6:]]
+            if row[0] == "period":
+                periods[row[1]] = values[0]
+            elif row[0] == "input":
+                inputs[row[1]][(row[2], row[3], row[4])][float(row[5])] = tuple(values[0:2])
+            elif row[0] == "output":
+                outputs[row[1]][row[2]] = values
             else:
                 raise RuntimeError(f"{path}: unknown row {row}")
     if set(periods) != {"clk", "tck"}:
@@ -128,11 +129,20 @@ def read_latency(path):
 
 
 # GROUPS
-def scalar_check(related, timing_type, rise, fall):
+def check_table(related, timing_type, by_slew):
+    # one constraint table a transition, over the constrained pin's transition
+    slews = sorted(by_slew)
     lines = ["      timing() {", f'        related_pin : "{related}";', f"        timing_type : {timing_type};"]
-    for name, value in (("rise_constraint", rise), ("fall_constraint", fall)):
-        if value is not None:
-            lines += [f"        {name}(scalar) {{", f'          values("{value:.5f}");', "        }"]
+    for position, name in enumerate(("rise_constraint", "fall_constraint")):
+        values = [by_slew[slew][position] for slew in slews]
+        if all(value is None for value in values):
+            continue
+        if any(value is None for value in values):
+            raise RuntimeError(f"{timing_type} to {related}: a {name} is missing at some transitions")
+        lines += [f"        {name}({SLEW_TEMPLATE}) {{",
+                  '          index_1("' + ", ".join(f"{slew:g}" for slew in slews) + '");',
+                  '          values("' + ", ".join(f"{value:.5f}" for value in values) + '");',
+                  "        }"]
     lines.append("      }")
     return lines
 
@@ -158,7 +168,7 @@ def output_arc(related, timing_type, tables):
 def finish(arguments):
     lines, func_pins = read_pins(arguments.func)
     _, capture_pins = read_pins(arguments.capture)
-    periods, inputs, outputs = read_boundary_rows(arguments.boundary)
+    periods, inputs, outputs = read_boundary(arguments.boundary)
     latency = read_latency(arguments.latency)
     pin_clock = {"clk": "clk", TAP_CLOCK_PIN: "tck"}
     late = {}
@@ -192,13 +202,12 @@ def finish(arguments):
                         added.append(clock_tree(sense, timing_type, *values))
 
         elif direction == "input":
-            for row in inputs.get(name, []):
-                rise, fall = (None if row[key] == "" else float(row[key]) for key in ("rise", "fall"))
-                if rise is None and fall is None:
+            for (clock, edge, check), by_slew in sorted(inputs.get(name, {}).items()):
+                if all(value is None for pair in by_slew.values() for value in pair):
                     continue
-                related = "clk" if row["related"] == "clk" else TAP_CLOCK_PIN
-                edge = "rising" if row["edge"] == "rise" else "falling"
-                added.append(scalar_check(related, f"{row['check']}_{edge}", rise, fall))
+                related = "clk" if clock == "clk" else TAP_CLOCK_PIN
+                edge = "rising" if edge == "rise" else "falling"
+                added.append(check_table(related, f"{check}_{edge}", by_slew))
 
         elif direction == "output":
             measured = outputs.get(name)
@@ -280,6 +289,13 @@ def finish(arguments):
             position = last + 1
         out += lines[position:]
         text = "\n".join(out) + "\n"
+        slews = sorted({slew for port in inputs.values() for by_slew in port.values() for slew in by_slew})
+        template = (f"  lu_table_template({SLEW_TEMPLATE}) {{\n    variable_1 : constrained_pin_transition;\n"
+                    '    index_1("' + ", ".join(f"{slew:g}" for slew in slews) + '");\n  }\n')
+        text, count = re.subn(r"^(  lu_table_template\(template_1\))", template.replace("\\", "\\\\") + r"\1",
+                              text, count=1, flags=re.M)
+        if count != 1:
+            raise RuntimeError("no table template in the writer's model")
         text, count = re.subn(r"^library \(\S+\)", f"library ({library})", text, count=1, flags=re.M)
         if count != 1:
             raise RuntimeError("no library line in the writer's model")

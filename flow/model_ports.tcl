@@ -18,9 +18,13 @@ if {$view eq "flat"} {
     read_liberty $file
   }
 } else {
-  # The late view serves setup and the early view hold, as in the chip.
+  # The late view serves setup and the early view hold, as in the chip. The
+  # kit's cells follow for the input driver.
   read_liberty -max [lindex $::env(LIBS) 0]
   read_liberty -min [lindex $::env(LIBS) 1]
+  foreach file [lrange $::env(LIBS) 2 end] {
+    read_liberty $file
+  }
 }
 if {$view eq "flat"} {
   read_verilog $::env(PART_NETLIST)
@@ -60,6 +64,9 @@ if {$view eq "flat"} {
     rename $command kept_$command
     proc $command {args} {}
   }
+  proc set_driving_cell {args} {
+    set ::input_driver [lrange $args 0 end-1]
+  }
   set ::env(SIGNOFF_MODE) $::env(MODE)
   set ::clock_tree_built 1
   source $::env(CONSTRAINTS)
@@ -67,12 +74,29 @@ if {$view eq "flat"} {
     rename $command {}
     rename kept_$command $command
   }
+  set file [open $::env(OUT).driver w]
+  puts $file $::input_driver
+  close $file
 } else {
   create_clock -name clk -period [expr {$::env(MODE) eq "shift" ? 5000.0 : 833.3}] [get_ports clk]
   create_clock -name tck -period 40000.0 [get_ports jtag_tck]
+  set file [open $::env(DRIVER)]
+  set ::input_driver [string trim [read $file]]
+  close $file
 }
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
+
+# Data inputs take the constraints' driving cell in both views, so that the
+# model's input tables are read at the transition that the chip gives them.
+# The clock pins stay ideal, as the model's clock tree paths start there.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk jtag_tck}} {
+    lappend data_inputs $port
+  }
+}
+set_driving_cell {*}$::input_driver $data_inputs
 
 # Every port is timed from or to an ideal edge of its clock at the port, so
 # that a slack is the period less the arc.

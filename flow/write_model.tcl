@@ -68,7 +68,8 @@ write_timing_model -library_name ivf_engine_$::env(CORNER) -cell_name ivf_engine
 # BOUNDARY TIMING
 # Every port is timed from an ideal edge of its clock at the port, clk or
 # jtag_tck, with the constraints' derates. lite_clk is divided from clk inside
-# the engine, so its ports are timed from the clk edge as well.
+# the engine, so its ports are timed from the clk edge as well, with the
+# divider in their figures.
 set tap_ports {jtag_tms jtag_tdi jtag_trst_n jtag_tdo jtag_tdo_en}
 set clock_ports {clk jtag_tck}
 foreach port [all_inputs] {
@@ -81,9 +82,9 @@ foreach port [all_inputs] {
 }
 
 set table [open $work/boundary.csv w]
-puts $table "kind,port,related,edge,check,rise,fall"
+puts $table "kind,port,related,edge,check,slew,rise,fall,min_rise,min_fall"
 foreach clock {clk tck} {
-  puts $table "period,$clock,,,,[get_property [get_clocks $clock] period],"
+  puts $table "period,$clock,,,,,[get_property [get_clocks $clock] period],,,"
 }
 
 proc ps {value} {
@@ -97,57 +98,71 @@ proc port_pin {port} {
   return [sta::get_port_pin_error port $port]
 }
 
-# Inputs on clk and lite_clk: setup is the period less the slack, hold the
-# negative slack, because every lite_clk edge is a clk edge.
-set period [get_property [get_clocks clk] period]
+# an input held by case analysis, or one that drives nothing, has no arc
+set timed_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {$name in $clock_ports || $name in $tap_ports} {
-    continue
-  }
-  # an input held by case analysis, or one that drives nothing, has no arc
   set pin [port_pin $port]
-  if {[sta::pin_sim_logic_value $pin] in {0 1}
-      || [llength [get_fanout -from $pin -endpoints_only]] == 0} {
-    continue
+  if {$name ni $clock_ports && [sta::pin_sim_logic_value $pin] ni {0 1}
+      && [llength [get_fanout -from $pin -endpoints_only]] > 0} {
+    lappend timed_inputs $port
   }
-  set setup {}
-  set hold {}
-  foreach edge {rise fall} {
-    set slack [ps [get_property $pin slack_max_$edge]]
-    lappend setup [expr {$slack eq "" ? "" : [format %.4f [expr {$period - $slack}]]}]
-    set slack [ps [get_property $pin slack_min_$edge]]
-    lappend hold [expr {$slack eq "" ? "" : [format %.4f [expr {-$slack}]]}]
-  }
-  puts $table "input,$name,clk,rise,setup,[join $setup ,]"
-  puts $table "input,$name,clk,rise,hold,[join $hold ,]"
 }
 
-# TAP inputs reach registers on both tck edges, so each capturing edge gets
-# its own arc, from the worst path to it.
-foreach name {jtag_tms jtag_tdi jtag_trst_n} {
-  foreach capture {rise fall} {
-    foreach check {setup hold} {
-      set values {}
-      foreach edge {rise fall} {
-        set ends [find_timing_paths -${edge}_from [get_ports $name] -${capture}_to [get_clocks tck] \
-          -path_delay [expr {$check eq "setup" ? "max" : "min"}]]
-        set value ""
-        foreach end $ends {
-          set arrival [[$end path] arrival]
-          set latency [$end target_clk_delay]
-          set margin [$end margin]
-          set seconds [expr {$check eq "setup" ? $arrival + $margin - $latency : $latency + $margin - $arrival}]
-          set value [format %.4f [expr {$seconds * 1e12}]]
+# Setup and hold at an input follow its transition, as the first gates and
+# the wire behind the pin do. An ideal edge left them 3 to 22 ps optimistic
+# at SS against a BUFx2 driver. The steps are the kit's own.
+set period [get_property [get_clocks clk] period]
+foreach slew {5 10 20 40 80 160 320} {
+  set_input_transition $slew $timed_inputs
+
+  # Inputs on clk and lite_clk: setup is the period less the slack, hold the
+  # negative slack, because every lite_clk edge is a clk edge.
+  foreach port $timed_inputs {
+    set name [get_full_name $port]
+    if {$name in $tap_ports} {
+      continue
+    }
+    set pin [port_pin $port]
+    set setup {}
+    set hold {}
+    foreach edge {rise fall} {
+      set slack [ps [get_property $pin slack_max_$edge]]
+      lappend setup [expr {$slack eq "" ? "" : [format %.4f [expr {$period - $slack}]]}]
+      set slack [ps [get_property $pin slack_min_$edge]]
+      lappend hold [expr {$slack eq "" ? "" : [format %.4f [expr {-$slack}]]}]
+    }
+    puts $table "input,$name,clk,rise,setup,$slew,[join $setup ,],,"
+    puts $table "input,$name,clk,rise,hold,$slew,[join $hold ,],,"
+  }
+
+  # TAP inputs reach registers on both tck edges, so each capturing edge gets
+  # its own arc, from the worst path to it.
+  foreach name {jtag_tms jtag_tdi jtag_trst_n} {
+    foreach capture {rise fall} {
+      foreach check {setup hold} {
+        set values {}
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -${edge}_from [get_ports $name] -${capture}_to [get_clocks tck] \
+            -path_delay [expr {$check eq "setup" ? "max" : "min"}]]
+          set value ""
+          foreach end $ends {
+            set arrival [[$end path] arrival]
+            set latency [$end target_clk_delay]
+            set margin [$end margin]
+            set seconds [expr {$check eq "setup" ? $arrival + $margin - $latency : $latency + $margin - $arrival}]
+            set value [format %.4f [expr {$seconds * 1e12}]]
+          }
+          lappend values $value
         }
-        lappend values $value
-      }
-      if {[join $values ""] ne ""} {
-        puts $table "input,$name,tck,$capture,$check,[join $values ,]"
+        if {[join $values ""] ne ""} {
+          puts $table "input,$name,tck,$capture,$check,$slew,[join $values ,],,"
+        }
       }
     }
   }
 }
+set_input_transition 0 $timed_inputs
 
 proc output_arrivals {table state} {
   foreach port [all_outputs] {
@@ -156,7 +171,7 @@ proc output_arrivals {table state} {
     foreach corner {max_rise max_fall min_rise min_fall} {
       lappend values [ps [get_property $pin arrival_$corner]]
     }
-    puts $table "output,[get_full_name $port],$state,,,[join $values ,]"
+    puts $table "output,[get_full_name $port],$state,,,,[join $values ,]"
   }
 }
 
