@@ -39,7 +39,10 @@ databases as they stand. Nothing under ``build`` is kept in the repository.
      - abstracts: outline, signal and supply pins, and obstructions on every
        layer the block occupies
    * - ``ivf_engine_slow.lib``, ``_typ``, ``_fast``
-     - timing model of the whole engine at SS, TT and FF, ``func`` mode
+     - timing model of the whole engine at SS, TT and FF, ``func`` mode,
+       from the latest paths
+   * - ``ivf_engine_slow_early.lib``, ``_typ_early``, ``_fast_early``
+     - the same model from the earliest paths, for hold
    * - ``ivf_part_slow.lib``, ``_typ``, ``_fast``
      - timing model of the partition, as the engine's own build uses it
    * - ``ivf_engine.v``, ``ivf_part.v``
@@ -59,11 +62,31 @@ databases as they stand. Nothing under ``build`` is kept in the repository.
 
 The timing model is written flat from both levels' netlists and parasitics,
 one corner to a session, because with several corners loaded the fast view
-gets the slow clock-to-output. It carries no derate, no exception and no
+gets the slow clock-to-output. Each corner has two views of one cell. The
+late view holds the latest clock-to-output of every output and serves setup,
+and the early view holds the earliest and serves hold. Both hold the same
+setup and hold figures at the inputs. In OpenSTA they are read as a pair:
+
+.. code-block:: tcl
+
+   read_liberty -max ivf_engine_slow.lib
+   read_liberty -min ivf_engine_slow_early.lib
+
+Every arc in the model includes the sign-off derates (5% on cells and nets,
+10% on the SRAMs), because a setup or hold figure at an input is the data
+path less the clock latency, and no delay derate of the chip reaches it. The
+chip must therefore not derate the engine again:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_engine]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_engine]
+
+(with the engine's own instance name). The model carries no exception and no
 input driver, since a driver on ``clk`` would be counted into every arc.
-Derates and exceptions are the chip's to apply from the mode's SDC. The
-SRAM timing inside it rests on their typical-only Liberty, so every arc that
-passes through an SRAM is an estimate.
+Exceptions are the chip's to apply from the mode's SDC. The SRAM timing
+inside it rests on their typical-only Liberty, so every arc that passes
+through an SRAM is an estimate.
 
 Outline and pins
 ----------------
@@ -215,11 +238,11 @@ branch are the earliest sinks. The latest sink is in query A's heap
 (``u_heap_a/buf_second[135]``). ``lite_clk`` stays within its limits at
 471.7 ps latest (limit 714 ps) and 56.4 ps skew.
 
-The timing model's ``clk`` pin gives a clock tree path of 521.0 ps (SS),
-426.4 ps (TT) and 376.6 ps (FF) at the latest sink on the rising edge,
-without derate (``views-2``). Its earliest sink, at 77.6 ps at SS, is the
-divider register (``u_csr/u_div/u_ff``), which is tapped early on the core
-tree on purpose and is no sink to balance against.
+The timing model's ``clk`` pin gives a clock tree path of 547.0 ps (SS),
+447.7 ps (TT) and 395.5 ps (FF) at the latest sink on the rising edge, with
+the late derate (``model-check-3``). Its earliest sink, at 73.7 ps at SS with
+the early derate, is the divider register (``u_csr/u_div/u_ff``), which is
+tapped early on the core tree on purpose and is no sink to balance against.
 
 Port budgets
 ------------
@@ -269,61 +292,132 @@ pin. An output's is the external path plus the capturing register's setup.
 The SDCs also assume a driver no weaker than ``BUFx2_ASAP7_75t_R`` on every
 input and at most 5 fF on every output. They carry the sign-off derates as
 global commands (5% on every cell and net, 10% on the SRAMs), which a chip
-run that sources them applies to the whole chip. The resets and
+run that sources them applies to the whole chip, so the engine's instance
+needs the override given under Hand-off views. The resets and
 ``jtag_trst_n`` carry no budget. They are bounded to one core period without a hold check, and in
 the test modes the resets are held inactive.
+
+AXI4-Lite ports in the timing model
+-----------------------------------
+
+``lite_clk`` is made inside the engine, so the model times the AXI4-Lite
+ports from the clock at the boundary, ``clk``. Every ``lite_clk`` edge is a
+rising ``clk`` edge, and each arc holds the divider and the ``lite_clk`` tree
+behind it. The ports are ``csr_`` (except ``csr_phase``) and ``lite_rst_n``,
+and also ``scan_in[4]`` and ``scan_in[16]`` to ``scan_in[19]``, whose first
+registers are on the AXI4-Lite tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc to ``clk``, with derate
+     - SS
+     - TT
+     - FF
+   * - setup of 56 inputs, at a 20 ps transition
+     - -138.1 to 46.3 ps
+     - -127.2 to 56.5 ps
+     - -122.6 to 53.2 ps
+   * - hold of the same inputs
+     - 130.1 to 264.1 ps
+     - 79.5 to 209.9 ps
+     - 52.8 to 181.7 ps
+   * - clock-to-output of 38 outputs, late, at 5 fF
+     - 701.0 to 898.1 ps
+     - 512.1 to 634.4 ps
+     - 405.5 to 494.8 ps
+   * - clock-to-output, early, at 5 fF
+     - 611.7 to 757.0 ps
+     - 443.5 to 551.4 ps
+     - 349.2 to 428.8 ps
+
+The input figures are the model's own and the output figures those of flat
+timing in the comparison, both from ``model-check-3``. The latest output is
+``csr_arready`` and the latest hold is at ``csr_awaddr[2]``.
+
+The AXI4-Lite master runs on ``clk``. It drives its AXI4-Lite signals from
+the core edges that ``csr_phase`` marks as ``lite_clk`` edges and samples the
+engine's outputs on the same edges, so these paths have two core periods and
+their hold stays on the launching edge. We time them in the chip as two-cycle
+paths between the master's ``clk`` and the engine's ``clk`` pin:
+
+.. code-block:: tcl
+
+   set lite_in [get_pins -filter "direction == input" u_engine/csr_*]
+   set lite_out [get_pins -filter "direction == output && name != csr_phase" u_engine/csr_*]
+   set_multicycle_path 2 -setup -to $lite_in
+   set_multicycle_path 1 -hold -to $lite_in
+   set_multicycle_path 2 -setup -through $lite_out
+   set_multicycle_path 1 -hold -through $lite_out
+
+(with the engine's own instance name). Both forms were tried in OpenSTA on a
+netlist of one model instance only. ``csr_phase`` itself is a one-cycle
+output on ``clk`` with its 417 ps budget. An arc of the model does not say on which core edge ``lite_clk``
+rises, so the two-cycle exception is only correct for a master that follows
+``csr_phase``. The scan inputs on the AXI4-Lite tree are timed in one cycle,
+since ``lite_clk`` does not run in ``shift``.
 
 Timing model accuracy
 ---------------------
 
 ``make model-check`` compares each corner's model with flat timing of the
-same netlists and parasitics, port by port, with the same clocks, no
-uncertainty and zero port delays, and fails on a difference over 10 ps. It
-fails at every corner on the views of ``views-2`` (``model-check-2``). At SS
-it compares 2010 arcs, finds 391 beyond the tolerance and 218 timed in one
-view only, and its largest difference is +49.8 ps at the early
-clock-to-output of ``qry_tready``:
+same netlists and parasitics, port by port, with the same clocks and
+derates, no uncertainty, zero port delays, the constraints' driving cell on
+every data input and 5 fF on every output, and fails on a difference over
+10 ps. On the views of ``model-check-3`` it compares 2208 arcs at each
+corner and fails on the hold of a few inputs with long wires behind the pin:
 
 .. list-table::
    :header-rows: 1
 
-   * - model less flat (delay)
+   * - model less flat, slack
      - SS
      - TT
      - FF
-   * - setup and hold of 806 inputs, clk tree path
-     - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
-   * - clock-to-output, late
-     - +2.6 to +18.9 ps
-     - +1.7 to +11.8 ps
-     - +1.3 to +8.1 ps
+   * - setup, 867 inputs
+     - -12.7 to +0.5 ps
+     - -11.2 to +0.2 ps
+     - -9.0 to +0.1 ps
+   * - hold, 867 inputs
+     - +0.8 to +17.4 ps
+     - +0.5 to +13.4 ps
+     - +0.4 to +10.5 ps
+   * - clock-to-output, late, 235 outputs
+     - +0.2 to +6.1 ps
+     - +0.2 to +6.7 ps
+     - +0.2 to +6.9 ps
    * - clock-to-output, early
-     - +23.0 to +49.8 ps
-     - +19.4 to +38.9 ps
-     - +16.8 to +34.2 ps
+     - -5.6 to -0.1 ps
+     - -6.0 to -0.2 ps
+     - -6.2 to -0.2 ps
+   * - clk tree path
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
    * - arcs beyond 10 ps
-     - 391
-     - 229
-     - 197
-   * - ports without arcs in the model
-     - 109
-     - 109
-     - 109
+     - 11
+     - 5
+     - 1
+   * - ports timed in one view only
+     - 0
+     - 0
+     - 0
 
-The late and early ranges are read from each corner's comparison table. The
-109 ports are those on ``lite_clk``: the 65 AXI4-Lite inputs,
-``lite_rst_n``, ``scan_in[4]`` and ``scan_in[16]`` to ``scan_in[19]``, whose
-chains start on the AXI4-Lite tree, and 38 AXI4-Lite outputs. ``csr_bresp``
-and ``csr_rresp`` are constant and have no arc in either view. The model
-writer makes arcs only to clocks defined on ports. It also gives an output one
-clock-to-output for late and early paths, so the early edge comes later than
-in flat timing. The
-late one is pessimistic, because the output pin carries the capacitance of
-the wire behind it, which the chip's load then counts again. The model therefore serves for setup and floorplanning. The
-AXI4-Lite ports, and hold at every output, must be timed on the netlists with
-their SPEF and the mode's SDC.
+A positive difference is optimistic in the model. The model's input pin is a
+lumped capacitance of the whole net behind it, so the chip's driver sees
+more load than the wire's resistance lets it see in flat timing, and the data
+arrives late in the model. That makes setup pessimistic and hold optimistic,
+in proportion to the pin's capacitance. The eleven arcs over 10 ps at SS are
+the hold of ``csr_wdata[0]``, ``[4]``, ``[7]``, ``[10]``, ``[13]``,
+``[14]``, ``csr_wstrb[2]``, ``[3]``, ``csr_araddr[2]`` and
+``chn_tdata[297]``, and the setup of ``csr_wdata[13]``, all on pins of
+11.7 fF or more. A Liberty pin cannot carry the wire's resistance, so we
+time hold at these ports in the chip on the netlists, or with 20 ps of extra
+hold margin. The outputs are slightly optimistic for the same reason, at
+most 6.9 ps on the long ``csr_rdata`` wires. ``csr_bresp`` and ``csr_rresp``
+are constant, and ten AXI4-Lite inputs drive nothing
+(``csr_araddr[1:0]``, ``csr_awaddr[1:0]`` and ``csr_wdata[31:26]``), so none
+of them has an arc.
 
 Resets
 ------
@@ -492,8 +586,9 @@ Open, with the engine not signed off (``top-signoff-3`` unless named):
 * flat core skew 130.9 ps at SS against 100 ps, and flat setup -170.2 ps at
   SS on 264 endpoints, partition 3's scan registers behind its scan inputs
   and query A's heap (``top-flat-3``);
-* the timing model fails its comparison with flat timing at every corner, on
-  the 109 ``lite_clk`` ports and at the outputs (``model-check-2``);
+* the timing model's comparison with flat timing fails on 11 input hold and
+  setup arcs at SS (5 at TT, 1 at FF), worst 17.4 ps optimistic hold at
+  ``csr_wdata[13]`` (``model-check-3``);
 * the levels check stays open, because the partition report that the top read
   (``part-release-2``) predates ``rtl/csr_regs.sv``, a file that the top's
   design lists, and no top run has yet read a partition report made on the

@@ -36,7 +36,7 @@ foreach part $parts {
 # exceptions, which in func name ports and clocks alone and reach the chip
 # through the mode's own constraints. The output load is left out because
 # the writer times each output with it and then adds the chip's load on top,
-# which put the 5 fF into every clock-to-output twice (12 to 19 ps at SS).
+# which put the 5 fF into every clock-to-output twice (up to 19 ps at SS).
 set left_out {set_driving_cell set_load set_input_delay set_output_delay
   set_max_delay set_false_path set_multicycle_path}
 foreach command $left_out {
@@ -164,7 +164,10 @@ foreach slew {5 10 20 40 80 160 320} {
 }
 set_input_transition 0 $timed_inputs
 
+# sta crashed on an arrival read before any slack, so each set of arrivals
+# is read after a slack, which brings the timing up to date.
 proc output_arrivals {table state} {
+  get_property [lindex [all_outputs] 0] slack_max
   foreach port [all_outputs] {
     set pin [port_pin $port]
     set values {}
@@ -180,7 +183,6 @@ proc output_arrivals {table state} {
 output_arrivals $table derated
 report_clock_latency -include_internal_latency -clocks {clk tck} -digits 4 > $work/latency.rpt
 unset_timing_derate
-get_property [get_ports [lindex $tap_ports 3]] slack_max
 output_arrivals $table func
 
 # TEST MUX MODEL
@@ -190,6 +192,5 @@ output_arrivals $table func
 delete_generated_clock [get_clocks lite_clk]
 set_case_analysis 1 [get_pins u_tap/u_test_mode_buf/Y]
 write_timing_model -library_name ivf_engine_capture -cell_name ivf_engine $work/capture.lib
-get_property [get_ports [lindex $tap_ports 3]] slack_max
 output_arrivals $table capture
 close $table

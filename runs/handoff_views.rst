@@ -135,3 +135,143 @@ Not run or not checked:
 * the partition's Liberty and both abstracts, against anything but the flow
   that wrote them;
 * the GDS, beyond its copy.
+
+The engine's timing model on the final databases
+-------------------------------------------------
+
+``model-check-3`` ran ``make model-check`` on the final databases of
+``top-final-9`` and the partition. It wrote the engine's late and early
+Liberty views again at every corner, one sta session of about 4 min each,
+and compared them with flat timing (about 2 min a corner), 19 min 26 s in
+all. We read the worst arcs of ``model-check-2`` in both views before any
+change. Five causes in the model writer and two faults of the check came out
+of that.
+
+* The writer timed every output with the constraints' 5 fF load still on it
+  and then added the chip's load to its table. At SS without derate
+  ``chn_tready`` arrives at 752.1 ps in flat timing with 5 fF. The writer's
+  table read 752.5 ps at the pin's own 0.27 fF and 764.1 ps at 5.27 fF. The
+  load is now left out of the writer's session. The pin capacitance of an
+  output is the wire behind it and is right, because the table is indexed by
+  the whole net, so the diagnosis of ``views-1`` is withdrawn.
+* The writer gives an output one table, from its latest path. The early
+  clock-to-output of ``qry_tready`` was 674.4 ps in the model and 624.5 ps
+  flat. OpenSTA keeps one timing group of a kind between two pins and drops
+  a second, with or without ``min_delay_flag``, so the earliest paths go into
+  a second view of the same cell, read with ``read_liberty -min``.
+* The AXI4-Lite ports had no arcs, because ``lite_clk`` is not on a port.
+  Every ``lite_clk`` edge is a ``clk`` edge, so they are now timed from the
+  ``clk`` edge at the pin. The writer's session also set a zero source latency
+  on every clock, which on ``lite_clk`` took the divider out. The check showed
+  it on all 61 inputs (191.6 ps of setup and 215.2 ps of hold at SS) until it
+  was set on ``clk`` and ``tck`` only.
+* A setup or hold figure at an input is the data path less the clock latency,
+  so no cell derate of the chip reaches it. For ``chn_tdata[0]`` the setup at
+  SS is -300.7 ps without derate and -276.7 ps with it. The model now holds
+  the sign-off derates, and the chip must not derate the engine again.
+* Setup and hold were scalars at an ideal edge. Against the constraints'
+  ``BUFx2_ASAP7_75t_R`` on every data input they were up to 22.0 ps
+  optimistic at SS (252 arcs over 10 ps, worst the setup of
+  ``qry_tdata[184]``). They are now tables over the input transition at the
+  kit's seven steps, 5 to 320 ps.
+
+The check compared both views without derates and with ideal input edges,
+which hid the last two causes. Flat timing in the check now has the mode's
+derates, and both views give every data input the constraints' driving cell
+(the clock pins stay ideal). The check also counted ten inputs that drive
+nothing (``csr_araddr[1:0]``, ``csr_awaddr[1:0]``, ``csr_wdata[31:26]``) as
+timed in flat timing, where such a port reports a slack of 0 ps. They are
+untimed in both views now.
+
+``write_timing_model`` still makes the cell, its pins and the load
+dependence of each output. The figures come from flat timing in the same
+session (``flow/write_model.tcl``), and ``flow/finish_model.py`` writes them
+into the late and early views. The AXI4-Lite outputs take their load
+dependence from a second model written with ``test_mode`` high, where the
+test mux passes ``clk`` to the same registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make model-check``
+     - SS
+     - TT
+     - FF
+   * - arcs compared, ``model-check-2``
+     - 2010
+     - 2010
+     - 2010
+   * - beyond 10 ps, ``model-check-2``
+     - 391
+     - 229
+     - 197
+   * - timed in one view only, ``model-check-2``
+     - 218
+     - 218
+     - 218
+   * - largest difference, ``model-check-2``
+     - +49.8 ps
+     - +38.9 ps
+     - +34.2 ps
+   * - arcs compared, ``model-check-3``
+     - 2208
+     - 2208
+     - 2208
+   * - beyond 10 ps, ``model-check-3``
+     - 11
+     - 5
+     - 1
+   * - timed in one view only, ``model-check-3``
+     - 0
+     - 0
+     - 0
+   * - largest difference, ``model-check-3``
+     - +17.4 ps
+     - +13.4 ps
+     - +10.5 ps
+
+The two runs do not compare the same thing, because ``model-check-3`` has
+derates and input drivers in the check. Its lines at SS::
+
+    2208 arcs compared, 11 beyond the tolerance, 0 timed in one view only
+    largest difference +17.4 ps at csr_wdata[13] hold
+    ERROR chn_tdata[297] hold: slack -282.9 ps in the model, -293.8 ps flat
+    ERROR csr_araddr[2] hold: slack -67.6 ps in the model, -80.8 ps flat
+    ERROR csr_wdata[13] setup: slack 832.4 ps in the model, 845.0 ps flat
+    ERROR csr_wdata[13] hold: slack -115.6 ps in the model, -133.0 ps flat
+    MODEL FAIL
+
+Every remaining miss is an input with a long wire behind the pin, 11.7 fF or
+more. The model's pin is one lumped capacitance, so the driver in the chip
+sees more load than the wire's resistance lets it see in flat timing, and the
+data arrives later in the model. Hold is optimistic by 0.8 to 17.4 ps at SS,
+setup pessimistic by up to 12.7 ps, and the hold error follows the pin
+capacitance (correlation 0.91 over the 867 inputs). A Liberty pin cannot
+carry the wire's resistance, so these arcs stay as a listed miss. The outputs
+lie within 6.9 ps at every corner, slightly optimistic on the late edge for
+the same reason (correlation 0.91 with the output's wire capacitance at SS).
+
+To see the check fail on a bad input, a script in the build folder copied
+the SS views, added 20 ps to the setup table of ``chn_tdata[0]`` in the late
+view and removed the clock-to-output of ``csr_rdata[0]`` from the early view.
+The check found both besides the eleven known misses::
+
+    2208 arcs compared, 13 beyond the tolerance, 0 timed in one view only
+    ERROR chn_tdata[0] setup: slack 1069.4 ps in the model, 1089.8 ps flat
+    ERROR csr_rdata[0] clock-to-output min: slack 739.6 ps in the model, 652.3 ps flat
+
+With the early arc gone, sta took the late arc for hold without a warning,
+87.3 ps later than flat timing. A chip run that reads the late view alone
+makes the same error at every output.
+
+Not run or not checked:
+
+* any mode but ``func``;
+* output loads other than 5 fF, the output slew tables (the writer's, and the
+  early view carries the late view's), and input drivers other than
+  ``BUFx2_ASAP7_75t_R``;
+* ``clk`` and ``jtag_tck`` with a driver, and the clock tree paths of
+  ``jtag_tck``, which are written but not compared;
+* the derate override and the two-cycle AXI4-Lite exceptions in a chip run;
+  the override was tried only on a netlist of one model instance;
+* any tool but OpenSTA reading the views.

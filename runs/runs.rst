@@ -681,3 +681,13 @@ partitions counted as macros at the top.
      - 0
      - 61,876
      - Top clock through the channel, and hold with the fast corner alone
+   * - ``model-check-3``
+     - ``ivf_engine``
+     - late and early timing models with derates and AXI4-Lite arcs on ``clk``, against flat timing with derates and input drivers: 11 of 2208 arcs beyond 10 ps at SS (5 at TT, 1 at FF), worst +17.4 ps hold at ``csr_wdata[13]``, none in one view only; fails at every corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Hand-off views
