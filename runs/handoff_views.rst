@@ -141,16 +141,17 @@ The engine's timing model on the final databases
 
 ``model-check-3`` ran ``make model-check`` on the final databases of
 ``top-final-9`` and the partition. It wrote the engine's late and early
-Liberty views again at every corner, one sta session of about 4 min each,
-and compared them with flat timing (about 2 min a corner), 19 min 26 s in
-all. We read the worst arcs of ``model-check-2`` in both views before any
-change. Five causes in the model writer and two faults of the check came out
-of that.
+Liberty views again, each corner in one sta session of about 4 min, and
+compared them with flat timing in about 2 min a corner, 19 min 26 s in all.
+Run again on the committed files, it wrote the same six views byte for byte
+and the same comparison tables in 17 min 58 s.
+Reading the worst arcs of ``model-check-2`` in both views gave the first three
+causes below. The other two were hidden by the check itself.
 
 * The writer timed every output with the constraints' 5 fF load still on it
   and then added the chip's load to its table. At SS without derate
   ``chn_tready`` arrives at 752.1 ps in flat timing with 5 fF. The writer's
-  table read 752.5 ps at the pin's own 0.27 fF and 764.1 ps at 5.27 fF. The
+  table gave 752.5 ps at the pin's own 0.27 fF and 764.1 ps at 5.27 fF. The
   load is now left out of the writer's session. The pin capacitance of an
   output is the wire behind it and is right, because the table is indexed by
   the whole net, so the diagnosis of ``views-1`` is withdrawn.
@@ -188,7 +189,9 @@ dependence of each output. The figures come from flat timing in the same
 session (``flow/write_model.tcl``), and ``flow/finish_model.py`` writes them
 into the late and early views. The AXI4-Lite outputs take their load
 dependence from a second model written with ``test_mode`` high, where the
-test mux passes ``clk`` to the same registers.
+test mux passes ``clk`` to the same registers. At every corner each writer's
+table met the measured arrival at the pin's own load within 1 ps, which
+``flow/finish_model.py`` reports wherever it does not.
 
 .. list-table::
    :header-rows: 1
