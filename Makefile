@@ -67,7 +67,7 @@ part-views: $(PART_RESULTS)/ivf_part.lef
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ivf_engine/config.mk WORK_HOME=$(CURDIR)/build/flow/ivf_engine
 TOP_RESULTS = build/flow/ivf_engine/results/asap7/ivf_engine/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check
 top-synth: $(PART_RESULTS)/ivf_part.lef
 	$(TOP) synth
 
@@ -102,34 +102,39 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 	test -e $(TOP_TRIM_DONE) && test ! $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_TRIM_DONE)
 	$(TOP) route
 
-# The flow's own finish would route without the hold steps, so the final
-# stage comes after top-route.
-top-final: top-route
-	$(TOP) finish
-
 # ECO
-# Slew, setup and hold repair on the routed top with extracted parasitics,
-# as a flow variant of its own that is finished and streamed from there. It
-# runs again only when the routed database is newer than its result, and the
-# target fails when the repair wrote no newer database, since the flow's run
+# Slew, capacitance and setup are repaired on the routed top with the slow
+# corner alone, hold with the fast corner alone, and the changed nets are then
+# routed again, so that the flow's own finish continues from 5_route.odb.
+# Each step runs again whenever the step before it has written a newer
+# database, and fails unless it wrote its own after it, since the flow's run
 # step does not return the tool's status.
-TOP_ECO = $(TOP) FLOW_VARIANT=eco
-TOP_ECO_RESULTS = build/flow/ivf_engine/results/asap7/ivf_engine/eco
-ECO_SLEW_MARGIN ?= 10
-ECO_CAP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 5
-ECO_MAX_PASSES ?= 1000
+TOP_ECO_SLOW = $(TOP_RESULTS)/5_4_eco_slow.odb
+TOP_ECO_HOLD = $(TOP_RESULTS)/5_4_eco_hold.odb
+TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
 .PHONY: top-eco
 top-eco: top-route
-	mkdir -p build/flow/ivf_engine/logs/asap7/ivf_engine/eco
-	if [ ! -e $(TOP_ECO_RESULTS)/5_route.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_RESULTS)/5_route.odb ]; then \
-	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_PASSES=$(ECO_MAX_PASSES); \
+	if [ ! -e $(TOP_ECO_SLOW) ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_SLOW) ]; then \
+	  rm -f $(TOP_ECO_SLOW) $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_slow.tcl RUN_LOG_NAME_STEM=5_4_eco_slow CORNERS=slow; \
 	fi
-	test $(TOP_ECO_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_route.odb
-	$(TOP_ECO) do-finish do-gds
+	test -e $(TOP_ECO_SLOW) && test ! $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_SLOW)
+	if [ ! -e $(TOP_ECO_HOLD) ] || [ $(TOP_ECO_SLOW) -nt $(TOP_ECO_HOLD) ]; then \
+	  rm -f $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast; \
+	fi
+	test -e $(TOP_ECO_HOLD) && test ! $(TOP_ECO_SLOW) -nt $(TOP_ECO_HOLD)
+	if [ ! -e $(TOP_ECO_DONE) ] || [ $(TOP_ECO_HOLD) -nt $(TOP_ECO_DONE) ]; then \
+	  rm -f $(TOP_ECO_DONE); \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route CORNERS=slow; \
+	fi
+	test -e $(TOP_ECO_DONE) && test ! $(TOP_ECO_HOLD) -nt $(TOP_ECO_DONE) && test ! $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE)
+
+# The flow's own finish would route without the hold steps and the ECO, so
+# the final stage comes after top-eco.
+top-final: top-eco
+	$(TOP) finish
 
 top-check: top-place
 	LEVEL=ivf_engine ODB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/check_floorplan.tcl

@@ -118,3 +118,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/clock_retune.tcl
 # a margin for the same reason.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# ECO
+# The routed top is repaired again with extracted parasitics (make top-eco).
+# Hold buffers may spend an endpoint's setup slack at SS down to the guard.
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 5
+export ECO_MAX_PASSES = 1000
+export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_GUARD = 10
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

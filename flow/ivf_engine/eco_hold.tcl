@@ -1,0 +1,168 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Hold is repaired with the fast corner alone, as sign-off reads it. Each
+# endpoint's setup slack at SS comes from the slow session (eco_slow.tcl),
+# and a chain of buffers in front of the pin may spend it less a guard.
+if {$::env(CORNERS) ne "fast"} {
+  utl::error FLW 957 "The ECO's hold repair needs the fast corner alone, not $::env(CORNERS)."
+}
+load_design 5_4_eco_slow.odb 5_route.sdc
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The nets that the slow session changed have no wires yet and keep their
+# placement estimates.
+global_route -start_incremental
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
+report_checks -path_delay min -format end -group_path_count 3 -digits 1
+report_tns -min -digits 1
+
+# SETUP SLACK AT SS
+set record [open $::env(RESULTS_DIR)/5_4_eco_setup.tsv]
+array set setup {}
+while {[gets $record line] >= 0} {
+  lassign [split $line \t] kind name value
+  if {$kind eq "delay"} {
+    set slow_delay $value
+  } else {
+    set setup($name) $value
+  }
+}
+close $record
+
+# BUFFER DELAY AT FF
+# Read from the hold buffers already in the layout, each as the earlier of
+# its rise and fall delays.
+set block [ord::get_db_block]
+set delays {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] ne $::env(ECO_HOLD_BUFFER)} {
+    continue
+  }
+  set input [get_pins [$inst getName]/A]
+  set output [get_pins [$inst getName]/Y]
+  if {[catch {
+    set rise [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set fall [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+  }]} {
+    continue
+  }
+  if {$rise > 0 && $rise < 200 && $fall > 0 && $fall < 200} {
+    lappend delays [expr {min($rise, $fall)}]
+  }
+}
+if {[llength $delays] == 0} {
+  utl::error FLW 958 "No $::env(ECO_HOLD_BUFFER) hold buffer could be timed at FF."
+}
+set sorted [lsort -real $delays]
+set fast_delay [lindex $sorted [expr {[llength $sorted] / 2}]]
+utl::info FLW 959 [format "%s at FF over %d hold buffers: median %.1f ps, 5th percentile %.1f ps; at SS %.1f ps." \
+  $::env(ECO_HOLD_BUFFER) [llength $delays] $fast_delay [lindex $sorted [expr {int(0.05 * [llength $sorted])}]] $slow_delay]
+
+# CHAINS
+# Buffers in front of a pin, made in the database and placed on the pin, so
+# that one detailed placement legalises them all.
+proc buffer_chain {iterm count prefix index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    set name ${prefix}_[expr {$index + $step}]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_y]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm connect $net
+}
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Each endpoint gets the buffers that its miss calls for at the median FF
+# delay, but no more than its SS setup slack less the guard pays for at the
+# mean SS delay. A port takes no buffer.
+set misses {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+  lappend misses [list [get_property $end endpoint] [get_property $end slack]]
+}
+set chains {}
+set ports 0
+set unrecorded 0
+set short 0
+set blocked 0
+foreach miss $misses {
+  lassign $miss pin slack
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    incr ports
+    continue
+  }
+  if {![info exists setup($name)]} {
+    incr unrecorded
+    continue
+  }
+  set need [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $fast_delay))}]
+  set room [expr {int(floor(($setup($name) - $::env(ECO_SETUP_GUARD)) / $slow_delay))}]
+  set count [expr {min($need, $room, 16)}]
+  if {$count <= 0} {
+    incr blocked
+    continue
+  }
+  if {$count < $need} {
+    incr short
+  }
+  lappend chains [list $iterm $count]
+}
+set added 0
+foreach chain $chains {
+  lassign $chain iterm count
+  buffer_chain $iterm $count eco_hold $added
+  incr added $count
+}
+utl::info FLW 961 "ECO hold: [llength $misses] endpoints under the margin, $added buffers on [llength $chains] of them ($short short of their miss), $blocked without setup slack to spend, $unrecorded with no setup record, $ports ports."
+
+# LEGALISATION
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
+global_route -end_incremental
+
+set changed 0
+set nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr nets
+    }
+  }
+}
+utl::info FLW 962 "ECO at FF: $changed cells added or moved, $nets more nets to route again."
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb

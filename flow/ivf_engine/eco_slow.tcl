@@ -1,0 +1,123 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Slew, capacitance and setup are repaired on the routed top with the slow
+# corner alone, and hold follows in a session of its own with the fast
+# corner alone (eco_hold.tcl). With both corners loaded the divided and muxed
+# clocks take the slow corner's latency at the fast corner too, and hold
+# repair then chases misses that sign-off does not see.
+if {$::env(CORNERS) ne "slow"} {
+  utl::error FLW 952 "The ECO's slew and setup repair needs the slow corner alone, not $::env(CORNERS)."
+}
+load_design 5_3_fillcell.odb 5_route.sdc
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Every net first gets placement estimates and then its extracted parasitics
+# over them. The resizer estimates again only the nets that it changes, and
+# the rest keep the extraction. Estimates from global routes stopped repair
+# with RSZ-0074 on nets whose routed guides miss a pin (12 in top-final-9).
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
+report_checks -path_delay max -format end -group_path_count 3 -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# CELLS BEFORE REPAIR
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+# Setup is repaired by sizing alone, since new buffers on the failing paths
+# would need room and routes of their own. Most misses are in query A's heap,
+# where the capture clock arrives early.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+
+# LEGALISATION
+# Repair puts long-wire buffers on the net's route, which can cross a macro,
+# so the placer may search far.
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
+global_route -end_incremental
+
+# Every net on a cell that repair added, resized or moved loses its wires,
+# so that the detailed router connects it again from its new global route.
+set changed 0
+set nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr nets
+    }
+  }
+}
+utl::info FLW 953 "ECO at SS: $changed cells added, resized or moved, $nets nets to route again."
+report_checks -path_delay max -format end -group_path_count 3 -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# SETUP SLACK FOR THE HOLD STEP
+# The hold step may spend an endpoint's setup slack here, less a guard, on
+# buffers. A hold buffer's delay at SS is read from the hold buffers already
+# in the layout, each as the later of its rise and fall delays.
+set delays {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] ne $::env(ECO_HOLD_BUFFER)} {
+    continue
+  }
+  set input [get_pins [$inst getName]/A]
+  set output [get_pins [$inst getName]/Y]
+  if {[catch {
+    set rise [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    set fall [expr {[get_property $output arrival_max_fall] - [get_property $input arrival_max_fall]}]
+  }]} {
+    continue
+  }
+  if {$rise > 0 && $rise < 200 && $fall > 0 && $fall < 200} {
+    lappend delays [expr {max($rise, $fall)}]
+  }
+}
+if {[llength $delays] == 0} {
+  utl::error FLW 954 "No $::env(ECO_HOLD_BUFFER) hold buffer could be timed at SS."
+}
+set sorted [lsort -real $delays]
+set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+utl::info FLW 955 [format "%s at SS over %d hold buffers: mean %.1f ps, median %.1f ps, 95th percentile %.1f ps." \
+  $::env(ECO_HOLD_BUFFER) [llength $delays] $mean [lindex $sorted [expr {[llength $sorted] / 2}]] \
+  [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]]
+
+set record [open $::env(RESULTS_DIR)/5_4_eco_setup.tsv w]
+puts $record [format "delay\t%s\t%.2f" $::env(ECO_HOLD_BUFFER) $mean]
+set ends 0
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
+  puts $record [format "slack\t%s\t%.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  incr ends
+}
+close $record
+utl::info FLW 956 "Setup slack at SS written for $ends endpoints."
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slow.odb
