@@ -104,30 +104,46 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 
 # ECO
 # Slew, capacitance and setup are repaired on the routed top with the slow
-# corner alone, hold with the fast corner alone, and the changed nets are then
-# routed again, so that the flow's own finish continues from 5_route.odb.
-# Each step runs again whenever the step before it has written a newer
-# database, and fails unless it wrote its own after it, since the flow's run
-# step does not return the tool's status.
+# corner alone. Setup slack at SS is then recorded in each sign-off mode,
+# and hold is repaired with the fast corner alone in each mode in turn. The
+# changed nets are routed again last, so that the flow's own finish
+# continues from 5_route.odb. Each step runs again whenever the step before
+# it has written a newer result, and fails unless it wrote its own after it,
+# since the flow's run step does not return the tool's status.
+TOP_ECO_MODES = func bist shift capture
+TOP_ECO = $(TOP) ECO_MODES='$(TOP_ECO_MODES)'
 TOP_ECO_SLOW = $(TOP_RESULTS)/5_4_eco_slow.odb
-TOP_ECO_HOLD = $(TOP_RESULTS)/5_4_eco_hold.odb
+TOP_ECO_RECORD = $(TOP_RESULTS)/5_4_eco_setup_$(lastword $(TOP_ECO_MODES)).tsv
+TOP_ECO_HOLD = $(TOP_RESULTS)/5_4_eco_hold_$(lastword $(TOP_ECO_MODES)).odb
 TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
 .PHONY: top-eco
 top-eco: top-route
 	if [ ! -e $(TOP_ECO_SLOW) ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_SLOW) ]; then \
-	  rm -f $(TOP_ECO_SLOW) $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_slow.tcl RUN_LOG_NAME_STEM=5_4_eco_slow CORNERS=slow; \
+	  rm -f $(TOP_ECO_SLOW) $(TOP_ECO_RECORD) $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_slow.tcl RUN_LOG_NAME_STEM=5_4_eco_slow CORNERS=slow; \
 	fi
 	test -e $(TOP_ECO_SLOW) && test ! $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_SLOW)
-	if [ ! -e $(TOP_ECO_HOLD) ] || [ $(TOP_ECO_SLOW) -nt $(TOP_ECO_HOLD) ]; then \
-	  rm -f $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast; \
+	if [ ! -e $(TOP_ECO_RECORD) ] || [ $(TOP_ECO_SLOW) -nt $(TOP_ECO_RECORD) ]; then \
+	  for mode in $(TOP_ECO_MODES); do \
+	    rm -f $(TOP_RESULTS)/5_4_eco_setup_$$mode.tsv; \
+	    SIGNOFF_MODE=$$mode $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_record.tcl RUN_LOG_NAME_STEM=5_4_eco_record_$$mode CORNERS=slow; \
+	    test $(TOP_RESULTS)/5_4_eco_setup_$$mode.tsv -nt $(TOP_ECO_SLOW) || exit 1; \
+	  done; \
 	fi
-	test -e $(TOP_ECO_HOLD) && test ! $(TOP_ECO_SLOW) -nt $(TOP_ECO_HOLD)
+	test -e $(TOP_ECO_RECORD) && test ! $(TOP_ECO_SLOW) -nt $(TOP_ECO_RECORD)
+	if [ ! -e $(TOP_ECO_HOLD) ] || [ $(TOP_ECO_RECORD) -nt $(TOP_ECO_HOLD) ]; then \
+	  rm -f $(TOP_ECO_DONE); \
+	  for mode in $(TOP_ECO_MODES); do \
+	    rm -f $(TOP_RESULTS)/5_4_eco_hold_$$mode.odb; \
+	    SIGNOFF_MODE=$$mode $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$mode CORNERS=fast; \
+	    test $(TOP_RESULTS)/5_4_eco_hold_$$mode.odb -nt $(TOP_ECO_RECORD) || exit 1; \
+	  done; \
+	fi
+	test -e $(TOP_ECO_HOLD) && test ! $(TOP_ECO_RECORD) -nt $(TOP_ECO_HOLD)
 	if [ ! -e $(TOP_ECO_DONE) ] || [ $(TOP_ECO_HOLD) -nt $(TOP_ECO_DONE) ]; then \
 	  rm -f $(TOP_ECO_DONE); \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route CORNERS=slow; \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route CORNERS=slow; \
 	fi
 	test -e $(TOP_ECO_DONE) && test ! $(TOP_ECO_HOLD) -nt $(TOP_ECO_DONE) && test ! $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE)
 

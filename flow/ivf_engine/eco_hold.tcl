@@ -1,41 +1,59 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Hold is repaired with the fast corner alone, as sign-off reads it. Each
-# endpoint's setup slack at SS comes from the slow session (eco_slow.tcl),
-# and a chain of buffers in front of the pin may spend it less a guard.
+# Hold is repaired with the fast corner alone, as sign-off reads it, in one
+# session for each sign-off mode, each on the result of the one before.
+# The flow's own constraints cut the scan paths that launch on lite_clk, so
+# a session on them left the SI pins behind the lockup latches, which miss
+# hold in func and bist, untouched (top-eco-1). A chain of buffers in front
+# of a pin may spend the endpoint's lowest setup slack at SS over the
+# records (eco_slow.tcl, eco_record.tcl) less a guard and less the chain
+# that an earlier mode put there.
 if {$::env(CORNERS) ne "fast"} {
   utl::error FLW 957 "The ECO's hold repair needs the fast corner alone, not $::env(CORNERS)."
 }
-load_design 5_4_eco_slow.odb 5_route.sdc
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
+set mode $::env(SIGNOFF_MODE)
+set modes $::env(ECO_MODES)
+set index [lsearch -exact $modes $mode]
+if {$index < 0} {
+  utl::error FLW 966 "Mode $mode is not among the ECO's modes $modes."
 }
-set_propagated_clock [all_clocks]
+set input [expr {$index == 0 ? "5_4_eco_slow.odb" : "5_4_eco_hold_[lindex $modes [expr {$index - 1}]].odb"}]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$input
+source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS
-# The nets that the slow session changed have no wires yet and keep their
-# placement estimates.
+# The nets that earlier sessions changed have no wires yet and extract with
+# none, which can only ask for more hold buffers.
 global_route -start_incremental
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
+file delete $::env(RESULTS_DIR)/5_4_eco_hold.spef
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay min -format end -group_path_count 3 -digits 1
 report_tns -min -digits 1
 
 # SETUP SLACK AT SS
-set record [open $::env(RESULTS_DIR)/5_4_eco_setup.tsv]
 array set setup {}
-while {[gets $record line] >= 0} {
-  lassign [split $line \t] kind name value
-  if {$kind eq "delay"} {
-    set slow_delay $value
-  } else {
-    set setup($name) $value
+foreach file [concat 5_4_eco_setup.tsv [lmap other $modes {string cat 5_4_eco_setup_ $other .tsv}]] {
+  set record [open $::env(RESULTS_DIR)/$file]
+  while {[gets $record line] >= 0} {
+    lassign [split $line \t] kind name value
+    if {$kind eq "delay"} {
+      set slow_delay $value
+    } elseif {![info exists setup($name)] || $value < $setup($name)} {
+      set setup($name) $value
+    }
   }
+  close $record
 }
-close $record
 
 # BUFFER DELAY AT FF
 # Read from the hold buffers already in the layout, each as the earlier of
@@ -117,8 +135,25 @@ foreach miss $misses {
     incr unrecorded
     continue
   }
+  set spent 0
+  set load $iterm
+  set net [$load getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {$other ne $load} {
+        set driver [$other getInst]
+      }
+    }
+    if {![string match eco_hold_* [$driver getName]]} {
+      break
+    }
+    incr spent
+    set load [$driver findITerm A]
+    set net [$load getNet]
+  }
   set need [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $fast_delay))}]
-  set room [expr {int(floor(($setup($name) - $::env(ECO_SETUP_GUARD)) / $slow_delay))}]
+  set room [expr {int(floor(($setup($name) - $::env(ECO_SETUP_GUARD)) / $slow_delay)) - $spent}]
   set count [expr {min($need, $room, 16)}]
   if {$count <= 0} {
     incr blocked
@@ -132,15 +167,14 @@ foreach miss $misses {
 set added 0
 foreach chain $chains {
   lassign $chain iterm count
-  buffer_chain $iterm $count eco_hold $added
+  buffer_chain $iterm $count eco_hold_$mode $added
   incr added $count
 }
-utl::info FLW 961 "ECO hold: [llength $misses] endpoints under the margin, $added buffers on [llength $chains] of them ($short short of their miss), $blocked without setup slack to spend, $unrecorded with no setup record, $ports ports."
+utl::info FLW 961 "ECO hold in $mode: [llength $misses] endpoints under the margin, $added buffers on [llength $chains] of them ($short short of their miss), $blocked without setup slack to spend, $unrecorded with no setup record, $ports ports."
 
 # LEGALISATION
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
-global_route -end_incremental
 
 set changed 0
 set nets 0
@@ -163,6 +197,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 962 "ECO at FF: $changed cells added or moved, $nets more nets to route again."
+utl::info FLW 962 "ECO hold in $mode: $changed cells added or moved, $nets more nets to route again."
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+global_route -end_incremental
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold_$mode.odb

@@ -1,11 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-load_design 5_4_eco_hold.odb 5_route.sdc
+load_design 5_4_eco_hold_[lindex $::env(ECO_MODES) end].odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 # ROUTING
-# Both ECO sessions took the wires off every net that they changed, and the
-# detailed router connects those again from their new global routes.
+# The ECO sessions took the wires off every net that they changed, and the
+# detailed router connects those again from their new global routes. Note
+# that the installed router still runs its first pass over every net of the
+# die: in top-eco-1 it took 9 minutes for pin access and stood at 30% of
+# that pass with 1.2 million violations after another 15 minutes at three
+# threads, in 29 GB.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 963 "The ECO left nets unrouted."

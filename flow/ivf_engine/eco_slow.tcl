@@ -50,7 +50,6 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max
 # so the placer may search far.
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
-global_route -end_incremental
 
 # Every net on a cell that repair added, resized or moved loses its wires,
 # so that the detailed router connects it again from its new global route.
@@ -76,6 +75,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 953 "ECO at SS: $changed cells added, resized or moved, $nets nets to route again."
+
+global_route -end_incremental
 report_checks -path_delay max -format end -group_path_count 3 -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators

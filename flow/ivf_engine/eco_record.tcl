@@ -1,0 +1,43 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Setup slack at SS in one sign-off mode, for the hold step. The flow's own
+# constraints cut the scan paths that launch on lite_clk, so the SI pins
+# behind the lockup latches have no setup record there, while sign-off
+# misses hold on them in func and bist.
+if {$::env(CORNERS) ne "slow"} {
+  utl::error FLW 964 "The ECO's setup record needs the slow corner alone, not $::env(CORNERS)."
+}
+set mode $::env(SIGNOFF_MODE)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco_slow.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# PARASITICS
+# The nets that the slow session changed have no wires yet and extract
+# with none, so the hold step takes each endpoint's lowest slack over these
+# records and the slow session's own.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_record.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_record.spef
+file delete $::env(RESULTS_DIR)/5_4_eco_record.spef
+
+# CONSTRAINTS
+# Read after the parasitics, as sign-off does, since the port budgets
+# count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -format end -group_path_count 3 -digits 1
+report_tns -digits 1
+
+# RECORD
+set record [open $::env(RESULTS_DIR)/5_4_eco_setup_$mode.tsv w]
+set ends 0
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
+  puts $record [format "slack\t%s\t%.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  incr ends
+}
+close $record
+utl::info FLW 965 "Setup slack at SS in $mode written for $ends endpoints."
