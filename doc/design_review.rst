@@ -359,6 +359,7 @@ The second full pass on the current RTL added three findings.
      - minor
      - The flow's stages repair setup only. Hold is repaired after global
        routing with the fast corner alone, and a step with the slow corner
-       alone takes out the hold buffers that cost setup at SS.
-     - run record "Top clock through the channel, and hold with the fast
-       corner alone"
+       alone takes out the hold buffers that cost setup at SS. The routed
+       ECO repairs hold with the fast corner alone in each sign-off mode.
+     - run records "Top clock through the channel, and hold with the fast
+       corner alone" and "Timing ECO on the routed top"

@@ -681,3 +681,23 @@ partitions counted as macros at the top.
      - 0
      - 61,876
      - Top clock through the channel, and hold with the fast corner alone
+   * - ``top-eco-1``
+     - ``ivf_engine``
+     - ``make top-eco`` on ``top-final-9``, three threads: slew and setup by sizing at SS, hold chains at FF on the flow's constraints (350 buffers); the detailed route reran every net and was stopped in its first pass (30%, 1.2 million violations, 29 GB); no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-2``
+     - ``ivf_engine``
+     - ``make top-eco`` again with setup records and hold sessions in each sign-off mode (464 buffers), stopped before the route; figures are unrouted estimates of the ECO's own sessions, not sign-off
+     - -103.5
+     - -0.2
+     - -25.2
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

@@ -106,8 +106,10 @@ Open (the misses stand in `signoff/pending` with their figures):
   long wire one level up;
 - 58 slew pins and 25 clock pins over their limits, and port-register skew
   in capture (the AXI4-Lite registers on the test branch, 52 ps early);
-- the routed ECO (`make top-eco`), which still repairs hold with both
-  corners loaded and has not been run on this layout;
+- the routed ECO (`make top-eco`, run record "Timing ECO on the routed
+  top"): it repairs with one corner and one sign-off mode at a time, but the
+  installed detailed router then reroutes every net, which takes hours at
+  three threads, so no ECO result has been routed or signed off;
 - the engine's timing model (`top_model`): 391 of 2010 arcs beyond 10 ps at
   SS and no arcs for the `lite_clk` ports (`model-check-2`);
 - a `make signoff` from a clean checkout, and with it the 1.0 release.
