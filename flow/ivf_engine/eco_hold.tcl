@@ -17,9 +17,9 @@ set index [lsearch -exact $modes $mode]
 if {$index < 0} {
   utl::error FLW 966 "Mode $mode is not among the ECO's modes $modes."
 }
-set input [expr {$index == 0 ? "5_4_eco_slow.odb" : "5_4_eco_hold_[lindex $modes [expr {$index - 1}]].odb"}]
+set database [expr {$index == 0 ? "5_4_eco_slow.odb" : "5_4_eco_hold_[lindex $modes [expr {$index - 1}]].odb"}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$input
+read_db $::env(RESULTS_DIR)/$database
 source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS
