@@ -120,6 +120,14 @@ violations in 29 GB::
 That is a full reroute. ``top-route-3`` needed 44 minutes for one at twelve
 threads, so at three it would take hours. We stopped it.
 
+As a control we ran the same ``detailed_route`` on the unchanged
+``top-final-9`` database (``5_3_fillcell.odb``, nothing to route). It did the
+same work: pin access for 9.9 minutes, all 853,364 guides, and track
+assignment over 389,773 vertical and 277,857 horizontal wires, before it
+entered its first pass. We stopped it there, since that pass needs about
+25 GB and the machine had 13 GB free. The router's cost therefore does not
+depend on how few nets the ECO changed.
+
 top-eco-2
 ---------
 
