@@ -260,9 +260,13 @@ Open
 * The slow session repairs setup on the flow's constraints, which cut the
   scan paths on ``lite_clk``. The partition 3 scan inputs (-103.9 ps) want a
   setup repair in the sign-off modes as well.
-* Seven slew violations stay after ``repair_design``, one of them on the
-  ``lite_clk`` tree (``lite_clk_cluster_0/A``). We have not yet read why the
-  others were left.
+* Seven slew violations stay after ``repair_design``. The worst is
+  ``kth_b[21]`` (401 ps at ``place20459/A``), the query B k-th distance
+  driven by an INVx4 in ``u_heap_b`` over a long routed wire to two loads.
+  One is the ``lite_clk`` root net at the test mux output (368 ps at
+  ``lite_clk_cluster_0/A``), a clock net that ``repair_design`` leaves
+  alone. The rest are long-wire buffer nets at 302 to 359 ps. We have not
+  found why ``repair_design`` left the data nets.
 * About 94 hold endpoints cannot take buffers within their SS setup slack.
   They need setup slack made first, or the clock skew that the heap paths
   show fixed in the tree.
