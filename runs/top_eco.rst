@@ -151,8 +151,11 @@ started. The records after the slow repair are below.
      - 0
      - 
 
-The partition 3 scan inputs come from lockup latches on ``lite_clk``, which
-the flow's constraints cut, so the slow session never repaired them.
+The flow's constraints give every scan input six core cycles, a multicycle
+path that rests on ``scan_en_check``, and sign-off's ``func``, ``bist`` and
+``capture`` modes time them in one. The slow session read 4,060.5 ps at
+``u_part3/scan_in[2]``, so it never repaired the half-cycle path from
+``scan_lockup_26_0``, which opens on the falling edge of ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +260,8 @@ Open
   untouched nets. ``finish`` and the sign-off run (``--only
   timing,electrical,clocks``) were not run, since they need the routed
   result.
-* The slow session repairs setup on the flow's constraints, which cut the
-  scan paths on ``lite_clk``. The partition 3 scan inputs (-103.9 ps) want a
+* The slow session repairs setup on the flow's constraints, which give the
+  scan inputs six cycles. The partition 3 scan inputs (-103.9 ps) want a
   setup repair in the sign-off modes as well.
 * Seven slew violations stay after ``repair_design``. The worst is
   ``kth_b[21]`` (401 ps at ``place20459/A``), the query B k-th distance

@@ -1,9 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Setup slack at SS in one sign-off mode, for the hold step. The flow's own
-# constraints cut the scan paths that launch on lite_clk, so the SI pins
-# behind the lockup latches have no setup record there, while sign-off
-# misses hold on them in func and bist.
+# constraints give every scan input six core cycles and cut the scan paths
+# that launch on lite_clk, while sign-off times them in one cycle in func,
+# bist and capture, so only these records bound a chain at those pins.
 if {$::env(CORNERS) ne "slow"} {
   utl::error FLW 964 "The ECO's setup record needs the slow corner alone, not $::env(CORNERS)."
 }
