@@ -691,3 +691,33 @@ partitions counted as macros at the top.
      - 
      - 
      - Hand-off views
+   * - ``top-eco-1``
+     - ``ivf_engine``
+     - ``make top-eco`` on ``top-final-9``, three threads: slew and setup by sizing at SS, hold chains at FF on the flow's constraints (350 buffers); the detailed route reran every net and was stopped in its first pass (30%, 1.2 million violations, 29 GB); no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-2``
+     - ``ivf_engine``
+     - ``make top-eco`` again with setup records and hold sessions in each sign-off mode (464 buffers), stopped before the route; figures are unrouted estimates of the ECO's own sessions, not sign-off
+     - -103.5
+     - -0.2
+     - -25.2
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-3``
+     - ``ivf_engine``
+     - the route step of ``make top-eco`` on ``top-eco-2`` at five threads: killed for memory in its first pass (60%, 1.96 million violations, 30.7 GB)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
