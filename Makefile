@@ -370,12 +370,15 @@ final-checks:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory model-check || status=1; \
 	exit $$status
 
+# The sign-off runs write their figures to runs/signoff.csv, against which a
+# release run compares them.
 signoff: views
 	status=0; \
-	signoff run signoff/ivf_part.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ivf_part || status=1; \
-	signoff run signoff/ivf_engine.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ivf_engine || status=1; \
+	signoff run signoff/ivf_part.toml --record -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ivf_part || status=1; \
+	signoff run signoff/ivf_engine.toml --record -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ivf_engine || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
 
