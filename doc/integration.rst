@@ -8,18 +8,16 @@ north edge, and 13 SRAMs in all, five of them in the top. It runs on one
 supply, takes its core clock on the south edge and its NoC, AXI4-Lite, TAP
 and scan ports on the west edge.
 
-The engine is not signed off. The top is routed on the current RTL
-(``top-final-9``) and has been through two full sign-off runs on that layout
-(``top-signoff-3`` and ``top-signoff-4``). The first counts 75,316 cells in the top after synthesis
-and gives::
+The engine is not signed off. Release 1.0 is the build of one ``make
+signoff`` from an empty build folder on commit 0b8dbb5 (``release-1``). Its
+partition gives SIGNOFF PASS, and its top, with 75,316 cells after
+synthesis, gives::
 
-    SIGNOFF FAIL ivf_engine (not signed off): 22 passed; failed: gatesim, ir, drc; open: slack, clocks, electrical, levels
+    SIGNOFF OPEN ivf_engine (not signed off): 27 passed; open: slack, clocks, electrical
 
-Gatesim, ir and drc failed there only because their pending rows had to be
-removed, since their checks passed. With those rows gone and the partition
-signed off again on the current files, the same layout gives SIGNOFF OPEN
-(``top-signoff-4``): slack, clocks and electrical stay open, and their
-figures are listed under Estimates and open items.
+The open figures are listed under Estimates and open items. Every figure
+below is from ``release-1`` and the runs on its databases unless another
+run is named.
 
 Hand-off views
 --------------
@@ -27,6 +25,10 @@ Hand-off views
 ``make views`` builds both levels to their final databases and writes the
 views into ``build/views``. ``make views-files`` writes them from the
 databases as they stand. Nothing under ``build`` is kept in the repository.
+For release 1.0 every view comes from ``release-1`` except the engine's
+timing models, which the writer of commit aeb6f76 wrote again from the same
+databases (``model-check-4``), because the writer at 0b8dbb5 gave the
+AXI4-Lite ports no arcs and had no early views.
 
 .. list-table::
    :header-rows: 1
@@ -149,20 +151,20 @@ again, because the top's share of the drop is close to its limit.
      - value
      - run
    * - power of the sustained workload (``workload`` test, ``func``, TT)
-     - 133.7 mW
-     - ``top-signoff-3``
+     - 133.8 mW
+     - ``top-signoff-5``
    * - static drop at that power, top
      - ``VDD`` 1.28%, ``VSS`` 1.58% (limit 1.8%)
-     - ``top-signoff-3``
+     - ``top-signoff-5``
    * - static drop at that power, partition (worst rail)
      - 0.28% (limit 0.6%)
-     - ``part-signoff-3``
+     - ``part-signoff-4``
    * - static drop at 1.25 times that power, top plus partition
      - ``VDD`` 1.95%, ``VSS`` 2.33% (limit 3%)
      - scaled from the two rows above
 
 The power counts each partition at the 17.45 mW of its own sign-off
-(``part-release-2``), so about 63.9 mW of the 133.7 mW is the top's own
+(``part-signoff-4``), so about 64.0 mW of the 133.8 mW is the top's own
 logic and SRAMs. The worst drops lie at the probe ranking SRAMs
 (``u_rank_b/u_ram/u_macro`` on ``VDD``, ``u_rank_a/u_ram/u_macro`` on
 ``VSS``). The last row scales the measured drops by 1.25, because a static
@@ -184,7 +186,7 @@ Every port budget counts from its clock's edge at one reference register,
 the one nearest the mean insertion delay of that clock's registers in the
 top. The channel controller and the NoC port are to be balanced to the
 ``clk`` reference. The AXI4-Lite master, which runs on ``clk``, meets its
-budgets from the ``lite_clk`` reference, 27.9 ps earlier at SS. Each SDC's
+budgets from the ``lite_clk`` reference, 15.5 ps earlier at SS. Each SDC's
 header names the registers and gives the means at SS:
 
 .. list-table::
@@ -194,21 +196,21 @@ header names the registers and gives the means at SS:
      - mean insertion delay at SS
      - run
    * - ``clk``
-     - 423.7 ps in ``func`` and ``bist``, 423.1 ps in ``shift`` and
+     - 436.8 ps in ``func`` and ``bist``, 435.6 ps in ``shift`` and
        ``capture``, where the AXI4-Lite registers are on ``clk`` too
-     - ``views-2``
+     - ``release-1``
    * - ``lite_clk``
-     - 395.8 ps
-     - ``views-2``
+     - 421.3 ps
+     - ``release-1``
    * - ``tck``
-     - 270.9 ps
-     - ``views-2``
+     - 275.5 ps
+     - ``release-1``
 
 The mean is midway between the early and late arrival with the 5% derate,
-over the top's own registers. The latest core sink now meets the
-specification's 595 ps, but the skew is over its 100 ps. Flat at SS in
-``func`` (``make flat-timing`` on the final netlists and parasitics,
-``top-flat-3``):
+over the top's own registers. The latest core sink meets the
+specification's 595 ps, and the skew meets its 100 ps in ``func`` and
+``bist`` but not in ``shift`` and ``capture``. Flat at SS in ``func``
+(``make flat-timing`` on the final netlists and parasitics, ``top-flat-4``):
 
 .. list-table::
    :header-rows: 1
@@ -217,30 +219,31 @@ specification's 595 ps, but the skew is over its 100 ps. Flat at SS in
      - earliest
      - latest
    * - top registers
-     - 432.1 ps
-     - 563.0 ps
+     - 436.0 ps
+     - 519.8 ps
    * - top SRAMs
-     - 448.0 ps
-     - 507.7 ps
+     - 458.2 ps
+     - 513.5 ps
    * - partitions' registers
-     - 461.5 ps
-     - 503.1 ps
+     - 472.4 ps
+     - 513.4 ps
    * - partitions' SRAMs
-     - 506.5 ps
-     - 526.1 ps
+     - 517.7 ps
+     - 536.0 ps
    * - ``lite_clk`` registers
-     - 415.3 ps
-     - 471.7 ps
+     - 443.2 ps
+     - 487.7 ps
 
-The core skew is 130.9 ps in ``func`` and ``bist`` and 146.6 ps in
-``shift`` and ``capture`` at SS, where the AXI4-Lite registers on the test
-branch are the earliest sinks. The latest sink is in query A's heap
-(``u_heap_a/buf_second[135]``). ``lite_clk`` stays within its limits at
-471.7 ps latest (limit 714 ps) and 56.4 ps skew.
+The core skew is 100.0 ps in ``func`` and ``bist`` at SS, at the limit
+(75.8 ps at FF), and 127.6 ps in ``shift`` and ``capture`` (131.3 ps at
+FF), where the AXI4-Lite registers on the test branch are the earliest
+sinks (``u_csr/jobs_done[3]`` at 408.4 ps). The latest sink is partition
+2's channel queue SRAM (``u_part2/u_cq/u_macro``). ``lite_clk`` stays
+within its limits at 487.7 ps latest (limit 714 ps) and 44.5 ps skew.
 
-The timing model's ``clk`` pin gives a clock tree path of 547.0 ps (SS),
-447.7 ps (TT) and 395.5 ps (FF) at the latest sink on the rising edge, with
-the late derate (``model-check-3``). Its earliest sink, at 73.7 ps at SS with
+The timing model's ``clk`` pin gives a clock tree path of 520.1 ps (SS),
+408.4 ps (TT) and 353.0 ps (FF) at the latest sink on the rising edge, with
+the late derate (``model-check-4``). Its earliest sink, at 111.8 ps at SS with
 the early derate, is the divider register (``u_csr/u_div/u_ff``), which is
 tapped early on the core tree on purpose and is no sink to balance against.
 
@@ -332,8 +335,10 @@ registers are on the AXI4-Lite tree.
      - 349.2 to 428.8 ps
 
 The input figures are the model's own and the output figures those of flat
-timing in the comparison, both from ``model-check-3``. The latest output is
-``csr_arready`` and the latest hold is at ``csr_awaddr[2]``.
+timing in the comparison, both from ``model-check-3`` on the databases of
+``top-final-9``, the layout before the release. They were not read again
+from the release's models. The latest output there is ``csr_arready`` and
+the latest hold is at ``csr_awaddr[2]``.
 
 The AXI4-Lite master runs on ``clk``. It drives its AXI4-Lite signals from
 the core edges that ``csr_phase`` marks as ``lite_clk`` edges and samples the
@@ -364,8 +369,8 @@ Timing model accuracy
 same netlists and parasitics, port by port, with the same clocks and
 derates, no uncertainty, zero port delays, the constraints' driving cell on
 every data input and 5 fF on every output, and fails on a difference over
-10 ps. On the views of ``model-check-3`` it compares 2208 arcs at each
-corner and fails on the hold of a few inputs with long wires behind the pin:
+10 ps. On the release's views (``model-check-4``) it compares 2208 arcs at
+each corner and fails on a few inputs with long wires behind the pin:
 
 .. list-table::
    :header-rows: 1
@@ -375,29 +380,29 @@ corner and fails on the hold of a few inputs with long wires behind the pin:
      - TT
      - FF
    * - setup, 867 inputs
-     - -12.7 to +0.5 ps
-     - -11.2 to +0.2 ps
-     - -9.0 to +0.1 ps
+     - -17.2 to +0.6 ps
+     - -15.1 to +0.2 ps
+     - -11.9 to +0.1 ps
    * - hold, 867 inputs
-     - +0.8 to +17.4 ps
-     - +0.5 to +13.4 ps
-     - +0.4 to +10.5 ps
+     - +0.8 to +21.3 ps
+     - +0.5 to +18.9 ps
+     - +0.4 to +14.0 ps
    * - clock-to-output, late, 235 outputs
-     - +0.2 to +6.1 ps
-     - +0.2 to +6.7 ps
-     - +0.2 to +6.9 ps
+     - +0.2 to +6.4 ps
+     - +0.2 to +7.0 ps
+     - +0.2 to +7.3 ps
    * - clock-to-output, early
-     - -5.6 to -0.1 ps
-     - -6.0 to -0.2 ps
-     - -6.2 to -0.2 ps
+     - -5.9 to -0.2 ps
+     - -6.3 to -0.1 ps
+     - -6.6 to -0.2 ps
    * - clk tree path
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
    * - arcs beyond 10 ps
-     - 11
+     - 14
+     - 12
      - 5
-     - 1
    * - ports timed in one view only
      - 0
      - 0
@@ -407,14 +412,16 @@ A positive difference is optimistic in the model. The model's input pin is a
 lumped capacitance of the whole net behind it, so the chip's driver sees
 more load than the wire's resistance lets it see in flat timing, and the data
 arrives late in the model. That makes setup pessimistic and hold optimistic,
-in proportion to the pin's capacitance. The eleven arcs over 10 ps at SS are
-the hold of ``csr_wdata[0]``, ``[4]``, ``[7]``, ``[10]``, ``[13]``,
-``[14]``, ``csr_wstrb[2]``, ``[3]``, ``csr_araddr[2]`` and
-``chn_tdata[297]``, and the setup of ``csr_wdata[13]``, all on pins of
-11.7 fF or more. A Liberty pin cannot carry the wire's resistance, so we
-time hold at these ports in the chip on the netlists, or with 20 ps of extra
+in proportion to the pin's capacitance. The 14 arcs over 10 ps at SS are
+the hold of ``csr_araddr[3]``, ``csr_wdata[13]``, ``[14]``, ``[16]``,
+``[17]``, ``[18]``, ``[20]``, ``[21]``, ``[22]``, ``[24]`` and
+``csr_wstrb[3]``, and the setup of ``csr_wdata[22]``, ``[24]`` and
+``csr_wstrb[3]``. A Liberty pin cannot carry the wire's resistance, so we
+time hold at these ports in the chip on the netlists, or with 25 ps of extra
 hold margin. The outputs are slightly optimistic for the same reason, at
-most 6.9 ps on the long ``csr_rdata`` wires. ``csr_bresp`` and ``csr_rresp``
+most 7.3 ps on the long ``csr_rdata`` wires. On the databases of
+``top-final-9`` the same check gave 11, 5 and 1 arcs beyond 10 ps
+(``model-check-3``). ``csr_bresp`` and ``csr_rresp``
 are constant, and ten AXI4-Lite inputs drive nothing
 (``csr_araddr[1:0]``, ``csr_awaddr[1:0]`` and ``csr_wdata[31:26]``), so none
 of them has an arc.
@@ -493,21 +500,22 @@ The order file lists every element from ``scan_in`` (position 0) to
      - 1 when the element, with any inverters after it, inverts the bit on
        its way to the next element
 
-In ``views-2`` the engine has 32 chains of 741 or 742 registers and 92
-lockup latches. A chain runs through a top segment, a lockup latch, one of
-its partition's eight chains, a lockup latch and a second top segment. Twelve
-chains also pass registers on the AXI4-Lite tree, with a lockup latch at
-each change of tree (28 latches in all). The partition has 8 chains of 388
+In the release's views the engine has 32 chains of 741 or 742 registers
+and 91 lockup latches. A chain runs through a top segment, a lockup latch,
+one of its partition's eight chains, a lockup latch and a second top
+segment. Ten chains also pass registers on the AXI4-Lite tree, with a
+lockup latch at each change of tree (the other 27 latches). The partition has 8 chains of 388
 or 389 registers and no lockup latch. The map is written by
-``flow/write_chain_map.tcl`` from the final database, and in ``views-2`` it
-lists the same order and polarity as the map that the flow wrote when it
-stitched the chains, element for element.
+``flow/write_chain_map.tcl`` from the final database. In ``views-2`` it
+listed the same order and polarity as the map that the flow wrote when it
+stitched the chains, element for element. That comparison was not repeated
+on the release's views.
 
 On the final databases ``make scan-check SCAN_STAGE=6_final`` finds 32 chains
 of 741 to 742 registers, a spread of 0.13% (limit 2%), and ``make scan-shift
 SCAN_STAGE=6_final`` shifts through every chain of both levels' final
-netlists with the expected polarity (``top-scan-3``, CHAINS PASS and SCAN
-SHIFT PASS).
+netlists with the expected polarity (``top-scan-4`` in ``release-1``,
+CHAINS PASS and SCAN SHIFT PASS).
 
 BIST results, as MBIST_STATUS reports them:
 
@@ -546,9 +554,8 @@ BIST results, as MBIST_STATUS reports them:
      - 643
 
 These results come from gate-level simulation of the final netlists of
-``top-final-9`` and ``part-route-1`` in the gatesim check of
-``top-signoff-3``. It ran all 12 bench tests from four start states, and all
-48 runs gave BENCH PASS. The ``tap_bist`` run reads MBIST_STATUS after
+``release-1`` in the gatesim check of ``top-signoff-5``. It ran all 12 bench
+tests from four start states, and all 48 runs gave BENCH PASS. The ``tap_bist`` run reads MBIST_STATUS after
 22,000 core cycles and checks every macro's done, fail and address fields.
 It read ``0002001000800400200100080040020010008004001``, with all 13 macros
 done and none failed. Note that the testbench prints bits 169 to 0, so macro
@@ -569,30 +576,28 @@ Estimates:
   the 1.5 mW set for each SRAM and each partition's own power figure;
 * the timing model's arcs, within the limits under Timing model accuracy.
 
-Open, with the engine not signed off (``top-signoff-3`` unless named):
+Open, with the engine not signed off (``top-signoff-5`` unless named):
 
-* setup -106.0 ps at SS in ``func`` and ``bist`` on 246 endpoints (250 in
-  ``capture``), 241 of them registers of query A's heap, 3 partition 3's scan
-  inputs from lockup latches and 2 heap SRAM inputs;
-* hold -79.0 ps at FF in ``func`` and ``bist`` on 171 endpoints, and
-  -41.0 ps at FF in ``shift`` and ``capture`` on 161;
-* 58 pins over the 320 ps slew limit at SS (42 at TT, 66 at FF), worst
-  586.1 ps at ``place20305/A``;
-* clock pin slew 141.4 ps at TT against 60 ps on 25 of 11,587 pins, worst
-  ``u_link3/cent_dist_a[15]``;
-* port-register skew in ``capture`` 51.8 ps at TT and 63.9 ps at FF against
-  41.7 ps on 80 of 1,086 port registers, the AXI4-Lite registers on the test
-  branch (it passes in ``func``);
-* flat core skew 130.9 ps at SS against 100 ps, and flat setup -170.2 ps at
-  SS on 264 endpoints, partition 3's scan registers behind its scan inputs
-  and query A's heap (``top-flat-3``);
-* the timing model's comparison with flat timing fails on 11 input hold and
-  setup arcs at SS (5 at TT, 1 at FF), worst 17.4 ps optimistic hold at
-  ``csr_wdata[13]`` (``model-check-3``);
-* the levels check stays open, because the partition report that the top read
-  (``part-release-2``) predates ``rtl/csr_regs.sv``, a file that the top's
-  design lists, and no top run has yet read a partition report made on the
-  current files.
+* setup -90.1 ps at SS in ``func`` and ``bist`` on 199 endpoints (-90.4 ps
+  on 203 in ``capture``): 139 query-store registers behind ``qry_tvalid``
+  and ``qry_tlast``, where the hold step put three buffers on the shared
+  port net, 52 heap registers and 7 partition scan inputs;
+* hold -70.5 ps at FF in ``func`` and ``bist`` on 192 endpoints, led by scan
+  inputs behind lockup latches, -25.9 ps at FF in ``shift`` and ``capture``
+  on 210, and -9.9 ps at SS on 16;
+* 110 pins over the 320 ps slew limit at SS (101 at TT, 108 at FF), worst
+  596.1 ps at ``place19557/A``;
+* clock pin slew 83.0 ps at TT against 60 ps on 7 of 11,586 pins, worst
+  ``u_heap_a/buf_second[162]``;
+* port-register skew 42.3 ps at SS against 41.7 ps in ``func`` and ``bist``
+  on 13 of 987 port registers, and in ``capture`` 52.5 ps at SS and 74.7 ps
+  at FF on up to 144 of 1,082, the AXI4-Lite registers on the test branch;
+* flat core skew 127.6 ps at SS in ``shift`` and ``capture`` against 100 ps,
+  flat setup -106.2 ps at SS in ``func`` and ``bist`` on 297 endpoints, and
+  flat hold as above (``top-flat-4``);
+* the timing model's comparison with flat timing fails on 14 input hold and
+  setup arcs at SS (12 at TT, 5 at FF), worst 21.3 ps optimistic hold at
+  ``csr_wdata[24]`` (``model-check-4``).
 
-Not run: ``make views`` from a clean checkout, which builds both levels
-first, and any measurement of the BIST cycle counts.
+``make views`` from a clean checkout ran inside ``release-1``. Not run: any
+measurement of the BIST cycle counts.

@@ -721,3 +721,113 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``release-1``
+     - both
+     - ``make signoff SIGNOFF_THREADS=10`` from an empty ``build/`` on 0b8dbb5, 3 h 59 min: both levels to GDS, views, sign-off at both levels and the own checks; fails on flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.0 build
+   * - ``top-final-10``
+     - ``ivf_engine``
+     - final report and GDS in ``release-1``: hold 9,785 bulk and 1,583 resizer buffers, 1,555 trimmed, detailed route 0 violations in 49 min 50 s
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 61,623
+     - Release 1.0 build
+   * - ``part-signoff-4``
+     - ``ivf_part``
+     - sign-off in ``release-1``: SIGNOFF PASS
+     - +27.5
+     - 0
+     - +8.6 (FF)
+     - 
+     - 0
+     - 
+     - Release 1.0 build
+   * - ``top-signoff-5``
+     - ``ivf_engine``
+     - sign-off in ``release-1``: SIGNOFF OPEN, 27 pass; slack, clocks and electrical open
+     - -90.4
+     - -4.1
+     - -70.5
+     - 
+     - 0
+     - 61,623
+     - Release 1.0 build
+   * - ``top-scan-4``
+     - both
+     - floorplan checks, ``make scan-check`` and ``make scan-shift`` in ``release-1``: 32 chains of 741 or 742 (0.13%), shift passes through every chain, SLVT 1.6% and 0.2%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.0 build
+   * - ``top-flat-4``
+     - ``ivf_engine``
+     - ``make flat-timing`` in ``release-1``: latest core sink 536.0 ps, skew 100.0 ps in func and bist (passes), 127.6 ps in shift and capture; fails in every mode
+     - -106.2
+     - -7.5
+     - -70.5
+     - 
+     - 
+     - 
+     - Release 1.0 build
+   * - ``part-signoff-5``
+     - ``ivf_part``
+     - sign-off of the ``release-1`` partition with ``--record``: SIGNOFF PASS
+     - +27.5
+     - 0
+     - +8.6 (FF)
+     - 
+     - 0
+     - 
+     - Release 1.0 build
+   * - ``top-signoff-6``
+     - ``ivf_engine``
+     - sign-off of ``top-final-10`` with ``--record``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.0 build
+   * - ``part-release-4``
+     - ``ivf_part``
+     - ``signoff run --release`` on the ``release-1`` partition after the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.0 build
+   * - ``top-release-1``
+     - ``ivf_engine``
+     - ``signoff run --release`` on ``top-final-10`` after the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.0 build
+   * - ``model-check-4``
+     - ``ivf_engine``
+     - timing model writer of aeb6f76 on the ``release-1`` databases: 14 of 2208 arcs beyond 10 ps at SS (12 at TT, 5 at FF), worst +21.3 ps hold at ``csr_wdata[24]``, none in one view only; fails at every corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Hand-off views
