@@ -793,22 +793,22 @@ partitions counted as macros at the top.
      - Release 1.0 build
    * - ``top-signoff-6``
      - ``ivf_engine``
-     - sign-off of ``top-final-10`` with ``--record``
+     - sign-off of ``top-final-10`` with ``--record``: SIGNOFF OPEN, 26 pass (the record itself is not judged); figures as in ``top-signoff-5``
+     - -90.4
+     - -4.1
+     - -70.5
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 0
+     - 61,623
      - Release 1.0 build
    * - ``part-release-4``
      - ``ivf_part``
-     - ``signoff run --release`` on the ``release-1`` partition after the record
+     - ``signoff run --release`` on the ``release-1`` partition after the record: SIGNOFF PASS
+     - +27.5
+     - 0
+     - +8.6 (FF)
      - 
-     - 
-     - 
-     - 
-     - 
+     - 0
      - 
      - Release 1.0 build
    * - ``top-release-1``
