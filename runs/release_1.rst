@@ -154,11 +154,21 @@ Later runs on the same databases
 * ``part-signoff-5`` and ``top-signoff-6``: the sign-off command again with
   ``--record``, which writes ``runs/signoff.csv``. The command does not
   take ``--record`` with ``--release``, and ``make signoff`` at 0b8dbb5 did
-  not record. ``make signoff`` now records in its own runs.
-* ``part-release-4`` and ``top-release-1``: ``signoff run --release`` on
-  each level after the record.
-* ``model-check-4``: the timing model writer of the current flow, run on
-  the release databases with ``make model-check``.
+  not record. ``make signoff`` now records in its own runs. Both gave the
+  figures of ``part-signoff-4`` and ``top-signoff-5`` again.
+* ``part-release-4``: ``signoff run --release`` on the partition after the
+  record gives SIGNOFF PASS. A release run before the record also passed.
+* ``top-release-1``: ``signoff run --release`` on the top after the record
+  gives::
+
+      SIGNOFF FAIL ivf_engine (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+  The release bars take no open item, so the three pending checks fail
+  there. The record check passes.
+* ``model-check-4``: the timing model writer of commit aeb6f76, run on the
+  release databases with ``make model-check``. It fails at every corner
+  with 14, 12 and 5 arcs beyond 10 ps at SS, TT and FF (worst +21.3 ps on
+  the hold of ``csr_wdata[24]``), against 11, 5 and 1 on ``top-final-9``.
 
 Not run
 -------

@@ -813,13 +813,13 @@ partitions counted as macros at the top.
      - Release 1.0 build
    * - ``top-release-1``
      - ``ivf_engine``
-     - ``signoff run --release`` on ``top-final-10`` after the record
+     - ``signoff run --release`` on ``top-final-10`` after the record: SIGNOFF FAIL, 27 pass (the record among them); slack, clocks and electrical fail, since the release bars take no open item
+     - -90.4
+     - -4.1
+     - -70.5
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 0
+     - 61,623
      - Release 1.0 build
    * - ``model-check-4``
      - ``ivf_engine``

@@ -44,7 +44,7 @@ counted for each SRAM.
 | outline | 2:1, partitions along the north edge, channels at most 12 um | 122.6 x 87.5 um | 524.9 x 262.4 um, channels 10 um |
 | cells | 26,000 and 75,000 planned | 25,868 synthesized | 75,316 synthesized, `size` passes |
 | power | workload | 17.4 mW | 133.8 mW with each partition's own 17.45 mW, so about 64 mW the top's own (estimate) |
-| timing model | arcs within 10 ps of flat timing | the flow's abstract | 14 of 2208 arcs beyond 10 ps at SS (12 at TT, 5 at FF), worst 21.3 ps on an input hold |
+| timing model | arcs within 10 ps of flat timing (integration notes) | the flow's abstract | 14 of 2208 arcs beyond 10 ps at SS (12 at TT, 5 at FF), worst 21.3 ps on an input hold |
 | DRC, LVS | no class beyond a stock block's | pass | pass |
 
 ## Release 1.0
@@ -53,9 +53,10 @@ counted for each SRAM.
   empty `build/`, at the Makefile's twelve flow threads).
 - The partition is signed off: SIGNOFF PASS in `part-signoff-4`, and with
   the release bars in `part-release-4`.
-- The top is not signed off. `signoff run --release` fails on it
-  (`top-release-1`), because slack, clocks and electrical are open. Those
-  rows stay in `signoff/pending`.
+- The top is not signed off. `signoff run --release` gives SIGNOFF FAIL on
+  it (`top-release-1`, 27 pass), because slack, clocks and electrical are
+  open and the release bars take no open item. Those rows stay in
+  `signoff/pending`.
 - The hand-off views are those that `make views` writes from the release
   databases. The engine's timing model in them was written again at commit
   aeb6f76 by the model writer of that commit (`model-check-4`), since the
