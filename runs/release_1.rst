@@ -10,7 +10,7 @@ took 3 h 59 min and ended with make's failure status, because flat timing
 fails in every mode. Everything below comes from that run unless a later
 run is named.
 
-The commit before it made ``make top-final`` follow ``make top-route``.
+Commit 0b8dbb5 itself made ``make top-final`` follow ``make top-route``.
 Until then a clean build would have run the flow's own finish, which routes
 without the hold steps.
 
