@@ -84,13 +84,15 @@ top-cts: $(PART_RESULTS)/ivf_part.lef
 # the fast corner alone, and then the hold buffers that cost setup at SS are
 # taken out again in a session with the slow corner alone. Each step runs
 # again whenever the step before it has written a newer database, and fails
-# unless it wrote its own after it.
+# unless it wrote its own after it. Both steps write 5_1_grt.odb, so the
+# hold step compares it with the trim's mark once that exists.
 TOP_HOLD_DONE = $(TOP_RESULTS)/5_1_hold.done
 TOP_TRIM_DONE = $(TOP_RESULTS)/5_1_trim.done
 
 top-route: $(PART_RESULTS)/ivf_part.lef
 	$(TOP) grt
-	if [ ! -e $(TOP_HOLD_DONE) ] || [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_HOLD_DONE) ]; then \
+	if [ ! -e $(TOP_HOLD_DONE) ] || { [ -e $(TOP_TRIM_DONE) ] && [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_TRIM_DONE) ]; } || \
+	   { [ ! -e $(TOP_TRIM_DONE) ] && [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_HOLD_DONE) ]; }; then \
 	  rm -f $(TOP_HOLD_DONE) $(TOP_TRIM_DONE); \
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/hold.tcl RUN_LOG_NAME_STEM=5_1_hold CORNERS=fast; \
 	fi
@@ -103,15 +105,18 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 	$(TOP) route
 
 # ECO
-# Slew, capacitance and setup are repaired on the routed top with the slow
-# corner alone. Setup slack at SS is then recorded in each sign-off mode,
-# and hold is repaired with the fast corner alone in each mode in turn. The
-# changed nets are routed again last, so that the flow's own finish
-# continues from 5_route.odb. Each step runs again whenever the step before
-# it has written a newer result, and fails unless it wrote its own after it,
-# since the flow's run step does not return the tool's status.
+# The clock tree and the hold buffers on failing setup paths are corrected
+# first, on the extraction of the routed top. Slew, capacitance and setup
+# are then repaired with the slow corner alone on the capture mode's
+# constraints. Setup slack at SS is recorded in each sign-off mode, and hold
+# is repaired with the fast corner alone in each mode in turn. The changed
+# nets are routed again last, so that the flow's own finish continues from
+# 5_route.odb. Each step runs again whenever the step before it has written
+# a newer result, and fails unless it wrote its own after it, since the
+# flow's run step does not return the tool's status.
 TOP_ECO_MODES = func bist shift capture
 TOP_ECO = $(TOP) ECO_MODES='$(TOP_ECO_MODES)'
+TOP_ECO_CLOCK = $(TOP_RESULTS)/5_4_eco_clock.odb
 TOP_ECO_SLOW = $(TOP_RESULTS)/5_4_eco_slow.odb
 TOP_ECO_RECORD = $(TOP_RESULTS)/5_4_eco_setup_$(lastword $(TOP_ECO_MODES)).tsv
 TOP_ECO_HOLD = $(TOP_RESULTS)/5_4_eco_hold_$(lastword $(TOP_ECO_MODES)).odb
@@ -119,11 +124,16 @@ TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
 .PHONY: top-eco
 top-eco: top-route
-	if [ ! -e $(TOP_ECO_SLOW) ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_SLOW) ]; then \
-	  rm -f $(TOP_ECO_SLOW) $(TOP_ECO_RECORD) $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
-	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_slow.tcl RUN_LOG_NAME_STEM=5_4_eco_slow CORNERS=slow; \
+	if [ ! -e $(TOP_ECO_CLOCK) ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_CLOCK) ]; then \
+	  rm -f $(TOP_ECO_CLOCK) $(TOP_ECO_SLOW) $(TOP_ECO_RECORD) $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock CORNERS=slow; \
 	fi
-	test -e $(TOP_ECO_SLOW) && test ! $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_SLOW)
+	test -e $(TOP_ECO_CLOCK) && test ! $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_CLOCK)
+	if [ ! -e $(TOP_ECO_SLOW) ] || [ $(TOP_ECO_CLOCK) -nt $(TOP_ECO_SLOW) ]; then \
+	  rm -f $(TOP_ECO_SLOW) $(TOP_ECO_RECORD) $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
+	  SIGNOFF_MODE=capture $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_slow.tcl RUN_LOG_NAME_STEM=5_4_eco_slow CORNERS=slow; \
+	fi
+	test -e $(TOP_ECO_SLOW) && test ! $(TOP_ECO_CLOCK) -nt $(TOP_ECO_SLOW)
 	if [ ! -e $(TOP_ECO_RECORD) ] || [ $(TOP_ECO_SLOW) -nt $(TOP_ECO_RECORD) ]; then \
 	  for mode in $(TOP_ECO_MODES); do \
 	    rm -f $(TOP_RESULTS)/5_4_eco_setup_$$mode.tsv; \

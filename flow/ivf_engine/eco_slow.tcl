@@ -5,14 +5,27 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # corner alone (eco_hold.tcl). With both corners loaded the divided and muxed
 # clocks take the slow corner's latency at the fast corner too, and hold
 # repair then chases misses that sign-off does not see.
+#
+# Setup is repaired on the constraints of sign-off's capture mode, which
+# times every path that func and bist time, in one core cycle: the
+# AXI4-Lite registers take clk there, and the scan inputs of the partitions
+# behind the lockup latches, which the flow's constraints give six cycles,
+# are half-cycle paths (7 misses in func at release-1, worst -32.7 ps at
+# u_part1/scan_in[6]). The flow's constraints also carry a set_max_delay
+# from jtag_tdi that sign-off does not (-15.7 ns), on which the repair spent
+# its passes.
 if {$::env(CORNERS) ne "slow"} {
   utl::error FLW 952 "The ECO's slew and setup repair needs the slow corner alone, not $::env(CORNERS)."
 }
-load_design 5_3_fillcell.odb 5_route.sdc
+if {$::env(SIGNOFF_MODE) ne "capture"} {
+  utl::error FLW 967 "The ECO's setup repair reads the capture mode's constraints, not $::env(SIGNOFF_MODE)."
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
+source $::env(LAYER_PARASITICS_FILE)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-set_propagated_clock [all_clocks]
 
 # PARASITICS
 # Every net first gets placement estimates and then its extracted parasitics
@@ -26,6 +39,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
+file delete $::env(RESULTS_DIR)/5_4_eco_slow.spef
+
+# CONSTRAINTS
+# Read after the parasitics, as sign-off does, since the port budgets count
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -format end -group_path_count 3 -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators

@@ -11,11 +11,18 @@
 # 30 um, and each group gets a buffer of the same kind at its middle, fed
 # from the same net as the original. The group keeps its depth in the tree,
 # and the long wire moves ahead of a buffer.
+# On the routed database the ECO (eco_clock.tcl) sets ::leaf_split_extracted
+# to 1, and the split then runs one pass on the parasitics already read,
+# without estimates, and names its buffers from ::leaf_split_prefix.
+set extracted [expr {[info exists ::leaf_split_extracted] && $::leaf_split_extracted}]
+set prefix [expr {[info exists ::leaf_split_prefix] ? $::leaf_split_prefix : "clock_group_"}]
 set block [ord::get_db_block]
 set slew_limit 50.0
 set reach [expr {25 * [$block getDbUnitsPerMicron]}]
 set group_size [expr {30 * [$block getDbUnitsPerMicron]}]
-estimate_parasitics -placement
+if {!$extracted} {
+  estimate_parasitics -placement
+}
 
 set delay_limit 25.0
 set far_delay 15.0
@@ -29,8 +36,10 @@ set added 0
 set moved 0
 set removed 0
 set split 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
+for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
+  if {!$extracted} {
+    estimate_parasitics -placement
+  }
   set slow_nets {}
   set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */u_macro/clk]]
   foreach pin $clock_pins {
@@ -60,7 +69,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![regexp {^(clkbuf_|clock_group_)} [[$driver getInst] getName]]} {
+    if {$driver eq "" || ![regexp {^(clkbuf_|clock_group_|eco_clock_group_)} [[$driver getInst] getName]]} {
       continue
     }
     set start [get_property [pin_of $driver] arrival_max_rise]
@@ -129,7 +138,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
       set far $rest
 
-      set name clock_group_$added
+      set name $prefix$added
       set buffer [odb::dbInst_create $block [$driver getMaster] $name]
       set group_net [odb::dbNet_create $block ${name}_y]
       $group_net setSigType CLOCK
@@ -160,6 +169,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   incr split [llength $slow_nets]
 }
 
+if {$extracted} {
+  utl::info FLW 960 [format "%d clock nets over %.0f ps of slew or %.0f ps of wire delay: %d far sinks moved to %d new buffers, %d buffers left empty removed." \
+    $split $slew_limit $delay_limit $moved $added $removed]
+  return
+}
 estimate_parasitics -placement
 set worst 0.0
 set worst_pin ""

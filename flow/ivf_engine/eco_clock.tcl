@@ -1,0 +1,192 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_FLOW)/lib/util.tcl
+source $::env(PROJECT_FLOW)/lib/chains.tcl
+
+# The first session of the ECO corrects the clock tree and the hold buffers
+# on the extracted parasitics of the routed top, before the slow session
+# repairs slew and setup (eco_slow.tcl). Sign-off of release-1 read three
+# causes that the tree stage and the hold step, both on estimates, left in
+# the layout:
+# - In shift and capture the AXI4-Lite registers take clk through the test
+#   branch and arrived at 408 to 474 ps at SS, against the top registers'
+#   mean of 468 ps, so core skew was 127.6 ps in those modes and the
+#   AXI4-Lite port registers set the port-register skew in capture.
+# - A few clock nets still have sinks far from their buffer: clock pin slew
+#   of 80 to 87 ps at SS on seven pins, and the port registers of the query
+#   store behind one overloaded branch buffer came 40 ps after the mean.
+# - Hold buffers on shared nets, such as three on qry_tvalid, delay every
+#   register behind them, and 139 of the 199 setup misses at SS were behind
+#   qry_tvalid and qry_tlast.
+# The hold buffers are taken off the failing setup paths here, and the hold
+# sessions of the ECO (eco_hold.tcl) put chains back at the pins that then
+# miss hold, where only that register pays for them.
+if {$::env(CORNERS) ne "slow"} {
+  utl::error FLW 940 "The ECO's clock corrections need the slow corner alone, not $::env(CORNERS)."
+}
+load_design 5_3_fillcell.odb 5_route.sdc
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# As in the slow session: estimates on every net, and the extraction over
+# them. Nets that the resizer changes get estimates again.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_clock.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_clock.spef
+file delete $::env(RESULTS_DIR)/5_4_eco_clock.spef
+
+# Each net's pins before any change, so that every net whose pins change
+# loses its wires at the end.
+proc net_pins {net} {
+  return [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+array set cells_before {}
+foreach inst [$block getInsts] {
+  set cells_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# TEST BRANCH
+# Measured before any change. The test branch's chain aims the AXI4-Lite
+# registers, with the mux on its test input, at the mean of the top
+# registers on clk.
+set core_pins [clock_pins_of clk]
+set lite_pins [clock_pins_of lite_clk]
+set core_mean [mean_arrival $core_pins]
+set test_mode [get_pins u_tap/u_test_mode_buf/Y]
+set_case_analysis 1 $test_mode
+set lite_test_mean [mean_arrival $lite_pins]
+unset_case_analysis $test_mode
+set test_step [chain_step test_branch_delay 25.0]
+set test_change [expr {int(round(($core_mean - $lite_test_mean) / $test_step))}]
+set test_entry ""
+foreach iterm [[$block findInst u_csr/u_mux/u_out] getITerms] {
+  set net [$iterm getNet]
+  if {[$iterm isInputSignal] && $net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^(test_branch_delay_[0-9]+|clk_root)$} [[$driver getInst] getName]]} {
+        set test_entry u_csr/u_mux/u_out/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+if {$test_entry eq ""} {
+  utl::error FLW 941 "The test input of u_csr/u_mux/u_out was not found."
+}
+utl::info FLW 942 [format "Extracted: top registers' mean %.1f ps; AXI4-Lite registers in test mode %.1f ps; test branch step %.1f ps, change %+d buffers." \
+  $core_mean $lite_test_mean $test_step $test_change]
+
+# HOLD BUFFERS ON FAILING SETUP PATHS
+# Every hold buffer on the worst path of an endpoint that misses setup at
+# SS goes: its loads join its input net. The resizer's remove_buffers
+# stopped here with GRT-0703 on the incremental global routes, so the
+# buffers are taken out in the database, as the hold trim does, and are not
+# timed again in this session. A buffer that drives a port stays.
+set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+set hold_buffers {}
+set ends 0
+foreach path $failing {
+  # The flow's constraints bound jtag_tdi into the TAP's data register with
+  # a set_max_delay that sign-off's modes do not have (-15.6 ns); those
+  # paths are left alone.
+  if {[get_property $path slack] < -1000.0} {
+    continue
+  }
+  incr ends
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {(^|/)hold[_0-9]} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+        && [lsearch -exact $hold_buffers $inst] < 0} {
+      lappend hold_buffers $inst
+    }
+  }
+}
+report_tns -digits 1
+report_worst_slack -max -digits 1
+set removed 0
+foreach buffer $hold_buffers {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr removed
+}
+utl::info FLW 943 "$ends endpoints under 0 ps of setup at SS; $removed of [llength $hold_buffers] hold buffers on their worst paths taken out."
+
+# FAR CLOCK SINKS
+# The tree stage's split (leaf_split.tcl), on the extraction, in one pass.
+set ::leaf_split_extracted 1
+set ::leaf_split_prefix eco_clock_group_
+source $::env(PROJECT_FLOW)/ivf_engine/leaf_split.tcl
+
+# TEST BRANCH CHANGE
+if {$test_change != 0} {
+  adjust_chain test_branch_delay $test_change $test_entry
+}
+utl::info FLW 944 "Delay chain test_branch_delay: [expr {$test_change > 0 ? "+" : ""}]$test_change buffers, [llength [chain_of test_branch_delay]] in all."
+
+# LEGALISATION
+detailed_placement -max_displacement {200 100}
+global_connect
+check_placement -verbose
+
+# Nets whose pins changed, and nets on cells that were added, resized or
+# moved, lose their wires and get new global routes.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      if {![info exists cells_before($cell)] || $cells_before($cell) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr nets
+  }
+}
+utl::info FLW 945 "ECO clock corrections: $nets nets to route again."
+global_route -end_incremental
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
