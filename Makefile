@@ -109,7 +109,8 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 # first, on the extraction of the routed top. Slew, capacitance and setup
 # are then repaired with the slow corner alone on the capture mode's
 # constraints. Setup slack at SS is recorded in each sign-off mode, and hold
-# is repaired with the fast corner alone in each mode in turn. The changed
+# is repaired with the fast corner alone in each mode in turn. The ECO's hold
+# buffers that break setup at SS are taken out again. The changed
 # nets are routed again last, so that the flow's own finish continues from
 # 5_route.odb. Each step runs again whenever the step before it has written
 # a newer result, and fails unless it wrote its own after it, since the
@@ -120,6 +121,7 @@ TOP_ECO_CLOCK = $(TOP_RESULTS)/5_4_eco_clock.odb
 TOP_ECO_SLOW = $(TOP_RESULTS)/5_4_eco_slow.odb
 TOP_ECO_RECORD = $(TOP_RESULTS)/5_4_eco_setup_$(lastword $(TOP_ECO_MODES)).tsv
 TOP_ECO_HOLD = $(TOP_RESULTS)/5_4_eco_hold_$(lastword $(TOP_ECO_MODES)).odb
+TOP_ECO_TRIM = $(TOP_RESULTS)/5_4_eco_trim.odb
 TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
 .PHONY: top-eco
@@ -151,11 +153,16 @@ top-eco: top-route
 	  done; \
 	fi
 	test -e $(TOP_ECO_HOLD) && test ! $(TOP_ECO_RECORD) -nt $(TOP_ECO_HOLD)
-	if [ ! -e $(TOP_ECO_DONE) ] || [ $(TOP_ECO_HOLD) -nt $(TOP_ECO_DONE) ]; then \
+	if [ ! -e $(TOP_ECO_TRIM) ] || [ $(TOP_ECO_HOLD) -nt $(TOP_ECO_TRIM) ]; then \
+	  rm -f $(TOP_ECO_TRIM) $(TOP_ECO_DONE); \
+	  SIGNOFF_MODE=capture $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_trim.tcl RUN_LOG_NAME_STEM=5_4_eco_trim CORNERS=slow; \
+	fi
+	test -e $(TOP_ECO_TRIM) && test ! $(TOP_ECO_HOLD) -nt $(TOP_ECO_TRIM)
+	if [ ! -e $(TOP_ECO_DONE) ] || [ $(TOP_ECO_TRIM) -nt $(TOP_ECO_DONE) ]; then \
 	  rm -f $(TOP_ECO_DONE); \
 	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route CORNERS=slow; \
 	fi
-	test -e $(TOP_ECO_DONE) && test ! $(TOP_ECO_HOLD) -nt $(TOP_ECO_DONE) && test ! $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE)
+	test -e $(TOP_ECO_DONE) && test ! $(TOP_ECO_TRIM) -nt $(TOP_ECO_DONE) && test ! $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE)
 
 # The flow's own finish would route without the hold steps, so the final
 # stage comes after top-route. The ECO is not yet part of it, because its

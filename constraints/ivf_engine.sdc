@@ -174,6 +174,23 @@ set ack_sync [get_pins u_bist_ack_sync/stage0_q*/D]
 set_max_delay $period -ignore_clock_latency -from [get_clocks tck] -to $ack_sync ;# the TAP's done returned as the handshake's acknowledgement
 set_false_path -hold -from [get_clocks tck] -to $ack_sync                        ;# asynchronous clocks
 
+# SCAN CROSSINGS IN THE FUNCTIONAL MODES
+# In func and bist test_mode and scan_en are low, so no chain shifts. The
+# kit's scan flop checks SI whatever SE is, so the chain segments that cross
+# between the AXI4-Lite registers and the core registers through lockup
+# latches are timed as half-cycle paths between lite_clk and clk, which
+# they never are: they carry data only in shift, where the test mux passes
+# clk to the AXI4-Lite registers and lite_clk does not exist, and the engine
+# testbench asserts that scan_en stays low in every functional run. In
+# top-signoff-5 they held the worst hold at FF in func and bist (-70.5 ps at
+# the SI pin of u_expand/u_mul_total/sum[15]). Both exceptions are between
+# two clocks; the scan paths within each clock stay timed.
+if {$mode in {func bist}} {
+  set scan_inputs [concat [get_pins -hierarchical -filter "lib_pin_name == SI"] [get_pins u_part*/scan_in*]]
+  set_false_path -from [get_clocks lite_clk] -through $scan_inputs -to [get_clocks clk] ;# lite_clk stops in shift
+  set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks lite_clk] ;# lite_clk stops in shift
+}
+
 # FLOW ONLY
 # test_mode and bist_mode change only when the TAP updates its instruction.
 # Sign-off holds them and scan_en by case analysis, so the flow bounds their

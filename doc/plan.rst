@@ -392,7 +392,8 @@ Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 Sign-off reads the constraints once for each mode. Its exceptions are
-bounds on asynchronous pins and crossings:
+bounds on asynchronous pins and crossings, and the cut of the scan
+crossings between the two core clocks in the functional modes:
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +411,18 @@ bounds on asynchronous pins and crossings:
      - every mode
      - BIST results and the done flag cross to an asynchronous clock
        through a synchronizer
+   * - no scan path from ``lite_clk`` to ``clk`` or from ``clk`` to
+       ``lite_clk`` through an ``SI`` pin or a partition's ``scan_in``
+     - ``func``, ``bist``
+     - the chains shift only in ``shift``, where the test mux clocks the
+       AXI4-Lite registers with ``clk`` and ``lite_clk`` does not exist;
+       in ``func`` and ``bist`` ``scan_en`` is held low, which the engine
+       testbench asserts in every functional and BIST run. The kit's scan
+       flop checks ``SI`` whatever ``SE`` is, so without the cut the chain
+       segments through the lockup latches between the AXI4-Lite and core
+       registers were timed as half-cycle paths, and held the worst hold
+       at FF in ``top-signoff-5`` (-70.5 ps). Scan paths within one clock
+       stay timed.
 
 The flow reads the same file with ``scan_en``, ``test_mode`` and
 ``bist_mode`` free, so that it repairs shift paths for hold as well. It adds

@@ -113,32 +113,19 @@ foreach inst [$block getInsts] {
 
 # Each endpoint gets the buffers that its miss calls for at the median FF
 # delay, but no more than its SS setup slack less the guard pays for at the
-# mean SS delay. A port takes no buffer.
+# mean SS delay. A port takes no buffer. The records hold the slack of
+# every endpoint and of every cell input pin (flow/lib/pin_slack.tcl).
 set misses {}
 foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
-  lappend misses [list [get_property $end endpoint] [get_property $end slack]]
+  lappend misses [list [get_property $end endpoint] [get_property $end slack] $end]
 }
-set chains {}
-set ports 0
-set unrecorded 0
-set short 0
-set blocked 0
-foreach miss $misses {
-  lassign $miss pin slack
-  set name [get_full_name $pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    incr ports
-    continue
-  }
-  if {![info exists setup($name)]} {
-    incr unrecorded
-    continue
-  }
+
+# Buffers of the ECO's chains already in front of a pin, from earlier modes.
+proc chain_before {iterm} {
   set spent 0
   set load $iterm
   set net [$load getNet]
-  while {[llength [$net getITerms]] == 2} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
     set driver ""
     foreach other [$net getITerms] {
       if {$other ne $load} {
@@ -152,17 +139,75 @@ foreach miss $misses {
     set load [$driver findITerm A]
     set net [$load getNet]
   }
-  set need [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $fast_delay))}]
-  set room [expr {int(floor(($setup($name) - $::env(ECO_SETUP_GUARD)) / $slow_delay)) - $spent}]
-  set count [expr {min($need, $room, 16)}]
-  if {$count <= 0} {
-    incr blocked
+  return $spent
+}
+
+# Where an endpoint's own setup slack does not pay for all of its miss, the
+# rest goes in front of the input pins along its worst hold path, nearest
+# the endpoint first, as far as each pin's own setup slack at SS pays for:
+# there the chain delays only the paths through that pin. Two chains on one
+# setup path are not summed here; the trim session after the last mode
+# takes buffers out of any setup path that they break (eco_trim.tcl).
+array set planned {}
+set chains {}
+set ports 0
+set unrecorded 0
+set short 0
+set blocked 0
+set moved_up 0
+foreach miss $misses {
+  lassign $miss pin slack end
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    incr ports
     continue
   }
-  if {$count < $need} {
+  if {![info exists setup($name)]} {
+    incr unrecorded
+    continue
+  }
+  set need [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $fast_delay))}]
+  set room [expr {int(floor(($setup($name) - $::env(ECO_SETUP_GUARD)) / $slow_delay)) - [chain_before $iterm]}]
+  set count [expr {max(0, min($need, $room, 16))}]
+  if {$count > 0} {
+    lappend chains [list $iterm $count]
+    set planned($name) $count
+  }
+  set left [expr {$need - $count}]
+  if {$left > 0} {
+    set points [lrange [get_property $end points] 0 end-1]
+    foreach point [lreverse $points] {
+      set along [get_property $point pin]
+      set along_iterm [sta::sta_to_db_pin $along]
+      if {$along_iterm eq "NULL" || $along_iterm eq "" || ![$along_iterm isInputSignal]
+          || [$along_iterm getNet] eq "NULL" || [[$along_iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set along_name [get_full_name $along]
+      if {![info exists setup($along_name)] || [string match eco_hold_* [[$along_iterm getInst] getName]]} {
+        continue
+      }
+      set used [expr {[info exists planned($along_name)] ? $planned($along_name) : 0}]
+      set pin_room [expr {int(floor(($setup($along_name) - $::env(ECO_SETUP_GUARD)) / $slow_delay)) - [chain_before $along_iterm] - $used}]
+      set step [expr {min($left, $pin_room, 16 - $used)}]
+      if {$step <= 0} {
+        continue
+      }
+      lappend chains [list $along_iterm $step]
+      set planned($along_name) [expr {$used + $step}]
+      incr moved_up
+      set left [expr {$left - $step}]
+      if {$left <= 0} {
+        break
+      }
+    }
+  }
+  if {$left >= $need} {
+    incr blocked
+  } elseif {$left > 0} {
     incr short
   }
-  lappend chains [list $iterm $count]
 }
 set added 0
 foreach chain $chains {
@@ -170,7 +215,7 @@ foreach chain $chains {
   buffer_chain $iterm $count eco_hold_$mode $added
   incr added $count
 }
-utl::info FLW 961 "ECO hold in $mode: [llength $misses] endpoints under the margin, $added buffers on [llength $chains] of them ($short short of their miss), $blocked without setup slack to spend, $unrecorded with no setup record, $ports ports."
+utl::info FLW 961 "ECO hold in $mode: [llength $misses] endpoints under the margin, $added buffers in [llength $chains] chains, $moved_up of them on the hold path ahead of the endpoint; $short endpoints short of their miss, $blocked without setup slack to spend on the path, $unrecorded with no setup record, $ports ports."
 
 # LEGALISATION
 detailed_placement -max_displacement {200 100}

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_FLOW)/lib/pin_slack.tcl
 
 # Setup slack at SS in one sign-off mode, for the hold step. The flow's own
 # constraints give every scan input six core cycles and cut the scan paths
@@ -39,5 +40,6 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoi
   puts $record [format "slack\t%s\t%.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
   incr ends
 }
+set pins [write_pin_slacks $record]
 close $record
-utl::info FLW 965 "Setup slack at SS in $mode written for $ends endpoints."
+utl::info FLW 965 "Setup slack at SS in $mode written for $ends endpoints and $pins cell input pins."

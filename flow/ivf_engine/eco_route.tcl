@@ -1,16 +1,35 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-load_design 5_4_eco_hold_[lindex $::env(ECO_MODES) end].odb 5_route.sdc
+load_design 5_4_eco_trim.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # ROUTING
-# The ECO sessions took the wires off every net that they changed, and the
-# detailed router connects those again from their new global routes. Note
-# that the installed router still runs its first pass over every net of the
-# die: in top-eco-1 it took 9 minutes for pin access and stood at 30% of
-# that pass with 1.2 million violations after another 15 minutes at three
-# threads, in 29 GB.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# Each ECO session began with global_route -start_incremental, which in a
+# new session routes the whole die again, so the guides in the database are
+# the last session's and no longer those that the old wires follow. On such
+# a database (top-eco-4) the router reported 12,972 nets whose guides miss a
+# pin, 90 broken nets after its first pass, and then stopped with a
+# segmentation fault. The installed router reworks every net of the die in
+# any case (top-eco-1), so every signal and clock wire is taken off here,
+# the design is routed globally afresh as the hold trim does before the
+# flow's own detailed route, and the router routes every net from those
+# guides, with the flow's own arguments.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr nets
+  }
+}
+utl::info FLW 968 "ECO route: wires of $nets nets taken off."
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 963 "The ECO left nets unrouted."
 }

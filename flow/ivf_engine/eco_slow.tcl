@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_FLOW)/lib/pin_slack.tcl
 
 # Slew, capacitance and setup are repaired on the routed top with the slow
 # corner alone, and hold follows in a session of its own with the fast
@@ -139,7 +140,8 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoi
   puts $record [format "slack\t%s\t%.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
   incr ends
 }
+set pins [write_pin_slacks $record]
 close $record
-utl::info FLW 956 "Setup slack at SS written for $ends endpoints."
+utl::info FLW 956 "Setup slack at SS written for $ends endpoints and $pins cell input pins."
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slow.odb

@@ -1,0 +1,97 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# The hold sessions bound each chain by the setup slack at SS of its own pin
+# (eco_hold.tcl), but two chains on one setup path, or chains of two modes,
+# are not summed there. This session times setup at SS on the capture mode's
+# constraints, as the slow session does, and takes the ECO's hold buffers
+# out of each failing setup path, nearest the endpoint first, until the
+# delay taken out covers the miss. Each buffer's delay is measured before
+# any is taken out, and nothing is timed after, since the changed nets have
+# no parasitics of their own.
+if {$::env(CORNERS) ne "slow"} {
+  utl::error FLW 946 "The ECO's trim needs the slow corner alone, not $::env(CORNERS)."
+}
+if {$::env(SIGNOFF_MODE) ne "capture"} {
+  utl::error FLW 947 "The ECO's trim reads the capture mode's constraints, not $::env(SIGNOFF_MODE)."
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco_hold_[lindex $::env(ECO_MODES) end].odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# PARASITICS
+global_route -start_incremental
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_trim.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_trim.spef
+file delete $::env(RESULTS_DIR)/5_4_eco_trim.spef
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -format end -group_path_count 5 -digits 1
+report_tns -digits 1
+
+# TRIM
+set block [ord::get_db_block]
+set chosen {}
+set ends 0
+set uncovered 0
+foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  incr ends
+  set miss [expr {-[get_property $end slack]}]
+  set taken 0.0
+  foreach point [lreverse [get_property $end points]] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![string match eco_hold_* $name]} {
+      continue
+    }
+    if {[lsearch -exact $chosen $name] < 0} {
+      lappend chosen $name
+    }
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_fall] - [get_property [get_pins $name/A] arrival_max_fall]}]
+    set rise [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set taken [expr {$taken + max($delay, $rise)}]
+    if {$taken >= $miss} {
+      break
+    }
+  }
+  if {$taken < $miss} {
+    incr uncovered
+  }
+}
+
+set removed 0
+foreach name $chosen {
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  set wire [$input getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr removed
+}
+utl::info FLW 948 "ECO trim: $ends endpoints under 0 ps of setup at SS, $removed of the ECO's hold buffers taken out, $uncovered endpoints with fewer of them than their miss."
+
+global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_trim.odb
