@@ -164,11 +164,9 @@ top-eco: top-route
 	fi
 	test -e $(TOP_ECO_DONE) && test ! $(TOP_ECO_TRIM) -nt $(TOP_ECO_DONE) && test ! $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE)
 
-# The flow's own finish would route without the hold steps, so the final
-# stage comes after top-route. The ECO is not yet part of it, because its
-# route has not finished on the top (run record "Timing ECO on the routed
-# top"). Run `make top-eco top-final` to put it in between.
-top-final: top-route
+# The flow's own finish would route without the hold steps and the ECO, so
+# the final stage comes after top-eco, whose route writes 5_route.odb.
+top-final: top-eco
 	$(TOP) finish
 
 top-check: top-place

@@ -183,12 +183,15 @@ set_false_path -hold -from [get_clocks tck] -to $ack_sync                       
 # clk to the AXI4-Lite registers and lite_clk does not exist, and the engine
 # testbench asserts that scan_en stays low in every functional run. In
 # top-signoff-5 they held the worst hold at FF in func and bist (-70.5 ps at
-# the SI pin of u_expand/u_mul_total/sum[15]). Both exceptions are between
-# two clocks; the scan paths within each clock stay timed.
+# the SI pin of u_expand/u_mul_total/sum[15]). Both exceptions take only the
+# hold check between the two clocks, so the setup bound stays, and the scan
+# paths within each clock keep both checks.
 if {$mode in {func bist}} {
-  set scan_inputs [concat [get_pins -hierarchical -filter "lib_pin_name == SI"] [get_pins u_part*/scan_in*]]
-  set_false_path -from [get_clocks lite_clk] -through $scan_inputs -to [get_clocks clk] ;# lite_clk stops in shift
-  set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks lite_clk] ;# lite_clk stops in shift
+  set scan_inputs [concat [get_pins -quiet -hierarchical -filter "lib_pin_name == SI"] [get_pins -quiet u_part*/scan_in*]]
+  if {[llength $scan_inputs]} {
+    set_false_path -hold -from [get_clocks lite_clk] -through $scan_inputs -to [get_clocks clk] ;# lite_clk stops in shift
+    set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks lite_clk] ;# lite_clk stops in shift
+  }
 }
 
 # FLOW ONLY

@@ -392,8 +392,8 @@ Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 Sign-off reads the constraints once for each mode. Its exceptions are
-bounds on asynchronous pins and crossings, and the cut of the scan
-crossings between the two core clocks in the functional modes:
+bounds on asynchronous pins and crossings, and the hold check taken off
+the scan crossings between the two core clocks in the functional modes:
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +411,9 @@ crossings between the two core clocks in the functional modes:
      - every mode
      - BIST results and the done flag cross to an asynchronous clock
        through a synchronizer
-   * - no scan path from ``lite_clk`` to ``clk`` or from ``clk`` to
-       ``lite_clk`` through an ``SI`` pin or a partition's ``scan_in``
+   * - no hold check on scan paths from ``lite_clk`` to ``clk`` or from
+       ``clk`` to ``lite_clk`` through an ``SI`` pin or a partition's
+       ``scan_in``; setup stays timed
      - ``func``, ``bist``
      - the chains shift only in ``shift``, where the test mux clocks the
        AXI4-Lite registers with ``clk`` and ``lite_clk`` does not exist;
