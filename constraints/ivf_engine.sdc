@@ -186,7 +186,9 @@ set_false_path -hold -from [get_clocks tck] -to $ack_sync                       
 # the SI pin of u_expand/u_mul_total/sum[15]). Both exceptions take only the
 # hold check between the two clocks, so the setup bound stays, and the scan
 # paths within each clock keep both checks.
-if {$mode in {func bist}} {
+# The chains, and the lockup latches between the trees, exist only once the
+# flow has stitched them, so a netlist before that takes neither exception.
+if {$mode in {func bist} && [llength [get_cells -quiet scan_lockup_*]]} {
   set scan_inputs [concat [get_pins -quiet -hierarchical -filter "lib_pin_name == SI"] [get_pins -quiet u_part*/scan_in*]]
   if {[llength $scan_inputs]} {
     set_false_path -hold -from [get_clocks lite_clk] -through $scan_inputs -to [get_clocks clk] ;# lite_clk stops in shift
