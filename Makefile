@@ -110,59 +110,75 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 # are then repaired with the slow corner alone on the capture mode's
 # constraints. Setup slack at SS is recorded in each sign-off mode, and hold
 # is repaired with the fast corner alone in each mode in turn. The ECO's hold
-# buffers that break setup at SS are taken out again. The changed
-# nets are routed again last, so that the flow's own finish continues from
-# 5_route.odb. Each step runs again whenever the step before it has written
-# a newer result, and fails unless it wrote its own after it, since the
-# flow's run step does not return the tool's status.
+# buffers that break setup at SS are taken out again, and the die is routed
+# afresh. A round starts from the routed database before it: the flow's
+# 5_3_fillcell.odb for the first, the round before for the next, and the
+# last round's result becomes 5_route.odb, from which the flow's own finish
+# continues. Each step runs again whenever the step before it has written a
+# newer result, and fails unless it wrote its own after it, since the flow's
+# run step does not return the tool's status.
+TOP_ECO_ROUNDS ?= 2
 TOP_ECO_MODES = func bist shift capture
-TOP_ECO = $(TOP) ECO_MODES='$(TOP_ECO_MODES)'
-TOP_ECO_CLOCK = $(TOP_RESULTS)/5_4_eco_clock.odb
-TOP_ECO_SLOW = $(TOP_RESULTS)/5_4_eco_slow.odb
-TOP_ECO_RECORD = $(TOP_RESULTS)/5_4_eco_setup_$(lastword $(TOP_ECO_MODES)).tsv
-TOP_ECO_HOLD = $(TOP_RESULTS)/5_4_eco_hold_$(lastword $(TOP_ECO_MODES)).odb
-TOP_ECO_TRIM = $(TOP_RESULTS)/5_4_eco_trim.odb
-TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
+ECO_ROUND ?= 1
+ECO_INPUT ?= 5_3_fillcell.odb
+ECO_STEM = 5_4_eco$(ECO_ROUND)
+TOP_ECO = $(TOP) ECO_MODES='$(TOP_ECO_MODES)' ECO_STEM=$(ECO_STEM) ECO_INPUT=$(ECO_INPUT)
+TOP_ECO_INPUT = $(TOP_RESULTS)/$(ECO_INPUT)
+TOP_ECO_CLOCK = $(TOP_RESULTS)/$(ECO_STEM)_clock.odb
+TOP_ECO_SLOW = $(TOP_RESULTS)/$(ECO_STEM)_slow.odb
+TOP_ECO_RECORD = $(TOP_RESULTS)/$(ECO_STEM)_setup_$(lastword $(TOP_ECO_MODES)).tsv
+TOP_ECO_HOLD = $(TOP_RESULTS)/$(ECO_STEM)_hold_$(lastword $(TOP_ECO_MODES)).odb
+TOP_ECO_TRIM = $(TOP_RESULTS)/$(ECO_STEM)_trim.odb
+TOP_ECO_ROUTE = $(TOP_RESULTS)/$(ECO_STEM)_route.odb
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-round
 top-eco: top-route
-	if [ ! -e $(TOP_ECO_CLOCK) ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_CLOCK) ]; then \
-	  rm -f $(TOP_ECO_CLOCK) $(TOP_ECO_SLOW) $(TOP_ECO_RECORD) $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
-	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock CORNERS=slow; \
+	input=5_3_fillcell.odb; \
+	for round in `seq 1 $(TOP_ECO_ROUNDS)`; do \
+	  $(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$round ECO_INPUT=$$input || exit 1; \
+	  input=5_4_eco$${round}_route.odb; \
+	done; \
+	if [ $(TOP_RESULTS)/$$input -nt $(TOP_RESULTS)/5_route.odb ]; then \
+	  cp $(TOP_RESULTS)/$$input $(TOP_RESULTS)/5_route.odb; \
 	fi
-	test -e $(TOP_ECO_CLOCK) && test ! $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_CLOCK)
+
+top-eco-round:
+	if [ ! -e $(TOP_ECO_CLOCK) ] || [ $(TOP_ECO_INPUT) -nt $(TOP_ECO_CLOCK) ]; then \
+	  rm -f $(TOP_ECO_CLOCK); \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_clock.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_clock CORNERS=slow; \
+	fi
+	test -e $(TOP_ECO_CLOCK) && test ! $(TOP_ECO_INPUT) -nt $(TOP_ECO_CLOCK)
 	if [ ! -e $(TOP_ECO_SLOW) ] || [ $(TOP_ECO_CLOCK) -nt $(TOP_ECO_SLOW) ]; then \
-	  rm -f $(TOP_ECO_SLOW) $(TOP_ECO_RECORD) $(TOP_ECO_HOLD) $(TOP_ECO_DONE); \
-	  SIGNOFF_MODE=capture $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_slow.tcl RUN_LOG_NAME_STEM=5_4_eco_slow CORNERS=slow; \
+	  rm -f $(TOP_ECO_SLOW); \
+	  SIGNOFF_MODE=capture $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_slow.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_slow CORNERS=slow; \
 	fi
 	test -e $(TOP_ECO_SLOW) && test ! $(TOP_ECO_CLOCK) -nt $(TOP_ECO_SLOW)
 	if [ ! -e $(TOP_ECO_RECORD) ] || [ $(TOP_ECO_SLOW) -nt $(TOP_ECO_RECORD) ]; then \
 	  for mode in $(TOP_ECO_MODES); do \
-	    rm -f $(TOP_RESULTS)/5_4_eco_setup_$$mode.tsv; \
-	    SIGNOFF_MODE=$$mode $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_record.tcl RUN_LOG_NAME_STEM=5_4_eco_record_$$mode CORNERS=slow; \
-	    test $(TOP_RESULTS)/5_4_eco_setup_$$mode.tsv -nt $(TOP_ECO_SLOW) || exit 1; \
+	    rm -f $(TOP_RESULTS)/$(ECO_STEM)_setup_$$mode.tsv; \
+	    SIGNOFF_MODE=$$mode $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_record.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_record_$$mode CORNERS=slow; \
+	    test $(TOP_RESULTS)/$(ECO_STEM)_setup_$$mode.tsv -nt $(TOP_ECO_SLOW) || exit 1; \
 	  done; \
 	fi
 	test -e $(TOP_ECO_RECORD) && test ! $(TOP_ECO_SLOW) -nt $(TOP_ECO_RECORD)
 	if [ ! -e $(TOP_ECO_HOLD) ] || [ $(TOP_ECO_RECORD) -nt $(TOP_ECO_HOLD) ]; then \
-	  rm -f $(TOP_ECO_DONE); \
 	  for mode in $(TOP_ECO_MODES); do \
-	    rm -f $(TOP_RESULTS)/5_4_eco_hold_$$mode.odb; \
-	    SIGNOFF_MODE=$$mode $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$mode CORNERS=fast; \
-	    test $(TOP_RESULTS)/5_4_eco_hold_$$mode.odb -nt $(TOP_ECO_RECORD) || exit 1; \
+	    rm -f $(TOP_RESULTS)/$(ECO_STEM)_hold_$$mode.odb; \
+	    SIGNOFF_MODE=$$mode $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_hold.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_hold_$$mode CORNERS=fast; \
+	    test $(TOP_RESULTS)/$(ECO_STEM)_hold_$$mode.odb -nt $(TOP_ECO_RECORD) || exit 1; \
 	  done; \
 	fi
 	test -e $(TOP_ECO_HOLD) && test ! $(TOP_ECO_RECORD) -nt $(TOP_ECO_HOLD)
 	if [ ! -e $(TOP_ECO_TRIM) ] || [ $(TOP_ECO_HOLD) -nt $(TOP_ECO_TRIM) ]; then \
-	  rm -f $(TOP_ECO_TRIM) $(TOP_ECO_DONE); \
-	  SIGNOFF_MODE=capture $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_trim.tcl RUN_LOG_NAME_STEM=5_4_eco_trim CORNERS=slow; \
+	  rm -f $(TOP_ECO_TRIM); \
+	  SIGNOFF_MODE=capture $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_trim.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_trim CORNERS=slow; \
 	fi
 	test -e $(TOP_ECO_TRIM) && test ! $(TOP_ECO_HOLD) -nt $(TOP_ECO_TRIM)
-	if [ ! -e $(TOP_ECO_DONE) ] || [ $(TOP_ECO_TRIM) -nt $(TOP_ECO_DONE) ]; then \
-	  rm -f $(TOP_ECO_DONE); \
-	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route CORNERS=slow; \
+	if [ ! -e $(TOP_ECO_ROUTE) ] || [ $(TOP_ECO_TRIM) -nt $(TOP_ECO_ROUTE) ]; then \
+	  rm -f $(TOP_ECO_ROUTE); \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_route CORNERS=slow; \
 	fi
-	test -e $(TOP_ECO_DONE) && test ! $(TOP_ECO_TRIM) -nt $(TOP_ECO_DONE) && test ! $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE)
+	test -e $(TOP_ECO_ROUTE) && test ! $(TOP_ECO_TRIM) -nt $(TOP_ECO_ROUTE)
 
 # The flow's own finish would route without the hold steps and the ECO, so
 # the final stage comes after top-eco, whose route writes 5_route.odb.

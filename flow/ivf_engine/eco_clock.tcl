@@ -23,7 +23,7 @@ source $::env(PROJECT_FLOW)/lib/chains.tcl
 if {$::env(CORNERS) ne "slow"} {
   utl::error FLW 940 "The ECO's clock corrections need the slow corner alone, not $::env(CORNERS)."
 }
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -38,9 +38,9 @@ global_route -start_incremental
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_clock.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_clock.spef
-file delete $::env(RESULTS_DIR)/5_4_eco_clock.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_clock.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_clock.spef
+file delete $::env(RESULTS_DIR)/$::env(ECO_STEM)_clock.spef
 
 # Each net's pins before any change, so that every net whose pins change
 # loses its wires at the end.
@@ -189,4 +189,4 @@ foreach net [$block getNets] {
 utl::info FLW 945 "ECO clock corrections: $nets nets to route again."
 global_route -end_incremental
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_clock.odb

@@ -17,7 +17,7 @@ set index [lsearch -exact $modes $mode]
 if {$index < 0} {
   utl::error FLW 966 "Mode $mode is not among the ECO's modes $modes."
 }
-set database [expr {$index == 0 ? "5_4_eco_slow.odb" : "5_4_eco_hold_[lindex $modes [expr {$index - 1}]].odb"}]
+set database [expr {$index == 0 ? "$::env(ECO_STEM)_slow.odb" : "$::env(ECO_STEM)_hold_[lindex $modes [expr {$index - 1}]].odb"}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$database
 source $::env(LAYER_PARASITICS_FILE)
@@ -29,9 +29,9 @@ global_route -start_incremental
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
-file delete $::env(RESULTS_DIR)/5_4_eco_hold.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_hold.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_hold.spef
+file delete $::env(RESULTS_DIR)/$::env(ECO_STEM)_hold.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -42,7 +42,7 @@ report_tns -min -digits 1
 
 # SETUP SLACK AT SS
 array set setup {}
-foreach file [concat 5_4_eco_setup.tsv [lmap other $modes {string cat 5_4_eco_setup_ $other .tsv}]] {
+foreach file [concat $::env(ECO_STEM)_setup.tsv [lmap other $modes {string cat $::env(ECO_STEM)_setup_ $other .tsv}]] {
   set record [open $::env(RESULTS_DIR)/$file]
   while {[gets $record line] >= 0} {
     lassign [split $line \t] kind name value
@@ -246,4 +246,4 @@ utl::info FLW 962 "ECO hold in $mode: $changed cells added or moved, $nets more 
 
 global_route -end_incremental
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold_$mode.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_hold_$mode.odb

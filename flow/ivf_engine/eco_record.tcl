@@ -10,7 +10,7 @@ if {$::env(CORNERS) ne "slow"} {
 }
 set mode $::env(SIGNOFF_MODE)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_slow.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS
@@ -20,9 +20,9 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_record.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_record.spef
-file delete $::env(RESULTS_DIR)/5_4_eco_record.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_record.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_record.spef
+file delete $::env(RESULTS_DIR)/$::env(ECO_STEM)_record.spef
 
 # CONSTRAINTS
 # Read after the parasitics, as sign-off does, since the port budgets
@@ -34,7 +34,7 @@ report_checks -path_delay max -format end -group_path_count 3 -digits 1
 report_tns -digits 1
 
 # RECORD
-set record [open $::env(RESULTS_DIR)/5_4_eco_setup_$mode.tsv w]
+set record [open $::env(RESULTS_DIR)/$::env(ECO_STEM)_setup_$mode.tsv w]
 set ends 0
 foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
   puts $record [format "slack\t%s\t%.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-load_design 5_4_eco_trim.odb 5_route.sdc
+load_design $::env(ECO_STEM)_trim.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -28,8 +28,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 968 "ECO route: wires of $nets nets taken off."
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 963 "The ECO left nets unrouted."
 }
@@ -42,12 +42,12 @@ check_placement -verbose
 # RESULT
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_route.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_route.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.spef
+file delete $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.spef
 report_checks -path_delay max -format end -group_path_count 3 -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-close [open $::env(RESULTS_DIR)/5_4_eco.done w]
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.odb

@@ -22,7 +22,7 @@ if {$::env(SIGNOFF_MODE) ne "capture"} {
   utl::error FLW 967 "The ECO's setup repair reads the capture mode's constraints, not $::env(SIGNOFF_MODE)."
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_clock.odb
 source $::env(LAYER_PARASITICS_FILE)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -38,9 +38,9 @@ global_route -start_incremental
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
-file delete $::env(RESULTS_DIR)/5_4_eco_slow.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
+file delete $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
 
 # CONSTRAINTS
 # Read after the parasitics, as sign-off does, since the port budgets count
@@ -133,7 +133,7 @@ utl::info FLW 955 [format "%s at SS over %d hold buffers: mean %.1f ps, median %
   $::env(ECO_HOLD_BUFFER) [llength $delays] $mean [lindex $sorted [expr {[llength $sorted] / 2}]] \
   [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]]
 
-set record [open $::env(RESULTS_DIR)/5_4_eco_setup.tsv w]
+set record [open $::env(RESULTS_DIR)/$::env(ECO_STEM)_setup.tsv w]
 puts $record [format "delay\t%s\t%.2f" $::env(ECO_HOLD_BUFFER) $mean]
 set ends 0
 foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
@@ -144,4 +144,4 @@ set pins [write_pin_slacks $record]
 close $record
 utl::info FLW 956 "Setup slack at SS written for $ends endpoints and $pins cell input pins."
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slow.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.odb

@@ -15,7 +15,7 @@ if {$::env(SIGNOFF_MODE) ne "capture"} {
   utl::error FLW 947 "The ECO's trim reads the capture mode's constraints, not $::env(SIGNOFF_MODE)."
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_hold_[lindex $::env(ECO_MODES) end].odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_hold_[lindex $::env(ECO_MODES) end].odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS
@@ -23,9 +23,9 @@ global_route -start_incremental
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_trim.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_trim.spef
-file delete $::env(RESULTS_DIR)/5_4_eco_trim.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_trim.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_trim.spef
+file delete $::env(RESULTS_DIR)/$::env(ECO_STEM)_trim.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -94,4 +94,4 @@ foreach name $chosen {
 utl::info FLW 948 "ECO trim: $ends endpoints under 0 ps of setup at SS, $removed of the ECO's hold buffers taken out, $uncovered endpoints with fewer of them than their miss."
 
 global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_trim.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_trim.odb
