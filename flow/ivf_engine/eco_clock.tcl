@@ -90,10 +90,11 @@ utl::info FLW 942 [format "Extracted: top registers' mean %.1f ps; AXI4-Lite reg
 
 # HOLD BUFFERS ON FAILING SETUP PATHS
 # Every hold buffer on the worst path of an endpoint that misses setup at
-# SS goes: its loads join its input net. The resizer's remove_buffers
-# stopped here with GRT-0703 on the incremental global routes, so the
-# buffers are taken out in the database, as the hold trim does, and are not
-# timed again in this session. A buffer that drives a port stays.
+# SS goes, an earlier round's too: its loads join its input net. The
+# resizer's remove_buffers stopped here with GRT-0703 on the incremental
+# global routes, so the buffers are taken out in the database, as the hold
+# trim does, and are not timed again in this session. A buffer that drives
+# a port stays.
 set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
 set hold_buffers {}
 set ends 0
@@ -111,7 +112,7 @@ foreach path $failing {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {(^|/)hold[_0-9]} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+    if {[regexp {(^|/)(eco_)?hold[_0-9]} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
         && [lsearch -exact $hold_buffers $inst] < 0} {
       lappend hold_buffers $inst
     }
@@ -143,9 +144,10 @@ foreach buffer $hold_buffers {
 utl::info FLW 943 "$ends endpoints under 0 ps of setup at SS; $removed of [llength $hold_buffers] hold buffers on their worst paths taken out."
 
 # FAR CLOCK SINKS
-# The tree stage's split (leaf_split.tcl), on the extraction, in one pass.
+# The tree stage's split (leaf_split.tcl), on the extraction, in one pass,
+# with the round's number in the new buffers' names.
 set ::leaf_split_extracted 1
-set ::leaf_split_prefix eco_clock_group_
+set ::leaf_split_prefix eco_clock_r$::env(ECO_ROUND)_group_
 source $::env(PROJECT_FLOW)/ivf_engine/leaf_split.tcl
 
 # TEST BRANCH CHANGE

@@ -212,7 +212,7 @@ foreach miss $misses {
 set added 0
 foreach chain $chains {
   lassign $chain iterm count
-  buffer_chain $iterm $count eco_hold_$mode $added
+  buffer_chain $iterm $count eco_hold_r$::env(ECO_ROUND)_$mode $added
   incr added $count
 }
 utl::info FLW 961 "ECO hold in $mode: [llength $misses] endpoints under the margin, $added buffers in [llength $chains] chains, $moved_up of them on the hold path ahead of the endpoint; $short endpoints short of their miss, $blocked without setup slack to spend on the path, $unrecorded with no setup record, $ports ports."

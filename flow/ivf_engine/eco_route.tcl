@@ -27,6 +27,31 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 968 "ECO route: wires of $nets nets taken off."
+
+# SLEW BEFORE THE ROUTE
+# The slow session repairs on the capture mode's constraints, where scan_en
+# is held by case analysis, and the first round's fresh route left the
+# scan_en tree's nets into u_link1 at 360 ps against the 320 ps limit. So
+# slew and capacitance are repaired once more here, on placement estimates
+# and the flow's constraints, where scan_en is free, with the ECO's margins.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+detailed_placement
+global_connect
+check_placement -verbose
+
+# Pin access as the flow's global route step computes it: the first round's
+# route, without it, left 56,138 V1 vias that M2 does not enclose by the
+# kit's 5 nm (V1.M2.EN.2 in sign-off's deck), which the router did not count.
+set access_args ""
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.log

@@ -69,7 +69,7 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![regexp {^(clkbuf_|clock_group_|eco_clock_group_)} [[$driver getInst] getName]]} {
+    if {$driver eq "" || ![regexp {^(clkbuf_|clock_group_|eco_clock_group_|eco_clock_r[0-9]+_group_)} [[$driver getInst] getName]]} {
       continue
     }
     set start [get_property [pin_of $driver] arrival_max_rise]
