@@ -180,9 +180,13 @@ top-eco-round:
 	fi
 	test -e $(TOP_ECO_ROUTE) && test ! $(TOP_ECO_TRIM) -nt $(TOP_ECO_ROUTE)
 
-# The flow's own finish would route without the hold steps and the ECO, so
-# the final stage comes after top-eco, whose route writes 5_route.odb.
-top-final: top-eco
+# The flow's own finish would route without the hold steps, so the final
+# stage comes after top-route. The ECO is not part of it: its route, which
+# routes the whole die afresh, leaves V1 vias stacked under V2 vias without
+# their M2 end enclosure, and sign-off's DRC fails on them (run record
+# "Timing ECO on the routed top"). `make top-eco top-final` runs it, and the
+# final stage then continues from the ECO's 5_route.odb.
+top-final: top-route
 	$(TOP) finish
 
 top-check: top-place
