@@ -831,3 +831,63 @@ partitions counted as macros at the top.
      - 
      - 
      - Hand-off views
+   * - ``top-eco-4``
+     - ``ivf_engine``
+     - ``make top-eco`` on the ``release-1`` databases, twelve threads: clock corrections on the extraction (test branch +2 buffers, 81 far sinks on 19 new buffers), 696 hold buffers off failing setup paths, slow session on the capture mode's constraints (+5.1 ps, estimate), hold sessions; the route on the kept wires stopped with a segmentation fault after its first pass (12,972 nets whose guides miss a pin)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-5``
+     - ``ivf_engine``
+     - ``make top-eco`` again with hold chains along the hold path, the trim session and the fresh route of every net, on the same databases: route 0 violations after five passes; ``make top-final``
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - Timing ECO on the routed top
+   * - ``top-signoff-7``
+     - ``ivf_engine``
+     - sign-off of ``top-eco-5``, stopped after 55 min: DRC fails (56,138 ``V1.M2.EN.2`` and four more classes); timing of ``func``, ``bist`` (SS, FF) and ``capture`` (SS) read; hold at SS -2.7 ps, slew 47 pins
+     - -102.4
+     - -0.96
+     - -47.8 (FF)
+     - 
+     - fail
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-6``
+     - ``ivf_engine``
+     - second ECO round on ``top-eco-5`` (setup margin 20 ps, slew margin 30%), sessions at four threads and route at twelve: route 0 violations after seven passes, but its own report at SS on the flow's constraints read -131.9 ps setup and -41.3 ps hold, and it keeps 69,446 stacked V1/V2 vias; sign-off stopped as it started
+     - -131.9 (flow SDC)
+     - 
+     - -41.3 (flow SDC)
+     - 0
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-signoff-8``
+     - ``ivf_engine``
+     - sign-off's timing checks only (``--only slack,clocks,electrical,exceptions,constrained,sdc``) on the ``release-1`` databases with the hold cut of the ``lite_clk``/``clk`` scan crossings in ``func`` and ``bist``: hold at FF -19.1 ps on 187 endpoints and at SS -5.3 ps on 11 in ``func``; ``shift`` and ``capture`` -25.9 ps at FF on 210; setup as in ``top-signoff-5``; the ``sdc`` check passes
+     - -90.4
+     - 
+     - -25.9 (FF)
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-flat-5``
+     - both
+     - ``make flat-timing FLAT_MODES="func bist"`` on the ``release-1`` sign-off netlists and parasitics with the same constraints: setup -106.2 ps at SS (297 endpoints), hold -19.1 ps at FF (154) and -3.4 ps at SS (5); skew passes as in ``top-flat-4``
+     - -106.2
+     - -7.44
+     - -19.1 (FF)
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

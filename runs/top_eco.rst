@@ -7,7 +7,10 @@ and ``top-final`` (``make top-eco``), on the routed database with parasitics
 extracted by the kit's RCX rules. Runs ``top-eco-1`` and ``top-eco-2`` used
 three threads. Neither reached a routed result, so no sign-off run judged
 the repair, and every figure below that is not from ``top-signoff-4`` comes
-from the ECO's own sessions.
+from the ECO's own sessions. Runs ``top-eco-4`` to ``top-eco-6`` took the
+stage to the release databases, with the changes and the routes described
+under "The ECO on the release databases"; those routes finished, and the
+sign-off command judged them.
 
 The stage
 ---------
@@ -42,6 +45,12 @@ divided and muxed clocks take the slow latency at the fast corner too (F9).
      - SS
      - ``detailed_route``, fillers back, extraction, ``5_route.odb`` for
        the flow's finish
+
+Since ``top-eco-4`` the stage opens with ``eco_clock.tcl``, the slow session
+reads the capture mode's constraints, and a trim session (``eco_trim.tcl``)
+comes before the route; the route step routes the whole die afresh, and the
+stage runs in rounds (``TOP_ECO_ROUNDS``). The rest of this part describes
+the stage as ``top-eco-1`` to ``top-eco-3`` ran it.
 
 Fillers are removed first. Changed cells are legalised with
 ``detailed_placement -max_displacement {200 100}``, the wires of every net on
@@ -270,27 +279,272 @@ keeps the old wires and routes every net over them. That was not read out
 further. The ECO therefore stays out of ``make top-final`` and ``make
 signoff``, and ``make top-eco top-final`` runs it.
 
+The ECO on the release databases (``top-eco-4``, ``top-eco-5``)
+----------------------------------------------------------------
+
+``top-signoff-5`` read three causes in the release layout that the stages
+before the route, all on estimates, had left:
+
+* in ``shift`` and ``capture`` the AXI4-Lite registers take ``clk`` through
+  the test branch and arrived at 408 to 474 ps at SS, against the top
+  registers' mean of 468 ps, so core skew was 127.6 ps in those modes and
+  those registers set the port-register skew in ``capture``;
+* seven clock pins had 80 to 87 ps of slew at SS, on two leaf nets with
+  sinks about 28 um from their buffer, and the query store's port
+  registers behind one overloaded branch buffer came 40 ps after the mean;
+* 139 of the 199 setup misses were behind ``qry_tvalid`` and ``qry_tlast``,
+  where the hold step had put three buffers (about 124 ps at SS) on the
+  shared port net.
+
+The stage now starts with ``eco_clock.tcl`` on the extraction, with the slow
+corner and the flow's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``top-eco-5``
+   * - test branch
+     - AXI4-Lite registers in test mode at 413.6 ps against the top
+       registers' 468.0 ps; two more ``test_branch_delay`` buffers of
+       28.3 ps, nine in all
+   * - hold buffers on failing setup paths
+     - 193 endpoints under 0 ps at SS (the flow's -15.6 ns bound from
+       ``jtag_tdi`` left out); all 696 hold buffers on their worst paths
+       taken out, their loads joined to their input nets
+   * - far clock sinks
+     - the tree stage's split (``leaf_split.tcl``) once on the extraction:
+       12 clock nets, 81 sinks moved to 19 new buffers, one buffer left
+       empty and removed
+   * - nets to route again
+     - 437
+
+The slow session (``eco_slow.tcl``) now reads the capture mode's
+constraints, which time every path of ``func`` and ``bist`` in one core
+cycle, the partitions' scan inputs behind the lockup latches among them.
+It started at -42.1 ps (``u_heap_a/select[0]``), -1.41 ns TNS and 73 slew
+violations, put 55 buffers on 71 nets, resized 370 cells for setup (95
+larger, 275 to a faster Vt) and ended at +5.1 ps with two slew pins over
+the limit (356.3 ps at ``place19686/A``). These are the ECO's own estimates,
+with the changed nets on placement parasitics.
+
+The setup records now hold the slack at SS of every cell input pin as well
+as of every endpoint (186,551 pins). Where an endpoint's own slack does not
+pay for its hold chain, the hold session puts the rest in front of input
+pins along its worst hold path, nearest the endpoint first, as far as each
+pin's own setup slack pays for. Two chains on one setup path are not summed
+there, so a trim session (``eco_trim.tcl``, SS, capture constraints) takes
+the ECO's hold buffers out of any setup path that they break.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold session
+     - endpoints under 5 ps
+     - buffers (chains)
+     - chains ahead of the endpoint
+     - short of the miss
+     - no setup slack on the path
+   * - ``func``
+     - 390
+     - 1,041 (416)
+     - 44
+     - 3
+     - 9
+   * - ``bist``
+     - 51
+     - 44 (40)
+     - 9
+     - 0
+     - 13
+   * - ``shift``
+     - 44
+     - 30 (30)
+     - 10
+     - 1
+     - 14
+   * - ``capture``
+     - 16
+     - 0
+     - 0
+     - 0
+     - 16
+
+The trim found one endpoint under 0 ps at SS with none of the ECO's buffers
+on its path, and took none out. The 16 endpoints left in ``capture`` are
+query-store registers behind ``qry_tvalid`` and ``qry_tlast`` (worst
+-19.7 ps at ``u_qry/jobs_held[1]``, estimate): every pin of their hold
+paths also lies on a setup path with less than one buffer's slack, and
+their clock comes about 20 ps after the port reference at FF.
+
+In ``func`` and ``bist`` the scan segments through the lockup latches
+between the AXI4-Lite and core registers were timed for hold as half-cycle
+paths between ``lite_clk`` and ``clk``, which set the worst hold at FF in
+``top-signoff-5`` (-70.5 ps). The chains shift only in ``shift``, where
+``lite_clk`` does not exist, so the constraints now take the hold check off
+those inter-clock scan paths in the functional modes and keep their setup
+bound (Kolding-IVFscan implementation plan, Timing exceptions).
+
+The route
+~~~~~~~~~
+
+``top-eco-4`` ran the earlier route step, which kept the old wires, on the
+result of the same clock and slow sessions at twelve threads with nothing
+else running. It fitted in memory (33 GB) but found 12,972 nets whose guides
+miss a pin, reported 90 broken nets after its first pass and stopped with a
+segmentation fault::
+
+    Error: checkConnectivity break, net chn_tdata[83]
+    Segmentation fault ... eco_route.tcl
+
+Each ECO session opens with ``global_route -start_incremental``, which in a
+new session routes the whole die again, so the guides were the last
+session's and not those that the old wires follow. The route step now takes
+every signal and clock wire off (86,972 nets), routes the die globally
+afresh as the hold trim does before the flow's own route (no overflow,
+1,108,744 um), and runs the detailed router with the flow's arguments.
+
+What the fresh route does to the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route step reroutes every clock net as well. Against ``top-signoff-5``
+(the release layout), the 11,586 clock sinks of the top moved by +5.9 ps
+on average at FF, with a standard deviation of 10.7 ps, and 1,149 of them by
+more than 15 ps from that mean. The latest moves were the lockup latches
+that the split put on new buffers (``scan_lockup_25_0`` +74.5 ps at FF,
++76.2 ps at SS), which opens the half-cycle path from that latch into
+``u_part3/scan_in[1]`` to the worst setup miss. The earliest were heap
+registers (``u_heap_a/pop_count[0]`` -23.2 ps). One branch buffer of the tree
+stage's split, ``clock_group_7``, now takes 86.8 ps at FF with 36.6 fF, and
+holds the worst hold miss (-47.8 ps into ``bist_result[87]``). The ECO's own
+sessions time the clock on the old wires, so a move of that size is outside
+what their 5 ps hold margin and 5 ps setup margin can absorb.
+
+Sign-off of the first round (``top-signoff-7``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final`` finished the first round's route, and the sign-off
+command ran on it with ``--record`` and twelve jobs beside ``make
+views-files``. It was stopped after 55 minutes, once DRC had failed, so that
+the second round could route. Its timing runs for ``func`` and ``bist`` at
+SS and FF and for ``capture`` at SS had finished; the other checks that had
+not reported were not run to the end, and the record was not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-signoff-5`` (release)
+     - ``top-signoff-7`` (first ECO round)
+   * - setup at SS, ``func`` and ``bist``
+     - -90.1 ps, 199 endpoints
+     - -102.4 ps, 68 endpoints (worst ``u_part3/scan_in[1]`` behind
+       ``scan_lockup_25_0``; then heap registers to -44.7 ps)
+   * - setup at SS, ``capture``
+     - -90.4 ps, 203 endpoints
+     - -102.4 ps, 70 endpoints
+   * - hold at FF, ``func``
+     - -70.5 ps, 192 endpoints
+     - -47.8 ps, 150 endpoints (scan and data paths within ``clk`` in
+       ``u_expand``, the heaps and ``u_link2``)
+   * - hold at SS, ``func``
+     - -9.9 ps, 16 endpoints
+     - -2.7 ps, 2 endpoints
+   * - slew at SS
+     - 110 pins
+     - 47 pins
+   * - DRC
+     - pass
+     - fail: 56,138 ``V1.M2.EN.2``, 4,836 ``M3.S.6``, 791 ``M2.S.6``, 23
+       ``V1.S.3``, 2 ``M2.S.2``, and 9 wires of the database missing from
+       the GDS
+   * - checks that passed
+     - 
+     - lock, size, placement, design, structure, bench, grid, coverage,
+       equiv, gatesim, mutants, rtl
+
+The router counted no violation, but its layout differs from the flow's in
+kind: the release's DEF has no V1 via stacked directly under a V2 via,
+142,275 patch rectangles and 270,264 route segments that start on M1; the
+first round's has 69,073 such stacks, 1,132 patches and 93,521 M1 starts.
+The stacked vias leave M2 without its 5 nm end enclosure of V1, which is the
+new DRC class. The flow's global route step runs ``pin_access`` before it
+routes, and the ECO's route step did not; the second round's route runs it
+(below).
+
+The second round (``top-eco-6``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round started from the first round's routed database, with the
+setup margin raised to 20 ps and the slew and capacitance margins to 30%
+for the next route, and with each round's new buffers named by round. Its
+sessions ran at four threads, and its route at twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``top-eco-6``
+   * - clock corrections
+     - AXI4-Lite registers in test mode at 463.2 ps against the top
+       registers' 476.2 ps, so no test-branch change; 45 hold buffers on
+       the paths of 54 failing endpoints taken out, the first round's among
+       them; 18 far sinks of 6 clock nets on 12 new buffers
+   * - slow session
+     - -42.6 ps at ``u_heap_b/u_ram/u_bist/mismatch_q`` and -0.76 ns TNS
+       before; 200 slew violations, 172 buffers on 194 nets; 389 endpoints
+       under the 20 ps margin, 150 cells resized (127 to a faster Vt); one
+       endpoint left under 0 ps, ``u_part3/scan_in[0]`` at -59.0 ps behind
+       its lockup latch
+   * - hold sessions
+     - ``func`` 193 endpoints under 5 ps, 275 buffers in 198 chains (61
+       ahead of the endpoint), 10 without setup slack on the path;
+       ``bist`` 83, 69 buffers, 24 blocked; ``shift`` 42, 11 buffers, 32
+       blocked; ``capture`` 51, 15 buffers, 36 blocked
+   * - trim
+     - no endpoint under 0 ps at SS, nothing taken out
+   * - route
+     - slew repair on placement estimates and the flow's constraints (19
+       violations, 34 buffers on 17 nets), ``pin_access``, global route
+       without overflow (1,113,459 um), detailed route with 0 violations
+       after seven passes
+
+The route step's own report on the extraction of that route, with the
+flow's constraints at SS, read -131.9 ps of setup at
+``u_heap_a/head_data[48]`` and -98.5 ps at ``u_qry/jobs_held[1]``, -41.3 ps
+of hold, and slew up to 465.8 ps at ``place19530/A``. The first round's
+route step had read -44.7 ps and -2.7 ps on the same constraints. The
+layout had 69,446 V1 vias stacked under V2 vias and 1,132 patch rectangles,
+so ``pin_access`` did not change the DRC class. The sign-off run on it was
+stopped as it started, since its DRC would fail as the first round's did.
+Two rounds therefore did not converge: each fresh route moves the clock and
+the long nets by more than the round before repaired.
+
 Open
 ----
 
-* The installed detailed router reroutes the whole die after an ECO. The
-  stage needs either more threads for the route step or a router that keeps
-  untouched nets. ``finish`` and the sign-off run (``--only
-  timing,electrical,clocks``) were not run, since they need the routed
-  result.
-* The slow session repairs setup on the flow's constraints, which give the
-  scan inputs six cycles. The partition 3 scan inputs (-103.9 ps) want a
-  setup repair in the sign-off modes as well.
-* Seven slew violations stay after ``repair_design``. The worst is
-  ``kth_b[21]`` (401 ps at ``place20459/A``), the query B k-th distance
-  driven by an INVx4 in ``u_heap_b`` over a long routed wire to two loads.
-  One is the ``lite_clk`` root net at the test mux output (368 ps at
-  ``lite_clk_cluster_0/A``), a clock net that ``repair_design`` leaves
-  alone. The rest are long-wire buffer nets at 302 to 359 ps. We have not
-  found why ``repair_design`` left the data nets.
-* About 94 hold endpoints cannot take buffers within their SS setup slack.
-  They need setup slack made first, or the clock skew that the heap paths
-  show fixed in the tree.
+* The ECO's route reroutes every net of the die, the clock included. The
+  first round moved the clock sinks by 10.7 ps (one standard deviation)
+  at FF, which is beyond the margins that the ECO's sessions repair to, so
+  a round's result is not the result that its sessions estimated. A route
+  step that keeps the clock tree's wires, or at least its guides, is not
+  written.
+* Both rounds' routes stack V1 vias under V2 vias without their M2 end
+  enclosure, which fails sign-off's DRC, where the flow's own route has
+  none. The cause is not found. Read and ruled out: the routing layers
+  (M2 to M7, clocks M4 to M7, in both databases), the via definitions, the
+  number of guides and of access points, and the router's arguments
+  other than ``-droute_end_iter 64``, which the flow passes and the ECO
+  leaves at its default; ``pin_access`` before the route (second round)
+  changed nothing. Not tried: the detailed route in a session of its own
+  on the ECO's global-route database, with the flow's arguments, as the
+  flow runs it. Until then ``make top-eco``
+  is not part of ``make top-final`` or ``make signoff``.
+* Query-store registers behind ``qry_tvalid`` and ``qry_tlast`` have no
+  window for hold: every pin of their short paths is also on a setup path
+  with less than one buffer's slack at SS, and their clock comes about
+  20 ps after the port reference at FF. They need their clock moved
+  earlier or a register stage at the port.
 * Later hold sessions time earlier chains without wires, and the setup
   records time the slow session's changed nets without wires, so both rest
   on estimates until the route exists.

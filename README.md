@@ -65,6 +65,35 @@ counted for each SRAM.
   `part-signoff-5` and `top-signoff-6` (`--record`), because `make signoff`
   at 0b8dbb5 did not record. It does now.
 
+## After release 1.0
+
+These runs start from the release databases and are not a `make signoff`
+from an empty build; run record "Timing ECO on the routed top".
+
+- **Constraints.** In `func` and `bist` the hold check is now taken off the
+  scan paths between `lite_clk` and `clk` through an `SI` pin or a
+  partition's `scan_in`. The chains shift only in `shift`, where
+  `lite_clk` does not exist, and the kit's scan flop checks `SI` whatever
+  `SE` is. Setup on those paths stays timed (plan, Timing exceptions). On the
+  release layout (`top-signoff-8`, sign-off's timing checks only) the worst
+  hold at FF in `func` and `bist` is then -19.1 ps on 187 endpoints instead
+  of -70.5 ps on 192, and -5.3 ps on 11 at SS; setup and the test modes are
+  as in the release.
+- **Routed ECO.** `make top-eco` now corrects the clock on the extraction
+  (test branch, far clock sinks), takes hold buffers off failing setup
+  paths, repairs slew and setup on the capture mode's constraints, puts hold
+  chains along the hold path where an endpoint has no setup slack of its
+  own, trims them at SS, and routes the die afresh, in rounds. Its first
+  round (`top-eco-5`, sign-off `top-signoff-7`) gave -102.4 ps of setup on
+  68 endpoints, -47.8 ps of hold at FF on 150, -2.7 ps at SS and 47 slew
+  pins, against -90.1 ps on 199, -70.5 ps on 192, -9.9 ps and 110 in the
+  release. But its layout fails DRC (56,138 V1 vias without their M2 end
+  enclosure, where the router stacks V1 under V2; the flow's own route has
+  none), and the fresh route moved the clock sinks by 10.7 ps (one standard
+  deviation) at FF, more than the ECO's margins. A second round
+  (`top-eco-6`) read -131.9 ps after its route, with the same via stacks.
+  The stage is therefore not part of `make top-final` or `make signoff`.
+
 ## Status
 
 Closed:
@@ -102,17 +131,25 @@ Open (the misses stand in `signoff/pending` with their figures):
   behind `qry_tvalid` and `qry_tlast`, where the hold step put three buffers
   on the shared port net that the trim step cannot take out; 52 are heap
   registers and 7 partition scan inputs;
-- hold at FF (-70.5 ps, led by scan inputs behind lockup latches, then the
-  channel port registers within -20 ps), and -9.9 ps at SS;
+- hold at FF (-70.5 ps in `release-1`, led by scan inputs behind lockup
+  latches, then the channel port registers within -20 ps), and -9.9 ps at
+  SS; with the constraints' new cut of the `lite_clk`/`clk` scan crossings
+  the release layout reads -19.1 ps at FF and -5.3 ps at SS in `func` and
+  `bist` (`top-signoff-8`), and -25.9 ps at FF in `shift` and `capture`;
 - skew in shift and capture (127.6 ps), where the AXI4-Lite registers on
   the test branch are earliest (`u_csr/jobs_done[3]` at 408.4 ps, where
   the clock-tree stage aimed them near 480.9 ps); the same registers set
   the port-register skew in capture;
 - 110 slew pins and 7 clock pins over their limits;
 - the routed ECO (`make top-eco`, run record "Timing ECO on the routed
-  top"): it repairs one corner and one mode at a time, but its detailed
-  route reworks the whole die and has not finished (`top-eco-3` was killed
-  for memory in its first pass), so it is not part of `make signoff`;
+  top"): its route now finishes at twelve threads (33 GB), but it routes the
+  whole die afresh, which moves the clock by more than the ECO repairs, and
+  its layout fails DRC on stacked V1/V2 vias for a cause not yet found, so
+  it is not part of `make signoff`;
+- the query-store registers behind `qry_tvalid` and `qry_tlast` have no
+  hold window: every pin of their short paths also lies on a setup path
+  with less than one buffer's slack at SS (the ECO's estimate left 16 at
+  -19.7 ps in `capture`);
 - the engine's timing model: 14 input arcs beyond 10 ps at SS, on pins with
   long wires behind them, which a Liberty pin cannot describe
   (`model-check-4`).
