@@ -873,7 +873,7 @@ partitions counted as macros at the top.
      - Timing ECO on the routed top
    * - ``top-signoff-8``
      - ``ivf_engine``
-     - sign-off's timing checks only (``--only slack,clocks,electrical,exceptions,constrained,sdc``) on the ``release-1`` databases with the hold cut of the ``lite_clk``/``clk`` scan crossings in ``func`` and ``bist``: hold at FF -19.1 ps on 187 endpoints and at SS -5.3 ps on 11 in ``func``; ``shift`` and ``capture`` -25.9 ps at FF on 210; setup as in ``top-signoff-5``; the ``sdc`` check passes
+     - sign-off's timing checks only (``--only slack,clocks,electrical,exceptions,constrained,sdc``) on the ``release-1`` databases with the hold cut of the ``lite_clk``/``clk`` scan crossings in ``func`` and ``bist``: hold at FF -19.1 ps on 187 endpoints and at SS -5.3 ps on 11 in ``func``; ``shift`` and ``capture`` -25.9 ps at FF on 210; setup as in ``top-signoff-5``; figures read from the timing runs that had finished, the run's verdicts not recorded
      - -90.4
      - 
      - -25.9 (FF)

@@ -430,38 +430,58 @@ the second round could route. Its timing runs for ``func`` and ``bist`` at
 SS and FF and for ``capture`` at SS had finished; the other checks that had
 not reported were not run to the end, and the record was not written.
 
+``top-signoff-7`` ran with the constraints' new hold cut of the
+``lite_clk``/``clk`` scan crossings in ``func`` and ``bist`` (below), which
+``top-signoff-5`` did not have. ``top-signoff-8`` times the release layout
+with the new constraints, so hold compares with that column.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``top-signoff-5`` (release)
-     - ``top-signoff-7`` (first ECO round)
+     - ``top-signoff-5`` (release, its constraints)
+     - ``top-signoff-8`` (release, new constraints)
+     - ``top-signoff-7`` (first ECO round, new constraints)
    * - setup at SS, ``func`` and ``bist``
+     - -90.1 ps, 199 endpoints
      - -90.1 ps, 199 endpoints
      - -102.4 ps, 68 endpoints (worst ``u_part3/scan_in[1]`` behind
        ``scan_lockup_25_0``; then heap registers to -44.7 ps)
    * - setup at SS, ``capture``
      - -90.4 ps, 203 endpoints
+     - -90.4 ps, 203 endpoints
      - -102.4 ps, 70 endpoints
    * - hold at FF, ``func``
      - -70.5 ps, 192 endpoints
+     - -19.1 ps, 187 endpoints
      - -47.8 ps, 150 endpoints (scan and data paths within ``clk`` in
        ``u_expand``, the heaps and ``u_link2``)
    * - hold at SS, ``func``
      - -9.9 ps, 16 endpoints
+     - -5.3 ps, 11 endpoints
      - -2.7 ps, 2 endpoints
    * - slew at SS
      - 110 pins
+     - 110 pins (the same layout; sign-off's report lists the same pins)
      - 47 pins
    * - DRC
      - pass
+     - not run (the release layout)
      - fail: 56,138 ``V1.M2.EN.2``, 4,836 ``M3.S.6``, 791 ``M2.S.6``, 23
        ``V1.S.3``, 2 ``M2.S.2``, and 9 wires of the database missing from
        the GDS
    * - checks that passed
-     - 
+     - 27
+     - not recorded; the figures are read from the timing runs that had
+       finished (``func`` at SS, TT and FF, ``shift`` and ``capture``, and
+       ``bist`` at SS)
      - lock, size, placement, design, structure, bench, grid, coverage,
        equiv, gatesim, mutants, rtl
+
+Against the release layout under the same constraints, the first round
+took the setup misses from 199 endpoints to 68 but made the worst one
+12.3 ps worse, and made hold at FF worse (-19.1 ps to -47.8 ps): the new
+hold misses are paths that the fresh route's clock moved (below).
 
 The router counted no violation, but its layout differs from the flow's in
 kind: the release's DEF has no V1 via stacked directly under a V2 via,

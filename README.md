@@ -84,13 +84,16 @@ from an empty build; run record "Timing ECO on the routed top".
   paths, repairs slew and setup on the capture mode's constraints, puts hold
   chains along the hold path where an endpoint has no setup slack of its
   own, trims them at SS, and routes the die afresh, in rounds. Its first
-  round (`top-eco-5`, sign-off `top-signoff-7`) gave -102.4 ps of setup on
-  68 endpoints, -47.8 ps of hold at FF on 150, -2.7 ps at SS and 47 slew
-  pins, against -90.1 ps on 199, -70.5 ps on 192, -9.9 ps and 110 in the
-  release. But its layout fails DRC (56,138 V1 vias without their M2 end
-  enclosure, where the router stacks V1 under V2; the flow's own route has
-  none), and the fresh route moved the clock sinks by 10.7 ps (one standard
-  deviation) at FF, more than the ECO's margins. A second round
+  round (`top-eco-5`, sign-off `top-signoff-7`, new constraints) gave
+  -102.4 ps of setup on 68 endpoints, -47.8 ps of hold at FF on 150,
+  -2.7 ps at SS and 47 slew pins, against -90.1 ps on 199, -19.1 ps on
+  187, -5.3 ps and 110 pins for the release layout under the same
+  constraints. So it cut the setup misses and the slew pins but made the
+  worst setup and the hold at FF worse, because the fresh route moved the
+  clock sinks by 10.7 ps (one standard deviation) at FF, more than the
+  ECO's margins. Its layout also fails DRC: 56,138 V1 vias lack their M2
+  end enclosure where the router stacks V1 under V2, which the flow's own
+  route never does. A second round
   (`top-eco-6`) read -131.9 ps after its route, with the same via stacks.
   The stage is therefore not part of `make top-final` or `make signoff`.
 
