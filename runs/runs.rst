@@ -848,7 +848,7 @@ partitions counted as macros at the top.
      - 
      - 
      - 0
-     - 0
+     - 0 in the router; sign-off fails (``top-signoff-7``)
      - 
      - Timing ECO on the routed top
    * - ``top-signoff-7``

@@ -424,7 +424,7 @@ Sign-off of the first round (``top-signoff-7``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make top-final`` finished the first round's route, and the sign-off
-command ran on it with ``--record`` and twelve jobs beside ``make
+command ran on it with ``--record`` and ten jobs beside ``make
 views-files``. It was stopped after 55 minutes, once DRC had failed, so that
 the second round could route. Its timing runs for ``func`` and ``bist`` at
 SS and FF and for ``capture`` at SS had finished; the other checks that had
