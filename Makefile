@@ -129,6 +129,7 @@ TOP_ECO_SLOW = $(TOP_RESULTS)/$(ECO_STEM)_slow.odb
 TOP_ECO_RECORD = $(TOP_RESULTS)/$(ECO_STEM)_setup_$(lastword $(TOP_ECO_MODES)).tsv
 TOP_ECO_HOLD = $(TOP_RESULTS)/$(ECO_STEM)_hold_$(lastword $(TOP_ECO_MODES)).odb
 TOP_ECO_TRIM = $(TOP_RESULTS)/$(ECO_STEM)_trim.odb
+TOP_ECO_GRT = $(TOP_RESULTS)/$(ECO_STEM)_grt.odb
 TOP_ECO_ROUTE = $(TOP_RESULTS)/$(ECO_STEM)_route.odb
 
 .PHONY: top-eco top-eco-round
@@ -174,18 +175,24 @@ top-eco-round:
 	  SIGNOFF_MODE=capture $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_trim.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_trim CORNERS=slow; \
 	fi
 	test -e $(TOP_ECO_TRIM) && test ! $(TOP_ECO_HOLD) -nt $(TOP_ECO_TRIM)
-	if [ ! -e $(TOP_ECO_ROUTE) ] || [ $(TOP_ECO_TRIM) -nt $(TOP_ECO_ROUTE) ]; then \
-	  rm -f $(TOP_ECO_ROUTE); \
-	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_route CORNERS=slow; \
+	if [ ! -e $(TOP_ECO_GRT) ] || [ $(TOP_ECO_TRIM) -nt $(TOP_ECO_GRT) ]; then \
+	  rm -f $(TOP_ECO_GRT); \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_grt CORNERS=slow; \
 	fi
-	test -e $(TOP_ECO_ROUTE) && test ! $(TOP_ECO_TRIM) -nt $(TOP_ECO_ROUTE)
+	test -e $(TOP_ECO_GRT) && test ! $(TOP_ECO_TRIM) -nt $(TOP_ECO_GRT)
+	if [ ! -e $(TOP_ECO_ROUTE) ] || [ $(TOP_ECO_GRT) -nt $(TOP_ECO_ROUTE) ]; then \
+	  rm -f $(TOP_ECO_ROUTE); \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_droute.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_route CORNERS=slow; \
+	fi
+	test -e $(TOP_ECO_ROUTE) && test ! $(TOP_ECO_GRT) -nt $(TOP_ECO_ROUTE)
 
 # The flow's own finish would route without the hold steps, so the final
-# stage comes after top-route. The ECO is not part of it: its route, which
-# routes the whole die afresh, leaves V1 vias stacked under V2 vias without
-# their M2 end enclosure, and sign-off's DRC fails on them (run record
-# "Timing ECO on the routed top"). `make top-eco top-final` runs it, and the
-# final stage then continues from the ECO's 5_route.odb.
+# stage comes after top-route. The ECO is not part of it: its fresh route of
+# the whole die moved the clock by more than the ECO repairs, and the route
+# of both rounds run so far, with the detailed route in the global route's
+# session, failed sign-off's DRC on stacked V1/V2 vias (run record "Timing
+# ECO on the routed top"). `make top-eco top-final` runs it, and the final
+# stage then continues from the ECO's 5_route.odb.
 top-final: top-route
 	$(TOP) finish
 

@@ -891,3 +891,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``top-eco-drt-1``
+     - ``ivf_engine``
+     - the route of ``top-eco-6``'s trimmed database again, with the detailed route in a session of its own and the flow's arguments: 0 router violations after six passes, no V1 via stacked under a V2 via, 143,887 patch rectangles; not signed off
+     - 
+     - 
+     - 
+     - 
+     - 0 in the router
+     - 
+     - Timing ECO on the routed top

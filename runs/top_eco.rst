@@ -549,17 +549,22 @@ Open
   a round's result is not the result that its sessions estimated. A route
   step that keeps the clock tree's wires, or at least its guides, is not
   written.
-* Both rounds' routes stack V1 vias under V2 vias without their M2 end
-  enclosure, which fails sign-off's DRC, where the flow's own route has
-  none. The cause is not found. Read and ruled out: the routing layers
-  (M2 to M7, clocks M4 to M7, in both databases), the via definitions, the
-  number of guides and of access points, and the router's arguments
-  other than ``-droute_end_iter 64``, which the flow passes and the ECO
-  leaves at its default; ``pin_access`` before the route (second round)
-  changed nothing. Not tried: the detailed route in a session of its own
-  on the ECO's global-route database, with the flow's arguments, as the
-  flow runs it. Until then ``make top-eco``
-  is not part of ``make top-final`` or ``make signoff``.
+* Both rounds' routes stacked V1 vias under V2 vias without their M2 end
+  enclosure, which fails sign-off's DRC. Read and ruled out first: the
+  routing layers (M2 to M7, clocks M4 to M7, in both databases), the via
+  definitions, the number of guides and of access points; ``pin_access``
+  before the route (second round) changed nothing. Then ``top-eco-drt-1``
+  took the second round's trimmed database, took every wire off, ran
+  ``pin_access`` and the global route, wrote the database, and ran the
+  detailed route in a session of its own with the flow's arguments
+  (``-droute_end_iter 64``), as the flow runs it. Its layout has no V1 via
+  stacked under a V2 via and 143,887 patch rectangles (the release layout
+  has 142,275), with 0 router violations after six passes. It did not
+  separate the two differences, the session and the end iteration. The
+  route step is now split that way (``eco_route.tcl`` for the global route,
+  ``eco_droute.tcl`` for the detailed route), but no round has run through
+  it and no sign-off DRC has judged it, so ``make top-eco`` stays out of
+  ``make top-final`` and ``make signoff``.
 * Query-store registers behind ``qry_tvalid`` and ``qry_tlast`` have no
   window for hold: every pin of their short paths is also on a setup path
   with less than one buffer's slack at SS, and their clock comes about

@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 # segmentation fault. The installed router reworks every net of the die in
 # any case (top-eco-1), so every signal and clock wire is taken off here,
 # the design is routed globally afresh as the hold trim does before the
-# flow's own detailed route, and the router routes every net from those
-# guides, with the flow's own arguments.
+# flow's own detailed route, and the router then routes every net from
+# those guides.
 set nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -53,26 +53,7 @@ append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$access_args
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 963 "The ECO left nets unrouted."
-}
 
-# FILLERS
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# RESULT
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.spef
-read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.spef
-file delete $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.spef
-report_checks -path_delay max -format end -group_path_count 3 -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.odb
+# The detailed route runs in a session of its own on this database
+# (eco_droute.tcl), as the flow runs it after its global route step.
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_grt.odb

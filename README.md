@@ -146,9 +146,12 @@ Open (the misses stand in `signoff/pending` with their figures):
 - 110 slew pins and 7 clock pins over their limits;
 - the routed ECO (`make top-eco`, run record "Timing ECO on the routed
   top"): its route now finishes at twelve threads (33 GB), but it routes the
-  whole die afresh, which moves the clock by more than the ECO repairs, and
-  its layout fails DRC on stacked V1/V2 vias for a cause not yet found, so
-  it is not part of `make signoff`;
+  whole die afresh, which moves the clock by more than the ECO repairs. Its
+  two rounds failed DRC on stacked V1/V2 vias; with the detailed route in a
+  session of its own, as the flow runs it, the same database routed without
+  a stack (`top-eco-drt-1`), and the route step is now split that way, but
+  no round and no sign-off DRC has run through it. It is not part of
+  `make signoff`;
 - the query-store registers behind `qry_tvalid` and `qry_tlast` have no
   hold window: every pin of their short paths also lies on a setup path
   with less than one buffer's slack at SS (the ECO's estimate left 16 at
