@@ -35,30 +35,44 @@ report_checks -path_delay max -format end -group_path_count 5 -digits 1
 report_tns -digits 1
 
 # TRIM
+# The failing paths are read in full first, and the buffers' delays only
+# after: a pin's arrival query can time the design again, which frees the
+# path ends that find_timing_paths returned, and reading them after that
+# stopped this session with a segmentation fault (top-eco-7).
 set block [ord::get_db_block]
-set chosen {}
-set ends 0
-set uncovered 0
+set failing {}
 foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  incr ends
   set miss [expr {-[get_property $end slack]}]
-  set taken 0.0
+  set buffers {}
   foreach point [lreverse [get_property $end points]] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
     if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {![string match eco_hold_* $name]} {
-      continue
+    set name [[$iterm getInst] getName]
+    if {[string match eco_hold_* $name]} {
+      lappend buffers $name
     }
+  }
+  lappend failing [list $miss $buffers]
+}
+
+set chosen {}
+set ends [llength $failing]
+set uncovered 0
+foreach item $failing {
+  lassign $item miss buffers
+  set taken 0.0
+  foreach name $buffers {
     if {[lsearch -exact $chosen $name] < 0} {
       lappend chosen $name
     }
-    set delay [expr {[get_property [get_pins $name/Y] arrival_max_fall] - [get_property [get_pins $name/A] arrival_max_fall]}]
-    set rise [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-    set taken [expr {$taken + max($delay, $rise)}]
+    if {![info exists buffer_delay($name)]} {
+      set fall [expr {[get_property [get_pins $name/Y] arrival_max_fall] - [get_property [get_pins $name/A] arrival_max_fall]}]
+      set rise [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      set buffer_delay($name) [expr {max($fall, $rise)}]
+    }
+    set taken [expr {$taken + $buffer_delay($name)}]
     if {$taken >= $miss} {
       break
     }
