@@ -2,12 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # The ECO's detailed route, in a session of its own on the database of its
 # global route (eco_route.tcl), with the flow's own arguments, as the flow's
-# detail_route.tcl runs it. Run in the same session as the global route,
-# the router stacked V1 vias under V2 vias without their M2 end enclosure
-# (69,446 in top-eco-6, and 56,138 V1.M2.EN.2 failures in sign-off's DRC of
-# top-eco-5), where the flow's own route has none. The same database routed
-# this way (drtexp) had no such stack and 143,887 patch rectangles, as the
-# release layout has.
+# detail_route.tcl runs it. The earlier routes of this stage lost the
+# router's patch rectangles, and with them the M2 end enclosure of V1 vias
+# stacked under V2 vias (56,138 V1.M2.EN.2 failures in sign-off's DRC of
+# top-eco-5), because the database was written after an extraction (see
+# RESULT below). A route in a session of its own that wrote its layout
+# before any extraction (top-eco-drt-1) kept 143,887 patches, as the release's
+# 142,275.
 load_design $::env(ECO_STEM)_grt.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
@@ -32,6 +33,14 @@ global_connect
 check_placement -verbose
 
 # RESULT
+# The database is written before the extraction: extract_parasitics orders
+# every net's wire again and drops the router's patch rectangles. On the
+# release database (top-eco-rcx-1) it left 1,132 of 142,275 patches and
+# 68,567 V1 vias stacked under V2 vias without their M2 end enclosure,
+# which is the V1.M2.EN.2 class that failed sign-off's DRC on the ECO's
+# earlier routes, all of which were written after an extraction.
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.odb
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.spef
@@ -41,5 +50,3 @@ report_checks -path_delay max -format end -group_path_count 3 -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_route.odb
