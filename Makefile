@@ -111,13 +111,17 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 # constraints. Setup slack at SS is recorded in each sign-off mode, and hold
 # is repaired with the fast corner alone in each mode in turn. The ECO's hold
 # buffers that break setup at SS are taken out again, and the die is routed
-# afresh. A round starts from the routed database before it: the flow's
-# 5_3_fillcell.odb for the first, the round before for the next, and the
-# last round's result becomes 5_route.odb, from which the flow's own finish
-# continues. Each step runs again whenever the step before it has written a
-# newer result, and fails unless it wrote its own after it, since the flow's
-# run step does not return the tool's status.
-TOP_ECO_ROUNDS ?= 2
+# again, with every net that the ECO did not touch on the guides of the
+# database before it. A round starts from the routed database before it:
+# the flow's 5_3_fillcell.odb for the first, the round before for the next,
+# and the last round's result becomes 5_route.odb, from which the flow's own
+# finish continues. Each step runs again whenever the step before it has
+# written a newer result, and fails unless it wrote its own after it, since
+# the flow's run step does not return the tool's status.
+# One round has been routed and signed off this way (top-eco-7,
+# top-signoff-9); a second round's route has not run, so one round is the
+# default.
+TOP_ECO_ROUNDS ?= 1
 TOP_ECO_MODES = func bist shift capture
 ECO_ROUND ?= 1
 ECO_INPUT ?= 5_3_fillcell.odb
@@ -187,13 +191,9 @@ top-eco-round:
 	test -e $(TOP_ECO_ROUTE) && test ! $(TOP_ECO_GRT) -nt $(TOP_ECO_ROUTE)
 
 # The flow's own finish would route without the hold steps, so the final
-# stage comes after top-route. The ECO is not part of it: its fresh route of
-# the whole die moved the clock by more than the ECO repairs, and the route
-# of both rounds run so far, with the detailed route in the global route's
-# session, failed sign-off's DRC on stacked V1/V2 vias (run record "Timing
-# ECO on the routed top"). `make top-eco top-final` runs it, and the final
-# stage then continues from the ECO's 5_route.odb.
-top-final: top-route
+# stage comes after the routed ECO, which comes after top-route. Its last
+# round's route becomes 5_route.odb, from which the flow's finish continues.
+top-final: top-eco
 	$(TOP) finish
 
 top-check: top-place

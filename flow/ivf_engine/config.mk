@@ -122,9 +122,11 @@ export CAP_MARGIN = 20
 # ECO
 # The routed top is repaired again with extracted parasitics (make top-eco).
 # Hold buffers may spend an endpoint's setup slack at SS down to the guard.
-# The ECO's route routes the whole die afresh, and in top-eco-5 the first
-# round's +5.1 ps at SS came out at -44.7 ps after it, with slew up to 511
-# ps on long nets, so setup and slew are repaired with wider margins.
+# The ECO's first routes routed the whole die afresh, and in top-eco-5 the
+# first round's +5.1 ps at SS came out at -44.7 ps after it, with slew up to
+# 511 ps on long nets, so setup and slew are repaired with wider margins.
+# The route now keeps the untouched nets' guides (top-eco-7); the margins
+# have not been narrowed since.
 export ECO_SLEW_MARGIN = 30
 export ECO_CAP_MARGIN = 30
 export ECO_SETUP_MARGIN = 20
