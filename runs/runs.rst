@@ -901,3 +901,63 @@ partitions counted as macros at the top.
      - 0 in the router
      - 
      - Timing ECO on the routed top
+   * - ``top-eco-7``
+     - ``ivf_engine``
+     - ``make top-eco TOP_ECO_ROUNDS=1`` on the ``release-1`` databases, twelve threads: the sessions as after ``top-eco-6`` (trim read again after a segmentation fault in ``get_property`` on freed path ends); the route on the kept wires with the old guides of 85,635 untouched nets counted 1.8 million violations half way through its first pass and was stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-8``
+     - ``ivf_engine``
+     - the route step again with every wire taken off, the whole die routed globally (no overflow) and the untouched nets' old guides restored: 0 router violations after five passes, but written after an extraction, with 68,898 V1 vias stacked under V2 vias and 1,132 patch rectangles
+     - -54.1 (flow SDC)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-rcx-1``
+     - ``ivf_engine``
+     - the ``release-1`` routed database written to DEF before and after ``extract_parasitics``: 142,275 patch rectangles and no stacked V1/V2 via before, 1,132 and 68,567 after
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-9``
+     - ``ivf_engine``
+     - ``top-eco-8``'s detailed route again, with the database written before the extraction: the same passes, no stacked V1/V2 via, 142,948 patch rectangles; ``make top-final``
+     - -54.1 (flow SDC)
+     - 
+     - +17.8 (SS, flow SDC)
+     - 0
+     - 0 in the router
+     - 
+     - Timing ECO on the routed top
+   * - ``top-signoff-9``
+     - ``ivf_engine``
+     - sign-off of ``top-eco-9``, ten jobs, without ``--record``: DRC passes; setup -59.4 ps at SS on 39 endpoints in ``bist``, hold -30.8 ps at FF on 125 in ``func`` (66 on ``u_heap_a``'s SRAM inputs) and -3.0 ps at TT on 4, slew 7 pins
+     - -59.4
+     - -0.54
+     - -30.8 (FF)
+     - 
+     - pass
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-10``
+     - ``ivf_engine``
+     - second round's sessions on ``top-eco-9`` up to the global route (estimates: hold ``func`` 156 endpoints, 179 buffers, none blocked; 89,754 nets on their old guides); the detailed route not run
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Timing ECO on the routed top

@@ -10,7 +10,10 @@ the repair, and every figure below that is not from ``top-signoff-4`` comes
 from the ECO's own sessions. Runs ``top-eco-4`` to ``top-eco-6`` took the
 stage to the release databases, with the changes and the routes described
 under "The ECO on the release databases"; those routes finished, and the
-sign-off command judged them.
+sign-off command judged them. Runs ``top-eco-7`` to ``top-eco-10`` route
+again with the untouched nets on their old guides and write the routed
+database before any extraction; ``top-signoff-9`` judged the first of
+them that finished, and ``make top-final`` now runs the stage.
 
 The stage
 ---------
@@ -48,8 +51,10 @@ divided and muxed clocks take the slow latency at the fast corner too (F9).
 
 Since ``top-eco-4`` the stage opens with ``eco_clock.tcl``, the slow session
 reads the capture mode's constraints, and a trim session (``eco_trim.tcl``)
-comes before the route; the route step routes the whole die afresh, and the
-stage runs in rounds (``TOP_ECO_ROUNDS``). The rest of this part describes
+comes before the route; the route step routes the whole die again (since
+``top-eco-8`` with the untouched nets on their old guides, and since
+``top-eco-9`` in two sessions, ``eco_route.tcl`` and ``eco_droute.tcl``),
+and the stage runs in rounds (``TOP_ECO_ROUNDS``). The rest of this part describes
 the stage as ``top-eco-1`` to ``top-eco-3`` ran it.
 
 Fillers are removed first. Changed cells are legalised with
@@ -540,36 +545,213 @@ stopped as it started, since its DRC would fail as the first round's did.
 Two rounds therefore did not converge: each fresh route moves the clock and
 the long nets by more than the round before repaired.
 
+The route on the untouched nets' guides (``top-eco-7`` to ``top-eco-9``)
+------------------------------------------------------------------------
+
+These runs start again from the release databases (``5_3_fillcell.odb`` of
+``release-1``) with the stage's sessions as committed after ``top-eco-6``
+(setup margin 20 ps, slew and capacitance margins 30%), at twelve threads.
+Only the route step and the trim session changed.
+
+The sessions (``top-eco-7``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``top-eco-7``, ECO's own figures on estimates
+   * - clock corrections
+     - AXI4-Lite registers in test mode at 413.6 ps against the top
+       registers' 468.0 ps, two more ``test_branch_delay`` buffers;
+       193 endpoints under 0 ps at SS, all 696 hold buffers on their worst
+       paths taken out; 81 far sinks of 12 clock nets on 19 new buffers;
+       437 nets to route again
+   * - slow session
+     - 196 slew violations, 165 buffers on 187 nets; 673 endpoints under
+       the 20 ps margin (worst -63.7 ps), 751 cells resized (181 larger,
+       570 to a faster Vt); 1,340 cells changed, 2,452 nets to route again
+   * - hold sessions
+     - ``func`` 393 endpoints under 5 ps, 1,052 buffers in 430 chains
+       (52 ahead of the endpoint), 5 without setup slack on the path;
+       ``bist`` 68, 66 buffers, 10 blocked; ``shift`` 33, 19 buffers, 14
+       blocked; ``capture`` 15, 1 buffer, 14 blocked
+   * - trim
+     - 2 endpoints under 0 ps at SS, 2 of the ECO's hold buffers taken out
+
+The trim session stopped at first with a segmentation fault in
+``get_property`` on a path end::
+
+    2# sta::Properties::getProperty(sta::PathEnd*, ...)
+    Segmentation fault ... eco_trim.tcl
+
+It read each failing path's points and then, inside the same loop, the
+arrivals at the ECO's buffers. The arrival queries time the design again,
+which frees the path ends that ``find_timing_paths`` returned, so the next
+path end read was freed memory. The earlier rounds had found at most one
+failing endpoint, so the loop never came back to a second one. The session
+now reads every failing path first and the buffers' delays after.
+
+Three routes of the same sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route step first kept the wires and the old guides of every net that
+the ECO had not touched (85,635 nets, 786,019 guides from the input
+database), and gave new guides to the 5,540 others. The global router
+then routed only the nets without wires (5,530 nets, 107,051 um) and saw
+none of the kept wires' use, and the detailed router assigned tracks to
+every net again over the kept wires. Its first pass counted 1,827,443
+violations at half way, where the flow's route of the release had 12,472,
+and the run was stopped.
+
+``top-eco-8`` took every wire off, routed the whole die globally (no
+overflow, 1,110,656 um) so that the touched nets' new guides see the whole
+die's use, and then gave the 85,635 untouched nets back their guides from
+the input database. The detailed router in its own session then followed
+the release route closely:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - release route (``release-1``)
+     - ``top-eco-8``
+   * - first
+     - 30,940
+     - 31,144
+   * - second
+     - 4,155
+     - 4,212
+   * - third
+     - 3,241
+     - 3,377
+   * - fourth
+     - 87
+     - 128
+   * - last
+     - 0 after seven passes
+     - 0 after five passes
+
+Its layout still had 68,898 V1 vias stacked under V2 vias and 1,132 patch
+rectangles, the signature of the DRC failure of ``top-eco-5``. The route
+step wrote its database after its own extraction, and ``top-eco-rcx-1``
+tested that on the release database alone: written to DEF before
+``extract_parasitics`` it has 142,275 patches and no such stack, written
+after it 1,132 patches and 68,567 stacks. The extraction orders every
+net's wire again and drops the router's patch rectangles, which carry the
+M2 end enclosure of those V1 vias. Every ECO route so far had been written
+after an extraction. The route step now writes the database first and
+extracts for its report after.
+
+``top-eco-9`` ran the detailed route again on ``top-eco-8``'s global route
+with that change. The router's passes were the same as ``top-eco-8``'s
+(31,144 to 0), and the layout now has no V1 via stacked under a V2 via and
+142,948 patch rectangles. The route step's own report, on the flow's
+constraints at SS, read -54.1 ps of setup at ``u_qry/row_addr[5]``, hold
+17.8 ps, and slew up to 377.2 ps at ``place19575/A``.
+
+Sign-off (``top-signoff-9``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final`` finished ``top-eco-9``, and the sign-off command ran on
+a copy of its final files with ten jobs, without ``--record``.
+
+.. image:: ivf_engine_eco.png
+   :alt: The routed engine after the ECO (top-eco-9), drawn by
+         flow/layout_picture.py from its final database: the four
+         partitions along the north edge, the SRAMs in dark grey, cells
+         coloured by threshold voltage
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-signoff-8`` (release, same constraints)
+     - ``top-signoff-9`` (``top-eco-9``)
+   * - setup at SS, ``bist``
+     - -90.1 ps, 199 endpoints
+     - -59.4 ps, 39 endpoints (``u_qry/row_addr[5]``, then
+       ``u_part1/scan_in[6]`` at -48.5 ps and heap registers)
+   * - hold at FF, ``func``
+     - -19.1 ps, 187 endpoints
+     - -30.8 ps, 125 endpoints: 66 are ``u_heap_a``'s SRAM inputs
+       (``addr_in``, ``wd_in``, ``we_in``), 31 ``u_expand`` descriptor
+       registers (to -20.1 ps), 15 channel registers
+   * - hold at TT
+     - not counted here
+     - -3.0 ps on 4 of ``u_heap_a``'s SRAM address inputs in ``func``,
+       ``shift`` and ``capture``
+   * - slew at SS
+     - 110 pins
+     - 7 pins, worst 377.2 ps at ``place19575/A``
+   * - DRC
+     - pass (the release layout)
+     - pass, on 287 of the die's 1,431 windows
+   * - checks that passed
+     - (timing checks only)
+     - lock, size, placement, design, structure, bench, grid, coverage,
+       equiv, gatesim, mutants, rtl, drc
+
+This is the first ECO layout that passes sign-off's DRC, and against the
+release layout under the same constraints it cuts the setup misses from
+199 endpoints to 39 and the slew pins from 110 to 7. Hold at FF is worse
+at its worst, on the same pins as the release's worst: ``u_heap_a``'s SRAM
+takes its clock through ``clkbuf_6_7_0_clk``, a stage of 56.2 ps at FF
+behind a 58 fF net, and reaches it 85 ps after the BIST address registers
+that drive it, and the SRAM asks 50 ps of hold. ``addr_in[3]`` reads
+-19.1 ps at FF with 24.9 ps of setup at SS in the release, and -30.8 ps
+with 52.5 ps of setup at SS (``bist``) here; one ECO hold buffer is on its
+path. Why the hold session left it short was not traced.
+
+In ``func`` and ``bist`` each timing run of sign-off took 55 to 70 minutes,
+against 2 to 8 minutes in ``shift`` and ``capture`` and against 2 to 8
+minutes for every mode in the release's sign-off, which ran on the
+constraints before the hold cut of the scan crossings. That exception,
+which only ``func`` and ``bist`` take, names every ``SI`` pin with
+``-through``; whether it is the cause was not tested.
+
+A second round (``top-eco-10``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round's sessions ran on ``top-eco-9``'s routed database up to
+its global route: 35 endpoints under 0 ps at SS, 25 hold buffers taken off
+their paths, one more test-branch buffer, 23 far sinks on 16 new buffers;
+318 cells changed for setup; hold ``func`` 156 endpoints, 179 buffers in
+158 chains, none without setup slack; ``bist`` 26 and 31 buffers; ``shift``
+5 and 6; ``capture`` 1 and 1; the trim took 2 buffers out; 89,754 nets keep
+their guides and 1,654 get new ones. These are the ECO's estimates. Its
+detailed route has not run, since it does not fit in memory beside a
+sign-off run, so ``TOP_ECO_ROUNDS`` is 1.
+
 Open
 ----
 
-* The ECO's route reroutes every net of the die, the clock included. The
-  first round moved the clock sinks by 10.7 ps (one standard deviation)
-  at FF, which is beyond the margins that the ECO's sessions repair to, so
-  a round's result is not the result that its sessions estimated. A route
-  step that keeps the clock tree's wires, or at least its guides, is not
-  written.
-* Both rounds' routes stacked V1 vias under V2 vias without their M2 end
-  enclosure, which fails sign-off's DRC. Read and ruled out first: the
-  routing layers (M2 to M7, clocks M4 to M7, in both databases), the via
-  definitions, the number of guides and of access points; ``pin_access``
-  before the route (second round) changed nothing. Then ``top-eco-drt-1``
-  took the second round's trimmed database, took every wire off, ran
-  ``pin_access`` and the global route, wrote the database, and ran the
-  detailed route in a session of its own with the flow's arguments
-  (``-droute_end_iter 64``), as the flow runs it. Its layout has no V1 via
-  stacked under a V2 via and 143,887 patch rectangles (the release layout
-  has 142,275), with 0 router violations after six passes. It did not
-  separate the two differences, the session and the end iteration. The
-  route step is now split that way (``eco_route.tcl`` for the global route,
-  ``eco_droute.tcl`` for the detailed route), but no round has run through
-  it and no sign-off DRC has judged it, so ``make top-eco`` stays out of
-  ``make top-final`` and ``make signoff``.
-* Query-store registers behind ``qry_tvalid`` and ``qry_tlast`` have no
-  window for hold: every pin of their short paths is also on a setup path
-  with less than one buffer's slack at SS, and their clock comes about
-  20 ps after the port reference at FF. They need their clock moved
-  earlier or a register stage at the port.
-* Later hold sessions time earlier chains without wires, and the setup
-  records time the slow session's changed nets without wires, so both rest
-  on estimates until the route exists.
+* ``top-signoff-9`` is not a pass: setup at SS (-59.4 ps on 39 endpoints
+  in ``bist``), hold at FF (-30.8 ps on 125 in ``func``) and at TT
+  (-3.0 ps on 4), and 7 slew pins remain. It is also not a ``make
+  signoff`` from an empty build: it started from the release databases.
+* The second round's detailed route (``top-eco-10``) has not run, so
+  whether a second round on the untouched nets' guides converges is not
+  known. Its sessions' estimates left no endpoint without setup slack for
+  its hold chain.
+* Hold into ``u_heap_a``'s SRAM and the query store's port registers comes
+  from the clock: stages whose delay is mostly wire (``clkbuf_6_7_0_clk``
+  56.2 ps at FF; ``clkbuf_4_5_0_clk`` 40.5 ps at FF and 41.6 ps at SS,
+  behind 34 um of wire from ``clkbuf_3_2_0_clk``) put those sinks late at
+  FF against cell-dominated branches and the port reference. The query
+  store's port registers come 64 ps after the port reference at FF with
+  the derates (35 ps without), and only 7 ps after it at SS. The tree
+  stage does not see this, since it balances at one corner; the ECO's clock
+  session reads SS alone. A register stage at the query store's port, or
+  a tree that keeps these stages cell-dominated, is not written.
+* Query-store registers behind ``qry_tvalid`` and ``qry_tlast`` still have
+  no window for hold with buffers in ``top-eco-7``'s estimates (14
+  endpoints blocked in ``shift`` and ``capture``).
+* The ECO's sessions each write their database after an extraction, so the
+  wires that they keep lose the router's patches. The route step takes
+  every wire off, so this does not reach the layout, but no session's
+  database is fit to be finished without the route step.
+* The hold cut of the scan crossings may be what slows sign-off's timing
+  runs in ``func`` and ``bist`` (above); ``-to`` on the same pins would
+  name the same check ends, since ``SI`` and a partition's ``scan_in`` are
+  where those paths end, and was not tried.

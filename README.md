@@ -79,23 +79,25 @@ from an empty build; run record "Timing ECO on the routed top".
   hold at FF in `func` and `bist` is then -19.1 ps on 187 endpoints instead
   of -70.5 ps on 192, and -5.3 ps on 11 at SS; setup and the test modes are
   as in the release.
-- **Routed ECO.** `make top-eco` now corrects the clock on the extraction
+- **Routed ECO.** `make top-eco` corrects the clock on the extraction
   (test branch, far clock sinks), takes hold buffers off failing setup
   paths, repairs slew and setup on the capture mode's constraints, puts hold
   chains along the hold path where an endpoint has no setup slack of its
-  own, trims them at SS, and routes the die afresh, in rounds. Its first
-  round (`top-eco-5`, sign-off `top-signoff-7`, new constraints) gave
-  -102.4 ps of setup on 68 endpoints, -47.8 ps of hold at FF on 150,
-  -2.7 ps at SS and 47 slew pins, against -90.1 ps on 199, -19.1 ps on
-  187, -5.3 ps and 110 pins for the release layout under the same
-  constraints. So it cut the setup misses and the slew pins but made the
-  worst setup and the hold at FF worse, because the fresh route moved the
-  clock sinks by 10.7 ps (one standard deviation) at FF, more than the
-  ECO's margins. Its layout also fails DRC: 56,138 V1 vias lack their M2
-  end enclosure where the router stacks V1 under V2, which the flow's own
-  route never does. A second round
-  (`top-eco-6`) read -131.9 ps after its route, with the same via stacks.
-  The stage is therefore not part of `make top-final` or `make signoff`.
+  own, trims them at SS, and routes the die again. Its first routes moved
+  the clock by more than the ECO repairs and failed DRC, for two causes
+  found here: they routed every net afresh, and they wrote the database
+  after an extraction, which drops the router's patch rectangles and with
+  them the M2 end enclosure of stacked V1 vias (`top-eco-rcx-1`). The route
+  now takes every wire off but gives the nets that the ECO did not touch
+  their old guides, and writes the database before extracting. One round
+  that way (`top-eco-9`, sign-off `top-signoff-9`, not a `make signoff` from
+  an empty build) passes DRC and reads -59.4 ps of setup at SS on 39
+  endpoints, -30.8 ps of hold at FF on 125 (66 of them on one heap SRAM's
+  inputs, whose clock comes 85 ps after their launch) and 7 slew pins,
+  against -90.1 ps on 199, -19.1 ps on 187 and 110 pins for the release
+  layout under the same constraints (`top-signoff-8`). `make top-final`
+  now runs the stage with one round (`TOP_ECO_ROUNDS`); a second round's
+  route has not run.
 
 ## Status
 
@@ -145,13 +147,13 @@ Open (the misses stand in `signoff/pending` with their figures):
   the port-register skew in capture;
 - 110 slew pins and 7 clock pins over their limits;
 - the routed ECO (`make top-eco`, run record "Timing ECO on the routed
-  top"): its route now finishes at twelve threads (33 GB), but it routes the
-  whole die afresh, which moves the clock by more than the ECO repairs. Its
-  two rounds failed DRC on stacked V1/V2 vias; with the detailed route in a
-  session of its own, as the flow runs it, the same database routed without
-  a stack (`top-eco-drt-1`), and the route step is now split that way, but
-  no round and no sign-off DRC has run through it. It is not part of
-  `make signoff`;
+  top") is now in `make top-final` and passes DRC (`top-signoff-9`), but
+  its one round leaves setup, hold and slew misses (figures above), and no
+  `make signoff` from an empty build has run with it; the second round's
+  route has not run;
+- hold into `u_heap_a`'s SRAM: its clock stage `clkbuf_6_7_0_clk` is
+  mostly wire (56.2 ps at FF), so the SRAM is clocked 85 ps after the
+  registers that drive it, and asks 50 ps of hold;
 - the query-store registers behind `qry_tvalid` and `qry_tlast` have no
   hold window: every pin of their short paths also lies on a setup path
   with less than one buffer's slack at SS (the ECO's estimate left 16 at
