@@ -714,13 +714,28 @@ A second round (``top-eco-10``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second round's sessions ran on ``top-eco-9``'s routed database up to
-its global route: 35 endpoints under 0 ps at SS, 25 hold buffers taken off
-their paths, one more test-branch buffer, 23 far sinks on 16 new buffers;
-318 cells changed for setup; hold ``func`` 156 endpoints, 179 buffers in
-158 chains, none without setup slack; ``bist`` 26 and 31 buffers; ``shift``
-5 and 6; ``capture`` 1 and 1; the trim took 2 buffers out; 89,754 nets keep
-their guides and 1,654 get new ones. These are the ECO's estimates. Its
-detailed route has not run, since it does not fit in memory beside a
+its global route. These are the ECO's own estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``top-eco-10``
+   * - clock corrections
+     - 35 endpoints under 0 ps at SS, 25 hold buffers taken off their
+       paths, one more test-branch buffer, 23 far sinks on 16 new buffers
+   * - slow session
+     - 318 cells changed, 833 nets to route again
+   * - hold sessions
+     - ``func`` 156 endpoints, 179 buffers in 158 chains, none without
+       setup slack on the path; ``bist`` 26 and 31 buffers; ``shift`` 5
+       and 6; ``capture`` 1 and 1
+   * - trim
+     - 2 buffers taken out
+   * - global route
+     - 89,754 nets on their old guides, 1,654 with new ones, no overflow
+
+Its detailed route has not run, since it does not fit in memory beside a
 sign-off run, so ``TOP_ECO_ROUNDS`` is 1.
 
 Open

@@ -84,12 +84,12 @@ from an empty build; run record "Timing ECO on the routed top".
   paths, repairs slew and setup on the capture mode's constraints, puts hold
   chains along the hold path where an endpoint has no setup slack of its
   own, trims them at SS, and routes the die again. Its first routes moved
-  the clock by more than the ECO repairs and failed DRC, for two causes
-  found here: they routed every net afresh, and they wrote the database
-  after an extraction, which drops the router's patch rectangles and with
-  them the M2 end enclosure of stacked V1 vias (`top-eco-rcx-1`). The route
-  now takes every wire off but gives the nets that the ECO did not touch
-  their old guides, and writes the database before extracting. One round
+  the clock by more than the ECO repairs, because they routed every net
+  afresh. They also failed DRC, because they wrote the database after an
+  extraction, which drops the router's patch rectangles and with them the
+  M2 end enclosure of stacked V1 vias (`top-eco-rcx-1`). The route now
+  takes every wire off but gives the nets that the ECO did not touch their
+  old guides, and writes the database before extracting. One round
   that way (`top-eco-9`, sign-off `top-signoff-9`, not a `make signoff` from
   an empty build) passes DRC and reads -59.4 ps of setup at SS on 39
   endpoints, -30.8 ps of hold at FF on 125 (66 of them on one heap SRAM's
