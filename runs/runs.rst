@@ -943,7 +943,7 @@ partitions counted as macros at the top.
      - Timing ECO on the routed top
    * - ``top-signoff-9``
      - ``ivf_engine``
-     - sign-off of ``top-eco-9``, ten jobs, without ``--record``: DRC passes; setup -59.4 ps at SS on 39 endpoints in ``bist``, hold -30.8 ps at FF on 125 in ``func`` (66 on ``u_heap_a``'s SRAM inputs) and -3.0 ps at TT on 4, slew 7 pins
+     - sign-off of ``top-eco-9``, ten jobs, without ``--record``: DRC, LVS and IR pass; setup -59.4 ps at SS on 39 endpoints in ``func``, ``bist`` and ``capture``; hold -30.8 ps at FF on 125 in ``func`` and ``bist`` (66 on ``u_heap_a``'s SRAM inputs) and on 100 in ``shift`` and ``capture``, -3.0 ps at TT on 4, none at SS; slew 7 pins; clocks not yet reported
      - -59.4
      - -0.54
      - -30.8 (FF)

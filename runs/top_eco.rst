@@ -668,29 +668,44 @@ a copy of its final files with ten jobs, without ``--record``.
    * - figure
      - ``top-signoff-8`` (release, same constraints)
      - ``top-signoff-9`` (``top-eco-9``)
-   * - setup at SS, ``bist``
-     - -90.1 ps, 199 endpoints
-     - -59.4 ps, 39 endpoints (``u_qry/row_addr[5]``, then
-       ``u_part1/scan_in[6]`` at -48.5 ps and heap registers)
-   * - hold at FF, ``func``
+   * - setup at SS, ``func``, ``bist`` and ``capture``
+     - -90.1 ps, 199 endpoints (-90.4 ps, 203 in ``capture``)
+     - -59.4 ps, 39 endpoints in each (``qry_tlast`` into
+       ``u_qry/row_addr[5]``, then ``u_part1/scan_in[6]`` at -48.5 ps and
+       heap registers); setup passes in ``shift`` and at TT and FF
+   * - hold at FF, ``func`` and ``bist``
      - -19.1 ps, 187 endpoints
      - -30.8 ps, 125 endpoints: 66 are ``u_heap_a``'s SRAM inputs
        (``addr_in``, ``wd_in``, ``we_in``), 31 ``u_expand`` descriptor
        registers (to -20.1 ps), 15 channel registers
+   * - hold at FF, ``shift`` and ``capture``
+     - -25.9 ps, 210 endpoints
+     - -30.8 ps, 100 endpoints
    * - hold at TT
      - not counted here
-     - -3.0 ps on 4 of ``u_heap_a``'s SRAM address inputs in ``func``,
-       ``shift`` and ``capture``
+     - -3.0 ps on 4 of ``u_heap_a``'s SRAM address inputs in every mode
+   * - hold at SS
+     - -5.3 ps, 11 endpoints in ``func`` and ``bist``
+     - passes in every mode
    * - slew at SS
      - 110 pins
-     - 7 pins, worst 377.2 ps at ``place19575/A``
+     - 7 pins, worst 377.2 ps at ``place19575/A``; capacitance and the
+       other electrical items pass
    * - DRC
      - pass (the release layout)
      - pass, on 287 of the die's 1,431 windows
    * - checks that passed
      - (timing checks only)
      - lock, size, placement, design, structure, bench, grid, coverage,
-       equiv, gatesim, mutants, rtl, drc
+       equiv, gatesim, mutants, rtl, drc, macros, crossings, power,
+       parasitics, corners, lvs, ir
+   * - checks open
+     - 
+     - slack (73 of 84 items), electrical (13 of 25, slew only)
+
+The run's later checks (clocks and the checks after it) were still
+running their timing audits when this was written; their verdicts are
+not recorded here.
 
 This is the first ECO layout that passes sign-off's DRC, and against the
 release layout under the same constraints it cuts the setup misses from
