@@ -93,9 +93,10 @@ from an empty build; run record "Timing ECO on the routed top".
   that way (`top-eco-9`, sign-off `top-signoff-9`, not a `make signoff` from
   an empty build) passes DRC and reads -59.4 ps of setup at SS on 39
   endpoints, -30.8 ps of hold at FF on 125 (66 of them on one heap SRAM's
-  inputs, whose clock comes 85 ps after their launch) and 7 slew pins,
-  against -90.1 ps on 199, -19.1 ps on 187 and 110 pins for the release
-  layout under the same constraints (`top-signoff-8`). `make top-final`
+  inputs, whose clock comes 85 ps after their launch), no hold miss at SS
+  and 7 slew pins, against -90.1 ps on 199, -19.1 ps on 187, -5.3 ps at SS
+  and 110 pins for the release layout under the same constraints
+  (`top-signoff-8`). `make top-final`
   now runs the stage with one round (`TOP_ECO_ROUNDS`); a second round's
   route has not run.
 
