@@ -177,23 +177,21 @@ set_false_path -hold -from [get_clocks tck] -to $ack_sync                       
 # SCAN CROSSINGS IN THE FUNCTIONAL MODES
 # In func and bist test_mode and scan_en are low, so no chain shifts. The
 # kit's scan flop checks SI whatever SE is, so the chain segments that cross
-# between the AXI4-Lite registers and the core registers through lockup
-# latches are timed as half-cycle paths between lite_clk and clk, which
-# they never are: they carry data only in shift, where the test mux passes
-# clk to the AXI4-Lite registers and lite_clk does not exist, and the engine
+# from the AXI4-Lite registers to the core registers through lockup latches
+# are timed for hold as half-cycle paths from lite_clk to clk, which they
+# never are: they carry data only in shift, where the test mux passes clk
+# to the AXI4-Lite registers and lite_clk does not exist, and the engine
 # testbench asserts that scan_en stays low in every functional run. In
 # top-signoff-5 they held the worst hold at FF in func and bist (-70.5 ps at
-# the SI pin of u_expand/u_mul_total/sum[15]). Both exceptions take only the
-# hold check between the two clocks, so the setup bound stays, and the scan
-# paths within each clock keep both checks.
-# The chains, and the lockup latches between the trees, exist only once the
-# flow has stitched them, so a netlist before that takes neither exception.
+# the SI pin of u_expand/u_mul_total/sum[15]). The exception takes only the
+# hold check, and only on paths that a lockup latch on lite_clk launches
+# into clk. An earlier form also cut clk to lite_clk through every SI pin,
+# which matched only scan_in ports into AXI4-Lite registers, where a clocked
+# port keeps its hold check (top-signoff-9).
+# The lockup latches exist only once the flow has stitched the chains, so a
+# netlist before that takes no exception.
 if {$mode in {func bist} && [llength [get_cells -quiet scan_lockup_*]]} {
-  set scan_inputs [concat [get_pins -quiet -hierarchical -filter "lib_pin_name == SI"] [get_pins -quiet u_part*/scan_in*]]
-  if {[llength $scan_inputs]} {
-    set_false_path -hold -from [get_clocks lite_clk] -through $scan_inputs -to [get_clocks clk] ;# lite_clk stops in shift
-    set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks lite_clk] ;# lite_clk stops in shift
-  }
+  set_false_path -hold -from [get_clocks lite_clk] -through [get_pins scan_lockup_*/Q] -to [get_clocks clk] ;# lite_clk stops in shift
 }
 
 # FLOW ONLY

@@ -181,10 +181,9 @@ runs at 5 ns. ``lite_clk`` is made inside by dividing ``clk`` by 2, and the
 AXI4-Lite port runs on it in ``func`` and ``bist``. ``jtag_tck`` is 40 ns and
 asynchronous to both. The constraints put 25 ps of setup and 8 ps of hold
 uncertainty on every clock. In ``func`` and ``bist`` the SDCs take the hold
-check off the scan paths between ``lite_clk`` and ``clk`` through an ``SI``
-pin or a partition's ``scan_in``, since the chains shift only in ``shift``,
-where ``lite_clk`` does not exist; those paths keep their setup check
-(Kolding-IVFscan implementation plan, Timing exceptions). The views of
+check off the scan paths that a lockup latch on ``lite_clk`` launches into
+``clk``, since the chains shift only in ``shift``, where ``lite_clk`` does
+not exist (Kolding-IVFscan implementation plan, Timing exceptions). The views of
 release 1.0 were written before that change, so their ``func`` and
 ``bist`` SDCs do not carry it.
 

@@ -411,9 +411,8 @@ the scan crossings between the two core clocks in the functional modes:
      - every mode
      - BIST results and the done flag cross to an asynchronous clock
        through a synchronizer
-   * - no hold check on scan paths from ``lite_clk`` to ``clk`` or from
-       ``clk`` to ``lite_clk`` through an ``SI`` pin or a partition's
-       ``scan_in``; setup stays timed
+   * - no hold check on scan paths from ``lite_clk`` through a lockup
+       latch's ``Q`` to ``clk``; setup stays as without it
      - ``func``, ``bist``
      - the chains shift only in ``shift``, where the test mux clocks the
        AXI4-Lite registers with ``clk`` and ``lite_clk`` does not exist;
@@ -422,8 +421,9 @@ the scan crossings between the two core clocks in the functional modes:
        flop checks ``SI`` whatever ``SE`` is, so without the cut the chain
        segments through the lockup latches between the AXI4-Lite and core
        registers were timed as half-cycle paths, and held the worst hold
-       at FF in ``top-signoff-5`` (-70.5 ps). Scan paths within one clock
-       stay timed.
+       at FF in ``top-signoff-5`` (-70.5 ps). Scan paths within one clock,
+       and the ``scan_in`` ports into AXI4-Lite registers, keep their hold
+       check.
 
 The flow reads the same file with ``scan_en``, ``test_mode`` and
 ``bist_mode`` free, so that it repairs shift paths for hold as well. It adds
