@@ -961,3 +961,23 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``top-eco-probe-1``
+     - ``ivf_engine``
+     - STA at FF in ``func`` on ``top-eco-9``'s database, constraints without the two hold cuts of the scan crossings: ``lite_clk`` to ``clk`` hold through ``SI`` pins to -73.0 ps, all launched by lockup latches; no register path from ``clk`` to ``lite_clk`` through an ``SI`` pin; six ``scan_in`` ports into AXI4-Lite registers at +74.7 ps and more
+     - 
+     - 
+     - -73.0 (FF)
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
+   * - ``top-eco-probe-2``
+     - ``ivf_engine``
+     - the same with the one hold cut through the lockup latches' ``Q``: no ``lite_clk`` to ``clk`` hold path left through an ``SI`` pin, the ports' hold paths timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

@@ -703,9 +703,53 @@ a copy of its final files with ten jobs, without ``--record``.
      - 
      - slack (73 of 84 items), electrical (13 of 25, slew only)
 
-The run's later checks (clocks and the checks after it) were still
-running their timing audits when this was written; their verdicts are
-not recorded here.
+The later checks of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``top-signoff-9``
+   * - clocks
+     - open, 37 of 38 items: clock pin slew passes (42.3 ps at TT against
+       60 ps, release 83.0 ps on 7 pins), port-register skew passes in
+       ``func``, ``bist`` and ``shift`` at every corner and in ``capture``
+       at SS and TT, and fails in ``capture`` at FF (52.5 ps against
+       41.7 ps on 81 of 1,082 port registers, ``u_csr/jobs_done[4]`` at
+       240.7 ps against the mean 293.2 ps)
+   * - exceptions
+     - fails: the two hold cuts of the scan crossings in ``func`` and
+       ``bist`` cover no endpoint in its count
+   * - constrained
+     - fails: six ``scan_in`` ports lost their hold check, because the
+       half of that exception from ``clk`` to ``lite_clk`` through every
+       ``SI`` pin also took the ports' paths into the first AXI4-Lite
+       registers of their chains
+   * - levels
+     - fails: no run of the partition's own has judged its GDS, which the
+       partition's finish merged again in each ``make top-eco``
+   * - record
+     - fails against the release record (setup, hold, exceptions, and
+       power at 64.2 mW against 133.8 mW, which without a judged
+       partition run leaves out the partitions' own 17.45 mW each)
+   * - sdc, routing, goals
+     - pass
+
+In ``capture`` the AXI4-Lite registers take ``clk`` through the test
+branch, a chain of buffers that the clock session sets on SS alone, so they
+come early at FF, where cell delays shrink more than the tree's wires.
+
+A probe of our own (``top-eco-probe-1``, STA at FF in ``func`` on
+``top-eco-9``'s database, the constraints without the two hold cuts) found
+hold paths from ``lite_clk`` to ``clk`` through ``SI`` pins to -73.0 ps,
+all launched by lockup latches, no register path from ``clk`` to
+``lite_clk`` through an ``SI`` pin, and hold paths from six ``scan_in``
+ports into AXI4-Lite registers at +74.7 ps and more. The constraints now
+keep one hold cut, from ``lite_clk`` through the lockup latches' ``Q`` to
+``clk``. With it the probe (``top-eco-probe-2``) found no hold path left
+from ``lite_clk`` to ``clk`` through an ``SI`` pin and the ports' hold paths
+timed again. Whether sign-off's exceptions check counts the new cut as
+covering endpoints has not been run on the full set of modes yet.
 
 This is the first ECO layout that passes sign-off's DRC, and against the
 release layout under the same constraints it cuts the setup misses from
@@ -781,7 +825,8 @@ Open
   wires that they keep lose the router's patches. The route step takes
   every wire off, so this does not reach the layout, but no session's
   database is fit to be finished without the route step.
-* The hold cut of the scan crossings may be what slows sign-off's timing
-  runs in ``func`` and ``bist`` (above); ``-to`` on the same pins would
-  name the same check ends, since ``SI`` and a partition's ``scan_in`` are
-  where those paths end, and was not tried.
+* The hold cut of the scan crossings may be what slowed sign-off's timing
+  runs in ``func`` and ``bist`` (above). It now names 91 latch pins instead
+  of 11,325 ``SI`` pins.
+* Port-register skew in ``capture`` at FF (52.5 ps): the test branch is
+  set on SS alone.
