@@ -131,22 +131,23 @@ Closed:
   coverage and mutants at both levels, the partition through placement with
   its stage and floorplan checks, and the early runs at both levels.
 
-Open (the misses stand in `signoff/pending` with their figures):
+Open (the misses stand in `signoff/pending` with their figures). With the
+routed ECO now in `make top-final`, these are the figures of `top-signoff-9`
+(one ECO round on the release databases), with the release's in brackets:
 
-- setup at SS: 139 of the 199 failing endpoints are query-store registers
-  behind `qry_tvalid` and `qry_tlast`, where the hold step put three buffers
-  on the shared port net that the trim step cannot take out; 52 are heap
-  registers and 7 partition scan inputs;
-- hold at FF (-70.5 ps in `release-1`, led by scan inputs behind lockup
-  latches, then the channel port registers within -20 ps), and -9.9 ps at
-  SS; with the constraints' new cut of the `lite_clk`/`clk` scan crossings
-  the release layout reads -19.1 ps at FF and -5.3 ps at SS in `func` and
-  `bist` (`top-signoff-8`), and -25.9 ps at FF in `shift` and `capture`;
-- skew in shift and capture (127.6 ps), where the AXI4-Lite registers on
-  the test branch are earliest (`u_csr/jobs_done[3]` at 408.4 ps, where
-  the clock-tree stage aimed them near 480.9 ps); the same registers set
-  the port-register skew in capture;
-- 110 slew pins and 7 clock pins over their limits;
+- setup at SS: -59.4 ps on 39 endpoints in `func`, `bist` and `capture`
+  (-90.1 ps on 199), led by `qry_tlast` into the query store and by
+  partition scan inputs and heap registers;
+- hold at FF: -30.8 ps on 125 endpoints in `func` and `bist` and on 100 in
+  `shift` and `capture` (-19.1 ps on 187 and -25.9 ps on 210, under the
+  same constraints), and -3.0 ps at TT on 4; hold at SS passes (-5.3 ps);
+- port-register skew in `capture` at FF, 52.5 ps against 41.7 ps, where the
+  AXI4-Lite registers on the test branch come early; the clock pin slew
+  now passes (7 pins over in the release);
+- 7 slew pins over the limit (110);
+- the constraints' hold cut of the scan crossings is narrower since
+  `top-signoff-9`, where its old form failed the `exceptions` and
+  `constrained` checks; no full sign-off has run with the new form;
 - the routed ECO (`make top-eco`, run record "Timing ECO on the routed
   top") is now in `make top-final` and passes DRC (`top-signoff-9`), but
   its one round leaves setup, hold and slew misses (figures above), and no
