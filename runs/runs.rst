@@ -953,7 +953,7 @@ partitions counted as macros at the top.
      - Timing ECO on the routed top
    * - ``top-eco-10``
      - ``ivf_engine``
-     - second round's sessions on ``top-eco-9`` up to the global route (estimates: hold ``func`` 156 endpoints, 179 buffers, none blocked; 89,754 nets on their old guides); the detailed route not run
+     - second round's sessions on ``top-eco-9`` up to the global route (estimates: hold ``func`` 156 endpoints, 179 buffers, none blocked; 89,754 nets on their old guides); the detailed route, beside sign-off's last checks, stopped by the kernel for memory in its first pass
      - 
      - 
      - 

@@ -794,8 +794,9 @@ its global route. These are the ECO's own estimates.
    * - global route
      - 89,754 nets on their old guides, 1,654 with new ones, no overflow
 
-Its detailed route has not run, since it does not fit in memory beside a
-sign-off run, so ``TOP_ECO_ROUNDS`` is 1.
+Its detailed route was started beside sign-off's last checks and the
+kernel stopped it for memory (29 GB) half way through its first pass, so
+it has not run and ``TOP_ECO_ROUNDS`` is 1.
 
 Open
 ----
