@@ -981,3 +981,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``top-signoff-10``
+     - ``ivf_engine``
+     - sign-off's ``exceptions``, ``constrained``, ``sdc``, ``slack`` and ``clocks`` checks on ``top-eco-9`` with the narrower hold cut, eight jobs: ``constrained`` and ``sdc`` pass, slack and clocks as in ``top-signoff-9``, ``exceptions`` fails (the cut counted as covering no endpoint); each timing run 2 to 7 minutes
+     - -59.4
+     - -0.54
+     - -30.8 (FF)
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

@@ -748,8 +748,18 @@ ports into AXI4-Lite registers at +74.7 ps and more. The constraints now
 keep one hold cut, from ``lite_clk`` through the lockup latches' ``Q`` to
 ``clk``. With it the probe (``top-eco-probe-2``) found no hold path left
 from ``lite_clk`` to ``clk`` through an ``SI`` pin and the ports' hold paths
-timed again. Whether sign-off's exceptions check counts the new cut as
-covering endpoints has not been run on the full set of modes yet.
+timed again.
+
+``top-signoff-10`` ran sign-off's ``exceptions``, ``constrained``, ``sdc``,
+``slack`` and ``clocks`` checks on the same layout with the new cut, eight
+jobs. ``constrained`` and ``sdc`` pass, and slack and clocks read as in
+``top-signoff-9``. Each timing run took 2 to 7 minutes instead of 55 to 70
+in ``func`` and ``bist``, so the old cut's 11,325 ``-through`` pins were
+the cause of the slow runs. ``exceptions`` still fails: its audit counts
+the new cut as covering no endpoint (``covers 0``), while our probes show
+that it removes the hold paths above. The item stands in
+``signoff/pending`` as a tool row, with the probes as the stand-in; they
+are not yet a committed script.
 
 This is the first ECO layout that passes sign-off's DRC, and against the
 release layout under the same constraints it cuts the setup misses from
@@ -826,8 +836,8 @@ Open
   wires that they keep lose the router's patches. The route step takes
   every wire off, so this does not reach the layout, but no session's
   database is fit to be finished without the route step.
-* The hold cut of the scan crossings may be what slowed sign-off's timing
-  runs in ``func`` and ``bist`` (above). It now names 91 latch pins instead
-  of 11,325 ``SI`` pins.
+* Sign-off's ``exceptions`` check counts the narrower hold cut as
+  covering no endpoint (``top-signoff-10``); the probes that show its
+  effect are not a committed script yet.
 * Port-register skew in ``capture`` at FF (52.5 ps): the test branch is
   set on SS alone.
