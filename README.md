@@ -147,7 +147,13 @@ routed ECO now in `make top-final`, these are the figures of `top-signoff-9`
 - 7 slew pins over the limit (110);
 - the constraints' hold cut of the scan crossings is narrower since
   `top-signoff-9`, where its old form failed the `exceptions` and
-  `constrained` checks; no full sign-off has run with the new form;
+  `constrained` checks and slowed each functional timing run to about an
+  hour. With the new form `constrained` passes (`top-signoff-10`), but
+  sign-off's `exceptions` check counts the cut as covering no endpoint,
+  while STA of our own shows that it removes hold paths to -73.0 ps, all
+  launched by lockup latches (`top-eco-probe-1`, `top-eco-probe-2`). That
+  item stands in `signoff/pending` as a `tool:` row, with those probes in
+  its place; they are not yet a committed script;
 - the routed ECO (`make top-eco`, run record "Timing ECO on the routed
   top") is now in `make top-final` and passes DRC (`top-signoff-9`), but
   its one round leaves setup, hold and slew misses (figures above), and no
