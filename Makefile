@@ -273,6 +273,51 @@ flat-timing:
 	done; \
 	exit $$status
 
+# HOLD CUT OF THE SCAN CROSSINGS
+# The functional modes' one hold exception within the scan chains, timed flat
+# at FF on the same netlists and parasitics as flat timing: what it names,
+# that a lockup latch launches all of it, and what is left once it is applied
+# (flow/check_cut.tcl). cut-check-bad runs it on two wrong forms of the cut,
+# written from the constraints by the edits in tests/cases, and passes only
+# when each one fails on the item that it breaks.
+CUT_OUT ?= build/cut_check
+CUT_MODES ?= func bist
+CUT_INPUTS = FLOW_HOME=$(FLOW_HOME) CORNER=fast \
+  TOP_NETLIST=$(FLAT_TOP)/layout/final.v PART_NETLIST=$(FLAT_PART)/layout/final.v \
+  TOP_SPEF=$(FLAT_TOP)/parasitics/FF.spef PART_SPEF=$(FLAT_PART)/parasitics/FF.spef
+
+.PHONY: cut-check cut-check-bad
+cut-check:
+	@status=0; \
+	for mode in $(CUT_MODES); do \
+	  out=$(CUT_OUT)/$${mode}; \
+	  mkdir -p $$out; \
+	  $(CUT_INPUTS) MODE=$$mode OUT=$$out sta -no_init -exit flow/check_cut.tcl > $$out/sta.log 2>&1 || status=1; \
+	  echo "$$mode: `tail -n 1 $$out/sta.log`"; \
+	done; \
+	exit $$status
+
+cut-check-bad:
+	@status=0; \
+	for case in wide:launch half:crossings; do \
+	  name=$${case%%:*}; item=$${case##*:}; \
+	  out=$(CUT_OUT)/bad_$$name; \
+	  mkdir -p $$out; \
+	  sed -f tests/cases/cut_$$name.sed constraints/ivf_engine.sdc > $$out/constraints.sdc; \
+	  if cmp -s $$out/constraints.sdc constraints/ivf_engine.sdc; then \
+	    echo "$$name: the edit changed nothing"; status=1; continue; \
+	  fi; \
+	  if $(CUT_INPUTS) MODE=func OUT=$$out CONSTRAINTS=$$out/constraints.sdc \
+	      sta -no_init -exit flow/check_cut.tcl > $$out/sta.log 2>&1; then \
+	    echo "$$name: passed, expected to fail on $$item"; status=1; \
+	  elif grep -q "^FAIL $$item " $$out/check_cut.rpt && ! grep -q "Tcl error" $$out/check_cut.rpt; then \
+	    echo "$$name: fails on $$item as expected: `grep "^FAIL $$item " $$out/check_cut.rpt`"; \
+	  else \
+	    echo "$$name: failed, but not on $$item: `tail -n 1 $$out/sta.log`"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # HAND-OFF
 # GDS, abstract, Liberty at three corners, netlist, SPEF, the constraints of
 # each mode and the chain map of both levels, from the final databases. The
@@ -412,6 +457,7 @@ final-checks:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory cut-check || status=1; \
 	$(MAKE) --no-print-directory model-check || status=1; \
 	exit $$status
 

@@ -423,7 +423,9 @@ the scan crossings between the two core clocks in the functional modes:
        registers were timed as half-cycle paths, and held the worst hold
        at FF in ``top-signoff-5`` (-70.5 ps). Scan paths within one clock,
        and the ``scan_in`` ports into AXI4-Lite registers, keep their hold
-       check.
+       check. ``make cut-check`` times the final netlists flat at FF and
+       shows what the cut names, that lockup latches launch all of it, and
+       that no such crossing is left once it is applied.
 
 The flow reads the same file with ``scan_en``, ``test_mode`` and
 ``bist_mode`` free, so that it repairs shift paths for hold as well. It adds

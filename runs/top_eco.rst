@@ -758,8 +758,50 @@ in ``func`` and ``bist``, so the old cut's 11,325 ``-through`` pins were
 the cause of the slow runs. ``exceptions`` still fails: its audit counts
 the new cut as covering no endpoint (``covers 0``), while our probes show
 that it removes the hold paths above. The item stands in
-``signoff/pending`` as a tool row, with the probes as the stand-in; they
-are not yet a committed script.
+``signoff/pending`` as a tool row, with the check below as the stand-in.
+
+The hold cut's own check
+------------------------
+
+``make cut-check`` (``flow/check_cut.tcl``) reads the final netlists of
+both levels flat at FF with the extracted parasitics, as flat timing does,
+and the constraints with every hold exception that names ``-through`` held
+back. It times the hold paths that each such exception names, applies it,
+and times again. ``top-cut-1`` ran it on ``top-signoff-9``'s netlists and
+parasitics, in ``func`` and ``bist``, about three minutes a mode:
+
+.. code-block:: text
+
+   23761 scan inputs, 32 scan_in ports, 91 lockup latches
+   PASS found      1 hold exceptions with -through in mode func
+   PASS covers     18 endpoints with hold paths that the exceptions name, worst slack -121.9 ps without them
+   PASS launch     0 of 18 named endpoints launched elsewhere than at a lockup latch
+   PASS crossings  0 hold paths from lite_clk to clk through a scan input left
+   PASS ports      6 AXI4-Lite registers keep a hold check from a scan_in port
+   CUT_CHECK PASS
+
+``bist`` reads the same. With extracted parasitics the worst path that the
+cut names is -121.9 ps; the probes' -73.0 ps came from placement
+estimates.
+
+``make cut-check-bad`` writes two wrong forms of the cut from the
+constraints with the edits in ``tests/cases`` and passes only when the
+check fails each one on the item that it breaks. In ``top-cut-1`` both
+failed as they should: the earlier form, which also cut ``clk`` to
+``lite_clk`` through every scan input, on ``launch`` (6 of 36 named
+endpoints launched at ``scan_in`` ports) and on ``ports`` (none left); a
+cut through only the lockup latches whose chain number begins with 1 on
+``crossings`` (10 hold paths left, from ``scan_lockup_21_0``,
+``scan_lockup_20_0``, ``scan_lockup_0_0`` and others).
+
+Writing the check showed a trap in OpenSTA. In one session, a query with
+``-through`` that found 18 endpoints on fresh arrivals found none after an
+unfiltered search, and the query for ``clk`` to ``lite_clk`` through the
+scan inputs found 0 or 6 paths by the order of the queries, against 18 on
+fresh arrivals. The check therefore clears the arrivals
+(``sta::arrivals_invalid``) before each query. Our other scripts that
+query with ``-through`` after a search, in the ECO steps, were not
+checked for this.
 
 This is the first ECO layout that passes sign-off's DRC, and against the
 release layout under the same constraints it cuts the setup misses from
@@ -837,7 +879,7 @@ Open
   every wire off, so this does not reach the layout, but no session's
   database is fit to be finished without the route step.
 * Sign-off's ``exceptions`` check counts the narrower hold cut as
-  covering no endpoint (``top-signoff-10``); the probes that show its
-  effect are not a committed script yet.
+  covering no endpoint (``top-signoff-10``); ``make cut-check`` stands in
+  (``top-cut-1``).
 * Port-register skew in ``capture`` at FF (52.5 ps): the test branch is
   set on SS alone.

@@ -150,10 +150,15 @@ routed ECO now in `make top-final`, these are the figures of `top-signoff-9`
   `constrained` checks and slowed each functional timing run to about an
   hour. With the new form `constrained` passes (`top-signoff-10`), but
   sign-off's `exceptions` check counts the cut as covering no endpoint,
-  while STA of our own shows that it removes hold paths to -73.0 ps, all
-  launched by lockup latches (`top-eco-probe-1`, `top-eco-probe-2`). That
-  item stands in `signoff/pending` as a `tool:` row, with those probes in
-  its place; they are not yet a committed script;
+  while our own check, `make cut-check` (`flow/check_cut.tcl`), times the
+  final netlists flat at FF with extracted parasitics and finds that the
+  cut names hold paths on 18 endpoints down to -121.9 ps, all launched by
+  lockup latches, and leaves no crossing from `lite_clk` to `clk` through a
+  scan input, while six AXI4-Lite registers keep their hold check from
+  `scan_in` ports (`top-cut-1`, on `top-signoff-9`'s layout). That item
+  stands in `signoff/pending` as a `tool:` row, with `make cut-check` in
+  its place. `make cut-check-bad` runs the check on two wrong forms of the
+  cut and fails each one on the item that it breaks;
 - the routed ECO (`make top-eco`, run record "Timing ECO on the routed
   top") is now in `make top-final` and passes DRC (`top-signoff-9`), but
   its one round leaves setup, hold and slew misses (figures above), and no
@@ -224,5 +229,7 @@ Icarus Verilog 13, OpenSTA, KLayout and Python 3.
     make model-check            # the engine's timing model against flat timing
     make signoff                # both levels, the sign-off command and the own checks
     make flat-timing            # flat timing, insertion delay and skew, every mode at SS and FF
+    make cut-check              # the functional modes' hold cut of the scan crossings, flat at FF
+    make cut-check-bad          # the same check on two wrong forms of the cut, which must fail
 
 Build products go to `build/`, which may be a link to a cache folder.
