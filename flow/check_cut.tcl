@@ -130,7 +130,7 @@ set_propagated_clock [all_clocks]
 suppress_msg 1010
 
 # In one session, a query with -through after an unfiltered search returned
-# no path where a fresh search found 18 (top-cut-1), so every query here
+# no path where a fresh search found 18, so every query here
 # starts from fresh arrivals.
 proc path_ends {args} {
   sta::arrivals_invalid

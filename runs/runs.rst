@@ -993,10 +993,10 @@ partitions counted as macros at the top.
      - Timing ECO on the routed top
    * - ``top-cut-1``
      - ``ivf_engine``
-     - ``make cut-check`` and ``make cut-check-bad`` on ``top-signoff-9``'s netlists and FF parasitics: the hold cut names 18 endpoints (worst -121.9 ps), all launched by lockup latches, no crossing left, six port paths kept, in ``func`` and ``bist``; both wrong forms fail on their item
+     - ``make cut-check`` and ``make cut-check-bad`` on ``top-signoff-9``'s netlists and FF parasitics: the hold cut names 18 endpoints (worst -76.8 ps), all launched by lockup latches, no crossing left, six port paths kept, in ``func`` and ``bist``; both wrong forms fail on their item
      - 
      - 
-     - -121.9 (FF, without the cut)
+     - -76.8 (FF, without the cut)
      - 
      - 
      - 

@@ -774,14 +774,14 @@ parasitics, in ``func`` and ``bist``, about three minutes a mode:
 
    23761 scan inputs, 32 scan_in ports, 91 lockup latches
    PASS found      1 hold exceptions with -through in mode func
-   PASS covers     18 endpoints with hold paths that the exceptions name, worst slack -121.9 ps without them
+   PASS covers     18 endpoints with hold paths that the exceptions name, worst slack -76.8 ps without them
    PASS launch     0 of 18 named endpoints launched elsewhere than at a lockup latch
    PASS crossings  0 hold paths from lite_clk to clk through a scan input left
    PASS ports      6 AXI4-Lite registers keep a hold check from a scan_in port
    CUT_CHECK PASS
 
 ``bist`` reads the same. With extracted parasitics the worst path that the
-cut names is -121.9 ps; the probes' -73.0 ps came from placement
+cut names is -76.8 ps, against the probes' -73.0 ps on placement
 estimates.
 
 ``make cut-check-bad`` writes two wrong forms of the cut from the
@@ -789,16 +789,16 @@ constraints with the edits in ``tests/cases`` and passes only when the
 check fails each one on the item that it breaks. In ``top-cut-1`` both
 failed as they should: the earlier form, which also cut ``clk`` to
 ``lite_clk`` through every scan input, on ``launch`` (6 of 36 named
-endpoints launched at ``scan_in`` ports) and on ``ports`` (none left); a
+endpoints launched at ``scan_in`` ports) and on ``ports`` (none left), and a
 cut through only the lockup latches whose chain number begins with 1 on
 ``crossings`` (10 hold paths left, from ``scan_lockup_21_0``,
 ``scan_lockup_20_0``, ``scan_lockup_0_0`` and others).
 
-Writing the check showed a trap in OpenSTA. In one session, a query with
-``-through`` that found 18 endpoints on fresh arrivals found none after an
-unfiltered search, and the query for ``clk`` to ``lite_clk`` through the
-scan inputs found 0 or 6 paths by the order of the queries, against 18 on
-fresh arrivals. The check therefore clears the arrivals
+Writing the check showed a trap in OpenSTA. On the netlist of an earlier
+ECO layout (``top-eco-6``), in one session, a query with ``-through`` that
+found 18 endpoints on fresh arrivals found none after an unfiltered search,
+and the query for ``clk`` to ``lite_clk`` through the scan inputs found 0
+or 6 paths by the order of the queries, against 18 on fresh arrivals. The check therefore clears the arrivals
 (``sta::arrivals_invalid``) before each query. Our other scripts that
 query with ``-through`` after a search, in the ECO steps, were not
 checked for this.

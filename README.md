@@ -152,7 +152,7 @@ routed ECO now in `make top-final`, these are the figures of `top-signoff-9`
   sign-off's `exceptions` check counts the cut as covering no endpoint,
   while our own check, `make cut-check` (`flow/check_cut.tcl`), times the
   final netlists flat at FF with extracted parasitics and finds that the
-  cut names hold paths on 18 endpoints down to -121.9 ps, all launched by
+  cut names hold paths on 18 endpoints down to -76.8 ps, all launched by
   lockup latches, and leaves no crossing from `lite_clk` to `clk` through a
   scan input, while six AXI4-Lite registers keep their hold check from
   `scan_in` ports (`top-cut-1`, on `top-signoff-9`'s layout). That item
