@@ -213,6 +213,11 @@ Known weaknesses, found by probes and by reading the design:
   one model instance only.
 - The SDC sets no clock-path slew limit, so the project has no clock-slew
   script of its own; sign-off's clocks check reads clock-pin slew.
+- In one OpenSTA session, a path query with `-through` after an unfiltered
+  search found fewer paths than on fresh arrivals (run record "Timing ECO
+  on the routed top", The hold cut's own check). `make cut-check` clears
+  the arrivals before each query; the ECO steps' queries were not checked
+  for this.
 - ASAP7 has no metal fill rules in the flow, so no density fill is inserted.
 
 ## Use
