@@ -13,7 +13,13 @@
 # and the long wire moves ahead of a buffer.
 # On the routed database the ECO (eco_clock.tcl) sets ::leaf_split_extracted
 # to 1, and the split then runs one pass on the parasitics already read,
-# without estimates, and names its buffers from ::leaf_split_prefix.
+# without estimates, and names its buffers from ::leaf_split_prefix. There
+# it splits only nets that drive no clock buffer. A group buffer hangs on
+# its original's input net, so splitting a net inside the tree lengthens
+# the net above it. In the first ECO round two groups on clknet_4_1_0_clk
+# raised its wire delay to u_heap_a's SRAM clock stage from 15.9 to 35.5 ps
+# (top-signoff-9), and in a second round a group fed from clkbuf_1_1_2_clk's
+# net took 85.5 ps at FF and put 777 endpoints under hold (top-signoff-11).
 set extracted [expr {[info exists ::leaf_split_extracted] && $::leaf_split_extracted}]
 set prefix [expr {[info exists ::leaf_split_prefix] ? $::leaf_split_prefix : "clock_group_"}]
 set block [ord::get_db_block]
@@ -28,6 +34,14 @@ set delay_limit 25.0
 set far_delay 15.0
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # A second pass takes the nets that the first one lengthened, since a new
@@ -52,6 +66,9 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
       continue
     }
     set net [sta::sta_to_db_net $sta_net]
+    if {$extracted && [drives_buffer $net]} {
+      continue
+    }
     if {[lsearch -exact $slow_nets $net] < 0} {
       lappend slow_nets $net
     }
@@ -70,6 +87,9 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
       }
     }
     if {$driver eq "" || ![regexp {^(clkbuf_|clock_group_|eco_clock_group_|eco_clock_r[0-9]+_group_)} [[$driver getInst] getName]]} {
+      continue
+    }
+    if {$extracted && [drives_buffer $net]} {
       continue
     }
     set start [get_property [pin_of $driver] arrival_max_rise]
