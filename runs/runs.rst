@@ -1001,3 +1001,23 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``top-eco-11``
+     - ``ivf_engine``
+     - the second round's detailed route of ``top-eco-10`` with the machine to itself, twelve threads: 0 violations after seven passes, 65 minutes
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - Timing ECO on the routed top
+   * - ``top-signoff-11``
+     - ``ivf_engine``
+     - sign-off's slack, clocks and electrical checks on ``top-eco-11``, eight jobs: every class worse than after one round, through new clock groups hung on ``clkbuf_1_1_2_clk``'s net; 9 slew pins
+     - -114.7
+     - -4.36
+     - -62.7 (FF)
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

@@ -847,8 +847,54 @@ its global route. These are the ECO's own estimates.
      - 89,754 nets on their old guides, 1,654 with new ones, no overflow
 
 Its detailed route was started beside sign-off's last checks and the
-kernel stopped it for memory (29 GB) half way through its first pass, so
-it has not run and ``TOP_ECO_ROUNDS`` is 1.
+kernel stopped it for memory (29 GB) half way through its first pass.
+``top-eco-11`` ran that route again with the machine to itself, twelve
+threads, 65 minutes: 31,342, 4,227, 3,018, 83, 4, 4 and 0 violations per
+pass. ``top-signoff-11`` ran sign-off's slack, clocks and electrical
+checks on the finished layout, eight jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one round (``top-signoff-9``)
+     - two rounds (``top-signoff-11``)
+   * - setup at SS
+     - -59.4 ps, 39 endpoints
+     - -114.7 ps, 303 endpoints
+   * - hold at FF (``func``)
+     - -30.8 ps, 125 endpoints
+     - -62.7 ps, 777 endpoints
+   * - hold at TT (``func``)
+     - -3.0 ps, 4 endpoints
+     - -38.5 ps, 275 endpoints
+   * - hold at SS
+     - passes
+     - -12.0 ps, 7 endpoints
+   * - slew pins at SS
+     - 7
+     - 9
+
+The second round made every class worse, and the cause is in its clock
+corrections. The split of far clock sinks hangs each new group buffer on
+its original's input net. In the second round it split nets inside the
+tree, so the new groups hung on ``clkbuf_1_1_2_clk``'s net, which grew to
+8 loads and 73 fF. The worst setup path launches through
+``clkbuf_2_2_0_clk``, 76.4 ps at SS behind that net, into
+``u_heap_b``'s SRAM, and the worst hold path captures through
+``eco_clock_r2_group_15``, 85.5 ps at FF behind the same net::
+
+     8   77.1212    0.0126    0.0255    0.1930 ^ clkbuf_1_1_2_clk/Y (BUFx16f_ASAP7_75t_SL)
+     1    2.8961    0.0174    0.0855    0.2786 ^ eco_clock_r2_group_15/Y (BUFx16f_ASAP7_75t_SL)
+
+The worst slew pin, 369 ps at SS, is the input of another new group
+buffer, ``eco_clock_r2_group_10``. The first round did the same on a
+smaller scale: two of its groups hang on ``clknet_4_1_0_clk``, which grew
+from 27.4 fF to 58.4 fF, and its wire delay to ``clkbuf_6_7_0_clk``, the
+stage in front of ``u_heap_a``'s SRAM, rose from 15.9 ps in the release
+layout to 35.5 ps at FF. That is why the SRAM's worst hold went from -19.1
+ps to -30.8 ps. On the routed database the split now takes only nets that
+drive no clock buffer, and ``TOP_ECO_ROUNDS`` stays 1.
 
 Open
 ----
@@ -857,10 +903,8 @@ Open
   in ``bist``), hold at FF (-30.8 ps on 125 in ``func``) and at TT
   (-3.0 ps on 4), and 7 slew pins remain. It is also not a ``make
   signoff`` from an empty build: it started from the release databases.
-* The second round's detailed route (``top-eco-10``) has not run, so
-  whether a second round on the untouched nets' guides converges is not
-  known. Its sessions' estimates left no endpoint without setup slack for
-  its hold chain.
+* A second round on the untouched nets' guides made every class worse
+  (``top-signoff-11``), through the clock split above.
 * Hold into ``u_heap_a``'s SRAM and the query store's port registers comes
   from the clock: stages whose delay is mostly wire (``clkbuf_6_7_0_clk``
   56.2 ps at FF; ``clkbuf_4_5_0_clk`` 40.5 ps at FF and 41.6 ps at SS,
