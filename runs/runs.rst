@@ -1021,3 +1021,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``top-flat-6``
+     - ``ivf_engine``
+     - ``make flat-timing`` on ``top-signoff-9``'s netlists and parasitics (one ECO round): insertion and skew met in every mode (latest core sink 536.9 ps at SS, skew 95.7 ps at SS and 98.8 ps at FF in shift and capture); setup -116.7 ps at SS, led by partition scan inputs behind lockup latches; hold -30.8 ps at FF
+     - -116.7
+     - -1.26
+     - -30.8 (FF)
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top
