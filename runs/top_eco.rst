@@ -874,6 +874,10 @@ checks on the finished layout, eight jobs.
    * - slew pins at SS
      - 7
      - 9
+   * - port-register skew
+     - 52.5 ps in ``capture`` at FF (81 registers)
+     - 68.7 ps at SS in every mode (``u_link3/cand_b_data[26]`` late), 67.2
+       ps in ``capture`` at FF (83 registers)
 
 The second round made every class worse, and the cause is in its clock
 corrections. The split of far clock sinks hangs each new group buffer on
