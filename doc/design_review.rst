@@ -363,3 +363,31 @@ The second full pass on the current RTL added three findings.
        ECO repairs hold with the fast corner alone in each sign-off mode.
      - run records "Top clock through the channel, and hold with the fast
        corner alone" and "Timing ECO on the routed top"
+
+The timing ECO of the routed top added one finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F10
+     - The job parser decoded ``qry_tvalid`` and ``qry_tlast`` straight from
+       the ports into the query store's row and state registers. Behind the
+       port budget of 458 ps those paths had no hold window at the top.
+       With derates, their registers' clock came 44 ps before the port
+       reference at SS and 64 ps after it at FF, so the hold buffers that
+       FF asked for broke setup at SS. After one ECO round the worst
+       setup was ``qry_tlast`` into ``u_qry/row_addr[5]`` (-59.4 ps at SS,
+       four hold buffers on the path, ``top-signoff-9``).
+     - major
+     - The ports feed only registers (``beat_data``, the taken flag and the
+       last flag), and a beat is parsed in the cycle after it is taken.
+       ``qry_tready`` is low in that cycle, so each beat takes at least two
+       cycles. The NoC rules of the interface note are unchanged.
+     - the 12 bench runs; timing of the top on the new RTL is not yet run
+       to GDS

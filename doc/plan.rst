@@ -123,8 +123,9 @@ Top units
        split, group framing, ``chn_tlast`` check, drop after reset until
        ``chn_idle``, registered ``chn_tready``
    * - ``qry_ingress``
-     - NoC job parser with length check, slot allocation, row broadcast to
-       the four query stores
+     - input registers of the NoC job stream, job parser with length
+       check one cycle after each beat is taken, slot allocation, row
+       broadcast to the four query stores, registered ``qry_tready``
    * - ``probe_ranker`` x2
      - 128x64 SRAM, top-128 max-heap, in-place sort, consumed flag per rank,
        pick and search

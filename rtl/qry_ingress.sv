@@ -33,6 +33,11 @@ module qry_ingress
 
   localparam int BEAT_W = $clog2(JOB_BEATS);
 
+  // INPUT REGISTER
+  logic                       accept;
+  logic                       in_valid;       // beat_data holds a beat taken in the last cycle
+  logic                       in_last;
+
   // BEAT PARSER
   logic [BEAT_W-1:0]          job_beat;
   logic                       discarding;     // dropping beats through the next qry_tlast
@@ -59,7 +64,7 @@ module qry_ingress
   logic [3:0][NPROBE_W-1:0]   slot_nprobe_b;
 
   // ROW WRITES
-  logic [255:0]               beat_data;      // input register, loaded while ready
+  logic [255:0]               beat_data;
   logic                       taken_header;
   logic                       row_due;        // beat_data is a row not yet issued
   logic                       row_next;
@@ -71,13 +76,35 @@ module qry_ingress
   logic                       issue;
   logic                       written;
 
+  // INPUT REGISTER
+  // The ports feed only registers, and a beat is parsed in the cycle after it
+  // is taken, because the top's clock reaches the port registers at different
+  // times at the slow and fast corners and the port budget leaves no room for
+  // the parser's logic as well.
+  assign accept = qry_tvalid && qry_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (qry_tready) begin
+      beat_data <= qry_tdata;
+      in_last <= qry_tlast;
+    end
+  end
+
   // BEAT DECODE
-  assign take = qry_tvalid && qry_tready;
+  assign take = in_valid;
   assign header_beat = job_beat == '0;
   assign final_beat = job_beat == BEAT_W'(JOB_BEATS - 1);
-  assign early = take && !discarding && qry_tlast && !final_beat;
-  assign missing = take && !discarding && !qry_tlast && final_beat;
-  assign complete = take && !discarding && qry_tlast && final_beat;
+  assign early = take && !discarding && in_last && !final_beat;
+  assign missing = take && !discarding && !in_last && final_beat;
+  assign complete = take && !discarding && in_last && final_beat;
   assign row_beat = take && !discarding && !early && !missing && !header_beat;
 
   always_comb begin
@@ -85,7 +112,7 @@ module qry_ingress
     discarding_next = discarding;
     if (take) begin
       if (discarding) begin
-        discarding_next = !qry_tlast;
+        discarding_next = !in_last;
       end else if (early || missing || complete) begin
         job_beat_next = '0;
         discarding_next = missing;
@@ -104,14 +131,6 @@ module qry_ingress
       job_beat <= job_beat_next;
       discarding <= discarding_next;
       ev_job_length <= early || missing;
-    end
-  end
-
-  // INPUT REGISTER
-  // The port feeds only this register, so the wide loads below hang on registered enables.
-  always_ff @(posedge clk) begin
-    if (qry_tready) begin
-      beat_data <= qry_tdata;
     end
   end
 
@@ -238,39 +257,11 @@ module qry_ingress
   end
 
   // STREAM READY
-  // A beat is taken only when beat_data is free, and a header only when a slot is.
-  // The next ready is worked out for each value of qry_tvalid and qry_tlast and
-  // picked by the two ports last, because they arrive late in the cycle.
-  logic                       row_wait;
-  logic [2:0]                 held_left;
-
-  assign row_wait = row_due && !issue;
-  assign held_left = held - 3'(slot_free);
-
-  function automatic logic ready_after(input logic beat, input logic last, input logic dropping,
-                                       input logic first, input logic final_one, input logic [2:0] count);
-    logic fresh;
-    logic ends;
-    logic rows;
-    logic closes;
-    logic discard;
-    fresh = beat && !dropping;
-    ends = fresh && (last || final_one);
-    rows = fresh && !first && last == final_one;
-    closes = fresh ? ends : first;
-    discard = beat && dropping ? !last : ends ? !last : dropping;
-    ready_after = !rows && !(closes && !discard && count + 3'(fresh && last && final_one) == 3'd4);
-  endfunction
-
-  logic                       ready_idle;
-  logic                       ready_beat;
-  logic                       ready_last;
+  // A beat is taken only when beat_data is free, and a header only when a slot
+  // is. Ready drops for the cycle in which a taken beat is parsed.
   logic                       ready_next;
 
-  assign ready_idle = !row_wait && ready_after(1'b0, 1'b0, discarding, header_beat, final_beat, held_left);
-  assign ready_beat = !row_wait && ready_after(qry_tready, 1'b0, discarding, header_beat, final_beat, held_left);
-  assign ready_last = !row_wait && ready_after(qry_tready, 1'b1, discarding, header_beat, final_beat, held_left);
-  assign ready_next = qry_tvalid ? (qry_tlast ? ready_last : ready_beat) : ready_idle;
+  assign ready_next = !accept && !row_next && !(job_beat_next == '0 && !discarding_next && held_next == 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -298,9 +289,10 @@ module qry_ingress
     end
   end
 
+  // beat_data is never loaded over a beat that is still to be parsed or written
   always @(posedge clk) begin
     if (checks_on && rst_n) begin
-      assert (ready_next == (!row_next && !(job_beat_next == '0 && !discarding_next && held_next == 3'd4)));
+      assert (!(qry_tready && (in_valid || row_due)));
     end
   end
 
