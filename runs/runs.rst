@@ -1031,3 +1031,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``rtl-qry-1``
+     - ``ivf_engine``
+     - RTL with the NoC job ports registered (finding F10): the 12 bench runs pass (``make -f tb/bench.mk bench``), and sign-off's lock, design, bench, coverage and mutants checks pass (survivor 106 as before); CI on the same commit passed in about 22 minutes beside an ECO route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
