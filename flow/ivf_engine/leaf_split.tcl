@@ -35,9 +35,15 @@ set far_delay 15.0
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
+# The tree builder's dummy loads (clkload*) are buffers that drive nothing.
 proc drives_buffer {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
       return 1
     }
   }
