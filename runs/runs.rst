@@ -1041,3 +1041,23 @@ partitions counted as macros at the top.
      - 
      - 
      - 
+   * - ``top-eco-12``
+     - ``ivf_engine``
+     - ``make top-eco TOP_ECO_ROUNDS=1`` and ``make top-final`` from the ``release-1`` databases with the routed clock split on nets that drive no clock buffer, twelve threads: 2 nets split instead of 12, 0 router violations after seven passes
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - Timing ECO on the routed top
+   * - ``top-signoff-12``
+     - ``ivf_engine``
+     - sign-off's slack, clocks and electrical checks on ``top-eco-12``, eight jobs: hold -4.9 ps at FF on 1 endpoint, none at TT or SS; setup -83.3 ps on 113 (61 in ``u_heap_a``); 4 slew pins; clock pin slew 85.4 ps at TT on 7 pins; port-register skew 49.0 ps in ``capture`` at FF
+     - -83.3
+     - -2.56
+     - -4.9 (FF)
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

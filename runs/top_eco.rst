@@ -900,6 +900,65 @@ layout to 35.5 ps at FF. That is why the SRAM's worst hold went from -19.1
 ps to -30.8 ps. On the routed database the split now takes only nets that
 drive no clock buffer, and ``TOP_ECO_ROUNDS`` stays 1.
 
+One round with the split on leaf nets only (``top-eco-12``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco TOP_ECO_ROUNDS=1`` ran again from the release databases with
+the split restricted to nets that drive no clock buffer, twelve threads,
+then ``make top-final``. The clock session split 2 nets (8 far sinks on 2
+new buffers) instead of 12 and added two test-branch buffers as before.
+The hold sessions put 1,210 buffers in ``func``, 73 in ``bist``, 42 in
+``shift`` and 4 in ``capture``, and the trim found no setup miss left in
+its estimate. The route kept the guides of 85,486 nets and routed 5,868
+afresh, 0 violations after seven passes. ``top-signoff-12`` ran sign-off's
+slack, clocks and electrical checks on the finished layout, eight jobs.
+
+.. image:: ivf_engine_eco_split.png
+   :alt: The routed engine after top-eco-12, drawn by
+         flow/layout_picture.py from its final database
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-signoff-9``
+     - ``top-signoff-12``
+   * - setup at SS (``func``)
+     - -59.4 ps, 39 endpoints
+     - -83.3 ps, 113 endpoints (61 in ``u_heap_a``, 10 in ``u_heap_b``,
+       42 in ``u_qry`` behind the NoC ports)
+   * - hold at FF
+     - -30.8 ps, 125 endpoints in ``func``, 100 in ``shift``
+     - -4.9 ps, 1 endpoint in every mode (``u_chn/p_data[218]`` SI)
+   * - hold at TT
+     - -3.0 ps, 4 endpoints
+     - passes
+   * - slew pins at SS
+     - 7
+     - 4 (worst 356.9 ps at ``place19686/A``)
+   * - port-register skew
+     - 52.5 ps in ``capture`` at FF
+     - 49.0 ps in ``capture`` at FF (83 registers); clock pin slew 85.4 ps
+       at TT on 7 pins, the release's 7 (``u_heap_a/buf_second[162]``)
+
+Hold is nearly closed: the SRAM of ``u_heap_a`` no longer misses, and no
+partition scan input behind a lockup latch misses setup. Setup is worse.
+Its worst path runs inside ``u_heap_a`` from ``mask_q[2]``, launched
+through ``clkbuf_6_22_0_clk`` at 491.0 ps, to ``head_data[13]``, captured
+through ``clkbuf_6_27_0_clk`` at 390.7 ps, so 100 ps of the clock's skew
+(59 ps after reconvergence credit) lies on it, beside two long-wire
+stages of 153 and 167 ps. The ECO's estimate after the trim had no setup
+miss, so the route and the extraction moved these paths by more than the
+ECO's margin. The 42 ``u_qry`` endpoints are the NoC port paths that the
+registered ports (finding F10) take away.
+
+The clock pins over 60 ps of slew are back because the new rule took the
+tree builder's dummy loads for clock buffers. ``clknet_leaf_342_clk``,
+which clocks ``u_heap_a/buf_second[162]``, also drives ``clkload290``, a
+``BUFx4`` with no output net, so the split left it alone. The rule now
+counts a buffer only when its output drives something. That form has not
+been routed or signed off yet.
+
 Open
 ----
 

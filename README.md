@@ -70,35 +70,42 @@ counted for each SRAM.
 These runs start from the release databases and are not a `make signoff`
 from an empty build; run record "Timing ECO on the routed top".
 
-- **Constraints.** In `func` and `bist` the hold check is now taken off the
-  scan paths between `lite_clk` and `clk` through an `SI` pin or a
-  partition's `scan_in`. The chains shift only in `shift`, where
-  `lite_clk` does not exist, and the kit's scan flop checks `SI` whatever
-  `SE` is. Setup on those paths stays timed (plan, Timing exceptions). On the
-  release layout (`top-signoff-8`, sign-off's timing checks only) the worst
-  hold at FF in `func` and `bist` is then -19.1 ps on 187 endpoints instead
-  of -70.5 ps on 192, and -5.3 ps on 11 at SS; setup and the test modes are
-  as in the release.
+- **Constraints.** In `func` and `bist` the hold check is taken off the
+  scan paths that a lockup latch on `lite_clk` launches into `clk`. The
+  chains shift only in `shift`, where `lite_clk` does not exist, and the
+  kit's scan flop checks `SI` whatever `SE` is. Setup on those paths stays
+  timed (plan, Timing exceptions). `make cut-check` shows what the cut
+  names and that nothing else goes with it (`top-cut-1`).
 - **Routed ECO.** `make top-eco` corrects the clock on the extraction
   (test branch, far clock sinks), takes hold buffers off failing setup
   paths, repairs slew and setup on the capture mode's constraints, puts hold
   chains along the hold path where an endpoint has no setup slack of its
-  own, trims them at SS, and routes the die again. Its first routes moved
-  the clock by more than the ECO repairs, because they routed every net
-  afresh. They also failed DRC, because they wrote the database after an
-  extraction, which drops the router's patch rectangles and with them the
-  M2 end enclosure of stacked V1 vias (`top-eco-rcx-1`). The route now
-  takes every wire off but gives the nets that the ECO did not touch their
-  old guides, and writes the database before extracting. One round
-  that way (`top-eco-9`, sign-off `top-signoff-9`, not a `make signoff` from
-  an empty build) passes DRC and reads -59.4 ps of setup at SS on 39
-  endpoints, -30.8 ps of hold at FF on 125 (66 of them on one heap SRAM's
-  inputs, whose clock comes 85 ps after their launch), no hold miss at SS
-  and 7 slew pins, against -90.1 ps on 199, -19.1 ps on 187, -5.3 ps at SS
-  and 110 pins for the release layout under the same constraints
-  (`top-signoff-8`). `make top-final`
-  now runs the stage with one round (`TOP_ECO_ROUNDS`); a second round's
-  route has not run.
+  own, trims them at SS, and routes the die again, with every wire taken
+  off and the nets that the ECO did not touch on their old guides. The
+  database is written before extraction, which drops the router's patch
+  rectangles (`top-eco-rcx-1`). One round (`top-eco-9`, sign-off
+  `top-signoff-9`) passes DRC and reads -59.4 ps of setup at SS on 39
+  endpoints, -30.8 ps of hold at FF on 125 and 7 slew pins, against
+  -90.1 ps on 199, -19.1 ps on 187 and 110 pins for the release layout
+  under the same constraints (`top-signoff-8`). Flat insertion delay and
+  skew are then met in every mode (`top-flat-6`).
+- **Clock split.** A second round made every class worse (`top-signoff-11`,
+  setup -114.7 ps on 303 endpoints, hold -62.7 ps at FF on 777). Its split
+  of far clock sinks hung new group buffers on a net near the root of the
+  tree, and the first round had done the same on the net in front of
+  `u_heap_a`'s SRAM clock stage, which is why that SRAM's hold got worse.
+  On the routed database the split now takes only nets that drive no clock
+  buffer, and `TOP_ECO_ROUNDS` stays 1. One round that way (`top-eco-12`,
+  `top-signoff-12`) reads hold -4.9 ps at FF on one endpoint and none at
+  TT or SS, but setup -83.3 ps at SS on 113 endpoints, and the 7 clock pins
+  over 60 ps of slew are back, because the rule took the tree builder's
+  dummy loads for clock buffers. The rule now counts a buffer only when it
+  drives something; that form has not been routed yet.
+- **NoC job port (finding F10).** The job parser decoded `qry_tvalid` and
+  `qry_tlast` straight from the ports, and those paths had no hold window
+  behind the port budget. The ports now feed only registers, and a beat is
+  parsed in the cycle after it is taken. The bench, coverage and mutants
+  pass on the new RTL (`rtl-qry-1`); no layout of it has been signed off.
 
 ## Status
 
@@ -132,45 +139,44 @@ Closed:
   its stage and floorplan checks, and the early runs at both levels.
 
 Open (the misses stand in `signoff/pending` with their figures). With the
-routed ECO now in `make top-final`, these are the figures of `top-signoff-9`
-(one ECO round on the release databases), with the release's in brackets:
+routed ECO in `make top-final`, these are the figures of `top-signoff-12`
+(one ECO round on the release databases, clock split on leaf nets only),
+with the release's under the same constraints in brackets. The layout is
+of the RTL before finding F10; no `make signoff` from an empty build has
+run with the ECO or with F10.
 
-- setup at SS: -59.4 ps on 39 endpoints in `func`, `bist` and `capture`
-  (-90.1 ps on 199), led by `qry_tlast` into the query store and by
-  partition scan inputs and heap registers;
-- hold at FF: -30.8 ps on 125 endpoints in `func` and `bist` and on 100 in
-  `shift` and `capture` (-19.1 ps on 187 and -25.9 ps on 210, under the
-  same constraints), and -3.0 ps at TT on 4; hold at SS passes (-5.3 ps);
-- port-register skew in `capture` at FF, 52.5 ps against 41.7 ps, where the
-  AXI4-Lite registers on the test branch come early; the clock pin slew
-  now passes (7 pins over in the release);
-- 7 slew pins over the limit (110);
-- the constraints' hold cut of the scan crossings is narrower since
-  `top-signoff-9`, where its old form failed the `exceptions` and
-  `constrained` checks and slowed each functional timing run to about an
-  hour. With the new form `constrained` passes (`top-signoff-10`), but
-  sign-off's `exceptions` check counts the cut as covering no endpoint,
-  while our own check, `make cut-check` (`flow/check_cut.tcl`), times the
-  final netlists flat at FF with extracted parasitics and finds that the
-  cut names hold paths on 18 endpoints down to -76.8 ps, all launched by
+- setup at SS: -83.3 ps on 113 endpoints in `func`, `bist` and `capture`
+  (-90.1 ps on 199): 61 in `u_heap_a`, whose worst path carries 100 ps of
+  clock skew and two long-wire stages, 10 in `u_heap_b`, and 42 in the
+  query store behind `qry_tvalid` and `qry_tlast`, which the registered
+  NoC job ports (F10) take away;
+- hold at FF: -4.9 ps on 1 endpoint in every mode (-19.1 ps on 187 and
+  -25.9 ps on 210); hold at TT and SS passes;
+- clocks: port-register skew in `capture` at FF, 49.0 ps against 41.7 ps,
+  where the AXI4-Lite registers on the test branch come early (the ECO sets
+  that branch on SS alone), and clock pin slew of 85.4 ps at TT on 7 pins
+  (83.0 ps on the same 7), which the split's rule missed (see above);
+- 4 slew pins over the limit (110);
+- sign-off's `exceptions` check counts the functional modes' hold cut of
+  the scan crossings as covering no endpoint (`top-signoff-10`), while our
+  own check, `make cut-check` (`flow/check_cut.tcl`), times the final
+  netlists flat at FF with extracted parasitics and finds that the cut
+  names hold paths on 18 endpoints down to -76.8 ps, all launched by
   lockup latches, and leaves no crossing from `lite_clk` to `clk` through a
   scan input, while six AXI4-Lite registers keep their hold check from
   `scan_in` ports (`top-cut-1`, on `top-signoff-9`'s layout). That item
   stands in `signoff/pending` as a `tool:` row, with `make cut-check` in
   its place. `make cut-check-bad` runs the check on two wrong forms of the
   cut and fails each one on the item that it breaks;
-- the routed ECO (`make top-eco`, run record "Timing ECO on the routed
-  top") is now in `make top-final` and passes DRC (`top-signoff-9`), but
-  its one round leaves setup, hold and slew misses (figures above), and no
-  `make signoff` from an empty build has run with it; the second round's
-  route has not run;
-- hold into `u_heap_a`'s SRAM: its clock stage `clkbuf_6_7_0_clk` is
-  mostly wire (56.2 ps at FF), so the SRAM is clocked 85 ps after the
-  registers that drive it, and asks 50 ps of hold;
-- the query-store registers behind `qry_tvalid` and `qry_tlast` have no
-  hold window: every pin of their short paths also lies on a setup path
-  with less than one buffer's slack at SS (the ECO's estimate left 16 at
-  -19.7 ps in `capture`);
+- flat timing (`top-flat-6`, on `top-signoff-9`'s layout) meets insertion
+  delay and skew in every mode, but not setup and hold; its worst setup,
+  -116.7 ps, is a partition scan input behind a lockup latch (`DLLx1`
+  driving 15.8 fF into the partition, 181 ps of slew at the pin), where
+  sign-off reads -48.5 ps at the top through the partition's scalar setup
+  arc;
+- the clock tree's estimate and its extraction disagree on some branches
+  by more than the 20 ps that the plan allows, which the ECO's clock
+  session corrects only in part (100 ps of skew inside `u_heap_a` above);
 - the engine's timing model: 14 input arcs beyond 10 ps at SS, on pins with
   long wires behind them, which a Liberty pin cannot describe
   (`model-check-4`).
