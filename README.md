@@ -82,8 +82,8 @@ from an empty build; run record "Timing ECO on the routed top".
   chains along the hold path where an endpoint has no setup slack of its
   own, trims them at SS, and routes the die again, with every wire taken
   off and the nets that the ECO did not touch on their old guides. The
-  database is written before extraction, which drops the router's patch
-  rectangles (`top-eco-rcx-1`). One round (`top-eco-9`, sign-off
+  database is written before the extraction, since extraction drops the
+  router's patch rectangles (`top-eco-rcx-1`). One round (`top-eco-9`, sign-off
   `top-signoff-9`) passes DRC and reads -59.4 ps of setup at SS on 39
   endpoints, -30.8 ps of hold at FF on 125 and 7 slew pins, against
   -90.1 ps on 199, -19.1 ps on 187 and 110 pins for the release layout
@@ -129,7 +129,8 @@ Closed:
 - the top's grid (1.28% and 1.58% against 1.8%), DRC, LVS, routing,
   equivalence, gate simulation with BIST pass and fault runs, and the other
   checks that pass in `top-signoff-5`;
-- the findings F1 to F9 (`doc/design_review.rst`);
+- the findings F1 to F10 (`doc/design_review.rst`), F10 in the RTL only
+  so far (no layout of it is routed);
 - `make views`, the chain maps, the TAP table, and the timing model with
   late and early views and AXI4-Lite arcs on `clk`;
 - scan shift through every chain of both final netlists, and the floorplan
