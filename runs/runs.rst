@@ -1061,3 +1061,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``top-qry-1``
+     - ``ivf_engine``
+     - the top on the RTL with registered NoC job ports (F10) through global route, hold and trim, four threads, stopped at detailed routing; ``func`` at SS with placement parasitics: 10 endpoints under 0 ps (5 in ``u_heap_a``), none behind the NoC ports, against 153 for the release at the same stage
+     - -37.0
+     - -0.18
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

@@ -959,6 +959,38 @@ which clocks ``u_heap_a/buf_second[162]``, also drives ``clkload290``, a
 counts a buffer only when its output drives something. That form has not
 been routed or signed off yet.
 
+Registered NoC job ports (``top-qry-1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the NoC job ports registered (finding F10), the top ran from
+synthesis through placement, the tree stage, global route and the hold
+and trim steps, on the release's partition views, four threads, and was
+stopped at detailed routing. Both it and the release's database at the
+same stage were timed in ``func`` at SS with placement parasitics, in a
+session of their own with the constraints alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the trim step
+     - release RTL
+     - registered NoC job ports
+   * - worst setup, TNS
+     - -82.4 ps, -3.44 ns
+     - -37.0 ps, -0.18 ns
+   * - endpoints under 0 ps
+     - 153 (88 behind the NoC ports, 55 in ``u_heap_a``)
+     - 10 (5 in ``u_heap_a``, 5 partition pins)
+   * - hold step at FF
+     - 4,523 endpoints, 9,785 buffers
+     - 4,312 endpoints, 9,118 buffers
+   * - trim step at SS
+     - 749 endpoints, 1,555 buffers taken out
+     - 518 endpoints, 1,017 buffers taken out
+
+No path behind the NoC ports misses setup any more. Hold at FF was not
+timed at this stage, and the run was not routed.
+
 Open
 ----
 

@@ -105,7 +105,10 @@ from an empty build; run record "Timing ECO on the routed top".
   `qry_tlast` straight from the ports, and those paths had no hold window
   behind the port budget. The ports now feed only registers, and a beat is
   parsed in the cycle after it is taken. The bench, coverage and mutants
-  pass on the new RTL (`rtl-qry-1`); no layout of it has been signed off.
+  pass on the new RTL (`rtl-qry-1`). On the new RTL the top, after global
+  route and the hold and trim steps, misses setup at SS on 10 endpoints by
+  up to 37.0 ps in `func` with placement parasitics, against 153 by up to
+  82.4 ps for the release at the same stage (`top-qry-1`, not routed).
 
 ## Status
 
