@@ -389,5 +389,6 @@ The timing ECO of the routed top added one finding.
        last flag), and a beat is parsed in the cycle after it is taken.
        ``qry_tready`` is low in that cycle, so each beat takes at least two
        cycles. The NoC rules of the interface note are unchanged.
-     - the 12 bench runs; timing of the top on the new RTL is not yet run
-       to GDS
+     - the 12 bench runs and sign-off's mutants (``rtl-qry-1``); the top on
+       the new RTL to the hold trim (``top-qry-1``), with no setup miss
+       behind the NoC ports; not yet routed
