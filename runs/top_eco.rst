@@ -994,31 +994,34 @@ timed at this stage, and the run was not routed.
 Open
 ----
 
-* ``top-signoff-9`` is not a pass: setup at SS (-59.4 ps on 39 endpoints
-  in ``bist``), hold at FF (-30.8 ps on 125 in ``func``) and at TT
-  (-3.0 ps on 4), and 7 slew pins remain. It is also not a ``make
-  signoff`` from an empty build: it started from the release databases.
-* A second round on the untouched nets' guides made every class worse
-  (``top-signoff-11``), through the clock split above.
-* Hold into ``u_heap_a``'s SRAM and the query store's port registers comes
-  from the clock: stages whose delay is mostly wire (``clkbuf_6_7_0_clk``
-  56.2 ps at FF; ``clkbuf_4_5_0_clk`` 40.5 ps at FF and 41.6 ps at SS,
-  behind 34 um of wire from ``clkbuf_3_2_0_clk``) put those sinks late at
-  FF against cell-dominated branches and the port reference. The query
-  store's port registers come 64 ps after the port reference at FF with
-  the derates (35 ps without), and only 7 ps after it at SS. The tree
-  stage does not see this, since it balances at one corner; the ECO's clock
-  session reads SS alone. A register stage at the query store's port, or
-  a tree that keeps these stages cell-dominated, is not written.
-* Query-store registers behind ``qry_tvalid`` and ``qry_tlast`` still have
-  no window for hold with buffers in ``top-eco-7``'s estimates (14
-  endpoints blocked in ``shift`` and ``capture``).
+* ``top-signoff-12`` is not a pass: setup at SS (-83.3 ps on 113
+  endpoints), hold at FF (-4.9 ps on 1), 4 slew pins, clock pin slew on 7
+  pins and port-register skew in ``capture`` at FF remain. It is also not a
+  ``make signoff`` from an empty build: it started from the release
+  databases, on the RTL before finding F10.
+* The split rule that counts dummy loads as no clock buffer has not been
+  routed or signed off.
+* Setup inside ``u_heap_a``: its worst path carries 100 ps of clock skew
+  between two branches of the top's register tree at SS. Stages whose
+  delay is mostly wire put their sinks late against cell-dominated
+  branches, and by different amounts at SS and FF. The tree stage
+  balances on estimates at one corner, and the ECO's clock session moves
+  far sinks but does not balance branches.
+* The registered NoC job ports (F10) have been taken to the hold trim
+  only (``top-qry-1``); hold at FF on that database was not timed.
 * The ECO's sessions each write their database after an extraction, so the
   wires that they keep lose the router's patches. The route step takes
   every wire off, so this does not reach the layout, but no session's
   database is fit to be finished without the route step.
+* The ECO's estimate after the trim had no setup miss in ``top-eco-12``,
+  while sign-off read 113: the route and the extraction move the changed
+  paths by more than the ECO's margin.
 * Sign-off's ``exceptions`` check counts the narrower hold cut as
   covering no endpoint (``top-signoff-10``); ``make cut-check`` stands in
   (``top-cut-1``).
-* Port-register skew in ``capture`` at FF (52.5 ps): the test branch is
-  set on SS alone.
+* Port-register skew in ``capture`` at FF (49.0 ps in ``top-signoff-12``):
+  the test branch is set on SS alone.
+* Partition scan inputs behind ``DLLx1`` lockup latches: a long wire and
+  181 ps of slew at the partition pin, which the partition's scalar setup
+  arc does not see (flat -116.7 ps against sign-off's -48.5 ps on
+  ``top-signoff-9``'s layout, ``top-flat-6``).
