@@ -118,9 +118,8 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 # finish continues. Each step runs again whenever the step before it has
 # written a newer result, and fails unless it wrote its own after it, since
 # the flow's run step does not return the tool's status.
-# One round has been routed and signed off this way (top-eco-7,
-# top-signoff-9); a second round's route has not run, so one round is the
-# default.
+# A second round made every class worse (top-signoff-11), so one round is
+# the default.
 TOP_ECO_ROUNDS ?= 1
 TOP_ECO_MODES = func bist shift capture
 ECO_ROUND ?= 1
