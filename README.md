@@ -140,7 +140,8 @@ Closed:
   checks at both levels;
 - CI (`.ci/run`): model, four-state check, race bench, design, bench,
   coverage and mutants at both levels, the partition through placement with
-  its stage and floorplan checks, and the early runs at both levels.
+  its stage and floorplan checks, and the early runs at both levels,
+  passing on a fresh clone of 4f6eb13 (the F10 RTL) with an empty HOME.
 
 Open (the misses stand in `signoff/pending` with their figures). With the
 routed ECO in `make top-final`, these are the figures of `top-signoff-12`
