@@ -1071,3 +1071,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``top-exceptions-1``
+     - ``ivf_engine``
+     - sign-off's exceptions check tried again on ``top-eco-12``'s layout, four jobs: the functional modes' hold cut (constraints line 194) still matches no path in any mode by its count, 24 of 25 exceptions match
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

@@ -163,7 +163,8 @@ run with the ECO or with F10.
   (83.0 ps on the same 7), which the split's rule missed (see above);
 - 4 slew pins over the limit (110);
 - sign-off's `exceptions` check counts the functional modes' hold cut of
-  the scan crossings as covering no endpoint (`top-signoff-10`), while our
+  the scan crossings as covering no endpoint (`top-signoff-10`, and again
+  on `top-eco-12`'s layout in `top-exceptions-1`), while our
   own check, `make cut-check` (`flow/check_cut.tcl`), times the final
   netlists flat at FF with extracted parasitics and finds that the cut
   names hold paths on 18 endpoints down to -76.8 ps, all launched by
