@@ -1,20 +1,3 @@
-# The functional modes' hold cut of the scan crossings, on the final netlists
-# of both levels, read flat with extracted parasitics.
-#
-# The constraints take the hold check from paths that a lockup latch on
-# lite_clk launches into clk (the reason is at the exception in the
-# constraints). This script reads the constraints with every hold exception
-# that names -through held back, times the paths that each such exception
-# names, applies it, and times again. It checks that
-#   found     the mode has the exception
-#   covers    the exception names at least one constrained hold path
-#   launch    every path that it names is launched at a lockup latch
-#   crossings no hold path from lite_clk to clk through a scan input is left
-#   ports     the scan_in ports keep their hold check into the AXI4-Lite
-#             registers
-# Inputs, from the environment: FLOW_HOME, TOP_NETLIST, PART_NETLIST,
-# TOP_SPEF, PART_SPEF, MODE (func or bist), CORNER (slow or fast), OUT, and
-# CONSTRAINTS (the constraints file, constraints/ivf_engine.sdc unless given).
 # A Tcl error anywhere below still ends the run with a verdict and a nonzero
 # exit.
 if {[catch {
@@ -109,7 +92,9 @@ foreach name $partitions {
   read_spef -path $name $::env(PART_SPEF)
 }
 
-# CONSTRAINTS, with the hold exceptions that name -through held back
+# CONSTRAINTS
+# Every hold exception that names -through is held back, so that the paths
+# it names can be timed before it is applied.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 set held {}
