@@ -1081,3 +1081,23 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``top-eco-13``
+     - ``ivf_engine``
+     - ``make top-eco TOP_ECO_ROUNDS=1`` and ``make top-final`` from the ``release-1`` databases with the routed clock split that counts dummy loads as no clock buffer, twelve threads: 0 router violations after eight passes
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - Timing ECO on the routed top
+   * - ``top-signoff-13``
+     - ``ivf_engine``
+     - sign-off's slack, clocks and electrical checks on ``top-eco-13``, eight jobs: setup -47.6 ps on 65 endpoints (41 behind the NoC ports, 24 in the heaps), hold -6.0 ps at FF on 3, none at TT or SS, 11 slew pins; clocks open on port-register skew in ``capture`` at FF only (49.6 ps)
+     - -47.6
+     - -0.80
+     - -6.0 (FF)
+     - 
+     - 
+     - 
+     - Timing ECO on the routed top

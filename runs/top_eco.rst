@@ -956,8 +956,45 @@ The clock pins over 60 ps of slew are back because the new rule took the
 tree builder's dummy loads for clock buffers. ``clknet_leaf_342_clk``,
 which clocks ``u_heap_a/buf_second[162]``, also drives ``clkload290``, a
 ``BUFx4`` with no output net, so the split left it alone. The rule now
-counts a buffer only when its output drives something. That form has not
-been routed or signed off yet.
+counts a buffer only when its output drives something.
+
+``top-eco-13`` ran the round again with that rule, from the release
+databases, twelve threads (router: 30,500, 4,421, 3,211, 71, 16, 10, 10
+and 0 violations per pass), and ``top-signoff-13`` ran sign-off's slack,
+clocks and electrical checks on it, eight jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-signoff-12``
+     - ``top-signoff-13``
+   * - setup at SS (``func``)
+     - -83.3 ps, 113 endpoints
+     - -47.6 ps, 65 endpoints (41 behind the NoC ports, 13 in
+       ``u_heap_b`` to -33.6 ps, 11 in ``u_heap_a`` to -19.4 ps)
+   * - hold at FF
+     - -4.9 ps, 1 endpoint
+     - -6.0 ps, 3 endpoints (``u_link2`` into ``u_heap_a``)
+   * - hold at TT and SS
+     - pass
+     - pass
+   * - slew pins at SS
+     - 4
+     - 11 (worst 401.2 ps at ``place17251/A``)
+   * - output setup in ``capture``
+     - -4.7 ps at ``csr_arready``
+     - -10.0 ps at ``csr_arready``
+   * - clocks
+     - clock pin slew 85.4 ps at TT on 7 pins, port-register skew 49.0 ps
+       in ``capture`` at FF
+     - clock pin slew passes; port-register skew 49.6 ps in ``capture`` at
+       FF (94 registers), the only clocks item open
+
+With the NoC port paths taken away by F10, 24 setup endpoints would be
+left in the heaps, by up to 33.6 ps, beside three hold endpoints by up to
+6.0 ps and the slew pins. This is the best ECO layout so far, and the
+flow's ECO is now this form.
 
 Registered NoC job ports (``top-qry-1``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -999,8 +1036,9 @@ Open
   pins and port-register skew in ``capture`` at FF remain. It is also not a
   ``make signoff`` from an empty build: it started from the release
   databases, on the RTL before finding F10.
-* The split rule that counts dummy loads as no clock buffer has not been
-  routed or signed off.
+* ``top-signoff-13`` (the split rule in the flow) leaves setup -47.6 ps on
+  65 endpoints, 41 of them behind the NoC ports, hold -6.0 ps at FF on 3,
+  and 11 slew pins.
 * Setup inside ``u_heap_a``: its worst path carries 100 ps of clock skew
   between two branches of the top's register tree at SS. Stages whose
   delay is mostly wire put their sinks late against cell-dominated
@@ -1019,7 +1057,7 @@ Open
 * Sign-off's ``exceptions`` check counts the narrower hold cut as
   covering no endpoint (``top-signoff-10``); ``make cut-check`` stands in
   (``top-cut-1``).
-* Port-register skew in ``capture`` at FF (49.0 ps in ``top-signoff-12``):
+* Port-register skew in ``capture`` at FF (49.6 ps in ``top-signoff-13``):
   the test branch is set on SS alone.
 * Partition scan inputs behind ``DLLx1`` lockup latches: a long wire and
   181 ps of slew at the partition pin, which the partition's scalar setup

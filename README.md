@@ -100,7 +100,9 @@ from an empty build; run record "Timing ECO on the routed top".
   TT or SS, but setup -83.3 ps at SS on 113 endpoints, and the 7 clock pins
   over 60 ps of slew are back, because the rule took the tree builder's
   dummy loads for clock buffers. The rule now counts a buffer only when it
-  drives something; that form has not been routed yet.
+  drives something. One round with it (`top-eco-13`, `top-signoff-13`)
+  reads setup -47.6 ps at SS on 65 endpoints, 41 of them behind the NoC
+  ports, hold -6.0 ps at FF on 3 and none at TT or SS, and 11 slew pins.
 - **NoC job port (finding F10).** The job parser decoded `qry_tvalid` and
   `qry_tlast` straight from the ports, and those paths had no hold window
   behind the port budget. The ports now feed only registers, and a beat is
@@ -144,24 +146,25 @@ Closed:
   passing on a fresh clone of 4f6eb13 (the F10 RTL) with an empty HOME.
 
 Open (the misses stand in `signoff/pending` with their figures). With the
-routed ECO in `make top-final`, these are the figures of `top-signoff-12`
-(one ECO round on the release databases, clock split on leaf nets only),
+routed ECO in `make top-final`, these are the figures of `top-signoff-13`
+(one ECO round on the release databases, the flow's ECO as committed),
 with the release's under the same constraints in brackets. The layout is
 of the RTL before finding F10; no `make signoff` from an empty build has
 run with the ECO or with F10.
 
-- setup at SS: -83.3 ps on 113 endpoints in `func`, `bist` and `capture`
-  (-90.1 ps on 199): 61 in `u_heap_a`, whose worst path carries 100 ps of
-  clock skew and two long-wire stages, 10 in `u_heap_b`, and 42 in the
-  query store behind `qry_tvalid` and `qry_tlast`, which the registered
-  NoC job ports (F10) take away;
-- hold at FF: -4.9 ps on 1 endpoint in every mode (-19.1 ps on 187 and
+- setup at SS: -47.6 ps on 65 endpoints in `func` and `bist` (-90.1 ps on
+  199): 41 behind the NoC job ports, which the registered ports (F10) take
+  away, 13 in `u_heap_b` (to -33.6 ps) and 11 in `u_heap_a` (to -19.4 ps),
+  where clock skew between branches of the register tree lies on the
+  paths (100 ps on `u_heap_a`'s worst path in `top-signoff-12`); and
+  -10.0 ps of output setup at `csr_arready` in `capture`;
+- hold at FF: -6.0 ps on 3 endpoints in every mode (-19.1 ps on 187 and
   -25.9 ps on 210); hold at TT and SS passes;
-- clocks: port-register skew in `capture` at FF, 49.0 ps against 41.7 ps,
-  where the AXI4-Lite registers on the test branch come early (the ECO sets
-  that branch on SS alone), and clock pin slew of 85.4 ps at TT on 7 pins
-  (83.0 ps on the same 7), which the split's rule missed (see above);
-- 4 slew pins over the limit (110);
+- clocks: port-register skew in `capture` at FF, 49.6 ps against 41.7 ps
+  on 94 registers, where the AXI4-Lite registers on the test branch come
+  early (the ECO sets that branch on SS alone); clock pin slew passes
+  (83.0 ps on 7 pins in the release);
+- 11 slew pins over the limit at SS, worst 401.2 ps (110);
 - sign-off's `exceptions` check counts the functional modes' hold cut of
   the scan crossings as covering no endpoint (`top-signoff-10`, and again
   on `top-eco-12`'s layout in `top-exceptions-1`), while our
