@@ -391,4 +391,5 @@ The timing ECO of the routed top added one finding.
        cycles. The NoC rules of the interface note are unchanged.
      - the 12 bench runs and sign-off's mutants (``rtl-qry-1``); the top on
        the new RTL to the hold trim (``top-qry-1``), with no setup miss
-       behind the NoC ports; not yet routed
+       behind the NoC ports; routed and signed off in ``release-2``
+       (``top-signoff-14``), with no setup or hold miss at a NoC job port

@@ -8,16 +8,18 @@ north edge, and 13 SRAMs in all, five of them in the top. It runs on one
 supply, takes its core clock on the south edge and its NoC, AXI4-Lite, TAP
 and scan ports on the west edge.
 
-The engine is not signed off. Release 1.0 is the build of one ``make
-signoff`` from an empty build folder on commit 0b8dbb5 (``release-1``). Its
-partition gives SIGNOFF PASS, and its top, with 75,316 cells after
+The engine is not signed off. Release 1.1 is the build of one ``make
+signoff`` from an empty build folder on commit 61572c8 (``release-2``). Its
+partition gives SIGNOFF PASS, and its top, with 75,778 cells after
 synthesis, gives::
 
-    SIGNOFF OPEN ivf_engine (not signed off): 27 passed; open: slack, clocks, electrical
+    SIGNOFF OPEN ivf_engine (not signed off): 25 passed; open: slack, clocks, electrical, exceptions
 
-The open figures are listed under Estimates and open items. Every figure
-below is from ``release-1`` and the runs on its databases unless another
-run is named.
+The open figures are listed under Estimates and open items. The
+``exceptions`` item is a limit of the sign-off command, which counts no
+path for one hold exception that our own check finds in use (Clocks).
+Every figure below is from ``release-2`` and the runs on its databases
+unless another run is named.
 
 Hand-off views
 --------------
@@ -25,10 +27,7 @@ Hand-off views
 ``make views`` builds both levels to their final databases and writes the
 views into ``build/views``. ``make views-files`` writes them from the
 databases as they stand. Nothing under ``build`` is kept in the repository.
-For release 1.0 every view comes from ``release-1`` except the engine's
-timing models, which the writer of commit aeb6f76 wrote again from the same
-databases (``model-check-4``), because the writer at 0b8dbb5 gave the
-AXI4-Lite ports no arcs and had no early views.
+For release 1.1 every view comes from ``release-2``.
 
 .. list-table::
    :header-rows: 1
@@ -151,20 +150,20 @@ again, because the top's share of the drop is close to its limit.
      - value
      - run
    * - power of the sustained workload (``workload`` test, ``func``, TT)
-     - 133.8 mW
-     - ``top-signoff-5``
+     - 134.4 mW
+     - ``top-signoff-14``
    * - static drop at that power, top
-     - ``VDD`` 1.28%, ``VSS`` 1.58% (limit 1.8%)
-     - ``top-signoff-5``
+     - ``VDD`` 1.28%, ``VSS`` 1.59% (limit 1.8%)
+     - ``top-signoff-14``
    * - static drop at that power, partition (worst rail)
      - 0.28% (limit 0.6%)
-     - ``part-signoff-4``
+     - ``part-signoff-6``
    * - static drop at 1.25 times that power, top plus partition
-     - ``VDD`` 1.95%, ``VSS`` 2.33% (limit 3%)
+     - ``VDD`` 1.95%, ``VSS`` 2.34% (limit 3%)
      - scaled from the two rows above
 
 The power counts each partition at the 17.45 mW of its own sign-off
-(``part-signoff-4``), so about 64.0 mW of the 133.8 mW is the top's own
+(``part-signoff-6``), so about 64.6 mW of the 134.4 mW is the top's own
 logic and SRAMs. The worst drops lie at the probe ranking SRAMs
 (``u_rank_b/u_ram/u_macro`` on ``VDD``, ``u_rank_a/u_ram/u_macro`` on
 ``VSS``). The last row scales the measured drops by 1.25, because a static
@@ -183,15 +182,19 @@ asynchronous to both. The constraints put 25 ps of setup and 8 ps of hold
 uncertainty on every clock. In ``func`` and ``bist`` the SDCs take the hold
 check off the scan paths that a lockup latch on ``lite_clk`` launches into
 ``clk``, since the chains shift only in ``shift``, where ``lite_clk`` does
-not exist (Kolding-IVFscan implementation plan, Timing exceptions). The views of
-release 1.0 were written before that change, so their ``func`` and
-``bist`` SDCs do not carry it.
+not exist (Kolding-IVFscan implementation plan, Timing exceptions). The
+views of release 1.0 were written before that change, and those of release
+1.1 carry it. Sign-off's ``exceptions`` check counts that cut as matching no
+path. ``make cut-check`` times the final netlists flat at FF and finds that
+it names hold paths on 20 endpoints, all launched by lockup latches, and
+leaves no hold path from ``lite_clk`` to ``clk`` through a scan input
+(``top-cut-2``).
 
 Every port budget counts from its clock's edge at one reference register,
 the one nearest the mean insertion delay of that clock's registers in the
 top. The channel controller and the NoC port are to be balanced to the
 ``clk`` reference. The AXI4-Lite master, which runs on ``clk``, meets its
-budgets from the ``lite_clk`` reference, 15.5 ps earlier at SS. Each SDC's
+budgets from the ``lite_clk`` reference, 35.1 ps earlier at SS. Each SDC's
 header names the registers and gives the means at SS:
 
 .. list-table::
@@ -201,21 +204,21 @@ header names the registers and gives the means at SS:
      - mean insertion delay at SS
      - run
    * - ``clk``
-     - 436.8 ps in ``func`` and ``bist``, 435.6 ps in ``shift`` and
+     - 445.2 ps in ``func`` and ``bist``, 445.0 ps in ``shift`` and
        ``capture``, where the AXI4-Lite registers are on ``clk`` too
-     - ``release-1``
+     - ``release-2``
    * - ``lite_clk``
-     - 421.3 ps
-     - ``release-1``
+     - 410.1 ps
+     - ``release-2``
    * - ``tck``
-     - 275.5 ps
-     - ``release-1``
+     - 278.9 ps
+     - ``release-2``
 
 The mean is midway between the early and late arrival with the 5% derate,
 over the top's own registers. The latest core sink meets the
-specification's 595 ps, and the skew meets its 100 ps in ``func`` and
-``bist`` but not in ``shift`` and ``capture``. Flat at SS in ``func``
-(``make flat-timing`` on the final netlists and parasitics, ``top-flat-4``):
+specification's 595 ps, but the skew misses its 100 ps at SS in every mode.
+Flat at SS in ``func`` (``make flat-timing`` on the final netlists and
+parasitics, ``top-flat-7``):
 
 .. list-table::
    :header-rows: 1
@@ -224,31 +227,32 @@ specification's 595 ps, and the skew meets its 100 ps in ``func`` and
      - earliest
      - latest
    * - top registers
-     - 436.0 ps
-     - 519.8 ps
+     - 457.1 ps
+     - 563.9 ps
    * - top SRAMs
-     - 458.2 ps
-     - 513.5 ps
+     - 463.5 ps
+     - 490.8 ps
    * - partitions' registers
-     - 472.4 ps
-     - 513.4 ps
+     - 474.0 ps
+     - 512.1 ps
    * - partitions' SRAMs
-     - 517.7 ps
-     - 536.0 ps
+     - 519.3 ps
+     - 534.6 ps
    * - ``lite_clk`` registers
-     - 443.2 ps
-     - 487.7 ps
+     - 429.1 ps
+     - 468.5 ps
 
-The core skew is 100.0 ps in ``func`` and ``bist`` at SS, at the limit
-(75.8 ps at FF), and 127.6 ps in ``shift`` and ``capture`` (131.3 ps at
-FF), where the AXI4-Lite registers on the test branch are the earliest
-sinks (``u_csr/jobs_done[3]`` at 408.4 ps). The latest sink is partition
-2's channel queue SRAM (``u_part2/u_cq/u_macro``). ``lite_clk`` stays
-within its limits at 487.7 ps latest (limit 714 ps) and 44.5 ps skew.
+The core skew is 106.8 ps in ``func`` and ``bist`` at SS (98.3 ps at FF),
+and 108.1 ps in ``shift`` and ``capture`` (139.2 ps at FF), where the
+AXI4-Lite registers on the test branch are the earliest sinks
+(``u_csr/cent_start[17]`` at 455.8 ps at SS and 257.2 ps at FF). The latest
+sinks are ``u_link2`` registers behind one overloaded branch of the top's
+register tree (``u_link2/cand_a_data[13]``). ``lite_clk`` stays within its
+limits at 468.5 ps latest (limit 714 ps) and 39.5 ps skew.
 
-The timing model's ``clk`` pin gives a clock tree path of 520.1 ps (SS),
-408.4 ps (TT) and 353.0 ps (FF) at the latest sink on the rising edge, with
-the late derate (``model-check-4``). Its earliest sink, at 111.8 ps at SS with
+The timing model's ``clk`` pin gives a clock tree path of 547.9 ps (SS),
+443.7 ps (TT) and 388.9 ps (FF) at the latest sink on the rising edge, with
+the late derate (``model-check-5``). Its earliest sink, at 73.9 ps at SS with
 the early derate, is the divider register (``u_csr/u_div/u_ff``), which is
 tapped early on the core tree on purpose and is no sink to balance against.
 
@@ -341,8 +345,8 @@ registers are on the AXI4-Lite tree.
 
 The input figures are the model's own and the output figures those of flat
 timing in the comparison, both from ``model-check-3`` on the databases of
-``top-final-9``, the layout before the release. They were not read again
-from the release's models. The latest output there is ``csr_arready`` and
+``top-final-9``, the layout before release 1.0. They were not read again
+from the models of release 1.0 or 1.1. The latest output there is ``csr_arready`` and
 the latest hold is at ``csr_awaddr[2]``.
 
 The AXI4-Lite master runs on ``clk``. It drives its AXI4-Lite signals from
@@ -374,8 +378,9 @@ Timing model accuracy
 same netlists and parasitics, port by port, with the same clocks and
 derates, no uncertainty, zero port delays, the constraints' driving cell on
 every data input and 5 fF on every output, and fails on a difference over
-10 ps. On the release's views (``model-check-4``) it compares 2208 arcs at
-each corner and fails on a few inputs with long wires behind the pin:
+10 ps. On the views of release 1.1 (``model-check-5``) it compares 2208
+arcs at each corner and fails at SS and TT on a few inputs with long wires
+behind the pin:
 
 .. list-table::
    :header-rows: 1
@@ -385,29 +390,29 @@ each corner and fails on a few inputs with long wires behind the pin:
      - TT
      - FF
    * - setup, 867 inputs
-     - -17.2 to +0.6 ps
-     - -15.1 to +0.2 ps
-     - -11.9 to +0.1 ps
+     - -6.7 to +0.9 ps
+     - -8.7 to +0.2 ps
+     - -7.8 to +0.1 ps
    * - hold, 867 inputs
-     - +0.8 to +21.3 ps
-     - +0.5 to +18.9 ps
-     - +0.4 to +14.0 ps
+     - +0.8 to +13.1 ps
+     - +0.5 to +11.4 ps
+     - +0.4 to +9.8 ps
    * - clock-to-output, late, 235 outputs
-     - +0.2 to +6.4 ps
-     - +0.2 to +7.0 ps
-     - +0.2 to +7.3 ps
+     - +0.2 to +8.9 ps
+     - +0.2 to +9.4 ps
+     - +0.2 to +9.7 ps
    * - clock-to-output, early
-     - -5.9 to -0.2 ps
-     - -6.3 to -0.1 ps
-     - -6.6 to -0.2 ps
+     - -8.2 to -0.2 ps
+     - -8.6 to -0.2 ps
+     - -8.8 to -0.2 ps
    * - clk tree path
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
    * - arcs beyond 10 ps
-     - 14
-     - 12
-     - 5
+     - 7
+     - 2
+     - 0
    * - ports timed in one view only
      - 0
      - 0
@@ -417,17 +422,14 @@ A positive difference is optimistic in the model. The model's input pin is a
 lumped capacitance of the whole net behind it, so the chip's driver sees
 more load than the wire's resistance lets it see in flat timing, and the data
 arrives late in the model. That makes setup pessimistic and hold optimistic,
-in proportion to the pin's capacitance. The 14 arcs over 10 ps at SS are
-the hold of ``csr_araddr[3]``, ``csr_wdata[13]``, ``[14]``, ``[16]``,
-``[17]``, ``[18]``, ``[20]``, ``[21]``, ``[22]``, ``[24]`` and
-``csr_wstrb[3]``, and the setup of ``csr_wdata[22]``, ``[24]`` and
-``csr_wstrb[3]``. A Liberty pin cannot carry the wire's resistance, so we
-time hold at these ports in the chip on the netlists, or with 25 ps of extra
-hold margin. The outputs are slightly optimistic for the same reason, at
-most 7.3 ps on the long ``csr_rdata`` wires. On the databases of
-``top-final-9`` the same check gave 11, 5 and 1 arcs beyond 10 ps
-(``model-check-3``). ``csr_bresp`` and ``csr_rresp``
-are constant, and ten AXI4-Lite inputs drive nothing
+in proportion to the pin's capacitance. The 7 arcs over 10 ps at SS are
+the hold of ``csr_wdata[0]``, ``[1]``, ``[6]``, ``[17]`` and ``[19]`` and of
+``csr_wstrb[0]`` and ``[1]``. A Liberty pin cannot carry the wire's
+resistance, so we time hold at these ports in the chip on the netlists, or
+with 25 ps of extra hold margin. The outputs are slightly optimistic for
+the same reason, at most 9.7 ps. On the release 1.0 views the same check
+gave 14, 12 and 5 arcs beyond 10 ps, worst +21.3 ps (``model-check-4``).
+``csr_bresp`` and ``csr_rresp`` are constant, and ten AXI4-Lite inputs drive nothing
 (``csr_araddr[1:0]``, ``csr_awaddr[1:0]`` and ``csr_wdata[31:26]``), so none
 of them has an arc.
 
@@ -505,21 +507,21 @@ The order file lists every element from ``scan_in`` (position 0) to
      - 1 when the element, with any inverters after it, inverts the bit on
        its way to the next element
 
-In the release's views the engine has 32 chains of 741 or 742 registers
-and 91 lockup latches. A chain runs through a top segment, a lockup latch,
+In the views of release 1.1 the engine has 32 chains of 741 or 742
+registers and 94 lockup latches. A chain runs through a top segment, a lockup latch,
 one of its partition's eight chains, a lockup latch and a second top
-segment. Ten chains also pass registers on the AXI4-Lite tree, with a
-lockup latch at each change of tree (the other 27 latches). The partition has 8 chains of 388
+segment. Thirteen chains also pass registers on the AXI4-Lite tree, with a
+lockup latch at each change of tree (the other 30 latches). The partition has 8 chains of 388
 or 389 registers and no lockup latch. The map is written by
 ``flow/write_chain_map.tcl`` from the final database. In ``views-2`` it
 listed the same order and polarity as the map that the flow wrote when it
 stitched the chains, element for element. That comparison was not repeated
-on the release's views.
+on the views of release 1.0 or 1.1.
 
 On the final databases ``make scan-check SCAN_STAGE=6_final`` finds 32 chains
 of 741 to 742 registers, a spread of 0.13% (limit 2%), and ``make scan-shift
 SCAN_STAGE=6_final`` shifts through every chain of both levels' final
-netlists with the expected polarity (``top-scan-4`` in ``release-1``,
+netlists with the expected polarity (``top-scan-5`` in ``release-2``,
 CHAINS PASS and SCAN SHIFT PASS).
 
 BIST results, as MBIST_STATUS reports them:
@@ -559,7 +561,7 @@ BIST results, as MBIST_STATUS reports them:
      - 643
 
 These results come from gate-level simulation of the final netlists of
-``release-1`` in the gatesim check of ``top-signoff-5``. It ran all 12 bench
+``release-2`` in the gatesim check of ``top-signoff-14``. It ran all 12 bench
 tests from four start states, and all 48 runs gave BENCH PASS. The ``tap_bist`` run reads MBIST_STATUS after
 22,000 core cycles and checks every macro's done, fail and address fields.
 It read ``0002001000800400200100080040020010008004001``, with all 13 macros
@@ -581,28 +583,26 @@ Estimates:
   the 1.5 mW set for each SRAM and each partition's own power figure;
 * the timing model's arcs, within the limits under Timing model accuracy.
 
-Open, with the engine not signed off (``top-signoff-5`` unless named):
+Open, with the engine not signed off (``top-signoff-14`` unless named):
 
-* setup -90.1 ps at SS in ``func`` and ``bist`` on 199 endpoints (-90.4 ps
-  on 203 in ``capture``): 139 query-store registers behind ``qry_tvalid``
-  and ``qry_tlast``, where the hold step put three buffers on the shared
-  port net, 52 heap registers and 7 partition scan inputs;
-* hold -70.5 ps at FF in ``func`` and ``bist`` on 192 endpoints, led by scan
-  inputs behind lockup latches, -25.9 ps at FF in ``shift`` and ``capture``
-  on 210, and -9.9 ps at SS on 16;
-* 110 pins over the 320 ps slew limit at SS (101 at TT, 108 at FF), worst
-  596.1 ps at ``place19557/A``;
-* clock pin slew 83.0 ps at TT against 60 ps on 7 of 11,586 pins, worst
-  ``u_heap_a/buf_second[162]``;
-* port-register skew 42.3 ps at SS against 41.7 ps in ``func`` and ``bist``
-  on 13 of 987 port registers, and in ``capture`` 52.5 ps at SS and 74.7 ps
-  at FF on up to 144 of 1,082, the AXI4-Lite registers on the test branch;
-* flat core skew 127.6 ps at SS in ``shift`` and ``capture`` against 100 ps,
-  flat setup -106.2 ps at SS in ``func`` and ``bist`` on 297 endpoints, and
-  flat hold as above (``top-flat-4``);
-* the timing model's comparison with flat timing fails on 14 input hold and
-  setup arcs at SS (12 at TT, 5 at FF), worst 21.3 ps optimistic hold at
-  ``csr_wdata[24]`` (``model-check-4``).
+* setup -89.5 ps at SS in ``func``, ``bist`` and ``capture`` on 42
+  endpoints: 41 heap registers and SRAM inputs and one partition scan input;
+* hold -29.4 ps at FF in every mode on 35 endpoints (``u_heap_b`` registers
+  and SRAM inputs, ``u_link2`` registers), and -4.5 ps at TT on 3;
+* 10 pins over the 320 ps slew limit at SS, worst 578.8 ps at
+  ``place20070/A``;
+* port-register skew in ``capture`` at FF, 50.9 ps against 41.7 ps on 73 of
+  1,063 port registers, the AXI4-Lite registers on the test branch;
+* flat core skew 106.8 ps at SS in ``func`` and ``bist`` and 108.1 ps in
+  ``shift`` and ``capture`` (139.2 ps at FF) against 100 ps, flat setup
+  -100.1 ps at SS on 56 endpoints, led by a partition scan input behind a
+  lockup latch, and flat hold as above (``top-flat-7``);
+* the timing model's comparison with flat timing fails on 7 input hold arcs
+  at SS and 2 at TT, worst 13.1 ps optimistic at ``csr_wdata[0]``
+  (``model-check-5``);
+* sign-off's ``exceptions`` check counts the functional modes' hold cut as
+  matching no path, where ``make cut-check`` finds it in use
+  (``top-cut-2``).
 
-``make views`` from a clean checkout ran inside ``release-1``. Not run: any
-measurement of the BIST cycle counts.
+``make views`` from a clean checkout ran inside ``release-1`` and
+``release-2``. Not run: any measurement of the BIST cycle counts.

@@ -1101,3 +1101,113 @@ partitions counted as macros at the top.
      - 
      - 
      - Timing ECO on the routed top
+   * - ``release-2``
+     - both
+     - ``make signoff SIGNOFF_THREADS=12`` from an empty ``build/`` on 61572c8, 4 h 44 min: both levels to GDS with the routed ECO, views, sign-off at both levels with ``--record`` and the own checks; fails on flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1 build
+   * - ``top-eco-14``
+     - ``ivf_engine``
+     - the ECO round inside ``release-2`` (``make top-final``): test branch +1, 144 hold buffers off 136 failing paths, 48 far sinks to 11 group buffers, 942 cells at SS, 438 hold buffers in func; estimates after it show no setup miss but a partition scan input at -54.9 ps and 3 slew pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1 build
+   * - ``top-final-11``
+     - ``ivf_engine``
+     - final report and GDS in ``release-2``: first detailed route 0 violations in 40 min (peak 32.1 GB), ECO route 0 violations after seven passes in 42 min
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 61,742
+     - Release 1.1 build
+   * - ``part-signoff-6``
+     - ``ivf_part``
+     - sign-off in ``release-2`` with ``--record``: SIGNOFF PASS, figures as in ``part-signoff-4``
+     - +27.5
+     - 0
+     - +8.6 (FF)
+     - 
+     - 0
+     - 
+     - Release 1.1 build
+   * - ``top-signoff-14``
+     - ``ivf_engine``
+     - sign-off in ``release-2`` with ``--record``: SIGNOFF OPEN, 25 pass; slack (setup 42 endpoints in the heaps, hold -29.4 ps at FF on 35), clocks (port-register skew in capture at FF, 50.9 ps), electrical (10 slew pins, worst 578.8 ps) and the exceptions tool row open
+     - -89.5
+     - -0.68
+     - -29.4 (FF)
+     - 
+     - 0
+     - 61,742
+     - Release 1.1 build
+   * - ``top-scan-5``
+     - both
+     - floorplan checks, ``make scan-check`` and ``make scan-shift`` in ``release-2``: 32 chains of 741 or 742 (0.13%), shift passes through every chain of both levels, SLVT 2.0% and 0.2%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1 build
+   * - ``top-flat-7``
+     - ``ivf_engine``
+     - ``make flat-timing`` in ``release-2``: latest core sink 563.9 ps (passes), ``lite_clk`` 468.5 ps; core skew 106.8 ps in func and bist at SS, 108.1 ps in shift and capture (139.2 ps at FF); setup -100.1 ps at a partition scan input, hold -29.4 ps at FF; fails in every mode
+     - -100.1
+     - -1.11
+     - -29.4 (FF)
+     - 
+     - 
+     - 
+     - Release 1.1 build
+   * - ``top-cut-2``
+     - ``ivf_engine``
+     - ``make cut-check`` in ``release-2``, func and bist at FF: the hold cut names 20 endpoints (worst -88.0 ps without it), all launched by lockup latches, no crossing left, seven AXI4-Lite registers keep their hold check from ``scan_in`` ports; CUT_CHECK PASS
+     - 
+     - 
+     - -88.0 (FF, without the cut)
+     - 
+     - 
+     - 
+     - Release 1.1 build
+   * - ``model-check-5``
+     - ``ivf_engine``
+     - ``make model-check`` in ``release-2``: 7 of 2208 arcs beyond 10 ps at SS (2 at TT, none at FF), worst +13.1 ps hold at ``csr_wdata[0]``, none in one view only; fails at SS and TT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1 build
+   * - ``part-release-5``
+     - ``ivf_part``
+     - ``signoff run --release`` on the ``release-2`` partition after the record: SIGNOFF PASS, 29 pass
+     - +27.5
+     - 0
+     - +8.6 (FF)
+     - 
+     - 0
+     - 
+     - Release 1.1 build
+   * - ``top-release-2``
+     - ``ivf_engine``
+     - ``signoff run --release`` on the ``release-2`` top after the record: SIGNOFF FAIL, 26 pass (the record among them); slack, clocks, electrical and exceptions fail, since the release bars take no open item
+     - -89.5
+     - -0.68
+     - -29.4 (FF)
+     - 
+     - 0
+     - 61,742
+     - Release 1.1 build

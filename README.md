@@ -8,66 +8,84 @@ identical hardened partitions and returns each query's k nearest entries that
 pass its attribute terms. It has full scan, an IEEE 1149.1 TAP and at-speed
 March C- BIST over its 13 SRAMs.
 
-![Routed engine of release 1.0 (`release-1`): the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_route.png)
+![Routed engine of release 1.1 (`release-2`): the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_release2.png)
 
-The engine is **not signed off**. Release 1.0 is the build of one
-`make signoff` from an empty `build/` on commit 0b8dbb5 (run `release-1`,
-3 h 59 min, run record "Release 1.0 build"). In that run the partition
-`ivf_part` gives SIGNOFF PASS, and the top `ivf_engine` gives SIGNOFF OPEN:
-27 checks pass, and slack, clocks and electrical stay open, each listed in
-`signoff/pending` with its figure and cause. Flat timing fails in every
-mode, so `make signoff` ends with a failure status.
+The engine is **not signed off**. Release 1.1 is the build of one
+`make signoff` from an empty `build/` on commit 61572c8 (run `release-2`,
+4 h 44 min, run record "Release 1.1 build"), the first with the registered
+NoC job ports (finding F10) and with the routed ECO in the flow. In that run
+the partition `ivf_part` gives SIGNOFF PASS, and the top `ivf_engine` gives
+SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical stay open,
+each listed in `signoff/pending` with its figure and cause, as does the
+`exceptions` check as a `tool:` row. Flat timing fails in every mode and
+the timing model's comparison at SS and TT, so `make signoff` ends with a
+failure status.
 
 ## Targets and results
 
-Figures come from `release-1` and the runs on its databases named in
-`runs/runs.rst`: the sign-off command at both levels (`part-signoff-4`,
-`top-signoff-5`), `make flat-timing` (`top-flat-4`), the floorplan and scan
-checks (`top-scan-4`) and `make model-check` (`model-check-4`). Setup is at
-SS 0.63 V 100 C and hold at FF, with 5% derate, 25 ps setup and 8 ps hold
+Figures come from `release-2`: the sign-off command at both levels
+(`part-signoff-6`, `top-signoff-14`), `make flat-timing` (`top-flat-7`),
+the floorplan and scan checks (`top-scan-5`), `make cut-check`
+(`top-cut-2`) and `make model-check` (`model-check-5`). Setup is at SS
+0.63 V 100 C and hold at FF, with 5% derate, 25 ps setup and 8 ps hold
 uncertainty and extracted parasitics. Paths through the SRAMs rest on their
 typical-only Liberty (10% derate) and are estimates, as is the 1.5 mW
 counted for each SRAM.
 
-| target | specification | partition (`part-signoff-4`) | top (`top-signoff-5`, `top-flat-4`) |
+| target | specification | partition (`part-signoff-6`) | top (`top-signoff-14`, `top-flat-7`) |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, every mode | +27.5 ps | -90.1 ps in func and bist (199 endpoints, 139 behind the NoC port `qry_tvalid`), -90.4 ps in capture; flat -106.2 ps |
-| hold | at FF, every mode | +8.6 ps | -70.5 ps in func and bist (192 endpoints), -25.9 ps in shift and capture; -9.9 ps at SS |
-| insertion delay | 595 ps core, 714 ps `lite_clk` | mean 243 ps inside the partition | 536.0 ps latest core sink, flat (passes); `lite_clk` 487.7 ps (passes) |
-| skew | 100 ps | 30 ps | flat 100.0 ps in func and bist at SS (passes at the limit), 127.6 ps in shift and capture; `lite_clk` 44.5 ps; port registers 42.3 ps in func and 74.7 ps in capture against 41.7 ps |
-| IR drop | 1.8% top, 0.6% partition (3% a rail in all) | 0.28% | 1.28% VDD, 1.58% VSS (passes) |
-| slew | 320 ps data, 60 ps clock | passes | 110 pins over at SS, worst 596 ps; clock 83.0 ps at TT on 7 pins |
-| SLVT share | at most 35% | 0.2% | 1.6% |
+| core clock, setup | 833.3 ps at SS, every mode | +27.5 ps | -89.5 ps in func, bist and capture (42 endpoints: 41 in the heaps, 1 partition scan input); flat -100.1 ps |
+| hold | at FF, every mode | +8.6 ps | -29.4 ps at FF in every mode (35 endpoints), -4.5 ps at TT (3); SS passes |
+| insertion delay | 595 ps core, 714 ps `lite_clk` | mean 243 ps inside the partition | 563.9 ps latest core sink, flat (passes); `lite_clk` 468.5 ps (passes) |
+| skew | 100 ps | 30 ps | flat 106.8 ps in func and bist at SS, 108.1 ps in shift and capture (139.2 ps at FF); `lite_clk` 39.5 ps; port registers pass in func, 50.9 ps in capture at FF against 41.7 ps |
+| IR drop | 1.8% top, 0.6% partition (3% a rail in all) | 0.28% | 1.28% VDD, 1.59% VSS (passes) |
+| slew | 320 ps data, 60 ps clock | passes | 10 pins over at SS, worst 578.8 ps; clock pins pass (45.5 ps at TT) |
+| SLVT share | at most 35% | 0.2% | 2.0% |
 | throughput | at most 2250 cycles per 1000 entry slots | 2250.0, no stall | same bench: 2250.0 in the workload and all-pass runs, no stall |
 | scan | 32 chains within 2%, lockup latches between trees | 8 chains of 388 or 389 | 32 chains of 741 or 742 (0.13%), shift simulated through every chain of both final netlists |
 | BIST | all 13 pass, first failing address | pass and fault runs pass in gate simulation | all 13 pass, and faults in three macro types are reported at their addresses, in gate simulation of the final netlist |
 | outline | 2:1, partitions along the north edge, channels at most 12 um | 122.6 x 87.5 um | 524.9 x 262.4 um, channels 10 um |
-| cells | 26,000 and 75,000 planned | 25,868 synthesized | 75,316 synthesized, `size` passes |
-| power | workload | 17.4 mW | 133.8 mW with each partition's own 17.45 mW, so about 64 mW the top's own (estimate) |
-| timing model | arcs within 10 ps of flat timing (integration notes) | the flow's abstract | 14 of 2208 arcs beyond 10 ps at SS (12 at TT, 5 at FF), worst 21.3 ps on an input hold |
+| cells | 26,000 and 75,000 planned | 25,868 synthesized | 75,778 synthesized, `size` passes |
+| power | workload | 17.4 mW | 134.4 mW with each partition's own 17.45 mW, so about 65 mW the top's own (estimate) |
+| timing model | arcs within 10 ps of flat timing (integration notes) | the flow's abstract | 7 of 2208 arcs beyond 10 ps at SS (2 at TT, none at FF), worst 13.1 ps on an input hold (`model-check-5`) |
 | DRC, LVS | no class beyond a stock block's | pass | pass |
+
+## Release 1.1
+
+- Commit 61572c8, run `release-2` (`make signoff SIGNOFF_THREADS=12` from
+  an empty `build/`, at the Makefile's twelve flow threads).
+- The partition is signed off: SIGNOFF PASS in `part-signoff-6`, and with
+  the release bars in `part-release-5`. Its figures are those of release
+  1.0.
+- The top is not signed off. `signoff run --release` gives SIGNOFF FAIL
+  on it (`top-release-2`, 26 pass, the record among them), because slack,
+  clocks, electrical and the `exceptions` tool row are open and the release
+  bars take no open item. Those rows stay in `signoff/pending`.
+- Against release 1.0, the setup misses fell from 199 endpoints to 42 (the
+  NoC port paths are gone), hold at FF from -70.5 ps on 192 to -29.4 ps on
+  35, and slew from 110 pins to 10. The worst setup figure stays near
+  -90 ps, in the heaps, and flat core skew misses at SS in every mode
+  (by 6.8 to 8.1 ps, and by 39.2 ps at FF in shift and capture), where
+  release 1.0 missed in shift and capture only.
+  The causes are in the run record: a heap select wire that crosses
+  the heap twice, and a clock net that carries three of the ECO's group
+  buffers.
+- The hand-off views are those that `make views` wrote in `release-2`, and
+  `runs/signoff.csv` holds that run's figures (`--record`).
 
 ## Release 1.0
 
 - Commit 0b8dbb5, run `release-1` (`make signoff SIGNOFF_THREADS=10` from an
-  empty `build/`, at the Makefile's twelve flow threads).
-- The partition is signed off: SIGNOFF PASS in `part-signoff-4`, and with
-  the release bars in `part-release-4`.
-- The top is not signed off. `signoff run --release` gives SIGNOFF FAIL on
-  it (`top-release-1`, 27 pass), because slack, clocks and electrical are
-  open and the release bars take no open item. Those rows stay in
-  `signoff/pending`.
-- The hand-off views are those that `make views` writes from the release
-  databases. The engine's timing model in them was written again at commit
-  aeb6f76 by the model writer of that commit (`model-check-4`), since the
-  writer at 0b8dbb5 had no `lite_clk` arcs.
-- `runs/signoff.csv` holds the figures of the same databases from
-  `part-signoff-5` and `top-signoff-6` (`--record`), because `make signoff`
-  at 0b8dbb5 did not record. It does now.
+  empty `build/`, run record "Release 1.0 build"): the partition at SIGNOFF
+  PASS, the top at SIGNOFF OPEN with setup -90.1 ps on 199 endpoints, hold
+  -70.5 ps at FF on 192 and 110 slew pins (`top-signoff-5`);
+  `signoff run --release` gave SIGNOFF FAIL on the top (`top-release-1`).
+- Its engine timing model was written again at commit aeb6f76
+  (`model-check-4`), since the writer at 0b8dbb5 had no `lite_clk` arcs.
 
-## After release 1.0
+## Between release 1.0 and 1.1
 
-These runs start from the release databases and are not a `make signoff`
+These runs start from the release 1.0 databases and are not a `make signoff`
 from an empty build; run record "Timing ECO on the routed top".
 
 - **Constraints.** In `func` and `bist` the hold check is taken off the
@@ -111,6 +129,8 @@ from an empty build; run record "Timing ECO on the routed top".
   route and the hold and trim steps, misses setup at SS on 10 endpoints by
   up to 37.0 ps in `func` with placement parasitics, against 153 by up to
   82.4 ps for the release at the same stage (`top-qry-1`, not routed).
+  Release 1.1 is the first routed layout of it, with no miss at a NoC job
+  port (`top-signoff-14`).
 
 ## Status
 
@@ -125,17 +145,19 @@ Closed:
   random-start AXI4-Lite runs (`make -f tb/bench.mk bench-start`);
 - the partition through GDS with SIGNOFF PASS, also with the release bars,
   from a clean build (`part-signoff-4`, `part-release-4`);
-- the top through GDS from a clean build (`release-1`), with a designed
+- the top through GDS from a clean build (`release-1`, and `release-2`
+  with the registered NoC job ports and the routed ECO), with a designed
   clock trunk in the channel rows, delay chains corrected on global routes,
   hold repaired with the fast corner alone and trimmed with the slow corner
-  alone, and detailed routing with no violation;
-- flat insertion delay (536.0 ps against 595 ps) and flat skew in func and
-  bist (100.0 ps at SS, at the limit, and 75.8 ps at FF);
-- the top's grid (1.28% and 1.58% against 1.8%), DRC, LVS, routing,
-  equivalence, gate simulation with BIST pass and fault runs, and the other
-  checks that pass in `top-signoff-5`;
-- the findings F1 to F10 (`doc/design_review.rst`), F10 in the RTL only
-  so far (no layout of it is routed);
+  alone, one ECO round on the routed database, and detailed routing with no
+  violation;
+- flat insertion delay in every mode (563.9 ps against 595 ps, `lite_clk`
+  468.5 ps against 714 ps, `top-flat-7`);
+- the top's grid (1.28% and 1.59% against 1.8%), DRC, LVS, routing,
+  equivalence, gate simulation with BIST pass and fault runs, clock pin
+  slew, output setup and the other checks that pass in `top-signoff-14`;
+- the findings F1 to F10 (`doc/design_review.rst`), F10 routed and signed
+  off for the first time in `release-2`;
 - `make views`, the chain maps, the TAP table, and the timing model with
   late and early views and AXI4-Lite arcs on `clk`;
 - scan shift through every chain of both final netlists, and the floorplan
@@ -145,50 +167,49 @@ Closed:
   its stage and floorplan checks, and the early runs at both levels,
   passing on a fresh clone of 4f6eb13 (the F10 RTL) with an empty HOME.
 
-Open (the misses stand in `signoff/pending` with their figures). With the
-routed ECO in `make top-final`, these are the figures of `top-signoff-13`
-(one ECO round on the release databases, the flow's ECO as committed),
-with the release's under the same constraints in brackets. The layout is
-of the RTL before finding F10; no `make signoff` from an empty build has
-run with the ECO or with F10.
+Open (the misses stand in `signoff/pending` with their figures). These are
+the figures of `release-2` (`top-signoff-14`, `top-flat-7`), with the best
+earlier figure where a run on the release 1.0 databases did better.
 
-- setup at SS: -47.6 ps on 65 endpoints in `func` and `bist` (-90.1 ps on
-  199): 41 behind the NoC job ports, which the registered ports (F10) take
-  away, 13 in `u_heap_b` (to -33.6 ps) and 11 in `u_heap_a` (to -19.4 ps),
-  where clock skew between branches of the register tree lies on the
-  paths (100 ps on `u_heap_a`'s worst path in `top-signoff-12`); and
-  -10.0 ps of output setup at `csr_arready` in `capture`;
-- hold at FF: -6.0 ps on 3 endpoints in every mode (-19.1 ps on 187 and
-  -25.9 ps on 210); hold at TT and SS passes;
-- clocks: port-register skew in `capture` at FF, 49.6 ps against 41.7 ps
-  on 94 registers, where the AXI4-Lite registers on the test branch come
-  early (the ECO sets that branch on SS alone); clock pin slew passes
-  (83.0 ps on 7 pins in the release);
-- 11 slew pins over the limit at SS, worst 401.2 ps (110);
+- setup at SS: -89.5 ps on 42 endpoints in `func`, `bist` and `capture`
+  (27 in `u_heap_a`, 14 in `u_heap_b`, one partition scan input). The
+  worst path has 76 ps of launch-to-capture clock skew and a 41 fF
+  single-load wire back across the heap (145 ps at SS), which the ECO's
+  estimates did not show (best -47.6 ps on 65 in `top-signoff-13`);
+- hold at FF: -29.4 ps on 35 endpoints in every mode, and -4.5 ps at TT on
+  3; SS passes. The capture clock runs through a tree net that carries
+  three of the ECO's far-sink group buffers (86.5 fF at FF, 90.8 ps to one
+  leaf buffer): the split on the routed database hangs each group buffer
+  on the split leaf's input net, near the far sinks (best -4.9 ps on one
+  endpoint in `top-signoff-12`);
+- flat core skew: 106.8 ps at SS in func and bist, 108.1 ps in shift and
+  capture and 139.2 ps there at FF, against 100 ps; the latest sinks are
+  `u_link2` registers behind the same tree net. Flat skew was met in every
+  mode after one ECO round on the release 1.0 databases (`top-flat-6`);
+- clocks: port-register skew in `capture` at FF, 50.9 ps against 41.7 ps on
+  73 registers, where the AXI4-Lite registers on the test branch come
+  early (the ECO sets that branch on SS alone);
+- 10 slew pins over the limit at SS, worst 578.8 ps;
+- flat setup -100.1 ps at a partition scan input behind a lockup latch
+  (`DLLx1` driving the wire into the partition), where sign-off times the
+  partition's scalar setup arc;
 - sign-off's `exceptions` check counts the functional modes' hold cut of
-  the scan crossings as covering no endpoint (`top-signoff-10`, and again
-  on `top-eco-12`'s layout in `top-exceptions-1`), while our
-  own check, `make cut-check` (`flow/check_cut.tcl`), times the final
-  netlists flat at FF with extracted parasitics and finds that the cut
-  names hold paths on 18 endpoints down to -76.8 ps, all launched by
-  lockup latches, and leaves no crossing from `lite_clk` to `clk` through a
-  scan input, while six AXI4-Lite registers keep their hold check from
-  `scan_in` ports (`top-cut-1`, on `top-signoff-9`'s layout). That item
-  stands in `signoff/pending` as a `tool:` row, with `make cut-check` in
-  its place. `make cut-check-bad` runs the check on two wrong forms of the
-  cut and fails each one on the item that it breaks;
-- flat timing (`top-flat-6`, on `top-signoff-9`'s layout) meets insertion
-  delay and skew in every mode, but not setup and hold; its worst setup,
-  -116.7 ps, is a partition scan input behind a lockup latch (`DLLx1`
-  driving 15.8 fF into the partition, 181 ps of slew at the pin), where
-  sign-off reads -48.5 ps at the top through the partition's scalar setup
-  arc;
+  the scan crossings as covering no endpoint (`top-signoff-10`,
+  `top-exceptions-1`, and again in `top-signoff-14`), while our own check,
+  `make cut-check` (`flow/check_cut.tcl`), times the final netlists flat at
+  FF with extracted parasitics and finds what the cut names and that no
+  crossing from `lite_clk` to `clk` through a scan input is left
+  in `release-2` it names 20 endpoints down to -88.0 ps, all launched by lockup latches, and seven AXI4-Lite registers keep their hold check from `scan_in` ports (`top-cut-2`). That item stands in `signoff/pending` as a `tool:` row,
+  with `make cut-check` in its place. `make cut-check-bad` runs the check
+  on two wrong forms of the cut and fails each one on the item that it
+  breaks;
 - the clock tree's estimate and its extraction disagree on some branches
   by more than the 20 ps that the plan allows, which the ECO's clock
-  session corrects only in part (100 ps of skew inside `u_heap_a` above);
-- the engine's timing model: 14 input arcs beyond 10 ps at SS, on pins with
-  long wires behind them, which a Liberty pin cannot describe
-  (`model-check-4`).
+  session corrects only in part;
+- the engine's timing model: 7 input hold arcs beyond 10 ps at SS and 2
+  at TT, worst 13.1 ps optimistic at `csr_wdata[0]`, on pins with long
+  wires behind them, which a Liberty pin cannot describe; FF passes
+  (`model-check-5`, against 14, 12 and 5 arcs in `model-check-4`).
 
 Known weaknesses, found by probes and by reading the design:
 
@@ -231,8 +252,9 @@ Known weaknesses, found by probes and by reading the design:
 - In one OpenSTA session, a path query with `-through` after an unfiltered
   search found fewer paths than on fresh arrivals (run record "Timing ECO
   on the routed top", The hold cut's own check). `make cut-check` clears
-  the arrivals before each query; the ECO steps' queries were not checked
-  for this.
+  the arrivals before each query. The flow's own steps in
+  `flow/ivf_engine` make no `-through` query (read with grep); whether
+  other filtered queries share the trap was not tried.
 - ASAP7 has no metal fill rules in the flow, so no density fill is inserted.
 
 ## Use
