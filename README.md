@@ -144,7 +144,8 @@ Closed:
   levels, the four-state check, the `lite_clk` race bench and the
   random-start AXI4-Lite runs (`make -f tb/bench.mk bench-start`);
 - the partition through GDS with SIGNOFF PASS, also with the release bars,
-  from a clean build (`part-signoff-4`, `part-release-4`);
+  from a clean build (`part-signoff-4` and `part-release-4` in release 1.0,
+  `part-signoff-6` and `part-release-5` in release 1.1);
 - the top through GDS from a clean build (`release-1`, and `release-2`
   with the registered NoC job ports and the routed ECO), with a designed
   clock trunk in the channel rows, delay chains corrected on global routes,
@@ -197,9 +198,12 @@ earlier figure where a run on the release 1.0 databases did better.
   the scan crossings as covering no endpoint (`top-signoff-10`,
   `top-exceptions-1`, and again in `top-signoff-14`), while our own check,
   `make cut-check` (`flow/check_cut.tcl`), times the final netlists flat at
-  FF with extracted parasitics and finds what the cut names and that no
-  crossing from `lite_clk` to `clk` through a scan input is left
-  in `release-2` it names 20 endpoints down to -88.0 ps, all launched by lockup latches, and seven AXI4-Lite registers keep their hold check from `scan_in` ports (`top-cut-2`). That item stands in `signoff/pending` as a `tool:` row,
+  FF with extracted parasitics. In `release-2` it finds that the cut names
+  hold paths on 20 endpoints down to -88.0 ps, all launched by lockup
+  latches, that no crossing from `lite_clk` to `clk` through a scan input
+  is left, and that seven AXI4-Lite registers keep their hold check from
+  `scan_in` ports (`top-cut-2`). That item stands in `signoff/pending` as
+  a `tool:` row,
   with `make cut-check` in its place. `make cut-check-bad` runs the check
   on two wrong forms of the cut and fails each one on the item that it
   breaks;
