@@ -166,7 +166,8 @@ Closed:
 - CI (`.ci/run`): model, four-state check, race bench, design, bench,
   coverage and mutants at both levels, the partition through placement with
   its stage and floorplan checks, and the early runs at both levels,
-  passing on a fresh clone of 4f6eb13 (the F10 RTL) with an empty HOME.
+  passing on fresh clones of 4f6eb13 (the F10 RTL) and of 06572a7 (the
+  release 1.1 records, 11 min) with an empty HOME.
 
 Open (the misses stand in `signoff/pending` with their figures). These are
 the figures of `release-2` (`top-signoff-14`, `top-flat-7`), with the best
