@@ -20,6 +20,12 @@
 # raised its wire delay to u_heap_a's SRAM clock stage from 15.9 to 35.5 ps
 # (top-signoff-9), and in a second round a group fed from clkbuf_1_1_2_clk's
 # net took 85.5 ps at FF and put 777 endpoints under hold (top-signoff-11).
+# In release-2 a group buffer 58 um east of the feed net's driver took that
+# net to 86.5 fF at FF and 90.8 ps to the leaves on it, and the registers
+# behind them missed hold (top-signoff-14). So on the routed database a
+# group buffer stays inside the box of its feed net's pins as they were
+# before the split, at the point of the box nearest the group's middle, and
+# the long wire stays behind the group buffer.
 set extracted [expr {[info exists ::leaf_split_extracted] && $::leaf_split_extracted}]
 set prefix [expr {[info exists ::leaf_split_prefix] ? $::leaf_split_prefix : "clock_group_"}]
 set block [ord::get_db_block]
@@ -56,6 +62,8 @@ set added 0
 set moved 0
 set removed 0
 set split 0
+set held 0
+array unset feed_box
 for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
   if {!$extracted} {
     estimate_parasitics -placement
@@ -149,6 +157,19 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
     }
     set far [lsort -integer -decreasing -index 0 $far]
     set feed [[$driver findITerm A] getNet]
+    if {$extracted && ![info exists feed_box([$feed getName])]} {
+      set xs {}
+      set ys {}
+      foreach iterm [$feed getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      set feed_box([$feed getName]) [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
 
     while {[llength $far]} {
       lassign [lindex $far 0] distance seed_x seed_y
@@ -180,7 +201,16 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
         $iterm connect $group_net
         incr moved
       }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {$extracted} {
+        lassign $feed_box([$feed getName]) x0 y0 x1 y1
+        set clamped [expr {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1}]
+        set x [expr {min(max($x, $x0), $x1)}]
+        set y [expr {min(max($y, $y0), $y1)}]
+        incr held $clamped
+      }
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       incr added
     }
@@ -196,8 +226,8 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
 }
 
 if {$extracted} {
-  utl::info FLW 960 [format "%d clock nets over %.0f ps of slew or %.0f ps of wire delay: %d far sinks moved to %d new buffers, %d buffers left empty removed." \
-    $split $slew_limit $delay_limit $moved $added $removed]
+  utl::info FLW 960 [format "%d clock nets over %.0f ps of slew or %.0f ps of wire delay: %d far sinks moved to %d new buffers, %d of them held inside their feed net's box, %d buffers left empty removed." \
+    $split $slew_limit $delay_limit $moved $added $held $removed]
   return
 }
 estimate_parasitics -placement
