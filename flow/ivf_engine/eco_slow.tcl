@@ -29,18 +29,23 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # PARASITICS
-# Every net first gets placement estimates and then its extracted parasitics
-# over them. The resizer estimates again only the nets that it changes, and
-# the rest keep the extraction. Estimates from global routes stopped repair
-# with RSZ-0074 on nets whose routed guides miss a pin (12 in top-final-9).
+# Setup is sized first on the extraction alone. Sizing keeps every net's
+# pins, and with no estimates in the session a resized cell's nets keep
+# their extracted parasitics. With estimates, a resized cell's nets were
+# estimated again, and nets routed round the SRAMs lost half their wire: in
+# release-2 the repair read 9 resized cells as taking the worst slack from
+# -161 to -27 ps, while sign-off read -89.5 ps on those paths
+# (top-signoff-14). Slew and capacitance are repaired after it, on
+# placement estimates with the extraction over them, since the new buffers'
+# nets have none. Estimates from global routes stopped repair with RSZ-0074
+# on nets whose routed guides miss a pin (12 in top-final-9).
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
-read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
-file delete $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_slow.spef
+write_spef $spef
+read_spef $spef
 
 # CONSTRAINTS
 # Read after the parasitics, as sign-off does, since the port budgets count
@@ -61,11 +66,15 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Setup is repaired by sizing alone, since new buffers on the failing paths
-# would need room and routes of their own. Most misses are in query A's heap,
-# where the capture clock arrives early.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+# would need room and routes of their own.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+report_tns -digits 1
+report_worst_slack -max -digits 1
+estimate_parasitics -placement
+read_spef $spef
+file delete $spef
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
 # LEGALISATION
 # Repair puts long-wire buffers on the net's route, which can cross a macro,
