@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_FLOW)/lib/util.tcl
 
 load_design $::env(ECO_STEM)_trim.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -39,8 +40,9 @@ proc net_terms {net} {
   }
   return [lsort $terms]
 }
+# A threshold swap keeps the cell's layout (cell_layout in util.tcl).
 proc cell_place {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  return [cell_layout $inst]
 }
 
 # SLEW BEFORE THE ROUTE

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_FLOW)/lib/pin_slack.tcl
+source $::env(PROJECT_FLOW)/lib/util.tcl
 
 # Slew, capacitance and setup are repaired on the routed top with the slow
 # corner alone, and hold follows in a session of its own with the fast
@@ -61,7 +62,7 @@ report_check_types -max_slew -max_capacitance -violators
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set before([$inst getName]) [cell_layout $inst]
 }
 
 # REPAIR
@@ -84,11 +85,17 @@ check_placement -verbose
 
 # Every net on a cell that repair added, resized or moved loses its wires,
 # so that the detailed router connects it again from its new global route.
+# A threshold swap keeps the cell's layout, so its nets keep their wires and
+# later their guides (eco_route.tcl), and the router routes them as before.
+# The ECO's sizing read the worst setup slack at -21 to -25 ps on the
+# extraction, and sign-off read -89.5 ps (top-signoff-14) and -63.9 ps
+# (top-signoff-15) once the nets of the resized cells had been routed
+# again, 288 of them for threshold swaps alone.
 set changed 0
 set nets 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set now [cell_layout $inst]
   if {[info exists before($name)] && $before($name) eq $now} {
     continue
   }

@@ -134,3 +134,13 @@ proc partition_latency {liberty} {
   }
   return [expr {([dict get $latency min] + [dict get $latency max]) / 2.0}]
 }
+
+# A cell's layout as its master, place and orientation, with the threshold
+# flavor left out of the master's name. The kit's R, L and SL cells of one
+# kind differ only in their implant layers, so a threshold swap keeps every
+# pin and every wire on it.
+proc cell_layout {inst} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t} master
+  return [list $master [$inst getLocation] [$inst getOrient]]
+}
