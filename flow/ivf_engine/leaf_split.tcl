@@ -63,6 +63,7 @@ set moved 0
 set removed 0
 set split 0
 set held 0
+set repeated 0
 array unset feed_box
 for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
   if {!$extracted} {
@@ -203,16 +204,37 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
       }
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
+      set held_x $x
+      set held_y $y
       if {$extracted} {
         lassign $feed_box([$feed getName]) x0 y0 x1 y1
         set clamped [expr {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1}]
-        set x [expr {min(max($x, $x0), $x1)}]
-        set y [expr {min(max($y, $y0), $y1)}]
+        set held_x [expr {min(max($x, $x0), $x1)}]
+        set held_y [expr {min(max($y, $y0), $y1)}]
         incr held $clamped
       }
-      $buffer setLocation $x $y
+      $buffer setLocation $held_x $held_y
       $buffer setPlacementStatus PLACED
       incr added
+      # A group more than 25 um beyond the box gets a repeater at its
+      # middle. In top-signoff-15 a held buffer drove two u_link1 registers
+      # 45 um away along the channel above the heap SRAMs, and their clock
+      # slew read 67.3 ps at TT against the 60 ps allowed.
+      if {abs($x - $held_x) + abs($y - $held_y) > $reach} {
+        set repeater [odb::dbInst_create $block [$driver getMaster] ${name}_repeater]
+        set repeated_net [odb::dbNet_create $block ${name}_repeater_y]
+        $repeated_net setSigType CLOCK
+        foreach entry $group {
+          set iterm [lindex $entry 3]
+          $iterm disconnect
+          $iterm connect $repeated_net
+        }
+        [$repeater findITerm A] connect $group_net
+        [$repeater findITerm Y] connect $repeated_net
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        incr repeated
+      }
     }
 
     # A buffer left without sinks goes.
@@ -226,8 +248,8 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
 }
 
 if {$extracted} {
-  utl::info FLW 960 [format "%d clock nets over %.0f ps of slew or %.0f ps of wire delay: %d far sinks moved to %d new buffers, %d of them held inside their feed net's box, %d buffers left empty removed." \
-    $split $slew_limit $delay_limit $moved $added $held $removed]
+  utl::info FLW 960 [format "%d clock nets over %.0f ps of slew or %.0f ps of wire delay: %d far sinks moved to %d new buffers, %d of them held inside their feed net's box, %d repeaters, %d buffers left empty removed." \
+    $split $slew_limit $delay_limit $moved $added $held $repeated $removed]
   return
 }
 estimate_parasitics -placement
