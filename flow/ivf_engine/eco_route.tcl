@@ -103,9 +103,11 @@ utl::info FLW 969 "ECO route: slew repair changed $nets nets."
 # NETS TO KEEP
 # A net keeps its guides only where the round's input database has the same
 # net with a wire and guides, on the same pins, and every cell on it has the
-# same master, place and orientation there. The sessions took the wires off
-# every net that they changed, so such a net must also still have its wire
-# here. Every wire is then taken off, so that the router routes every net
+# same layout there (cell_layout). Whether the net still has its wire here
+# is not asked: the sessions' incremental global routes take the wires off
+# every net on a resized cell, a threshold swap's too, and in top-eco-16
+# 258 swapped cells left 1,020 nets without wires, which then took new
+# guides. Every wire is then taken off, so that the router routes every net
 # from its guides. The wires that the sessions kept are not fit to stay in
 # any case: each session wrote its database after an extraction, which
 # orders the wires again and drops the router's patch rectangles
@@ -120,12 +122,9 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  set keep [expr {$wire ne "NULL"}]
-  if {$keep} {
-    set old [$input_block findNet [$net getName]]
-    set keep [expr {$old ne "NULL" && [$old getWire] ne "NULL" && [llength [$old getGuides]] > 0
-                    && [net_terms $old] eq [net_terms $net]}]
-  }
+  set old [$input_block findNet [$net getName]]
+  set keep [expr {$old ne "NULL" && [$old getWire] ne "NULL" && [llength [$old getGuides]] > 0
+                  && [net_terms $old] eq [net_terms $net]}]
   if {$keep} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]

@@ -85,8 +85,9 @@ check_placement -verbose
 
 # Every net on a cell that repair added, resized or moved loses its wires,
 # so that the detailed router connects it again from its new global route.
-# A threshold swap keeps the cell's layout, so its nets keep their wires and
-# later their guides (eco_route.tcl), and the router routes them as before.
+# A threshold swap keeps the cell's layout, so it is not counted here, and
+# its nets keep their guides in the ECO's route (eco_route.tcl), so that the
+# router routes them as before.
 # The ECO's sizing read the worst setup slack at -21 to -25 ps on the
 # extraction, and sign-off read -89.5 ps (top-signoff-14) and -63.9 ps
 # (top-signoff-15) once the nets of the resized cells had been routed
