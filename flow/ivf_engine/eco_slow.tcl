@@ -34,9 +34,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # pins, and with no estimates in the session a resized cell's nets keep
 # their extracted parasitics. With estimates, a resized cell's nets were
 # estimated again, and nets routed round the SRAMs lost half their wire: in
-# release-2 the repair read 9 resized cells as taking the worst slack from
-# -161 to -27 ps, while sign-off read -89.5 ps on those paths
-# (top-signoff-14). Slew and capacitance are repaired after it, on
+# top-eco-15 the repair read its first 9 resized cells as taking the worst
+# slack from -161.1 to -27.1 ps, while sign-off read -63.9 ps in the heaps
+# (top-signoff-15). Slew and capacitance are repaired after it, on
 # placement estimates with the extraction over them, since the new buffers'
 # nets have none. Estimates from global routes stopped repair with RSZ-0074
 # on nets whose routed guides miss a pin (12 in top-final-9).
@@ -88,10 +88,8 @@ check_placement -verbose
 # A threshold swap keeps the cell's layout, so it is not counted here, and
 # its nets keep their guides in the ECO's route (eco_route.tcl), so that the
 # router routes them as before.
-# The ECO's sizing read the worst setup slack at -21 to -25 ps on the
-# extraction, and sign-off read -89.5 ps (top-signoff-14) and -63.9 ps
-# (top-signoff-15) once the nets of the resized cells had been routed
-# again, 288 of them for threshold swaps alone.
+# In top-eco-15, 109 of the 119 resized cells were threshold swaps, and
+# their nets were routed again with the rest.
 set changed 0
 set nets 0
 foreach inst [$block getInsts] {
