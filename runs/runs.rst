@@ -1211,3 +1211,133 @@ partitions counted as macros at the top.
      - 0
      - 61,742
      - Release 1.1 build
+   * - ``top-place-17``
+     - ``ivf_engine``
+     - placement of the ``release-2`` synthesis with an inclusive region for 18,139 ``u_heap_a`` cells west of its SRAM: detailed placement fails on 1,314 instances (DPL-0034), among them 200 ``u_qry`` and 44 ``u_csr`` cells left inside the region; not carried on
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-eco-15``
+     - ``ivf_engine``
+     - the ECO from ``release-2``'s ``5_3_fillcell.odb`` with group buffers held in their feed net's box: 11 group buffers (7 held), 119 cells resized at SS (109 threshold swaps), 421 hold buffers in func; 3,326 nets on new guides
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-final-12``
+     - ``ivf_engine``
+     - ECO route and final report of ``top-eco-15``: 0 violations
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-signoff-15``
+     - ``ivf_engine``
+     - sign-off of ``top-final-12``, the top alone: slack (setup 42 endpoints in the heaps, hold -0.1 ps at FF on one port path in shift and capture), clocks (clock pin slew 67.3 ps at TT on 2 pins, port-register skew 50.7 ps in capture at FF), electrical (13 slew pins, worst 756.2 ps) open; DRC passes; levels and record fail, since the partition's run was not in the folder and the run took no ``--record``
+     - -63.9
+     - -0.76
+     - -0.1 (FF)
+     - 
+     - 0
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-flat-8``
+     - ``ivf_engine``
+     - ``make flat-timing`` on ``top-signoff-15``: setup at SS fails in func, bist and capture (-63.9 ps), everything else passes; latest core sink 535.5 ps, skew 78.9 ps at SS and 95.4 ps at FF in capture
+     - -63.9
+     - 
+     - +0.1 (FF)
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-eco-16``
+     - ``ivf_engine``
+     - as ``top-eco-15``, with setup sized on the extraction alone and threshold swaps left out of the re-routed nets: 346 cells resized (288 swaps); 3,840 nets on new guides, since the sessions' incremental routes had taken the swapped cells' wires
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-final-13``
+     - ``ivf_engine``
+     - ECO route and final report of ``top-eco-16``: 0 violations
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-signoff-16``
+     - ``ivf_engine``
+     - sign-off of ``top-final-13``, stopped after slack, electrical, LVS, equivalence and gate simulation to free memory: setup 10 endpoints (``u_part3/scan_in[4]`` behind a lockup latch, the heaps to -10.5 ps), hold -21.2 ps at FF on 19 in every mode, 17 slew pins (worst 511.8 ps)
+     - -47.1
+     - -0.08
+     - -21.2 (FF)
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-eco-17``
+     - ``ivf_engine``
+     - the ECO as committed at ab8ccca, from ``release-2``'s ``5_3_fillcell.odb``: 11 group buffers (7 held, 5 repeaters), 347 cells resized (292 swaps), 423 hold buffers in func; 3,179 nets on new guides; its first detailed route was stopped by the kernel for memory beside ``top-signoff-16`` and run again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-final-14``
+     - ``ivf_engine``
+     - ECO route and final report of ``top-eco-17``: 0 violations
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-signoff-17``
+     - ``ivf_engine``
+     - sign-off of ``top-final-14`` with ``part-signoff-6`` beside it: slack (setup 30 endpoints in the heaps, hold -0.5 ps at FF on one port path in shift and capture), clocks (port-register skew 50.6 ps in capture at FF; clock pin slew passes), electrical (17 slew pins, worst 446.4 ps) and the exceptions tool row open; DRC, LVS, equivalence and gate simulation pass; levels and record fail as in ``top-signoff-15``, and the power figure leaves out the partitions
+     - -53.1
+     - -0.33
+     - -0.5 (FF)
+     - 
+     - 0
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-flat-9``
+     - ``ivf_engine``
+     - ``make flat-timing`` on ``top-signoff-17``: setup at SS fails in func, bist and capture (-53.1 ps); core skew at FF in capture and shift 107.0 ps against 100 ps; hold passes (+0.4 ps at FF), latest core sink 535.6 ps at SS
+     - -53.1
+     - 
+     - +0.4 (FF)
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-cut-3``
+     - ``ivf_engine``
+     - ``make cut-check`` on ``top-signoff-17``: CUT_CHECK PASS in func and bist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route

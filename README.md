@@ -19,7 +19,9 @@ SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical stay open,
 each listed in `signoff/pending` with its figure and cause, as does the
 `exceptions` check as a `tool:` row. Flat timing fails in every mode and
 the timing model's comparison at SS and TT, so `make signoff` ends with a
-failure status.
+failure status. The ECO changed after release 1.1 (section "After release
+1.1"); its trials ran from release-2's routed database, and no
+`make signoff` from an empty build has run on the new flow.
 
 ## Targets and results
 
@@ -72,6 +74,43 @@ counted for each SRAM.
   buffers.
 - The hand-off views are those that `make views` wrote in `release-2`, and
   `runs/signoff.csv` holds that run's figures (`--record`).
+
+## After release 1.1
+
+These runs start from release-2's routed database (`5_3_fillcell.odb` of
+61572c8) and run the changed ECO and the final stage, then sign off the top
+alone with release-2's partition; run record "ECO trials on the release 1.1
+route". They are not a `make signoff` from an empty build.
+
+- **Clock split in the box.** A group buffer of the ECO's far-sink split
+  now stays inside its feed net's pin box, so it no longer lengthens the
+  tree net above it, and a group more than 25 um beyond the box gets a
+  repeater at its middle (`flow/ivf_engine/leaf_split.tcl`).
+- **Sizing on the extraction.** The ECO sizes for setup with no estimates
+  in the session, so a resized cell's nets keep their extracted parasitics,
+  and a threshold swap, which keeps the cell's layout, keeps its nets'
+  guides in the ECO's route (`eco_slow.tcl`, `eco_route.tcl`).
+- **Result, commit ab8ccca (`top-eco-17`, `top-signoff-17`, `top-flat-9`).**
+
+  | figure | release 1.1 (`top-signoff-14`, `top-flat-7`) | ab8ccca's ECO on the same route |
+  |---|---|---|
+  | setup at SS | -89.5 ps, 42 endpoints, TNS -0.68 ns | -53.1 ps, 30, TNS -0.33 ns (heaps) |
+  | hold at FF | -29.4 ps, 35, every mode | -0.5 ps on one port path in shift and capture; func and bist pass |
+  | flat hold, flat skew at SS | -29.4 ps; 106.8 to 108.1 ps | pass; 77.6 to 79.4 ps |
+  | flat skew at FF in capture and shift | 139.2 ps | 107.0 ps |
+  | data slew pins at SS | 10, worst 578.8 ps | 17, worst 446.4 ps |
+  | clocks | port-register skew 50.9 ps in capture at FF; clock pin slew passes | port-register skew 50.6 ps in capture at FF; clock pin slew passes |
+  | DRC, LVS, equivalence, gate simulation | pass | pass |
+
+  The trial without the repeaters and with sizing on estimates
+  (`top-signoff-15`) met flat skew in every mode but left two clock pins at
+  67.3 ps of slew at TT; the trial with sizing on the extraction but the
+  swapped nets still on new guides (`top-signoff-16`) read the best setup
+  figure, -47.1 ps on 10, and hold -21.2 ps at FF on 19 behind a tree net
+  that routed to 36.4 fF of wire where the first trial had 21.6 fF.
+- **Heap region, not carried on.** An inclusive placement region for query
+  A's heap west of its SRAM failed detailed placement on 1,314 instances
+  (`top-place-17`).
 
 ## Release 1.0
 
@@ -170,28 +209,32 @@ Closed:
   release 1.1 records, 11 min) with an empty HOME.
 
 Open (the misses stand in `signoff/pending` with their figures). These are
-the figures of `release-2` (`top-signoff-14`, `top-flat-7`), with the best
-earlier figure where a run on the release 1.0 databases did better.
+the figures of `release-2` (`top-signoff-14`, `top-flat-7`), then those of
+the ECO as committed at ab8ccca, run from release-2's routed database
+(`top-signoff-17`, `top-flat-9`).
 
-- setup at SS: -89.5 ps on 42 endpoints in `func`, `bist` and `capture`
-  (27 in `u_heap_a`, 14 in `u_heap_b`, one partition scan input). The
-  worst path has 76 ps of launch-to-capture clock skew and a 41 fF
-  single-load wire back across the heap (145 ps at SS), which the ECO's
-  estimates did not show (best -47.6 ps on 65 in `top-signoff-13`);
-- hold at FF: -29.4 ps on 35 endpoints in every mode, and -4.5 ps at TT on
-  3; SS passes. The capture clock runs through a tree net that carries
-  three of the ECO's far-sink group buffers (86.5 fF at FF, 90.8 ps to one
-  leaf buffer): the split on the routed database hangs each group buffer
-  on the split leaf's input net, near the far sinks (best -4.9 ps on one
-  endpoint in `top-signoff-12`);
-- flat core skew: 106.8 ps at SS in func and bist, 108.1 ps in shift and
-  capture and 139.2 ps there at FF, against 100 ps; the latest sinks are
-  `u_link2` registers behind the same tree net. Flat skew was met in every
-  mode after one ECO round on the release 1.0 databases (`top-flat-6`);
-- clocks: port-register skew in `capture` at FF, 50.9 ps against 41.7 ps on
-  73 registers, where the AXI4-Lite registers on the test branch come
-  early (the ECO sets that branch on SS alone);
-- 10 slew pins over the limit at SS, worst 578.8 ps;
+- setup at SS: -89.5 ps on 42 endpoints in the heaps in `release-2`;
+  -53.1 ps on 30 with ab8ccca's ECO (best -47.1 ps on 10 in
+  `top-signoff-16`). The heap paths cross the SRAM pair, and query A's
+  heap has 1,900 cells on the far side of it, by the link registers; the
+  wires routed round the SRAMs read 36 to 41 fF for about 100 um;
+- hold at FF: -29.4 ps on 35 in every mode in `release-2`; -0.5 ps on one
+  port path in shift and capture with ab8ccca's ECO, func and bist passing.
+  The ECO's new clock nets route differently from run to run: with the same
+  placement, the tree net in front of the `u_heap_b` registers read 21.6 fF
+  of wire in one trial and 36.4 fF in the next, which missed hold by
+  21.2 ps at FF on 19 endpoints (`top-signoff-16`);
+- flat core skew: 106.8 to 108.1 ps at SS and 139.2 ps at FF in
+  `release-2`; with ab8ccca's ECO, met at SS in every mode and at FF in
+  func and bist, and 107.0 ps at FF in capture and shift, between the
+  AXI4-Lite registers on the test branch and `u_link2` registers behind a
+  far-sink repeater (95.4 ps, met, without the repeaters in `top-flat-8`);
+- clocks: port-register skew in `capture` at FF, 50.9 ps in `release-2`
+  and 50.6 ps with ab8ccca's ECO, against 41.7 ps on 73 registers, where
+  the AXI4-Lite registers on the test branch come early (the ECO sets that
+  branch on SS alone);
+- slew: 10 pins over at SS in `release-2`, worst 578.8 ps; 17 with
+  ab8ccca's ECO, worst 446.4 ps;
 - flat setup -100.1 ps at a partition scan input behind a lockup latch
   (`DLLx1` driving the wire into the partition), where sign-off times the
   partition's scalar setup arc;
