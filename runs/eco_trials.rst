@@ -91,7 +91,7 @@ Results
      - ``top-signoff-17`` (all)
    * - setup at SS, func, bist and capture
      - -89.5 ps, 42 endpoints, TNS -0.68 ns
-     - -63.9 ps, 42, TNS -0.76 ns (all in the heaps)
+     - -63.9 ps, 42, TNS -0.76 ns (the worst in ``u_heap_a``)
      - -47.1 ps, 10, TNS -0.08 ns (``u_part3/scan_in[4]`` behind ``scan_lockup_28_0``; the heaps to -10.5 ps)
      - -53.1 ps, 30, TNS -0.33 ns (``u_heap_a/mask_q[3]`` to ``u_heap_a/head_data[9]``)
    * - hold at FF
@@ -213,13 +213,17 @@ What we read from the trials
   by up to 21.2 ps. Nothing in the ECO's route holds the tree's nets to the
   layers that the tree was built for (M5 in its estimates).
 - **Sizing on the extraction holds up.** With the resized cells' nets kept
-  on their extraction, the heaps' misses fell from 42 endpoints to 10 to
-  -10.5 ps (``top-signoff-16``) and to 30 to -53.1 ps
-  (``top-signoff-17``). The heap paths still cross the SRAM pair, and how
-  much is left depends on how the nets with new guides route.
+  on their extraction, the heaps' worst miss went from -63.9 ps
+  (``top-signoff-15``) to -10.5 ps (``top-signoff-16``, where a partition
+  scan input leads at -47.1 ps) and to -53.1 ps (``top-signoff-17``). Flat
+  timing puts 37 of ``top-flat-8``'s 55 failing endpoints in the heaps and
+  30 of ``top-flat-9``'s 42, the rest partition scan inputs and registers. The heap paths still cross the SRAM
+  pair, and how much is left depends on how the nets with new guides
+  route.
 - **The repeaters cost skew at FF.** They put the far groups one stage
-  later; the latest sink at FF moved from 352.8 to 364.5 ps, and skew in
-  capture and shift at FF from 95.4 to 107.0 ps.
+  later. The latest sinks at FF, ``u_link2`` registers behind
+  ``eco_clock_r1_group_1_repeater``, moved from 352.8 to 364.5 ps, and skew
+  in capture and shift at FF from 95.4 to 107.0 ps.
 - **Port-register skew in capture at FF** stays near 51 ps, since the test
   branch is still aimed at SS alone.
 - **Slew.** 13 to 17 pins over at SS in every trial, each run on other

@@ -1243,7 +1243,7 @@ partitions counted as macros at the top.
      - ECO trials on the release 1.1 route
    * - ``top-signoff-15``
      - ``ivf_engine``
-     - sign-off of ``top-final-12``, the top alone: slack (setup 42 endpoints in the heaps, hold -0.1 ps at FF on one port path in shift and capture), clocks (clock pin slew 67.3 ps at TT on 2 pins, port-register skew 50.7 ps in capture at FF), electrical (13 slew pins, worst 756.2 ps) open; DRC passes; levels and record fail, since the partition's run was not in the folder and the run took no ``--record``
+     - sign-off of ``top-final-12``, the top alone: slack (setup 42 endpoints, the worst in the heaps, hold -0.1 ps at FF on one port path in shift and capture), clocks (clock pin slew 67.3 ps at TT on 2 pins, port-register skew 50.7 ps in capture at FF), electrical (13 slew pins, worst 756.2 ps) open; DRC passes; levels and record fail, since the partition's run was not in the folder and the run took no ``--record``
      - -63.9
      - -0.76
      - -0.1 (FF)
@@ -1313,7 +1313,7 @@ partitions counted as macros at the top.
      - ECO trials on the release 1.1 route
    * - ``top-signoff-17``
      - ``ivf_engine``
-     - sign-off of ``top-final-14`` with ``part-signoff-6`` beside it: slack (setup 30 endpoints in the heaps, hold -0.5 ps at FF on one port path in shift and capture), clocks (port-register skew 50.6 ps in capture at FF; clock pin slew passes), electrical (17 slew pins, worst 446.4 ps) and the exceptions tool row open; DRC, LVS, equivalence and gate simulation pass; levels and record fail as in ``top-signoff-15``, and the power figure leaves out the partitions
+     - sign-off of ``top-final-14`` with ``part-signoff-6`` beside it: slack (setup 30 endpoints, the worst in the heaps, hold -0.5 ps at FF on one port path in shift and capture), clocks (port-register skew 50.6 ps in capture at FF; clock pin slew passes), electrical (17 slew pins, worst 446.4 ps) and the exceptions tool row open; DRC, LVS, equivalence and gate simulation pass; levels and record fail as in ``top-signoff-15``, and the power figure leaves out the partitions
      - -53.1
      - -0.33
      - -0.5 (FF)

@@ -80,7 +80,10 @@ counted for each SRAM.
 These runs start from release-2's routed database (`5_3_fillcell.odb` of
 61572c8) and run the changed ECO and the final stage, then sign off the top
 alone with release-2's partition; run record "ECO trials on the release 1.1
-route". They are not a `make signoff` from an empty build.
+route". They are not a `make signoff` from an empty build. Each gives
+SIGNOFF FAIL: `levels` and `record` fail, since the partition's own run is
+not in the trial's folder and the trials took no `--record`, and slack,
+clocks, electrical and the `exceptions` tool row stay open.
 
 - **Clock split in the box.** A group buffer of the ECO's far-sink split
   now stays inside its feed net's pin box, so it no longer lengthens the
@@ -94,7 +97,7 @@ route". They are not a `make signoff` from an empty build.
 
   | figure | release 1.1 (`top-signoff-14`, `top-flat-7`) | ab8ccca's ECO on the same route |
   |---|---|---|
-  | setup at SS | -89.5 ps, 42 endpoints, TNS -0.68 ns | -53.1 ps, 30, TNS -0.33 ns (heaps) |
+  | setup at SS | -89.5 ps, 42 endpoints, TNS -0.68 ns | -53.1 ps, 30, TNS -0.33 ns (the worst in `u_heap_a`) |
   | hold at FF | -29.4 ps, 35, every mode | -0.5 ps on one port path in shift and capture; func and bist pass |
   | flat hold, flat skew at SS | -29.4 ps; 106.8 to 108.1 ps | pass; 77.6 to 79.4 ps |
   | flat skew at FF in capture and shift | 139.2 ps | 107.0 ps |
@@ -205,15 +208,16 @@ Closed:
 - CI (`.ci/run`): model, four-state check, race bench, design, bench,
   coverage and mutants at both levels, the partition through placement with
   its stage and floorplan checks, and the early runs at both levels,
-  passing on fresh clones of 4f6eb13 (the F10 RTL) and of 06572a7 (the
-  release 1.1 records, 11 min) with an empty HOME.
+  passing on fresh clones of 4f6eb13 (the F10 RTL), of 06572a7 (the
+  release 1.1 records, 11 min) and of ab8ccca (the ECO after release 1.1,
+  12 min) with an empty HOME.
 
 Open (the misses stand in `signoff/pending` with their figures). These are
 the figures of `release-2` (`top-signoff-14`, `top-flat-7`), then those of
 the ECO as committed at ab8ccca, run from release-2's routed database
 (`top-signoff-17`, `top-flat-9`).
 
-- setup at SS: -89.5 ps on 42 endpoints in the heaps in `release-2`;
+- setup at SS: -89.5 ps on 42 endpoints (41 in the heaps) in `release-2`;
   -53.1 ps on 30 with ab8ccca's ECO (best -47.1 ps on 10 in
   `top-signoff-16`). The heap paths cross the SRAM pair, and query A's
   heap has 1,900 cells on the far side of it, by the link registers; the
