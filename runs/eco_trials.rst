@@ -8,8 +8,8 @@ ECO's first session on release-2's own routed database
 (``5_3_fillcell.odb`` of commit 61572c8, copied with its dates), at the
 Makefile's twelve flow threads. The stages before the ECO are the same
 commit's, so each trial is what ``make top-final`` gives on its commit from
-that database. We also tried one floorplan change, which did not reach
-global placement's end. No ``make signoff`` from an empty build was run on
+that database. We also tried one floorplan change, which failed at
+detailed placement. No ``make signoff`` from an empty build was run on
 these commits.
 
 Each trial signed off the top alone with ``signoff run
@@ -35,7 +35,7 @@ The changes
    * - ``top-place-17``
      - an inclusive region for query A's heap cells west of its SRAM
        (``floorplan.tcl``)
-     - 1,900 of ``u_heap_a``'s cells sat east of the SRAM pair by the link
+     - about 2,200 of ``u_heap_a``'s cells sat east of the SRAM pair toward the link
        registers, and the worst setup paths crossed the pair twice on wires
        routed round the SRAMs (36 to 41 fF for about 100 um)
    * - ``top-eco-15``
@@ -54,7 +54,8 @@ The changes
        swaps whose layout is the same
    * - ``top-eco-17``
      - a held group more than 25 um from its sinks gets a repeater at their
-       middle (``leaf_split.tcl``)
+       middle (``leaf_split.tcl``), and a net keeps its guides on its pins
+       and its cells' layout alone (``eco_route.tcl``)
      - in ``top-signoff-15`` a held buffer drove two ``u_link1`` registers
        45 um away along the channel above the heap SRAMs, at 67.3 ps of
        clock slew at TT (60 ps allowed)
@@ -65,11 +66,12 @@ The heap region
 ``top-place-17`` added ``heap_a_west`` (18,139 cells of ``u_heap_a``, the
 band below the partitions west of x = 175.0 um) at the floorplan step, and
 global placement ran the group on a placer of its own. The detailed placer
-then failed on 1,314 instances (DPL-0034). Of the 1,001 that the log names, 268
-are ``u_heap_a`` cells and the rest are cells of other units that global
-placement had left inside the region (200 in ``u_qry``, 44 in ``u_csr``, 15 in
-``u_chn``), which the detailed placer keeps out of it. We did not carry the
-region on. A region that holds the heap needs the other units' cells kept
+then failed on 1,314 instances (DPL-0034). Of the 1,001 that the log
+names, 268 are ``u_heap_a`` cells and the rest belong to other units (200
+in ``u_qry``, 44 in ``u_csr``, 15 in ``u_chn``). We read that as cells that
+global placement left inside the region, where the detailed placer does not
+put cells of other groups; we did not check their places. We did not carry
+the region on. A region that holds the heap needs the other units' cells kept
 out of it at global placement too, or a floorplan that moves the SRAM pair
 toward the link registers.
 

@@ -220,7 +220,7 @@ the ECO as committed at ab8ccca, run from release-2's routed database
 - setup at SS: -89.5 ps on 42 endpoints (41 in the heaps) in `release-2`;
   -53.1 ps on 30 with ab8ccca's ECO (best -47.1 ps on 10 in
   `top-signoff-16`). The heap paths cross the SRAM pair, and query A's
-  heap has 1,900 cells on the far side of it, by the link registers; the
+  heap has about 2,200 cells on the far side of it, toward the link registers; the
   wires routed round the SRAMs read 36 to 41 fF for about 100 um;
 - hold at FF: -29.4 ps on 35 in every mode in `release-2`; -0.5 ps on one
   port path in shift and capture with ab8ccca's ECO, func and bist passing.
