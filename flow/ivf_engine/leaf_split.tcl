@@ -219,7 +219,9 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
       # A group more than 25 um beyond the box gets a repeater at its
       # middle. In top-signoff-15 a held buffer drove two u_link1 registers
       # 45 um away along the channel above the heap SRAMs, and their clock
-      # slew read 67.3 ps at TT against the 60 ps allowed.
+      # slew read 67.3 ps at TT against the 60 ps allowed. A repeater puts
+      # its group one stage later: in top-flat-9 the latest sinks at FF sat
+      # behind one, and core skew at FF in capture and shift read 107.0 ps.
       if {abs($x - $held_x) + abs($y - $held_y) > $reach} {
         set repeater [odb::dbInst_create $block [$driver getMaster] ${name}_repeater]
         set repeated_net [odb::dbNet_create $block ${name}_repeater_y]
