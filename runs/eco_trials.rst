@@ -3,8 +3,9 @@ ECO trials on the release 1.1 route
 
 Release 1.1 (run record "Release 1.1 build") left the top open on setup in
 the heaps, hold at FF behind one tree net, flat skew, slew and port-register
-skew. We changed the routed ECO three times and ran each change from the
-ECO's first session on release-2's own routed database
+skew. We changed the routed ECO three times, and a fourth time at the end
+(``top-eco-18``), and ran each change from the ECO's first session on
+release-2's own routed database
 (``5_3_fillcell.odb`` of commit 61572c8, copied with its dates), at the
 Makefile's twelve flow threads. The stages before the ECO are the same
 commit's, so each trial is what ``make top-final`` gives on its commit from
@@ -231,6 +232,160 @@ What we read from the trials
 - **Slew.** 13 to 17 pins over at SS in every trial, each run on other
   nets: the long nets that take new guides route differently each time.
 
+Slew, hold margin and test branch (``top-eco-18``)
+---------------------------------------------------
+
+The next trial took three changes into one run, on the same routed
+database and at the same twelve threads as ``top-eco-17``. They are
+commit 8701118 on the branch ``eco-slew-split``, kept off the main line,
+since setup and hold came out worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+   * - a net whose slew at a load is still over repair's own target (224
+       ps at SS) after ``repair_design`` is repaired again with a wire
+       length limit of half its span from the driver (``eco_slow.tcl``)
+     - the resizer buffers a net by its Steiner tree on the layer
+       estimates, and on a net whose route is longer or lower than that
+       tree it finds no place for a buffer: 7 pins stayed over the limit
+       after it in ``top-eco-17``, and 17 were over at sign-off
+   * - the test branch aims the AXI4-Lite registers 22 ps after the top
+       registers' mean at SS (``ECO_TEST_BRANCH_AIM``, ``eco_clock.tcl``)
+     - the chain's buffers shrink more from SS to FF than the tree's
+       wires, so an aim at the mean left the AXI4-Lite port registers 50.6
+       ps early in capture at FF (``top-signoff-17``)
+   * - the ECO's hold margin from 5 to 8 ps (``ECO_HOLD_MARGIN``)
+     - one port path missed by 0.5 ps at FF in shift and capture behind a
+       margin of 5 ps
+
+We also tried, and took out before the trial's route, a split of the 32
+nets from the lockup latches into the partitions' scan inputs, since flat
+timing missed setup on 12 of those half-cycle paths (by up to 49.1 ps in
+``top-flat-9``) where the first cell inside the partition took 140 ps
+behind 238 ps of slew. The ECO's own timing on the partition's view then
+read -64.9 ps at ``u_part3/scan_in[0]``: the split's last buffer still drove
+a long wire to the pin (110.7 ps of slew on the estimate), and the view
+counts the buffers' delay but shows little of the slew's gain inside.
+
+The sessions, from the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``top-eco-17``
+     - ``top-eco-18``
+   * - test branch
+     - +1 buffer (9 in all)
+     - +2 buffers (10 in all), aim 22.0 ps after the mean of 475.5 ps
+   * - slow session
+     - 942 cells added, resized or moved, 1,689 nets to route again
+     - 275 nets over the target after repair, 262 of them split, 11 still
+       over; 1,862 cells, 2,424 nets
+   * - hold in func
+     - 244 endpoints, 438 buffers
+     - 288 endpoints, 526 buffers
+   * - global route
+     - 3,296 nets on new guides, no overflow
+     - 4,839 nets on new guides, no overflow
+   * - detailed route
+     - 0 violations after seven passes
+     - 0 violations after seven passes, 37 min, peak 31.4 GB
+
+The release build ran beside this trial, so we paused the build (SIGSTOP)
+for the trial's detailed route, and signed off only slack, clocks and
+electrical (``signoff run signoff/ivf_engine.toml --only
+slack,clocks,electrical -j 2``, ``top-signoff-18``, SIGNOFF PARTIAL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-signoff-17``
+     - ``top-signoff-18``
+   * - setup at SS, func, bist and capture
+     - -53.1 ps, 30, TNS -0.33 ns
+     - -89.5 ps, 37, TNS -1.03 ns (``u_heap_a/mask_q[3]`` to ``u_heap_a/head_data[51]``)
+   * - hold at FF, func, bist, shift and capture
+     - -0.5 ps, 1 port path (shift and capture)
+     - -19.1 ps, 18 in every mode (``u_link2/cand_b_data[48]`` to ``u_heap_b/buf_first[158]``)
+   * - data slew over 320 ps at SS
+     - 17 pins, worst 446.4 ps
+     - 2 pins, worst 369.8 ps at ``place20064/A``
+   * - port-register skew in capture (41.7 ps)
+     - 25.6 ps at SS, 50.6 ps at FF (fails)
+     - 43.6 ps at SS (fails, ``u_csr/ar_word_q[8]`` late, 17 registers), 36.6 ps at FF
+   * - clock pin slew at TT
+     - passes
+     - passes
+
+What the trial shows:
+
+- **The split fixes slew.** From 17 pins to 2. The two left,
+  ``place20064/A`` and the ``u_link2/part_qwr_data[139]`` register behind
+  it, are one net that was under the target on the ECO's extraction and
+  routed longer after it.
+- **The split's buffers cost setup.** ``repair_net_cmd`` sizes the new
+  buffers for slew, not for delay. On the worst path the net into
+  ``u_heap_a/_12170_`` now has ``wire25491`` (BUFx3) and ``wire25490``
+  (BUFx6f), 73.5 ps, and saves 87 ps in ``_12170_`` itself, but the net into
+  ``_13510_`` got ``wire25525`` (BUFx3) and ``wire25524`` (BUFx4f), which
+  takes 127.6 ps with 23.9 fF still behind it: 236.5 ps from
+  ``place17074`` to ``_13510_``, against 174 ps on the same stretch in
+  ``top-signoff-17``.
+- **The hold misses are the tree net's route again.**
+  ``clknet_6_57__leaf_clk`` has the same 17 pins at the same places as in
+  ``top-eco-17``, and both runs gave it new guides. Here it routed to 189
+  um (127 um on M5) and 81.8 fF at its driver, against 132 um and 58.5 fF in
+  ``top-eco-17``; the stage to ``clkbuf_leaf_340_clk`` took 83.2 ps at FF.
+  Release-2's route of the same net, before the ECO, had 180 um. The
+  variance is in the global route of that net, not in its pins.
+- **The aim moved the port-register miss from FF to SS.** One buffer of
+  the chain is 27.6 ps at SS and about 15 ps at FF, and the AXI4-Lite
+  registers spread over about 30 ps among themselves, so no whole number
+  of buffers puts them within 41.7 ps of the mean at both corners: +1
+  fails at FF, +2 at SS by 1.9 ps. The AXI4-Lite registers do not arrive
+  together either: at SS the latest of them sets the miss, at FF the
+  earliest.
+
+A second round on this route (``top-eco-19``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco-round ECO_ROUND=2 ECO_INPUT=5_4_eco1_route.odb`` ran the
+second round's sessions on ``top-eco-18``'s routed database. These are the
+sessions' own figures, on the extraction of that route and estimates on
+the nets that they changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``top-eco-19``
+   * - clock corrections
+     - AXI4-Lite registers in test mode at 488.6 ps against the mean of
+       475.4 ps, no change to the test branch; no clock net over 50 ps of
+       slew or 25 ps of wire delay; 16 hold buffers taken off the worst
+       paths of 37 setup misses; 8 nets to route again
+   * - slow session
+     - 76 nets over the slew target, 75 split, 1 left; 1,014 cells added,
+       resized or moved, 1,578 nets to route again; setup at the end -5.6
+       ps, TNS -5.9 ps
+   * - hold sessions
+     - func 362 endpoints, 430 buffers; bist 140 and 165; shift 6 and 8;
+       capture 2 and 5
+   * - trim
+     - 2 endpoints under 0 ps of setup, no buffer taken out
+   * - global route
+     - 3,307 nets on new guides, 89,676 on their old ones
+
+The kernel stopped its detailed route for memory beside the
+release build's sign-off (``oom_score_adj`` 1000 on the trial, so that the
+build was spared), and a second start was stopped by hand for the same
+reason. The second round has no routed result.
+
 Not run
 -------
 
@@ -242,4 +397,6 @@ Not run
   memory (out of memory at 30.4 GB in the route's second pass).
 - ``make model-check`` and ``make views`` on any trial, and the timing
   model of a trial layout.
-- A second ECO round.
+- Sign-off of ``top-eco-18`` past slack, clocks and electrical, and flat
+  timing on it.
+- The detailed route of the second round (``top-eco-19``).

@@ -1341,3 +1341,43 @@ partitions counted as macros at the top.
      - 
      - 
      - ECO trials on the release 1.1 route
+   * - ``top-eco-18``
+     - ``ivf_engine``
+     - the ECO of commit 8701118 (branch ``eco-slew-split``) from ``release-2``'s ``5_3_fillcell.odb``: test branch +2, 262 nets split at half their span after slew repair, 1,862 cells changed at SS, 526 hold buffers in func at a margin of 8 ps; 4,839 nets on new guides, no overflow; a split of the partitions' scan input nets was tried first and taken out (-64.9 ps at ``u_part3/scan_in[0]`` on the ECO's own timing)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-final-15``
+     - ``ivf_engine``
+     - ECO route and final report of ``top-eco-18``: 0 violations after seven passes, with the release build paused
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-signoff-18``
+     - ``ivf_engine``
+     - ``signoff run --only slack,clocks,electrical -j 2`` on ``top-final-15``, SIGNOFF PARTIAL: setup 37 endpoints in the heaps, hold -19.1 ps at FF on 18 behind ``clknet_6_57__leaf_clk`` (81.8 fF), 2 slew pins (worst 369.8 ps), port-register skew in capture 43.6 ps at SS (fails) and 36.6 ps at FF
+     - -89.5
+     - -1.03
+     - -19.1 (FF)
+     - 
+     - 
+     - 
+     - ECO trials on the release 1.1 route
+   * - ``top-eco-19``
+     - ``ivf_engine``
+     - a second ECO round on ``top-final-15``'s route, sessions and global route only (setup -5.6 ps on the ECO's own timing, 430 hold buffers in func, 3,307 nets on new guides); its detailed route was stopped by the kernel for memory beside the release build's sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ECO trials on the release 1.1 route
