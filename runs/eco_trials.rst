@@ -389,8 +389,9 @@ reason. The second round has no routed result.
 Not run
 -------
 
-- ``make signoff`` from an empty build on commit ab8ccca, which holds the
-  ECO as ``top-eco-17`` ran it.
+- ``make signoff`` from an empty build on commit ab8ccca itself. It ran on
+  b9641cf, whose flow is the same, as ``release-3`` (run record "Release
+  1.2 build"), and gave the layout of ``top-final-14``.
 - Sign-off of ``top-eco-16`` past slack, electrical, LVS, equivalence and
   gate simulation: we stopped it after those items, since the detailed
   route of ``top-eco-17`` beside it had been stopped by the kernel for

@@ -1381,3 +1381,73 @@ partitions counted as macros at the top.
      - 
      - 
      - ECO trials on the release 1.1 route
+   * - ``release-3``
+     - both
+     - ``make signoff SIGNOFF_THREADS=12`` from an empty ``build/`` on b9641cf, paused for 32 min during the top's first global route; the top's final netlist and DEF equal ``top-final-14``'s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2 build
+   * - ``part-signoff-7``
+     - ``ivf_part``
+     - sign-off with ``--record``: SIGNOFF PASS, 28 pass
+     - +27.5
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 
+     - Release 1.2 build
+   * - ``top-signoff-19``
+     - ``ivf_engine``
+     - sign-off with ``--record``: SIGNOFF OPEN, 25 pass (``levels`` among them); slack (setup 30 endpoints in the heaps, hold -0.5 ps at FF on one port path), clocks (port-register skew 50.6 ps in capture at FF), electrical (17 slew pins, worst 446.4 ps) and the exceptions tool row open; power 134.4 mW
+     - -53.1
+     - -0.33
+     - -0.5 (FF)
+     - 
+     - 0
+     - 
+     - Release 1.2 build
+   * - ``top-flat-10``
+     - ``ivf_engine``
+     - ``make flat-timing``: setup at SS fails in func, bist and capture (-53.1 ps); core skew at FF in capture and shift 107.0 ps; hold passes; latest core sink 535.6 ps
+     - -53.1
+     - 
+     - +0.4 (FF)
+     - 
+     - 
+     - 
+     - Release 1.2 build
+   * - ``top-scan-6``
+     - both
+     - floorplan checks and scan shift on the final netlists: pass, 8 and 32 chains
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2 build
+   * - ``top-cut-4``
+     - ``ivf_engine``
+     - ``make cut-check``: CUT_CHECK PASS in func and bist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2 build
+   * - ``model-check-6``
+     - ``ivf_engine``
+     - ``make model-check``: fails at SS (7 of 2,208 arcs beyond 10 ps, worst +13.3 ps) and TT (2), passes at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2 build

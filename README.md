@@ -8,27 +8,26 @@ identical hardened partitions and returns each query's k nearest entries that
 pass its attribute terms. It has full scan, an IEEE 1149.1 TAP and at-speed
 March C- BIST over its 13 SRAMs.
 
-![Routed engine of release 1.1 (`release-2`): the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_release2.png)
+![Routed engine of release 1.2 (`release-3`): the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_release3.png)
 
-The engine is **not signed off**. Release 1.1 is the build of one
-`make signoff` from an empty `build/` on commit 61572c8 (run `release-2`,
-4 h 44 min, run record "Release 1.1 build"), the first with the registered
-NoC job ports (finding F10) and with the routed ECO in the flow. In that run
-the partition `ivf_part` gives SIGNOFF PASS, and the top `ivf_engine` gives
-SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical stay open,
-each listed in `signoff/pending` with its figure and cause, as does the
-`exceptions` check as a `tool:` row. Flat timing fails in every mode and
-the timing model's comparison at SS and TT, so `make signoff` ends with a
-failure status. The ECO changed after release 1.1 (section "After release
-1.1"); its trials ran from release-2's routed database, and no
-`make signoff` from an empty build has run on the new flow.
+The engine is **not signed off**. Release 1.2 is the build of one
+`make signoff` from an empty `build/` on commit b9641cf (run `release-3`,
+run record "Release 1.2 build"), the first with the ECO of the trials on
+the release 1.1 route. In that run the partition `ivf_part` gives SIGNOFF
+PASS, and the top `ivf_engine` gives SIGNOFF OPEN: 25 checks pass, `levels`
+among them, and slack, clocks and electrical stay open, each listed in
+`signoff/pending` with its figure and cause, as does the `exceptions` check
+as a `tool:` row. Flat timing fails setup at SS in func, bist and capture
+and skew at FF in shift and capture, and the timing model's comparison
+fails at SS and TT, so `make signoff` ended with a failure status after
+5 h 36 min (32 min of it paused).
 
 ## Targets and results
 
-Figures come from `release-2`: the sign-off command at both levels
-(`part-signoff-6`, `top-signoff-14`), `make flat-timing` (`top-flat-7`),
-the floorplan and scan checks (`top-scan-5`), `make cut-check`
-(`top-cut-2`) and `make model-check` (`model-check-5`). Setup is at SS
+Figures come from `release-3`: the sign-off command at both levels
+(`part-signoff-7`, `top-signoff-19`), `make flat-timing` (`top-flat-10`),
+the floorplan and scan checks (`top-scan-6`), `make cut-check`
+(`top-cut-4`) and `make model-check` (`model-check-6`). Setup is at SS
 0.63 V 100 C and hold at FF, with 5% derate, 25 ps setup and 8 ps hold
 uncertainty and extracted parasitics. Paths through the SRAMs rest on their
 typical-only Liberty (10% derate) and are estimates, as is the 1.5 mW
@@ -36,21 +35,41 @@ counted for each SRAM.
 
 | target | specification | partition (`part-signoff-6`) | top (`top-signoff-14`, `top-flat-7`) |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, every mode | +27.5 ps | -89.5 ps in func, bist and capture (42 endpoints: 41 in the heaps, 1 partition scan input); flat -100.1 ps |
-| hold | at FF, every mode | +8.6 ps | -29.4 ps at FF in every mode (35 endpoints), -4.5 ps at TT (3); SS passes |
-| insertion delay | 595 ps core, 714 ps `lite_clk` | mean 243 ps inside the partition | 563.9 ps latest core sink, flat (passes); `lite_clk` 468.5 ps (passes) |
-| skew | 100 ps | 30 ps | flat 106.8 ps in func and bist at SS, 108.1 ps in shift and capture (139.2 ps at FF); `lite_clk` 39.5 ps; port registers pass in func, 50.9 ps in capture at FF against 41.7 ps |
+| core clock, setup | 833.3 ps at SS, every mode | +27.5 ps | -53.1 ps in func, bist and capture (30 endpoints, all in the heaps), TNS -0.33 ns; flat -53.1 ps (42 endpoints, 12 of them partition scan inputs) |
+| hold | at FF, every mode | +8.6 ps | -0.5 ps at FF on one port path in shift and capture, +0.4 ps in func and bist; TT +10.1 ps, SS +21.5 ps; flat passes |
+| insertion delay | 595 ps core, 714 ps `lite_clk` | mean 243 ps inside the partition | 535.6 ps latest core sink, flat (passes); `lite_clk` 468.0 ps (passes) |
+| skew | 100 ps | 30 ps | flat at SS passes in every mode (79.4 ps at most), at FF 107.0 ps in shift and capture; port registers pass in func, shift and bist, 50.6 ps in capture at FF against 41.7 ps |
 | IR drop | 1.8% top, 0.6% partition (3% a rail in all) | 0.28% | 1.28% VDD, 1.59% VSS (passes) |
-| slew | 320 ps data, 60 ps clock | passes | 10 pins over at SS, worst 578.8 ps; clock pins pass (45.5 ps at TT) |
-| SLVT share | at most 35% | 0.2% | 2.0% |
+| slew | 320 ps data, 60 ps clock | passes | 17 pins over at SS, worst 446.4 ps; clock pins pass (40.5 ps at TT) |
+| SLVT share | at most 35% | 0.2% | 2.2% |
 | throughput | at most 2250 cycles per 1000 entry slots | 2250.0, no stall | same bench: 2250.0 in the workload and all-pass runs, no stall |
 | scan | 32 chains within 2%, lockup latches between trees | 8 chains of 388 or 389 | 32 chains of 741 or 742 (0.13%), shift simulated through every chain of both final netlists |
 | BIST | all 13 pass, first failing address | pass and fault runs pass in gate simulation | all 13 pass, and faults in three macro types are reported at their addresses, in gate simulation of the final netlist |
 | outline | 2:1, partitions along the north edge, channels at most 12 um | 122.6 x 87.5 um | 524.9 x 262.4 um, channels 10 um |
 | cells | 26,000 and 75,000 planned | 25,868 synthesized | 75,778 synthesized, `size` passes |
 | power | workload | 17.4 mW | 134.4 mW with each partition's own 17.45 mW, so about 65 mW the top's own (estimate) |
-| timing model | arcs within 10 ps of flat timing (integration notes) | the flow's abstract | 7 of 2208 arcs beyond 10 ps at SS (2 at TT, none at FF), worst 13.1 ps on an input hold (`model-check-5`) |
+| timing model | arcs within 10 ps of flat timing (integration notes) | the flow's abstract | 7 of 2208 arcs beyond 10 ps at SS (2 at TT, none at FF), worst 13.3 ps on an input hold (`model-check-6`) |
 | DRC, LVS | no class beyond a stock block's | pass | pass |
+
+## Release 1.2
+
+- Commit b9641cf, run `release-3` (`make signoff SIGNOFF_THREADS=12` from
+  an empty `build/`, at the Makefile's twelve flow threads). The machine
+  ran a trial beside it, and the build was paused for 32 min during its
+  first global route; the final netlist and DEF are byte for byte those of
+  the trial `top-final-14` of the same ECO.
+- The partition is signed off: SIGNOFF PASS in `part-signoff-7`.
+- The top is not signed off: SIGNOFF OPEN in `top-signoff-19`, 25 pass,
+  with slack, clocks, electrical and the `exceptions` tool row open.
+  `signoff run --release` was not run on this build; with open items the
+  release bars fail it, as in `top-release-2`.
+- Against release 1.1, setup at SS went from -89.5 ps on 42 endpoints to
+  -53.1 ps on 30, hold at FF from -29.4 ps on 35 to -0.5 ps on one port
+  path, flat skew at SS now passes in every mode and flat skew at FF in
+  shift and capture went from 139.2 to 107.0 ps. Slew went from 10 pins to
+  17, and port-register skew in capture at FF stays near 51 ps.
+- The hand-off views are those that `make views` wrote in `release-3`, and
+  `runs/signoff.csv` holds that run's figures (`--record`).
 
 ## Release 1.1
 
@@ -111,6 +130,17 @@ clocks, electrical and the `exceptions` tool row stay open.
   swapped nets still on new guides (`top-signoff-16`) read the best setup
   figure, -47.1 ps on 10, and hold -21.2 ps at FF on 19 behind a tree net
   that routed to 36.4 fF of wire where the first trial had 21.6 fF.
+- **Slew split, test-branch aim, not carried on (`top-eco-18`).** Nets
+  that repair left over its slew target, split at half their span, took
+  slew from 17 pins to 2, and one more test-branch buffer passed
+  port-register skew in capture at FF (36.6 ps), but setup went to -89.5
+  ps on 37 behind the split's small buffers, port-register skew failed at
+  SS instead (43.6 ps), and hold missed by 19.1 ps at FF behind
+  `clknet_6_57__leaf_clk`, which routed long again with the same pins
+  (`top-signoff-18`, slack, clocks and electrical only). The scripts stay
+  on the branch `eco-slew-split` (commit 8701118). A second round's
+  detailed route on it was stopped by the kernel for memory
+  (`top-eco-19`).
 - **Heap region, not carried on.** An inclusive placement region for query
   A's heap west of its SRAM failed detailed placement on 1,314 instances
   (`top-place-17`).
@@ -187,18 +217,20 @@ Closed:
   random-start AXI4-Lite runs (`make -f tb/bench.mk bench-start`);
 - the partition through GDS with SIGNOFF PASS, also with the release bars,
   from a clean build (`part-signoff-4` and `part-release-4` in release 1.0,
-  `part-signoff-6` and `part-release-5` in release 1.1);
-- the top through GDS from a clean build (`release-1`, and `release-2`
-  with the registered NoC job ports and the routed ECO), with a designed
+  `part-signoff-6` and `part-release-5` in release 1.1, `part-signoff-7` in
+  release 1.2);
+- the top through GDS from a clean build (`release-1`, `release-2` with
+  the registered NoC job ports and the routed ECO, and `release-3` with the
+  ECO of the trials after release 1.1), with a designed
   clock trunk in the channel rows, delay chains corrected on global routes,
   hold repaired with the fast corner alone and trimmed with the slow corner
   alone, one ECO round on the routed database, and detailed routing with no
   violation;
-- flat insertion delay in every mode (563.9 ps against 595 ps, `lite_clk`
-  468.5 ps against 714 ps, `top-flat-7`);
+- flat insertion delay in every mode (535.6 ps against 595 ps, `lite_clk`
+  468.0 ps against 714 ps, `top-flat-10`);
 - the top's grid (1.28% and 1.59% against 1.8%), DRC, LVS, routing,
   equivalence, gate simulation with BIST pass and fault runs, clock pin
-  slew, output setup and the other checks that pass in `top-signoff-14`;
+  slew, output setup and the other checks that pass in `top-signoff-19`;
 - the findings F1 to F10 (`doc/design_review.rst`), F10 routed and signed
   off for the first time in `release-2`;
 - `make views`, the chain maps, the TAP table, and the timing model with
@@ -213,35 +245,32 @@ Closed:
   12 min) with an empty HOME.
 
 Open (the misses stand in `signoff/pending` with their figures). These are
-the figures of `release-2` (`top-signoff-14`, `top-flat-7`), then those of
-the ECO as committed at ab8ccca, run from release-2's routed database
-(`top-signoff-17`, `top-flat-9`).
+the figures of `release-3` (`top-signoff-19`, `top-flat-10`), with the
+trials that bear on them.
 
-- setup at SS: -89.5 ps on 42 endpoints (41 in the heaps) in `release-2`;
-  -53.1 ps on 30 with ab8ccca's ECO (best -47.1 ps on 10 in
-  `top-signoff-16`). The heap paths cross the SRAM pair, and query A's
-  heap has about 2,200 cells on the far side of it, toward the link registers; the
-  wires routed round the SRAMs read 36 to 41 fF for about 100 um;
-- hold at FF: -29.4 ps on 35 in every mode in `release-2`; -0.5 ps on one
-  port path in shift and capture with ab8ccca's ECO, func and bist passing.
-  The ECO's new clock nets route differently from run to run: with the same
-  placement, the tree net in front of the `u_heap_b` registers read 21.6 fF
-  of wire in one trial and 36.4 fF in the next, which missed hold by
-  21.2 ps at FF on 19 endpoints (`top-signoff-16`);
-- flat core skew: 106.8 to 108.1 ps at SS and 139.2 ps at FF in
-  `release-2`; with ab8ccca's ECO, met at SS in every mode and at FF in
-  func and bist, and 107.0 ps at FF in capture and shift, between the
+- setup at SS: -53.1 ps on 30 endpoints, all in the heaps (-89.5 ps on 42
+  in `release-2`, best -47.1 ps on 10 in `top-signoff-16`). The heap paths
+  cross the SRAM pair, and query A's heap has about 2,200 cells on the far
+  side of it, toward the link registers; the wires routed round the SRAMs
+  read 36 to 41 fF for about 100 um;
+- hold at FF: -0.5 ps on one port path in shift and capture, func and bist
+  passing. The ECO's new clock nets route differently from run to run:
+  with the same pins, `clknet_6_57__leaf_clk` in front of the `u_heap_b`
+  registers routed to 58.5 fF at its driver here and to 81.8 fF in
+  `top-eco-18`, which missed hold by 19.1 ps at FF on 18 endpoints;
+- flat core skew: met at SS in every mode and at FF in func and bist, and
+  107.0 ps at FF in capture and shift, between a lockup latch and the
   AXI4-Lite registers on the test branch and `u_link2` registers behind a
   far-sink repeater (95.4 ps, met, without the repeaters in `top-flat-8`);
-- clocks: port-register skew in `capture` at FF, 50.9 ps in `release-2`
-  and 50.6 ps with ab8ccca's ECO, against 41.7 ps on 73 registers, where
-  the AXI4-Lite registers on the test branch come early (the ECO sets that
-  branch on SS alone);
-- slew: 10 pins over at SS in `release-2`, worst 578.8 ps; 17 with
-  ab8ccca's ECO, worst 446.4 ps;
-- flat setup -100.1 ps at a partition scan input behind a lockup latch
-  (`DLLx1` driving the wire into the partition), where sign-off times the
-  partition's scalar setup arc;
+- clocks: port-register skew in `capture` at FF, 50.6 ps against 41.7 ps
+  on 73 registers, where the AXI4-Lite registers on the test branch come
+  early; one buffer more passes FF and fails SS (`top-signoff-18`), since
+  a buffer of the chain is 27.6 ps at SS and about 15 ps at FF;
+- slew: 17 pins over at SS, worst 446.4 ps (2 pins with the split of
+  `top-eco-18`, which cost setup);
+- flat setup: -53.1 ps, the heap paths and 12 partition scan inputs behind
+  lockup latches, whose wire into the partition reaches the pin with up to
+  238 ps of slew, where sign-off times the partition's view;
 - sign-off's `exceptions` check counts the functional modes' hold cut of
   the scan crossings as covering no endpoint (`top-signoff-10`,
   `top-exceptions-1`, and again in `top-signoff-14`), while our own check,
@@ -259,9 +288,9 @@ the ECO as committed at ab8ccca, run from release-2's routed database
   by more than the 20 ps that the plan allows, which the ECO's clock
   session corrects only in part;
 - the engine's timing model: 7 input hold arcs beyond 10 ps at SS and 2
-  at TT, worst 13.1 ps optimistic at `csr_wdata[0]`, on pins with long
+  at TT, worst 13.3 ps optimistic at `csr_wdata[0]`, on pins with long
   wires behind them, which a Liberty pin cannot describe; FF passes
-  (`model-check-5`, against 14, 12 and 5 arcs in `model-check-4`).
+  (`model-check-6`, against 7 and 2 in `model-check-5`).
 
 Known weaknesses, found by probes and by reading the design:
 
