@@ -131,6 +131,15 @@ export ECO_SLEW_MARGIN = 30
 export ECO_CAP_MARGIN = 30
 export ECO_SETUP_MARGIN = 20
 export ECO_MAX_PASSES = 1000
-export ECO_HOLD_MARGIN = 5
+# One port path missed hold by 0.5 ps at FF behind a margin of 5 ps
+# (top-signoff-19).
+export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_GUARD = 10
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+
+# The AXI4-Lite registers on the test branch, against the top registers'
+# mean at SS on the extraction. At -14.4 ps they came 50.6 ps early at FF
+# (top-signoff-19), at +13.2 ps 43.6 ps late at SS (top-signoff-18), and a
+# buffer is about 27.6 ps at SS and 15 ps at FF. Both corners are then
+# within the 41.7 ps of the port-register skew from about +2 to +11 ps.
+export ECO_TEST_BRANCH_AIM = 7

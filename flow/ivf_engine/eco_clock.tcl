@@ -60,8 +60,11 @@ foreach inst [$block getInsts] {
 
 # TEST BRANCH
 # Measured before any change. The test branch's chain aims the AXI4-Lite
-# registers, with the mux on its test input, at the mean of the top
-# registers on clk.
+# registers, with the mux on its test input, ECO_TEST_BRANCH_AIM after the
+# mean of the top registers on clk. The chain's buffers shrink more from SS
+# to FF than the tree's wires, so an aim at the mean left the AXI4-Lite port
+# registers 50.6 ps early in capture at FF (top-signoff-17), and one more
+# buffer left them 43.6 ps late at SS (top-signoff-18).
 set core_pins [clock_pins_of clk]
 set lite_pins [clock_pins_of lite_clk]
 set core_mean [mean_arrival $core_pins]
@@ -70,7 +73,8 @@ set_case_analysis 1 $test_mode
 set lite_test_mean [mean_arrival $lite_pins]
 unset_case_analysis $test_mode
 set test_step [chain_step test_branch_delay 25.0]
-set test_change [expr {int(round(($core_mean - $lite_test_mean) / $test_step))}]
+set test_aim [expr {$core_mean + $::env(ECO_TEST_BRANCH_AIM)}]
+set test_change [expr {int(round(($test_aim - $lite_test_mean) / $test_step))}]
 set test_entry ""
 foreach iterm [[$block findInst u_csr/u_mux/u_out] getITerms] {
   set net [$iterm getNet]
@@ -87,6 +91,62 @@ if {$test_entry eq ""} {
 }
 utl::info FLW 942 [format "Extracted: top registers' mean %.1f ps; AXI4-Lite registers in test mode %.1f ps; test branch step %.1f ps, change %+d buffers." \
   $core_mean $lite_test_mean $test_step $test_change]
+
+# A whole buffer is 27.6 ps at SS, wider than the window that meets the
+# port-register skew at both corners, so the rest is made up by threshold
+# swaps of the chain's buffers, which keep their layout and wires. The
+# swap's step is read on the chain's first buffer, at the mux's test input.
+proc test_branch_arrival {test_mode entry} {
+  set_case_analysis 1 $test_mode
+  set arrival [get_property [get_pins $entry] arrival_max_rise]
+  unset_case_analysis $test_mode
+  return $arrival
+}
+set test_rest [expr {$test_aim - $lite_test_mean - $test_change * $test_step}]
+proc flavor_of {master flavor} {
+  return [[ord::get_db] findMaster [regsub {_[A-Z]+$} [$master getName] _$flavor]]
+}
+set first [lindex [chain_of test_branch_delay] 0]
+if {$first ne ""} {
+  set base_master [$first getMaster]
+  set base_arrival [test_branch_arrival $test_mode $test_entry]
+  set swap_step {}
+  foreach flavor {SL R} {
+    set master [flavor_of $base_master $flavor]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $first swapMaster $master
+    dict set swap_step $flavor [expr {[test_branch_arrival $test_mode $test_entry] - $base_arrival}]
+    $first swapMaster $base_master
+  }
+  set best_error [expr {abs($test_rest)}]
+  set best {}
+  set length [expr {[llength [chain_of test_branch_delay]] + min(0, $test_change)}]
+  dict for {flavor step} $swap_step {
+    for {set count 1} {$count <= $length} {incr count} {
+      set error [expr {abs($test_rest - $count * $step)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $flavor $count $step]
+      }
+    }
+  }
+  if {[llength $best]} {
+    lassign $best flavor count step
+    foreach inst [lrange [chain_of test_branch_delay] 0 [expr {$count - 1}]] {
+      set master [flavor_of [$inst getMaster] $flavor]
+      if {$master eq "NULL"} {
+        utl::error FLW 997 "No $flavor flavor of [[$inst getMaster] getName] for [$inst getName]."
+      }
+      $inst swapMaster $master
+    }
+    utl::info FLW 996 [format "Test branch rest %+.1f ps: %d buffers to the %s flavor at %+.1f ps each." \
+      $test_rest $count $flavor $step]
+  } else {
+    utl::info FLW 996 [format "Test branch rest %+.1f ps: no threshold swap comes closer." $test_rest]
+  }
+}
 
 # HOLD BUFFERS ON FAILING SETUP PATHS
 # Every hold buffer on the worst path of an endpoint that misses setup at

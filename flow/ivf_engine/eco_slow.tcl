@@ -77,6 +77,94 @@ read_spef $spef
 file delete $spef
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
+# LONG NETS
+# The resizer buffers a net by its Steiner tree on the layer estimates, and
+# on a net whose route is longer or lower than that tree it finds no place
+# for a buffer: 7 pins stayed over the limit after it in top-eco-17, and 17
+# were over at sign-off. A net whose slew at a load is still over repair's
+# own target is repaired again with a wire length limit of half its span
+# from the driver. The new buffers are sized for slew, which cost 60 ps of
+# setup on one heap path in top-signoff-18, so they alone are then sized
+# again for setup, with every other cell held.
+set slew_target [expr {[sta::time_sta_ui [rsz::default_max_slew]] * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set dbu [$block getDbUnitsPerMicron]
+set long_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $long_nets [$net getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "$name/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $slew_target} {
+      dict set long_nets [$net getName] $net
+    }
+  }
+}
+array set before_split {}
+foreach inst [$block getInsts] {
+  set before_split([$inst getName]) 1
+}
+set split 0
+dict for {name net} $long_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set span 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set span [expr {max($span, abs($x - $x0) + abs($y - $y0))}]
+  }
+  set sta_net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  set count [llength [$block getInsts]]
+  rsz::repair_net_cmd $sta_net [sta::distance_ui_sta [expr {$span / 2.0 / $dbu}]] \
+    $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)
+  if {[llength [$block getInsts]] > $count} {
+    incr split
+  }
+}
+utl::info FLW 998 [format "%d nets over the slew target of %.1f ps after repair, %d of them split." \
+  [dict size $long_nets] $slew_target $split]
+
+set held {}
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {[info exists before_split([$inst getName])]} {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  } else {
+    incr split_buffers
+  }
+}
+if {$split_buffers} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+utl::info FLW 999 "$split_buffers buffers of the split sized again for setup, [llength $held] cells held."
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
 # LEGALISATION
 # Repair puts long-wire buffers on the net's route, which can cross a macro,
 # so the placer may search far.
