@@ -120,20 +120,34 @@ if {$first ne ""} {
     dict set swap_step $flavor [expr {[test_branch_arrival $test_mode $test_entry] - $base_arrival}]
     $first swapMaster $base_master
   }
+  # A whole buffer more or less, with swaps the other way, is also tried.
+  # The swap's step is read on one buffer only, so each swap counts 1 ps
+  # against its choice.
   set best_error [expr {abs($test_rest)}]
+  set best_cost $best_error
   set best {}
-  set length [expr {[llength [chain_of test_branch_delay]] + min(0, $test_change)}]
-  dict for {flavor step} $swap_step {
-    for {set count 1} {$count <= $length} {incr count} {
-      set error [expr {abs($test_rest - $count * $step)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best [list $flavor $count $step]
+  foreach offset {0 -1 1} {
+    set rest [expr {$test_rest - $offset * $test_step}]
+    set length [expr {[llength [chain_of test_branch_delay]] + min(0, $test_change + $offset)}]
+    if {abs($rest) < $best_cost} {
+      set best_cost [expr {abs($rest)}]
+      set best_error $best_cost
+      set best [list $offset SL 0 0.0]
+    }
+    dict for {flavor step} $swap_step {
+      for {set count 1} {$count <= $length} {incr count} {
+        set error [expr {abs($rest - $count * $step)}]
+        if {$error + $count < $best_cost} {
+          set best_cost [expr {$error + $count}]
+          set best_error $error
+          set best [list $offset $flavor $count $step]
+        }
       }
     }
   }
   if {[llength $best]} {
-    lassign $best flavor count step
+    lassign $best offset flavor count step
+    incr test_change $offset
     foreach inst [lrange [chain_of test_branch_delay] 0 [expr {$count - 1}]] {
       set master [flavor_of [$inst getMaster] $flavor]
       if {$master eq "NULL"} {
@@ -141,10 +155,11 @@ if {$first ne ""} {
       }
       $inst swapMaster $master
     }
-    utl::info FLW 996 [format "Test branch rest %+.1f ps: %d buffers to the %s flavor at %+.1f ps each." \
-      $test_rest $count $flavor $step]
+    utl::info FLW 996 [format "Test branch rest %+.1f ps: %+d buffers more, %d buffers to the %s flavor at %+.1f ps each, %.1f ps left." \
+      $test_rest $offset $count $flavor $step $best_error]
   } else {
-    utl::info FLW 996 [format "Test branch rest %+.1f ps: no threshold swap comes closer." $test_rest]
+    utl::info FLW 996 [format "Test branch rest %+.1f ps: no change comes closer (one swap: %s)." $test_rest \
+      [join [lmap {flavor step} $swap_step {format "%s %+.1f ps" $flavor $step}] ", "]]
   }
 }
 

@@ -37,6 +37,10 @@ if {!$extracted} {
 }
 
 set delay_limit 25.0
+set far_master BUFx16f_ASAP7_75t_SL
+if {[[ord::get_db] findMaster $far_master] eq "NULL"} {
+  utl::error FLW 995 "No clock buffer $far_master."
+}
 set far_delay 15.0
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -63,7 +67,7 @@ set moved 0
 set removed 0
 set split 0
 set held 0
-set repeated 0
+set upsized 0
 array unset feed_box
 for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
   if {!$extracted} {
@@ -216,26 +220,17 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
       $buffer setLocation $held_x $held_y
       $buffer setPlacementStatus PLACED
       incr added
-      # A group more than 25 um beyond the box gets a repeater at its
-      # middle. In top-signoff-15 a held buffer drove two u_link1 registers
-      # 45 um away along the channel above the heap SRAMs, and their clock
-      # slew read 67.3 ps at TT against the 60 ps allowed. A repeater puts
-      # its group one stage later: in top-flat-9 the latest sinks at FF sat
-      # behind one, and core skew at FF in capture and shift read 107.0 ps.
+      # A group more than 25 um beyond the box gets the strongest clock
+      # buffer in place of its original's kind. In top-signoff-15 a held
+      # buffer drove two u_link1 registers 45 um away along the channel
+      # above the heap SRAMs, and their clock slew read 67.3 ps at TT
+      # against the 60 ps allowed. A repeater at the group's middle met the
+      # slew but put the group one stage later: in top-flat-9 and
+      # top-flat-10 the latest sinks at FF sat behind one, and core skew at
+      # FF in capture and shift read 107.0 ps.
       if {abs($x - $held_x) + abs($y - $held_y) > $reach} {
-        set repeater [odb::dbInst_create $block [$driver getMaster] ${name}_repeater]
-        set repeated_net [odb::dbNet_create $block ${name}_repeater_y]
-        $repeated_net setSigType CLOCK
-        foreach entry $group {
-          set iterm [lindex $entry 3]
-          $iterm disconnect
-          $iterm connect $repeated_net
-        }
-        [$repeater findITerm A] connect $group_net
-        [$repeater findITerm Y] connect $repeated_net
-        $repeater setLocation $x $y
-        $repeater setPlacementStatus PLACED
-        incr repeated
+        $buffer swapMaster [[ord::get_db] findMaster $far_master]
+        incr upsized
       }
     }
 
@@ -250,8 +245,8 @@ for {set pass 0} {$pass < ($extracted ? 1 : 2)} {incr pass} {
 }
 
 if {$extracted} {
-  utl::info FLW 960 [format "%d clock nets over %.0f ps of slew or %.0f ps of wire delay: %d far sinks moved to %d new buffers, %d of them held inside their feed net's box, %d repeaters, %d buffers left empty removed." \
-    $split $slew_limit $delay_limit $moved $added $held $repeated $removed]
+  utl::info FLW 960 [format "%d clock nets over %.0f ps of slew or %.0f ps of wire delay: %d far sinks moved to %d new buffers, %d of them held inside their feed net's box, %d of those far from their group and upsized, %d buffers left empty removed." \
+    $split $slew_limit $delay_limit $moved $added $held $upsized $removed]
   return
 }
 estimate_parasitics -placement
