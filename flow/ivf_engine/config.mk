@@ -138,8 +138,9 @@ export ECO_SETUP_GUARD = 10
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # The AXI4-Lite registers on the test branch, against the top registers'
-# mean at SS on the extraction. At -14.4 ps they came 50.6 ps early at FF
-# (top-signoff-19), at +13.2 ps 43.6 ps late at SS (top-signoff-18), and a
-# buffer is about 27.6 ps at SS and 15 ps at FF. Both corners are then
-# within the 41.7 ps of the port-register skew from about +2 to +11 ps.
+# mean at SS on the extraction. At +13.2 ps (read by top-eco-19's session on
+# top-eco-18's route) they came 43.6 ps late at SS (top-signoff-18), and one
+# buffer earlier, near -14 ps, 50.6 ps early at FF (top-signoff-19). A
+# buffer is about 27.6 ps at SS and 15 ps at FF, so both corners are within
+# the 41.7 ps of the port-register skew from about +2 to +11 ps.
 export ECO_TEST_BRANCH_AIM = 7
