@@ -1,6 +1,9 @@
 # DIVIDER CLONES
 source $::env(PROJECT_FLOW)/ivf_engine/divider_clones.tcl
 
+# FAR LITE_CLK CLUSTERS
+source $::env(PROJECT_FLOW)/ivf_engine/lite_feed.tcl
+
 # SRAM CLOCKS
 source $::env(PROJECT_FLOW)/ivf_engine/sram_clock.tcl
 
