@@ -138,9 +138,14 @@ export ECO_SETUP_GUARD = 10
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # The AXI4-Lite registers on the test branch, against the top registers'
-# mean at SS on the extraction. At +13.2 ps (read by top-eco-19's session on
-# top-eco-18's route) they came 43.6 ps late at SS (top-signoff-18), and one
-# buffer earlier, near -14 ps, 50.6 ps early at FF (top-signoff-19). A
-# buffer is about 27.6 ps at SS and 15 ps at FF, so both corners are within
-# the 41.7 ps of the port-register skew from about +2 to +11 ps.
-export ECO_TEST_BRANCH_AIM = 7
+# mean at SS on the extraction. With the far lite_clk cluster on its own
+# late feed, they spread over about 40 ps: at +13.2 ps (read by
+# top-eco-19's session on top-eco-18's route) they came 43.6 ps late at SS
+# (top-signoff-18), and one buffer earlier, near -14 ps, 50.6 ps early at FF
+# (top-signoff-19), which left a window from about +2 to +11 ps (7 in
+# rebuild-1). With the cluster's feed matched (lite_feed.tcl) they spread
+# over about 10 ps, and from SS to FF the test branch moves about 28 ps
+# earlier against the top registers on the tree stage's estimates (41 ps
+# there without the feed, 47 ps at sign-off), so both corners pass from
+# about -4 to +37 ps. Not yet run on a routed layout.
+export ECO_TEST_BRANCH_AIM = 16

@@ -92,10 +92,9 @@ if {$test_entry eq ""} {
 utl::info FLW 942 [format "Extracted: top registers' mean %.1f ps; AXI4-Lite registers in test mode %.1f ps; test branch step %.1f ps, change %+d buffers." \
   $core_mean $lite_test_mean $test_step $test_change]
 
-# A whole buffer is 27.6 ps at SS, wider than the window that meets the
-# port-register skew at both corners, so the rest is made up by threshold
-# swaps of the chain's buffers, which keep their layout and wires. The
-# swap's step is read on the chain's first buffer, at the mux's test input.
+# A whole buffer is 27.6 ps at SS, so the rest is made up by threshold swaps
+# of the chain's buffers, which keep their layout and wires. The swap's step
+# is read on the chain's first buffer, at the mux's test input.
 proc test_branch_arrival {test_mode entry} {
   set_case_analysis 1 $test_mode
   set arrival [get_property [get_pins $entry] arrival_max_rise]
