@@ -144,8 +144,9 @@ export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # (top-signoff-18), and one buffer earlier, near -14 ps, 50.6 ps early at FF
 # (top-signoff-19), which left a window from about +2 to +11 ps (7 in
 # rebuild-1). With the cluster's feed matched (lite_feed.tcl) they spread
-# over about 10 ps, and from SS to FF the test branch moves about 28 ps
-# earlier against the top registers on the tree stage's estimates (41 ps
-# there without the feed, 47 ps at sign-off), so both corners pass from
-# about -4 to +37 ps. Not yet run on a routed layout.
-export ECO_TEST_BRANCH_AIM = 16
+# over about 10 ps, and from SS to FF they move about 40 ps earlier against
+# the top registers on the estimates after the global route's retune
+# (top-grt-20), where the tree stage without the feed read 41 ps and
+# sign-off 47 ps. Both corners then pass from about +10 to +37 ps. Not yet
+# run on a routed layout.
+export ECO_TEST_BRANCH_AIM = 23
