@@ -1451,3 +1451,33 @@ partitions counted as macros at the top.
      - 
      - 
      - Release 1.2 build
+   * - ``rebuild-1``
+     - both
+     - ``make signoff SIGNOFF_THREADS=12`` from an empty ``build/`` on a new machine, d67d928 to the first detailed route and the ECO of 5c2e88e after it; stopped after the top's final stage, since the whole run takes about 9 h here; partition 34 min to its views, top placement 28 min, tree 20 min, global route 31 min, hold and trim 14 min, first detailed route 56 min with 0 violations (peak 33.2 GB); retune and trim figures as in ``release-3``
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - Rebuild with the slew split and the test-branch trim
+   * - ``top-cts-20``
+     - ``ivf_engine``
+     - tree stage of e6fac2e from ``rebuild-1``'s placement (three threads): the far ``lite_clk`` cluster on three feed repeaters and the rest behind three buffers of 20.6 ps; AXI4-Lite registers in test mode spread 9.5 ps at SS and 12.7 ps at FF on estimates, against 62.5 and 66.5 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Rebuild with the slew split and the test-branch trim
+   * - ``top-grt-20``
+     - ``ivf_engine``
+     - global route of ``top-cts-20`` with the retune: divider branch 2 buffers, test branch 9, partition pins 293.0 ps, top registers' mean 497.3 ps; AXI4-Lite spread 9.6 ps at SS and 12.6 ps at FF on estimates; not routed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Rebuild with the slew split and the test-branch trim

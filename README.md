@@ -51,6 +51,38 @@ counted for each SRAM.
 | timing model | arcs within 10 ps of flat timing (integration notes) | the flow's abstract | 7 of 2208 arcs beyond 10 ps at SS (2 at TT, none at FF), worst 13.3 ps on an input hold (`model-check-6`) |
 | DRC, LVS | no class beyond a stock block's | pass | pass |
 
+## After release 1.2
+
+The machine that built release 1.2 was replaced, and `build/` started
+empty. `make signoff SIGNOFF_THREADS=12` from the empty folder (run
+`rebuild-1`, run record "Rebuild with the slew split and the test-branch
+trim") ran each stage 1.6 times as long as before, about 9 h for the whole
+run, so it reached the top's final stage and not the views or the sign-off
+in the session that started it. Its stages up to the first detailed route
+repeat release 1.2 figure for figure (the global route's retune and the
+hold trim read the same), and its ECO is that of commit 5c2e88e:
+
+- **Slew split, sized for setup.** A net that repair leaves over its slew
+  target is split at half its span, and then the split's buffers alone are
+  sized for setup, every other cell held (`eco_slow.tcl`).
+- **Test-branch trim.** The test branch aims the AXI4-Lite registers 7 ps
+  after the top registers' mean at SS and makes up the rest of a buffer by
+  threshold swaps of the chain's buffers (`eco_clock.tcl`).
+- **No far-group repeater.** A far group of the ECO's clock split gets a
+  BUFx16f buffer in place of a repeater a stage later (`leaf_split.tcl`).
+- **Hold margin** 8 ps in place of 5.
+- **Result:** FINAL_RESULT
+
+Later commits change the tree stage, which `rebuild-1` did not run with.
+The tree builder's clone of the `lite_clk` mux for the 25 AXI4-Lite
+registers beside the `csr_*` ports left them on a 249 um wire from the mux,
+59 ps after the other AXI4-Lite registers in test mode at SS, which is what
+set port-register skew in capture. `lite_feed.tcl` puts repeaters on that
+feed and the rest of the `lite_clk` tree behind a matching chain, and the
+spread fell from 62.5 to 9.6 ps at SS and from 66.5 to 12.6 ps at FF on the
+estimates after the global route (`top-grt-20`). The ECO's test-branch aim
+is 23 ps for it. Neither has a routed result yet.
+
 ## Release 1.2
 
 - Commit b9641cf, run `release-3` (`make signoff SIGNOFF_THREADS=12` from
