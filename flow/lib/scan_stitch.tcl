@@ -158,6 +158,18 @@ proc scan_pin_location {iterm} {
   return [list $x $y]
 }
 
+# Just outside a partition, beside one of its pins.
+proc scan_outside_pin {part iterm row_height} {
+  set box [$part getBBox]
+  lassign [scan_pin_location $iterm] x y
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - 2 * $row_height}]
+  } else {
+    set y [expr {[$box yMax] + $row_height}]
+  }
+  return [list $x $y]
+}
+
 # PARTITIONS
 # Hardened partitions carry their own chains from scan_in[k] to scan_out[k].
 set found {}
@@ -394,9 +406,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Lockup on entering and leaving a partition, and between roots.
+    # An entry latch stands just outside the partition by its scan input, so
+    # that the long wire lies ahead of the latch, where the path has the
+    # whole cycle, and not between the latch and the pin, where it has half.
+    # Beside the previous register, such wires reached the pin with up to
+    # 238 ps of slew in release-3 (top-flat-10, 12 setup misses).
     if {$previous ne "port" && ($previous eq "partition" || $kind eq "partition" || $root ne $previous_root)} {
       set lockup scan_lockup_${chain}_$latch_index
-      set net [scan_lockup $block $lockup $net $previous_clock $previous_location]
+      set location $previous_location
+      if {$kind eq "partition"} {
+        set location [scan_outside_pin $part [$part findITerm scan_in\[$k\]] $row_height]
+      }
+      set net [scan_lockup $block $lockup $net $previous_clock $location]
       lappend rows [list $chain $order $lockup $previous_root 0]
       incr order
       incr latch_index
@@ -445,14 +466,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set previous_clock [[$part findITerm clk] getNet]
 
       # The exit latch stands just outside the partition by its pin.
-      set box [$part getBBox]
-      lassign [scan_pin_location $part_output] x y
-      if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[$box yMin] - 2 * $row_height}]
-      } else {
-        set y [expr {[$box yMax] + $row_height}]
-      }
-      set previous_location [list $x $y]
+      set previous_location [scan_outside_pin $part $part_output $row_height]
     }
     set previous_root $root
   }
