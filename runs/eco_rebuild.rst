@@ -161,8 +161,50 @@ aim is now 23 ps (``ECO_TEST_BRANCH_AIM``). ``top-grt-20`` was not routed,
 so neither the feed nor that aim has a routed or signed-off result; the
 next ``make signoff`` is the first with them.
 
+Entry lockup latches
+--------------------
+
+Flat timing of release-3 missed setup on 12 partition scan inputs behind
+lockup latches (``top-flat-10``). A chain that enters a partition got its
+lockup latch beside the register before it, so the long wire ran from the
+latch to the partition's pin, on the half cycle between the latch opening
+and the partition's capture, and reached the pin with up to 238 ps of slew.
+The scan stitch now stands the entry latch just outside the partition by its
+scan input, as the exit latch already stood by the scan output
+(``scan_stitch.tcl``). We ran the top's placement with it from this run's
+floorplan, on three threads (``top-place-20``), and read the placed
+databases in capture at SS with ideal clocks on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rebuild-1``, placement
+     - ``top-place-20``
+   * - partition scan inputs under 0 ps of setup
+     - 1, worst -32.1 ps
+     - none
+   * - worst slew at a partition scan input
+     - 522.9 ps
+     - 66.9 ps
+   * - lockup latch inputs: worst setup slack, worst slew
+     - +163.5 ps, 148.9 ps
+     - +74.4 ps, 224.5 ps
+   * - worst setup slack (``u_csr``, ideal clocks)
+     - -67.4 ps
+     - -70.0 ps
+
+The chains are as before, 32 of 741 or 742 registers with 94 lockup
+latches. The global placement of ``top-place-20`` ran on three threads and
+that of ``rebuild-1`` on twelve, so the two placements differ beyond the
+latches; the worst slack is another path in ``u_csr`` in both. The change
+has not been through the tree stage or routed.
+
 ECO and final stage
 -------------------
+
+The ECO's sessions (``top-eco-20``), from their logs, against those of
+``release-3``, whose ECO was that of ``top-eco-17`` on the same route:
 
 .. list-table::
    :header-rows: 1
@@ -172,16 +214,40 @@ ECO and final stage
      - ``top-eco-20``
    * - test branch
      - +1 buffer (9 in all)
+     - AXI4-Lite registers in test mode at 437.6 ps against the top
+       registers' mean of 475.5 ps; +2 buffers (10 in all) and one buffer
+       to SLVT at -6.7 ps, 3.5 ps from the aim
+   * - hold buffers off failing setup paths
+     - 144 at 136 endpoints
+     - 152 at 137 endpoints
+   * - far clock sinks
+     - 11 group buffers, 7 held, 5 repeaters
+     - 11 group buffers, 7 held, 5 of them upsized
+   * - setup sizing at SS on the extraction
+     - worst slack read -21.3 ps
+     - worst slack read -19.5 ps
+   * - slew split
      - 
-   * - slow session
-     - 942 cells added, resized or moved
+     - 278 nets over 224 ps after repair, all split; 612 new buffers, of
+       which the sizing for setup resized 20 (11 up, 9 threshold swaps)
+       with 99,486 cells held; the session then read +10.8 ps of setup and
+       no slew or capacitance miss on its own timing
+   * - cells and nets at SS
+     - 942 cells added, resized or moved, 1,689 nets to route again
+     - 2,185 cells, 2,949 nets
+   * - hold at FF
+     - func 244 endpoints, 438 buffers
+     - func 340 endpoints, 579 buffers; bist 50 and 55; shift 13 and 13;
+       capture none
+   * - trim at SS
      - 
-   * - hold in func
-     - 
-     - 
+     - 2 endpoints under 0 ps of setup, 2 hold buffers taken out
    * - global route
-     - 
-     - 
+     - 3,296 nets on new guides, no overflow
+     - 148 nets changed by the slew repair before it; 5,780 nets on new
+       guides, 86,545 on their old ones, no overflow
+
+FINAL_STAGE
 
 Not run
 -------

@@ -1481,3 +1481,13 @@ partitions counted as macros at the top.
      - 
      - 
      - Rebuild with the slew split and the test-branch trim
+   * - ``top-place-20``
+     - ``ivf_engine``
+     - placement of commit 8dbc43e's scan stitch with the entry lockup latches by the partitions' scan inputs, from ``rebuild-1``'s floorplan (three threads): no partition scan input under 0 ps at SS with ideal clocks (1 at -32.1 ps in ``rebuild-1``), worst slew there 66.9 ps (522.9 ps)
+     - -70.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Rebuild with the slew split and the test-branch trim

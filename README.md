@@ -81,7 +81,11 @@ set port-register skew in capture. `lite_feed.tcl` puts repeaters on that
 feed and the rest of the `lite_clk` tree behind a matching chain, and the
 spread fell from 62.5 to 9.6 ps at SS and from 66.5 to 12.6 ps at FF on the
 estimates after the global route (`top-grt-20`). The ECO's test-branch aim
-is 23 ps for it. Neither has a routed result yet.
+is 23 ps for it. The scan stitch also stands a chain's entry lockup
+latch by the partition's scan input, so the long wire lies ahead of the
+latch: in a placement with it (`top-place-20`) no partition scan input
+missed setup at SS and the worst slew there was 66.9 ps, against 522.9 ps.
+None of these has a routed result yet.
 
 ## Release 1.2
 
@@ -325,6 +329,11 @@ trials that bear on them.
   (`model-check-6`, against 7 and 2 in `model-check-5`).
 
 Known weaknesses, found by probes and by reading the design:
+
+- On the machine of `rebuild-1` every stage took about 1.6 times as long
+  as before, so one `make signoff` from an empty `build/` takes about 9 h
+  there. The release run has to outlast a working session, or resume in a
+  later one from the same `build/`.
 
 - The top has no clock gates. The review of that change (plan, Clock trees)
   estimates 6 to 13 mW of clock power at TT that gating would save.
