@@ -45,6 +45,15 @@ the machine alone would give.
    * - first detailed route
      - 40 min
      - 56 min 31 s, 0 violations, peak 33.2 GB
+   * - ECO sessions
+     - 17 min
+     - 36 min
+   * - ECO global and detailed route
+     - 47 min
+     - 47 min, 0 violations
+   * - final report and GDS
+     - 10 min
+     - 11 min
 
 At 1.6 times, the whole ``make signoff`` takes about 9 h here, more than one
 working session, so this run could not reach the views and the sign-off in
@@ -247,13 +256,74 @@ The ECO's sessions (``top-eco-20``), from their logs, against those of
      - 148 nets changed by the slew repair before it; 5,780 nets on new
        guides, 86,545 on their old ones, no overflow
 
-FINAL_STAGE
+The ECO's global and detailed route took 47 min and ended with 0
+violations, and the final stage 11 min (``top-final-16``).
+
+.. image:: ivf_engine_rebuild1.png
+   :alt: The routed engine of rebuild-1, drawn by flow/layout_picture.py
+         from its final database: the four partitions along the north edge,
+         the SRAMs in dark grey, cells coloured by threshold voltage
+
+The session ended before the views and the sign-off, so we read the final
+database with OpenSTA outside the flow (``top-read-20``): the flow's
+extraction in ``6_final.spef``, the sign-off modes' constraints, one corner
+a session. These are our readings, not sign-off figures; the script is not
+part of the project. Release-3's column is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-3`` (``top-signoff-19``, ``top-flat-10``)
+     - ``rebuild-1`` (``top-read-20``)
+   * - setup at SS, func and capture
+     - -53.1 ps, 30 endpoints
+     - -93.7 ps, 99 endpoints (``u_heap_a/mask_q[3]`` to
+       ``u_heap_a/head_data[42]``)
+   * - hold at FF
+     - -0.5 ps on one port path in shift and capture
+     - no endpoint under 0 ps in func, bist, shift or capture
+   * - data slew over 320 ps at SS
+     - 17 pins, worst 446.4 ps
+     - 6 pins, worst 525.6 ps at ``place20145/A``
+   * - ``u_csr`` registers on ``clk`` in capture, against the top
+       registers' mean
+     - port-register skew 50.6 ps at FF (``u_csr/cent_start[5]`` early)
+     - -11.7 to +38.8 ps at SS (``ar_word_q[8]`` latest), -44.8 to +4.4
+       ps at FF (``cent_start[17]`` earliest)
+   * - top clock sinks at FF in capture
+     - 257.5 to 364.5 ps, flat with the partitions
+     - 270.0 to 349.6 ps, the top's own sinks
+
+What the run shows:
+
+- **Hold and slew improved.** No hold miss at FF in any mode on our
+  reading, and 6 slew pins where release-3 had 17.
+- **The split's buffers still cost setup.** The worst path runs through
+  four of them (``wire25517``, ``wire25516``, ``wire25581``,
+  ``wire25580``). The slow session sized them on placement estimates for
+  their new nets and read +10.8 ps, but the routed wire after the last one
+  came out long: ``wire25580`` (BUFx4f, LVT) drives 25.8 fF, and
+  ``_19057_`` then takes 96.9 ps. Sizing on estimates cannot see that, so
+  the split needs its sizing on the routed nets (a second round), or has to
+  keep its buffers off paths with little setup slack.
+- **The test-branch trim landed near its aim**, but the AXI4-Lite
+  registers still spread over about 50 ps, so the latest reads +38.8 ps at
+  SS and the earliest -44.8 ps at FF. If ``cent_start[17]`` is a port
+  register, as ``cent_start[5]`` was in ``top-signoff-19``, port-register
+  skew in capture misses at FF by about 3 ps. This is the spread that
+  ``lite_feed.tcl`` takes out.
+- **No far-group repeater.** The latest top sink at FF is 349.6 ps, where
+  release-3's latest flat sink sat behind a repeater at 364.5 ps.
+
 
 Not run
 -------
 
 - The views, the sign-off command at either level, flat timing, the scan
   and floorplan checks, ``make cut-check`` and ``make model-check`` on this
-  run: the session ended first. The ``exceptions`` tool row was therefore
-  not tried again.
-- The feed repeaters for the far AXI4-Lite cluster in a routed run.
+  run: the session ended while ``make signoff`` was writing the views. The
+  ``exceptions`` tool row was therefore not tried again.
+- A second ECO round, which would size the split's buffers on routed nets.
+- The tree-stage feed (``top-grt-20``) and the entry lockup latches
+  (``top-place-20``) past global route and placement.

@@ -1491,3 +1491,33 @@ partitions counted as macros at the top.
      - 
      - 
      - Rebuild with the slew split and the test-branch trim
+   * - ``top-eco-20``
+     - ``ivf_engine``
+     - the ECO of 5c2e88e in ``rebuild-1``: test branch +2 and one SLVT swap, 3.5 ps from its aim of 7 ps; 278 nets split, 612 buffers, 20 of them sized again; 2,185 cells changed at SS; 579 hold buffers in func at a margin of 8 ps; 5,780 nets on new guides, no overflow
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Rebuild with the slew split and the test-branch trim
+   * - ``top-final-16``
+     - ``ivf_engine``
+     - ECO route and final stage of ``rebuild-1``: 0 violations, 47 min and 11 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Rebuild with the slew split and the test-branch trim
+   * - ``top-read-20``
+     - ``ivf_engine``
+     - OpenSTA reading of ``top-final-16`` outside the flow, not sign-off: setup -93.7 ps at SS on 99 endpoints in func and capture (``u_heap_a``), no hold miss at FF in any mode, 6 slew pins at SS (worst 525.6 ps), ``u_csr`` registers -11.7 to +38.8 ps at SS and -44.8 to +4.4 ps at FF against the top registers' mean in capture
+     - -93.7
+     - 
+     - pass
+     - 
+     - 
+     - 
+     - Rebuild with the slew split and the test-branch trim

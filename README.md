@@ -71,7 +71,14 @@ hold trim read the same), and its ECO is that of commit 5c2e88e:
 - **No far-group repeater.** A far group of the ECO's clock split gets a
   BUFx16f buffer in place of a repeater a stage later (`leaf_split.tcl`).
 - **Hold margin** 8 ps in place of 5.
-- **Result:** FINAL_RESULT
+- **Result:** the ECO route ended with 0 violations. On our own OpenSTA reading of
+  the final database (`top-read-20`, the flow's extraction, not sign-off),
+  hold passes at FF in every mode and 6 pins are over the slew limit
+  (17 in release 1.2), but setup at SS is -93.7 ps on 99 endpoints
+  (-53.1 ps on 30 in release 1.2): the split's buffers on the heap paths
+  were sized on estimates and routed into long wires. The AXI4-Lite
+  registers still spread over about 50 ps, so port-register skew in
+  capture is likely to miss at FF by about 3 ps.
 
 Later commits change the tree stage, which `rebuild-1` did not run with.
 The tree builder's clone of the `lite_clk` mux for the 25 AXI4-Lite
