@@ -306,7 +306,11 @@ What the run shows:
   came out long: ``wire25580`` (BUFx4f, LVT) drives 25.8 fF, and
   ``_19057_`` then takes 96.9 ps. Sizing on estimates cannot see that, so
   the split needs its sizing on the routed nets (a second round), or has to
-  keep its buffers off paths with little setup slack.
+  keep its buffers off paths with little setup slack. The split now leaves
+  alone a net whose driver has less than 50 ps of setup slack at SS
+  (``ECO_SPLIT_GUARD``). We tried that rule only on the tree stage's
+  database with estimates, where it left 5 of 174 nets unsplit; it has no
+  routed result.
 - **The test-branch trim landed near its aim**, but the AXI4-Lite
   registers still spread over about 50 ps, so the latest reads +38.8 ps at
   SS and the earliest -44.8 ps at FF. If ``cent_start[17]`` is a port

@@ -135,6 +135,10 @@ export ECO_MAX_PASSES = 1000
 # (top-signoff-19).
 export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_GUARD = 10
+# A split's buffers cost the heap paths 40 ps against release-3 once routed
+# (top-read-20). The ECO's own timing has also read the heaps 32 to 40 ps
+# better than sign-off (top-eco-15, top-eco-17).
+export ECO_SPLIT_GUARD = 50
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # The AXI4-Lite registers on the test branch, against the top registers'

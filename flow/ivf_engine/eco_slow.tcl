@@ -85,7 +85,11 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 # own target is repaired again with a wire length limit of half its span
 # from the driver. The new buffers are sized for slew, which cost 60 ps of
 # setup on one heap path in top-signoff-18, so they alone are then sized
-# again for setup, with every other cell held.
+# again for setup, with every other cell held. That sizing reads the new
+# nets on estimates, and in rebuild-1 the routed wire after a split's last
+# buffer on a heap path took the worst slack from -19.5 ps in the session to
+# -93.7 ps (top-read-20), so a net whose driver has less than
+# ECO_SPLIT_GUARD of setup slack is not split.
 set slew_target [expr {[sta::time_sta_ui [rsz::default_max_slew]] * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set dbu [$block getDbUnitsPerMicron]
 set long_nets {}
@@ -114,6 +118,7 @@ foreach inst [$block getInsts] {
   set before_split([$inst getName]) 1
 }
 set split 0
+set guarded 0
 dict for {name net} $long_nets {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -130,7 +135,13 @@ dict for {name net} $long_nets {
     lassign [$iterm getAvgXY] found x y
     set span [expr {max($span, abs($x - $x0) + abs($y - $y0))}]
   }
-  set sta_net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set slack [get_property $driver_pin slack_max]
+  if {[string is double -strict $slack] && $slack < $::env(ECO_SPLIT_GUARD)} {
+    incr guarded
+    continue
+  }
+  set sta_net [get_nets -of_objects $driver_pin]
   set count [llength [$block getInsts]]
   rsz::repair_net_cmd $sta_net [sta::distance_ui_sta [expr {$span / 2.0 / $dbu}]] \
     $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)
@@ -138,8 +149,8 @@ dict for {name net} $long_nets {
     incr split
   }
 }
-utl::info FLW 998 [format "%d nets over the slew target of %.1f ps after repair, %d of them split." \
-  [dict size $long_nets] $slew_target $split]
+utl::info FLW 998 [format "%d nets over the slew target of %.1f ps after repair, %d of them split, %d left under %s ps of setup slack." \
+  [dict size $long_nets] $slew_target $split $guarded $::env(ECO_SPLIT_GUARD)]
 
 set held {}
 set split_buffers 0

@@ -92,6 +92,8 @@ is 23 ps for it. The scan stitch also stands a chain's entry lockup
 latch by the partition's scan input, so the long wire lies ahead of the
 latch: in a placement with it (`top-place-20`) no partition scan input
 missed setup at SS and the worst slew there was 66.9 ps, against 522.9 ps.
+The ECO's split now leaves alone a net whose driver has less than 50 ps
+of setup slack at SS (`ECO_SPLIT_GUARD`), after `rebuild-1`'s heap paths.
 None of these has a routed result yet.
 
 ## Release 1.2
