@@ -4,11 +4,12 @@ Rebuild with the slew split and the test-branch trim
 The machine that built release 1.2 was replaced, and ``build/`` started
 empty. We ran ``make signoff SIGNOFF_THREADS=12`` on commit d67d928 from the
 empty folder (run ``rebuild-1``), at the Makefile's twelve flow threads, and
-while its first detailed route ran we changed the ECO and committed it
-(639b2fe and 5c2e88e). The ECO stage started after that, so the top's
-stages before the ECO are those of d67d928, which has the flow of
-release 1.2, and the ECO and the final stage are those of 5c2e88e. The ECO
-scripts are read by nothing before the ECO stage, so the run is what
+during its hold step, before its first detailed route, we changed the ECO
+and committed it (639b2fe and 5c2e88e). The top's stages before the ECO are
+those of d67d928, which has the flow of release 1.2, and the ECO and the
+final stage are those of 5c2e88e. Of the changed files only
+``leaf_split.tcl`` is also read before the ECO, by the tree stage, and its
+change acts only on the routed database, so the run is what
 ``make top-final`` gives on 5c2e88e from an empty build.
 
 Stage times

@@ -86,8 +86,9 @@ registers beside the `csr_*` ports left them on a 249 um wire from the mux,
 59 ps after the other AXI4-Lite registers in test mode at SS, which is what
 set port-register skew in capture. `lite_feed.tcl` puts repeaters on that
 feed and the rest of the `lite_clk` tree behind a matching chain, and the
-spread fell from 62.5 to 9.6 ps at SS and from 66.5 to 12.6 ps at FF on the
-estimates after the global route (`top-grt-20`). The ECO's test-branch aim
+spread fell from 62.5 ps (the tree stage of `rebuild-1`) to 9.6 ps at SS
+and from 66.5 to 12.6 ps at FF on placement estimates after the global
+route (`top-grt-20`). The ECO's test-branch aim
 is 23 ps for it. The scan stitch also stands a chain's entry lockup
 latch by the partition's scan input, so the long wire lies ahead of the
 latch: in a placement with it (`top-place-20`) no partition scan input
