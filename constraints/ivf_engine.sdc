@@ -70,7 +70,6 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   set_case_analysis 1 $test_mode               ;# SCAN_MODE: clk on every scanned register
   set_case_analysis 0 $bist_mode               ;# no MBIST_RUN
-  set_case_analysis 1 [get_ports scan_en]      ;# scan flops take SI
   set_case_analysis 1 [get_ports rst_n]        ;# held inactive by the tester
   set_case_analysis 1 [get_ports lite_rst_n]   ;# held inactive by the tester
 }
@@ -85,6 +84,16 @@ if {$mode eq "bist"} {
   set_case_analysis 0 $test_mode           ;# no SCAN_MODE
   set_case_analysis 1 $bist_mode           ;# MBIST_RUN
   set_case_analysis 0 [get_ports scan_en]  ;# scan flops take D
+}
+
+# In shift, SE is held on the scan flops rather than on scan_en, which also
+# drives every clock gate's SE and the partitions' scan_en pins. OpenSTA
+# passes no clock edge through a clock gate whose SE is held at 1, so the
+# registers behind the gates would go untimed. The scan flops exist once the
+# flow has swapped them in.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {$mode eq "shift" && [llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"] ;# scan flops take SI
 }
 
 # DRIVERS AND LOADS
@@ -196,8 +205,9 @@ if {$mode in {func bist} && [llength [get_cells -quiet scan_lockup_*]]} {
 
 # FLOW ONLY
 # test_mode and bist_mode change only when the TAP updates its instruction.
-# Sign-off holds them and scan_en by case analysis, so the flow bounds their
-# paths by the 5 ns shift cycle rather than buffer their trees for 833 ps.
+# Sign-off holds them and scan_en by case analysis (in shift at the scan
+# flops' SE pins), so the flow bounds their paths by the 5 ns shift cycle
+# rather than buffer their trees for 833 ps.
 if {$mode eq "flow"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {clk lite_clk*}] ;# test_mode and bist_mode
   set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk lite_clk*}]                       ;# asynchronous clocks

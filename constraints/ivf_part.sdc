@@ -36,11 +36,19 @@ if {$mode in {func bist}} {
 }
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode] ;# TAP in SCAN_MODE
-  set_case_analysis 1 [get_ports scan_en]   ;# scan flops take SI
 }
 if {$mode eq "capture"} {
   set_case_analysis 1 [get_ports test_mode] ;# TAP in SCAN_MODE
   set_case_analysis 0 [get_ports scan_en]   ;# capture cycle takes D
+}
+
+# In shift, SE is held on the scan flops rather than on scan_en, which also
+# drives every clock gate's SE. OpenSTA passes no clock edge through a clock
+# gate whose SE is held at 1, so the registers behind the gates would go
+# untimed. The scan flops exist once the flow has swapped them in.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {$mode eq "shift" && [llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"] ;# scan flops take SI
 }
 
 # DRIVERS AND LOADS
@@ -72,7 +80,8 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # The tester changes scan_en at least 5 ns before the next rising clk edge,
 # which scan_en_check asserts in both scan shift testbenches, so the flow
 # gives it the six core cycles of a shift cycle rather than buffer its tree
-# for 833 ps. Sign-off holds scan_en by case analysis.
+# for 833 ps. Sign-off holds scan_en by case analysis, in shift at the scan
+# flops' SE pins, where the clock gates' SE pins keep their checks.
 if {$mode eq "flow"} {
   set_multicycle_path 6 -setup -from [get_ports scan_en] ;# scan_en_check
   set_multicycle_path 5 -hold -from [get_ports scan_en]  ;# keeps the hold edge

@@ -173,15 +173,6 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source [file dirname [file dirname [file normalize [info script]]]]/constraints/ivf_engine.sdc
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would leave the registers behind every clock gate untimed in shift. The
-# shift enable is therefore held on the scan flops' SE pins alone, and the
-# clock gates pass the clock as they do on silicon.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-}
 set_propagated_clock [all_clocks]
 
 # SETUP AND HOLD

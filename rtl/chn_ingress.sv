@@ -51,8 +51,8 @@ module chn_ingress
   logic                      started;          // a beat of the head transfer has been framed
   logic [COUNT_W-1:0]        entries_left;     // entries from the current group on
   logic [3:0]                group_beat;
-  logic                      padding;          // filling a group cut by an early chn_tlast
-  logic                      dropping;         // discarding beats through the next chn_tlast
+  logic                      padding;          // filling a group cut by an early chn_tlast, or owed no beats
+  logic                      dropping;         // discarding beats through the next chn_tlast, or until idle
 
   logic                      take;
   logic                      head_valid;
@@ -63,6 +63,7 @@ module chn_ingress
   logic                      stray;
   logic                      early;
   logic                      late;
+  logic                      starved;
   logic                      close;
   logic                      padding_next;
 
@@ -77,8 +78,11 @@ module chn_ingress
   assign stray = framed && take && !dropping && !head_valid;
   assign early = frame && in_last && !counted_end;
   assign late = frame && counted_end && !in_last;
+  // With chn_idle high, the controller owes no beat, so a transfer still open gets none: it is
+  // filled with empty entries to the end of its current group and closed. A drop ends there too.
+  assign starved = framed && in_idle && !in_full && head_valid && !padding;
   assign close = (frame && group_end && (counted_end || in_last)) || (padding && group_end);
-  assign padding_next = (padding || early) && !group_end;
+  assign padding_next = ((padding || early) && !group_end) || starved;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -155,7 +159,7 @@ module chn_ingress
       padding <= padding_next;
       if (late || (stray && !in_last)) begin
         dropping <= 1'b1;
-      end else if (take && in_last) begin
+      end else if ((take && in_last) || (in_idle && !in_full)) begin
         dropping <= 1'b0;
       end
     end
@@ -170,13 +174,13 @@ module chn_ingress
     end else begin
       p_valid <= frame || padding;
       xfer_end <= close;
-      ev_tlast <= early || late;
+      ev_tlast <= early || late || starved;
     end
   end
 
   // The partitions look at a beat's fields only under p_valid.
   always_ff @(posedge clk) begin
-    p_first <= frame && group_beat == 4'd0;
+    p_first <= (frame || padding) && group_beat == 4'd0;
     for (int q = 0; q < 4; q++) begin
       p_empty[q] <= padding || entries <= COUNT_W'(q);
     end

@@ -102,7 +102,11 @@ module jtag_tap (
     end
   end
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  // The instruction and the test modes become current at the falling TCK edge in Update-IR, and
+  // Test-Logic-Reset restores them at its falling edge, as IEEE 1149.1 asks, so a mode takes effect
+  // with TCK stopped at 0 in Run-Test/Idle or Test-Logic-Reset. Each mode has its own register,
+  // loaded from the shifted instruction, so test_mode and bist_mode do not glitch.
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -113,13 +117,16 @@ module jtag_tap (
   end
 
   // TEST MODES
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       test_mode_q <= 1'b0;
       bist_mode_q <= 1'b0;
-    end else begin
-      test_mode_q <= ir == IR_SCAN_MODE;
-      bist_mode_q <= ir == IR_MBIST_RUN;
+    end else if (state == TEST_LOGIC_RESET) begin
+      test_mode_q <= 1'b0;
+      bist_mode_q <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      test_mode_q <= ir_shift == IR_SCAN_MODE;
+      bist_mode_q <= ir_shift == IR_MBIST_RUN;
     end
   end
 
