@@ -317,6 +317,38 @@ cut-check-bad:
 	done; \
 	exit $$status
 
+# SHIFT TIMING BEHIND THE CLOCK GATES
+# In shift every D and SI pin of a register behind one of the partition's
+# clock gates is timed at FF, on the sign-off netlist and parasitics, and the
+# worst hold and setup are reported (flow/gated_timing.tcl).
+# gated-timing-bad runs it on the earlier form of the constraints, written by
+# the edit in tests/cases, and passes only when it fails.
+GATED_OUT ?= build/gated_timing
+GATED_INPUTS = FLOW_HOME=$(FLOW_HOME) NETLIST=$(FLAT_PART)/layout/final.v SPEF=$(FLAT_PART)/parasitics/FF.spef \
+  MODE=shift CORNER=fast
+
+.PHONY: gated-timing gated-timing-bad
+gated-timing:
+	mkdir -p $(GATED_OUT)
+	$(GATED_INPUTS) CONSTRAINTS=constraints/ivf_part.sdc OUT=$(GATED_OUT) \
+	  sta -no_init -exit flow/gated_timing.tcl > $(GATED_OUT)/sta.log 2>&1; \
+	  status=$$?; tail -n 4 $(GATED_OUT)/sta.log; exit $$status
+
+gated-timing-bad:
+	mkdir -p $(GATED_OUT)/bad
+	sed -f tests/cases/gated_port.sed constraints/ivf_part.sdc > $(GATED_OUT)/bad/constraints.sdc
+	if cmp -s $(GATED_OUT)/bad/constraints.sdc constraints/ivf_part.sdc; then \
+	  echo "gated_port: the edit changed nothing"; exit 1; \
+	fi
+	if $(GATED_INPUTS) CONSTRAINTS=$(GATED_OUT)/bad/constraints.sdc OUT=$(GATED_OUT)/bad \
+	    sta -no_init -exit flow/gated_timing.tcl > $(GATED_OUT)/bad/sta.log 2>&1; then \
+	  echo "gated_port: passed, expected to fail"; exit 1; \
+	elif grep -q "^FAIL .* checks missing" $(GATED_OUT)/bad/sta.log; then \
+	  echo "gated_port: fails as expected: `grep '^FAIL' $(GATED_OUT)/bad/sta.log`"; \
+	else \
+	  echo "gated_port: failed, but not on missing checks: `tail -n 1 $(GATED_OUT)/bad/sta.log`"; exit 1; \
+	fi
+
 # HAND-OFF
 # GDS, abstract, Liberty at three corners, netlist, SPEF, the constraints of
 # each mode and the chain map of both levels, from the final databases. The
@@ -457,6 +489,7 @@ final-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory cut-check || status=1; \
+	$(MAKE) --no-print-directory gated-timing || status=1; \
 	$(MAKE) --no-print-directory model-check || status=1; \
 	exit $$status
 
