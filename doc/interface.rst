@@ -69,8 +69,11 @@ datapath registers that a valid qualifies have none.
   two ``lite_clk`` edges after the later of the two resets ends: ``lite_rst_n``
   at its pin, the core reset in that register. CSRs then hold their reset
   values.
-* ``lite_rst_n`` alone resets the CSRs and the AXI4-Lite channel state. A job
-  in progress runs to its end with the centroid descriptor it started with.
+* ``lite_rst_n`` alone resets the CSRs and the AXI4-Lite channel state, so it
+  clears ``EVENT`` and ``JOBS_DONE``. Events raised while the AXI4-Lite side is
+  in reset are lost, and ``JOBS_DONE`` does not count a job that finishes
+  then. A job in progress runs to its end with the centroid descriptor it
+  started with.
   Directory contents are kept (the directory is an SRAM).
 * ``jtag_trst_n`` resets the TAP to Test-Logic-Reset with IDCODE in the
   instruction register. This ends SCAN_MODE and MBIST_RUN. The core is not
@@ -290,7 +293,7 @@ is 128 bits:
    * - [66]
      - attribute select: 0 attr0, 1 attr1
    * - [127:67]
-     - reserved
+     - reserved, ignored
 
 A range term holds when lo <= attr <= hi, unsigned. A masked-equality term
 holds when (attr & mask) == (value & mask). An entry passes a query when every
@@ -320,14 +323,14 @@ beat.
      - content
    * - 0 (header)
      - [31:0], [63:32], [95:64]
-     - ID, attr0, attr1 ([127:96] reserved)
+     - ID, attr0, attr1 ([127:96] reserved, ignored)
    * - 1 to 8
      - byte m
      - dimension 16(beat-1)+m, signed INT8
 
 In the last group of a transfer the quarters at and above n mod 4 (when that
 is not 0) are empty and their contents are ignored. In a centroid entry the ID
-field carries the list number in bits [10:0].
+field carries the list number in bits [10:0], and bits [31:11] are ignored.
 
 The distance is the sum over 128 dimensions of (q - x) squared. It fits
 23 bits. Candidates and results are ordered by (distance, ID), smaller first,
@@ -374,8 +377,11 @@ first. ``res_tlast`` is high on the last beat of query B's part.
      - number of results r (0 to k)
    * - header
      - [63:56]
-     - the ``EVENT`` bits [7:0] raised while the job was active, from its
-       term load to the start of its result phase (``JOB_DONE`` is 0 here)
+     - the ``EVENT`` bits [7:0] raised from the job's start, before its
+       centroid phase, to the start of its result phase, so its own
+       ``RANGE``, ``CENT_RANGE`` and a ``TLAST`` on its centroid table are
+       included, and a ``JOB_LENGTH`` raised by the job parser in that time
+       too (``JOB_DONE`` is 0 here)
    * - header
      - others
      - 0
@@ -464,18 +470,18 @@ AXI4-Lite registers
 -------------------
 
 32-bit registers at byte addresses. Unmapped addresses read 0 and return
-OKAY; writes to them are ignored. Byte strobes are honoured on RW registers.
-A read and a write to the same register that arrive at the same ``lite_clk``
-edge are ordered write first, so the read returns the new value. Here a write
-arrives at the edge that takes its last channel.
+OKAY; writes to them are ignored. A read and a write to the same register that
+arrive at the same ``lite_clk`` edge are ordered write first, so the read
+returns the new value. Here a write arrives at the edge that takes its last
+channel.
 
 We register the write address, data and strobes as each channel is taken and
-perform the write one ``lite_clk`` edge later, from those copies only. In
-``capture``, where the AXI4-Lite side runs on ``clk``, no ``csr_`` input then
-reaches a register except the copies and the valid and ready logic. A read
-taken at the same edge as a write's last channel waits that one edge, and so
-does a directory read, which is sent only after the write. A read taken
-earlier returns the old value.
+perform the write from those copies only, one ``lite_clk`` edge later when no
+directory read is in flight. In ``capture``, where the AXI4-Lite side runs on
+``clk``, no ``csr_`` input then reaches a register except the copies and the
+valid and ready logic. A read taken at the same edge as a write's last channel
+waits that one edge, and so does a directory read, which is sent only after
+the write. A read taken earlier returns the old value.
 
 The table counts ``lite_clk`` edges from edge n, the edge that takes the
 read address or the write's last channel, to the first edge at which the
@@ -491,6 +497,10 @@ response at that edge.
    * - register write
      - n + 1
      - n + 2
+   * - register write with a directory read in flight at n
+     - one edge after the edge that takes the directory's answer to the read
+     - one edge after it is performed, n + 5 with the read address taken at
+       n - 1 and the directory otherwise idle
    * - register read
      - 
      - n + 2
@@ -498,14 +508,21 @@ response at that edge.
      - 
      - n + 3
    * - ``DIR_COUNT`` write
-     - n + 1
+     - n + 1, or as for a register write with a directory read in flight at n
      - one edge after the edge that takes the directory's answer
    * - ``DIR_READ_START``, ``DIR_READ_COUNT`` read
      - n + 1, or n + 2 with a write's last channel at n
      - one edge after the edge that takes the directory's answer
 
+A directory read (``DIR_READ_START`` or ``DIR_READ_COUNT``) is in flight at n
+when it was sent to the directory at or before n and its answer is taken
+after n.
+
 ``csr_awready`` and ``csr_wready`` rise again at the edge that takes the write
-response, so back-to-back writes take three ``lite_clk`` cycles each.
+response, so back-to-back writes take three ``lite_clk`` cycles each when no
+directory access is open. A directory access keeps them low from the edge
+after the one that sends it to the directory, and they rise no earlier than
+the edge that takes the directory's answer.
 
 .. list-table::
    :header-rows: 1
@@ -562,17 +579,19 @@ response, so back-to-back writes take three ``lite_clk`` cycles each.
      - ``DIR_COUNT``
      - WO
      - 
-     - a write stores {``DIR_START``, wdata[12:0]} at ``DIR_INDEX``, then
-       increments ``DIR_INDEX``
+     - a write stores {``DIR_START``, wdata[12:0]} at ``DIR_INDEX`` and
+       increments ``DIR_INDEX`` when it is performed (n + 1), so a
+       ``DIR_INDEX`` read taken at or after the write's last channel returns
+       the incremented index. It reads 0.
    * - 0x024
      - ``DIR_READ_START``
      - RO
-     - 0
+     - \-
      - [25:0] start of directory entry ``DIR_INDEX``
    * - 0x028
      - ``DIR_READ_COUNT``
      - RO
-     - 0
+     - \-
      - [12:0] count of directory entry ``DIR_INDEX``; the read then
        increments ``DIR_INDEX``
    * - 0x02C
@@ -581,16 +600,26 @@ response, so back-to-back writes take three ``lite_clk`` cycles each.
      - 0
      - jobs whose results have left, modulo 2^32
 
-``EVENT`` bits are set by the core for the job in progress and cleared by
-writing 1. A set that meets a clear in one cycle leaves the bit set.
+Bits outside a register's fields read 0 and ignore writes. Byte strobes are
+honoured on RW and W1C registers, so an ``EVENT`` write clears only the bits
+in lanes whose strobe is set. A ``DIR_COUNT`` write takes wdata[12:0]
+whatever its strobes. Both functional resets set ``DIR_INDEX`` to 0 and keep
+the directory's contents, so after either reset ``DIR_READ_START`` and
+``DIR_READ_COUNT`` return entry 0 as loaded.
+
+The core sets an ``EVENT`` bit whenever it raises the event, whichever job
+the event concerns, and a write of 1 clears the bit. A set that meets a clear
+in one cycle leaves the bit set. A result header gives the events of its own
+job, as defined under Results.
 
 ``STATUS`` and the directory's answers to ``DIR_READ_START``,
 ``DIR_READ_COUNT`` and ``DIR_COUNT`` are taken by the AXI4-Lite side through
 registers that load at the ``clk`` edges between ``lite_clk`` edges (at every
-edge under SCAN_MODE), so a read shows the core's state as it stood after the
-``clk`` edge two edges before the ``lite_clk`` edge that takes it, and a
-directory access is answered up to one ``lite_clk`` cycle after the core's
-answer. No ``lite_clk`` register takes a core value that changes at its own
+edge under SCAN_MODE). A read therefore shows the core's state as it stood
+after the ``clk`` edge two edges before the ``lite_clk`` edge that loads
+``csr_rdata``, which is one ``lite_clk`` edge before the master first samples
+``csr_rvalid`` high. A directory access is answered up to one ``lite_clk``
+cycle after the core's answer. No ``lite_clk`` register takes a core value that changes at its own
 edge, so zero-delay simulation and the hardware agree.
 
 The directory is a single-port SRAM shared by descriptor reads and CSR
@@ -642,11 +671,14 @@ the address zero-extended. The address is 0 when the macro passed. Bit 0 comes
 from a synchronized done, so the other bits are stable whenever it reads 1:
 the TAP reads a copy of the results that the core loads only while its done
 and the TAP's synchronized done, returned to ``clk``, are both low, and the
-core's done falls only once the TAP has seen it high. A core reset or a new
-MBIST_RUN clears the sequencers at once, while MBIST_STATUS goes on reading
-the old results with bit 0 set until the TAP's synchronized done falls, at
-the second rising TCK edge after the core's done falls, and then reads all
-zeros until the next run is done. A capture never shows some bits old and others cleared.
+core's done falls only once the TAP has seen it high. A run goes on to its
+end when another instruction is loaded or the TAP is reset (by
+``jtag_trst_n`` or by TMS). Only a core reset or a new MBIST_RUN, loaded after
+another instruction or a TAP reset, stops it. Either clears the sequencers at
+once, while MBIST_STATUS goes on reading the old results with bit 0 set until
+the TAP's synchronized done falls, at the second rising TCK edge after the
+core's done falls, and then reads all zeros until the next run is done. A
+capture never shows some bits old and others cleared.
 
 .. list-table::
    :header-rows: 1
