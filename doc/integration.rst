@@ -460,7 +460,8 @@ Scan. Load SCAN_MODE. That sets ``test_mode``, which puts every scanned
 register on ``clk`` through the AXI4-Lite test mux and bypasses the reset
 synchronizers. Hold ``rst_n`` and ``lite_rst_n`` high. Shift with
 ``scan_en`` high and ``clk`` at 5 ns, and capture with ``scan_en`` low at
-833.3 ps. Leave by loading IDCODE and resetting the core.
+833.3 ps. Leave by loading IDCODE, or by a TAP reset, and by resetting the
+core.
 
 BIST. With functional traffic idle, load MBIST_RUN. All 13 March C-
 sequencers start together at ``clk`` rate. The directory is the longest at

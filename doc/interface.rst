@@ -148,7 +148,7 @@ Ports of ivf_engine
      - in
      - 1
      - clk
-     - high when the channel controller owes no beats
+     - channel controller idle, as given under Channel entries
    * - ``dsc_data``
      - out
      - 39
@@ -343,6 +343,17 @@ the event ``TLAST`` is set. If it is missing at the counted last beat, the
 transfer ends at the count, the beats up to and including the next
 ``chn_tlast`` are dropped, and ``TLAST`` is set. In both cases the job runs to
 its end on what was scored.
+
+``chn_idle`` bounds the drop. Once ``chn_idle`` shows that the controller owes
+no beat and no beat is waiting at the input, a transfer that is still open
+(one whose beats were dropped, or one that got fewer beats than its count
+without ``chn_tlast``) is filled with empty entries to the end of its current
+group and ends, ``TLAST`` is set, and any drop ends. Every misplaced or
+missing ``chn_tlast`` therefore ends with the job finished. This relies on
+``chn_idle`` being low at the first ``clk`` edge after the edge that takes a
+descriptor (``dsc_valid`` and ``dsc_ready`` both high), and staying low until
+every beat that the controller owes has been taken. ``chn_idle`` is high only
+when the controller owes no beat.
 
 Descriptors
 ~~~~~~~~~~~
@@ -634,7 +645,11 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The engine's
 ports are on the die, so it has no boundary-scan register, and SAMPLE/PRELOAD
 and EXTEST are not implemented. This is the one deviation from the standard.
-Capture-IR loads 0b0001.
+Capture-IR loads 0b0001. An instruction, with the mode of SCAN_MODE or
+MBIST_RUN, becomes current at the falling TCK edge in Update-IR.
+Test-Logic-Reset restores IDCODE and ends both modes at its falling TCK edge,
+and ``jtag_trst_n`` does so at once. A mode therefore takes effect, or ends,
+with TCK stopped at 0 in Run-Test/Idle or Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
