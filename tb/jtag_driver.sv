@@ -20,6 +20,8 @@ module jtag_driver
   bit state_known;
   bit checks_on;
   bit abort;
+  bit tck_stop;                 // park TCK after its next falling edge
+  bit tck_parked;
 
   initial begin
     jtag_tck = 1'b0;
@@ -30,14 +32,35 @@ module jtag_driver
     state_known = 0;
     checks_on = 0;
     abort = 0;
+    tck_stop = 0;
+    tck_parked = 0;
   end
 
   // TCK
-  // Started off the core clock's grid, since the two are asynchronous.
+  // Started off the core clock's grid, since the two are asynchronous. A
+  // parked TCK rises again half a period after it is started.
   initial begin
     #(3.7ns);
-    forever #(20ns) jtag_tck = ~jtag_tck;
+    forever begin
+      #(20ns) jtag_tck = 1'b1;
+      #(20ns) jtag_tck = 1'b0;
+      if (tck_stop) begin
+        tck_parked = 1;
+        wait (!tck_stop);
+        tck_parked = 0;
+      end
+    end
   end
+
+  task automatic park_tck();
+    tck_stop = 1;
+    wait (tck_parked);
+  endtask
+
+  task automatic start_tck();
+    tck_stop = 0;
+    wait (!tck_parked);
+  endtask
 
   // CONTROLLER MODEL
   function automatic tap_state_t next_state(tap_state_t current, logic tms);
@@ -74,10 +97,18 @@ module jtag_driver
   end
 
   // SEQUENCES
+  // A step on a parked TCK sets TMS and TDI before starting it, so the first
+  // rising edge already takes them.
   task automatic step(input logic tms, input logic tdi, output logic tdo);
-    @(negedge jtag_tck);
-    jtag_tms <= tms;
-    jtag_tdi <= tdi;
+    if (tck_parked) begin
+      jtag_tms <= tms;
+      jtag_tdi <= tdi;
+      start_tck();
+    end else begin
+      @(negedge jtag_tck);
+      jtag_tms <= tms;
+      jtag_tdi <= tdi;
+    end
     @(posedge jtag_tck);
     tdo = jtag_tdo;
   endtask
@@ -93,6 +124,16 @@ module jtag_driver
     repeat (5)
       step(1'b1, 1'b0, tdo);
     step(1'b0, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle into Shift-DR, and out of it by TMS alone into Test-Logic-Reset.
+  task automatic reset_from_shift_dr();
+    logic tdo;
+    step(1'b1, 1'b0, tdo);
+    step(1'b0, 1'b0, tdo);
+    step(1'b0, 1'b0, tdo);
+    repeat (5)
+      step(1'b1, 1'b0, tdo);
   endtask
 
   // TMS is high whenever TRST is released, as IEEE 1149.1 asks.
