@@ -204,6 +204,7 @@ module ivf_tb;
   int core_high_edges;
   bit port_checks;
   bit reset_bypass;
+  string port_case;             // named in the message when set
 
   initial begin
     s_chn_tready = 1'b0;
@@ -214,6 +215,7 @@ module ivf_tb;
     core_high_edges = 100;
     port_checks = 1;
     reset_bypass = 0;
+    port_case = "";
   end
 
   always @(negedge clk) begin
@@ -234,8 +236,9 @@ module ivf_tb;
     if (port_checks && (core_low_edges >= (reset_bypass ? 4 : 5)
                         || (core_high_edges >= 1 && core_high_edges <= (reset_bypass ? 2 : 4)))
         && (s_chn_tready || s_qry_tready || s_dsc_valid || s_res_tvalid))
-      fail($sformatf("port active in core reset: chn_tready %b qry_tready %b dsc_valid %b res_tvalid %b",
-                     s_chn_tready, s_qry_tready, s_dsc_valid, s_res_tvalid));
+      fail($sformatf("%sport active in core reset: chn_tready %b qry_tready %b dsc_valid %b res_tvalid %b",
+                     port_case == "" ? "" : {port_case, ": "}, s_chn_tready, s_qry_tready, s_dsc_valid,
+                     s_res_tvalid));
   end
 
   // SCAN ENABLE
@@ -497,6 +500,24 @@ module ivf_tb;
     u_tap.shift_dr('0, MBIST_STATUS_BITS, -1, status);
   endtask
 
+  task automatic mbist_expect(input logic [255:0] status, input int failing, input int failing_address,
+                              input string what);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: not all macros done (%h)", what, status[MBIST_STATUS_BITS-1:0]));
+    if (status[1] !== (failing >= 0))
+      fail($sformatf("%s: any-failed bit is %b", what, status[1]));
+    for (int m = 0; m < MACROS; m++) begin
+      logic [12:0] expected;
+      logic [12:0] seen;
+      seen = status[2 + 13 * m +: 13];
+      expected = (m == failing) ? {2'b11, 11'(failing_address)} : {2'b10, 11'd0};
+      if (seen !== expected)
+        fail($sformatf("%s macro %0d: done %b fail %b address 0x%03h, expected done %b fail %b address 0x%03h",
+                       what, m, seen[12], seen[11], seen[10:0], expected[12], expected[11], expected[10:0]));
+    end
+    note($sformatf("%s %h", what, status[MBIST_STATUS_BITS-1:0]));
+  endtask
+
   task automatic mbist_check(input int failing, input int failing_address);
     logic [255:0] status;
     u_tap.load_ir(IR_MBIST_RUN);
@@ -507,20 +528,7 @@ module ivf_tb;
       repeat (4000) @(posedge clk);
       mbist_status(status);
     end
-    if (status[0] !== 1'b1)
-      fail($sformatf("MBIST_STATUS: not all macros done (%h)", status[169:0]));
-    if (status[1] !== (failing >= 0))
-      fail($sformatf("MBIST_STATUS: any-failed bit is %b", status[1]));
-    for (int m = 0; m < MACROS; m++) begin
-      logic [12:0] expected;
-      logic [12:0] seen;
-      seen = status[2 + 13 * m +: 13];
-      expected = (m == failing) ? {2'b11, 11'(failing_address)} : {2'b10, 11'd0};
-      if (seen !== expected)
-        fail($sformatf("MBIST_STATUS macro %0d: done %b fail %b address 0x%03h, expected done %b fail %b address 0x%03h",
-                       m, seen[12], seen[11], seen[10:0], expected[12], expected[11], expected[10:0]));
-    end
-    note($sformatf("MBIST_STATUS %h", status[169:0]));
+    mbist_expect(status, failing, failing_address, "MBIST_STATUS");
   endtask
 
   // TESTS
@@ -1127,6 +1135,58 @@ module ivf_tb;
     u_lite.core_rate = 0;
   endtask
 
+  // TCK PARKED
+  // A tester may stop TCK low right after loading an instruction or resetting
+  // the TAP by TMS, so a mode must change by the last falling edge. If
+  // SCAN_MODE stayed on, the core reset below would bypass its synchronizer
+  // and the AXI4-Lite side would stay on clk, and the port checks and the
+  // AXI4-Lite master's checks would report it.
+  task automatic enter_scan_mode();
+    u_lite.stable_checks = 0;
+    u_lite.phase_checks = 0;
+    u_lite.reset_checks = 0;
+    u_tap.load_ir(IR_SCAN_MODE);
+    u_tap.check_bypass("SCAN_MODE");
+    repeat (200) @(posedge clk);
+    scan_mode_clocking();
+  endtask
+
+  task automatic functional_after_park(input string what);
+    port_case = what;
+    core_reset(16);
+    start_checks();
+    u_lite.expect_reg(CSR_ID, ID_VALUE, {what, ", first ID read"});
+    u_lite.expect_reg(CSR_ID, ID_VALUE, {what, ", second ID read"});
+    port_case = "";
+  endtask
+
+  task automatic scan_exit_parked();
+    enter_scan_mode();
+    u_tap.load_ir(IR_IDCODE);
+    u_tap.park_tck();
+    functional_after_park("SCAN_MODE left by IDCODE with TCK parked");
+    u_tap.check_idcode("after SCAN_MODE left with TCK parked");
+  endtask
+
+  task automatic scan_reset_parked();
+    enter_scan_mode();
+    u_tap.reset_from_shift_dr();
+    u_tap.park_tck();
+    functional_after_park("SCAN_MODE left by Test-Logic-Reset with TCK parked");
+    u_tap.idle(1);
+    u_tap.check_idcode("after Test-Logic-Reset with TCK parked");
+  endtask
+
+  // The directory's run takes 20,483 cycles, so one read after 22,000 must see every macro done.
+  task automatic mbist_parked();
+    logic [255:0] status;
+    u_tap.load_ir(IR_MBIST_RUN);
+    u_tap.park_tck();
+    repeat (22000) @(posedge clk);
+    mbist_status(status);
+    mbist_expect(status, -1, 0, "MBIST_STATUS after MBIST_RUN with TCK parked");
+  endtask
+
   task automatic test_tap_bist();
     power_up();
     u_tap.idle(1);
@@ -1155,13 +1215,7 @@ module ivf_tb;
     end
 
     // SCAN_MODE in and out, then a core reset for functional use
-    u_lite.stable_checks = 0;
-    u_lite.phase_checks = 0;
-    u_lite.reset_checks = 0;
-    u_tap.load_ir(IR_SCAN_MODE);
-    u_tap.check_bypass("SCAN_MODE");
-    repeat (200) @(posedge clk);
-    scan_mode_clocking();
+    enter_scan_mode();
     u_tap.load_ir(IR_IDCODE);
     u_tap.check_idcode("after SCAN_MODE");
     core_reset(16);
@@ -1169,6 +1223,11 @@ module ivf_tb;
     repeat (12) @(posedge clk);
     start_checks();
     u_lite.expect_reg(CSR_ID, ID_VALUE, "ID after SCAN_MODE and a reset");
+
+    // modes changed with TCK parked
+    scan_exit_parked();
+    scan_reset_parked();
+    mbist_parked();
 
     // BIST runs after a completed run and after one cut by a core reset
     mbist_check(-1, 0);
