@@ -23,11 +23,19 @@ module jtag_driver
   bit tck_stop;                 // park TCK after its next falling edge
   bit tck_parked;
 
+  // TRST falls just after time 0, so that the simulator applies the TAP's
+  // asynchronous reset whatever its start state. From a start of 0 it would
+  // see no edge, and the registers on falling TCK edges would keep their
+  // start values until the first falling edge.
   initial begin
     jtag_tck = 1'b0;
     jtag_tms = 1'b1;
     jtag_tdi = 1'b0;
-    jtag_trst_n = 1'b0;
+    jtag_trst_n = 1'b1;
+    #1ps jtag_trst_n = 1'b0;
+  end
+
+  initial begin
     state = TEST_LOGIC_RESET;
     state_known = 0;
     checks_on = 0;
