@@ -23,6 +23,9 @@ K_MAX = 256
 NPROBE_MAX = 128
 LIST_MASK = (1 << 11) - 1
 
+# CHANNEL
+TLAST_MISSING = "missing"                           # the counted beats arrive with chn_tlast low on every one
+
 
 @dataclass
 class JobResult:
@@ -93,17 +96,24 @@ class Engine:
         expected = transfer_beats(count)
         if beats_sent is None:
             beats_sent = expected
-        if beats_sent < expected:
+        missing = beats_sent == TLAST_MISSING
+        if not missing and beats_sent < expected:
             groups = beats_sent // GROUP_BEATS
         else:
             groups = expected // GROUP_BEATS
         scored = min(count, groups * QUARTERS)
         beats = [self.hbm.get(start + offset, 0) for offset in range(groups * GROUP_BEATS)]
-        return unpack_entries(beats, scored), beats_sent != expected
+        return unpack_entries(beats, scored), missing or beats_sent != expected
 
     def run_job(self, job, tlast=None):
         """Run one job. tlast maps a descriptor index (0 is the centroid table) to
-        the number of beats after which the channel raises chn_tlast."""
+        the number of beats after which the channel raises chn_tlast, or to TLAST_MISSING.
+
+        Each transfer is scored on its own. A missing chn_tlast also makes the engine drop
+        beats behind the transfer, up to the next chn_tlast or until chn_idle shows that
+        nothing more is owed, so which later transfers it scores depends on the channel's
+        timing. The model does not follow that timing and scores them as sent, so the results
+        of a case with a missing chn_tlast must not depend on any later transfer."""
         tlast = tlast or {}
 
         # Run from the packed beats, so the model sees exactly the fields the engine parses.
@@ -250,7 +260,7 @@ def main(argv=None):
                                      epilog="Case keys: terms, cent_start, cent_count, directory ([index, start, count] rows), "
                                             "transfers ({start, entries: [{id, attr0, attr1, vector}]}), "
                                             "job ({tag, a, b}, each {vector, k, nprobe, terms: [{kind, select, lo, hi}]}) "
-                                            "and tlast ({descriptor index: beats}).")
+                                            "and tlast ({descriptor index: beats, or \"missing\"}).")
     parser.add_argument("case", help="case description in JSON, or - for standard input")
     parser.add_argument("--beats", action="store_true", help="also print the result beats in hex")
     arguments = parser.parse_args(argv)

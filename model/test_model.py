@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.formats import (Entry, Job, Query, Term, pack_entries, pack_job, pack_results, unpack_entries,
                            unpack_job, unpack_results)
-from model.ivf_model import EVENT_CENT_RANGE, EVENT_RANGE, EVENT_TLAST, Engine
+from model.ivf_model import EVENT_CENT_RANGE, EVENT_RANGE, EVENT_TLAST, TLAST_MISSING, Engine
 
 CENT_BASE = 0
 LIST_BASE = 4096
@@ -142,6 +142,19 @@ class DesignReviewCases(unittest.TestCase):
 
         late = engine.run_job(job, {1: 31})
         self.assertEqual((late.events, late.scanned, late.results), (EVENT_TLAST, 10, exact.results))
+
+        missing = engine.run_job(job, {1: TLAST_MISSING})
+        self.assertEqual((missing.events, missing.scanned, missing.results), (EVENT_TLAST, 10, exact.results))
+
+    def test_r6_tlast_missing_on_centroid_table(self):
+        centroids = [(number, filled(number)) for number in range(5)]
+        engine = build(centroids, {number: [Entry(number, 0, 0, filled(0))] for number in range(5)})
+        job = Job(9, Query(filled(0), k=8, nprobe=8), Query(filled(0), k=8, nprobe=8))
+        exact = engine.run_job(job)
+        missing = engine.run_job(job, {0: TLAST_MISSING})
+        self.assertEqual(missing.events, EVENT_TLAST)
+        self.assertEqual((missing.rankings, missing.descriptors, missing.results),
+                         (exact.rankings, exact.descriptors, exact.results))
 
     def test_r6_tlast_early_on_centroid_table(self):
         centroids = [(number, filled(number)) for number in range(5)]
@@ -294,6 +307,12 @@ class CommandLine(unittest.TestCase):
         self.assertEqual(report["descriptors"], [[0, 1], [64, 2]])
         self.assertEqual(report["results"], {"a": [[4, 0], [5, 128]], "b": [[4, 0]]})
         self.assertEqual(len(report["result_beats"]), 4)
+
+        case["tlast"] = {"1": "missing"}
+        run = subprocess.run([sys.executable, "-m", "model.ivf_model", "-"], cwd=ROOT,
+                             input=json.dumps(case), capture_output=True, text=True, check=True)
+        report = json.loads(run.stdout)
+        self.assertEqual((report["events"], report["results"]["a"]), (EVENT_TLAST, [[4, 0], [5, 128]]))
 
 
 if __name__ == "__main__":
