@@ -22,6 +22,7 @@ module chn_model
     longint      first_cycle;    // earliest cycle of the first beat
     bit          list;
     bit          orphan;         // accepted before a core reset
+    bit          no_tlast;       // ends at the counted beat with chn_tlast low
   } transfer_t;
 
   logic [511:0] hbm [int unsigned];
@@ -38,7 +39,9 @@ module chn_model
   logic [38:0] cent_dsc;
   logic [38:0] tlast_dsc;
   int tlast_shift;
+  bit tlast_missing;
   bit tlast_armed;
+  int owed_after_missing;        // transfers owed when the one without chn_tlast ended
 
   // MEASUREMENTS
   longint list_valid_cycles;
@@ -68,7 +71,9 @@ module chn_model
     cent_dsc = '0;
     tlast_dsc = '0;
     tlast_shift = 0;
+    tlast_missing = 0;
     tlast_armed = 0;
+    owed_after_missing = -1;
     list_valid_cycles = 0;
     list_stall_cycles = 0;
     list_slots = 0;
@@ -89,7 +94,16 @@ module chn_model
   task automatic arm_tlast(input logic [38:0] descriptor, input int shift);
     tlast_dsc = descriptor;
     tlast_shift = shift;
+    tlast_missing = 0;
     tlast_armed = 1;
+  endtask
+
+  task automatic arm_missing_tlast(input logic [38:0] descriptor);
+    tlast_dsc = descriptor;
+    tlast_shift = 0;
+    tlast_missing = 1;
+    tlast_armed = 1;
+    owed_after_missing = -1;
   endtask
 
   always @(negedge clk) begin
@@ -129,10 +143,15 @@ module chn_model
         accepted.first_cycle = longint'(cycle) + latency;
         accepted.list = (s_dsc_data != cent_dsc);
         accepted.orphan = !rst_n;
+        accepted.no_tlast = 0;
         if (tlast_armed && s_dsc_data == tlast_dsc) begin
           accepted.beats = accepted.counted + tlast_shift;
+          accepted.no_tlast = tlast_missing;
           tlast_armed = 0;
-          note($sformatf("chn_tlast of transfer 0x%010h moved by %0d beats", s_dsc_data, tlast_shift));
+          if (tlast_missing)
+            note($sformatf("chn_tlast of transfer 0x%010h left out", s_dsc_data));
+          else
+            note($sformatf("chn_tlast of transfer 0x%010h moved by %0d beats", s_dsc_data, tlast_shift));
         end
         transfers.push_back(accepted);
         if (!accepted.orphan)
@@ -160,9 +179,14 @@ module chn_model
           outstanding--;
         if (head.list && !head.orphan)
           list_end_ns = $realtime / 1.0ns;
-        if (chn_tlast) begin
+        if (chn_tlast || (head.no_tlast && beat == head.counted)) begin
           void'(transfers.pop_front());
           beat = 0;
+          if (head.no_tlast) begin
+            owed_after_missing = transfers.size();
+            note($sformatf("transfer 0x%010h ended without chn_tlast, %0d more owed", {head.start, head.count},
+                           owed_after_missing));
+          end
         end
       end
     end
@@ -171,7 +195,7 @@ module chn_model
     if (!chn_tvalid || s_tready) begin
       if (transfers.size() > 0 && longint'(cycle) >= transfers[0].first_cycle && !percent_roll(gap_percent)) begin
         chn_tdata <= beat_data(int'(transfers[0].start) + beat);
-        chn_tlast <= (beat == transfers[0].beats - 1);
+        chn_tlast <= (beat == transfers[0].beats - 1) && !transfers[0].no_tlast;
         chn_tvalid <= 1'b1;
       end else if (chn_tvalid) begin
         chn_tdata <= random_bits();

@@ -359,6 +359,8 @@ module ivf_tb;
         expected_event |= rec_data(record)[7:0];
       if (rec_kind(record) == REC_TLAST)
         u_chn.arm_tlast(rec_data(record)[38:0], int'(signed'(rec_field(record))));
+      if (rec_kind(record) == REC_NO_TLAST)
+        u_chn.arm_missing_tlast(rec_data(record)[38:0]);
     end
   endtask
 

@@ -14,6 +14,7 @@ package ivf_tb_pkg;
   localparam logic [7:0] REC_RES = 8'h06;     // field[0]: res_tlast, data[127:0]: beat
   localparam logic [7:0] REC_EVENT = 8'h07;   // data[7:0]: EVENT bits the job sets
   localparam logic [7:0] REC_TLAST = 8'h08;   // field: beats to move chn_tlast by, data[38:0]: descriptor
+  localparam logic [7:0] REC_NO_TLAST = 8'h09; // data[38:0]: descriptor served without chn_tlast
   localparam logic [7:0] REC_END = 8'hFF;
 
   function automatic logic [7:0] rec_kind(record_t r);
