@@ -270,6 +270,8 @@ module ivf_tb;
 
   // CASE FILES
   localparam int SMALL_K_CASE = 5;   // last case of limits.hex
+  localparam int MISSING_TLAST_CASE = 1;
+  localparam int MISSING_TLAST_CYCLES = 6000;
   string case_folder;
   record_t records [CASE_DEPTH];
   int record_count;
@@ -684,6 +686,7 @@ module ivf_tb;
   endtask
 
   task automatic test_tlast();
+    bit hung;
     load_cases("tlast");
     power_up();
     timing_back_to_back();
@@ -721,6 +724,59 @@ module ivf_tb;
     send_job(0, 7);
     wait_done(20000, "tlast job after a cut NoC job");
     check_events("tlast, after a cut NoC job");
+
+    // chn_tlast missing on the first list transfer, before the next is owed and once it is
+    setup_case(MISSING_TLAST_CASE, 1);
+    missing_tlast(0, 0, hung);
+    if (!hung)
+      missing_tlast(120, 1, hung);
+    u_chn.latency = 0;
+  endtask
+
+  // The first list transfer of case 1 ends at its count without chn_tlast. At latency 0 the
+  // controller is idle before the next descriptor, at 120 the next transfer is already owed.
+  // The wait is bounded because a drop through the next chn_tlast hangs the job.
+  task automatic missing_tlast(input int latency, input bit owed, output bit hung);
+    string what;
+    logic [31:0] status;
+    logic [31:0] jobs_before;
+    int waited;
+    what = $sformatf("tlast, missing chn_tlast at latency %0d", latency);
+    hung = 0;
+    u_chn.latency = latency;
+    u_lite.read(CSR_JOBS_DONE, jobs_before);
+    send_job(MISSING_TLAST_CASE, 0);
+
+    waited = 0;
+    while (traffic_pending() && waited < MISSING_TLAST_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (traffic_pending()) begin
+      u_lite.read(CSR_STATUS, status);
+      fail($sformatf("%s: job hung, not done after %0d cycles with %0d descriptors and %0d result beats expected, STATUS 0x%03h",
+                     what, MISSING_TLAST_CYCLES, u_dsc.pending(), u_res.pending(), status));
+      hung = 1;
+      return;
+    end
+    repeat (16) @(posedge clk);
+
+    if (u_chn.tlast_armed)
+      fail($sformatf("%s: descriptor 0x%010h was never taken, so no chn_tlast was left out", what, u_chn.tlast_dsc));
+    else if (owed && u_chn.owed_after_missing <= 0)
+      fail($sformatf("%s: no transfer owed when the one without chn_tlast ended, expected one or more", what));
+    else if (!owed && u_chn.owed_after_missing > 0)
+      fail($sformatf("%s: %0d transfers owed when the one without chn_tlast ended, expected none", what,
+                     u_chn.owed_after_missing));
+    if (u_chn.transfers.size() != 0 || chn_idle !== 1'b1)
+      fail($sformatf("%s: the controller still owes %0d transfers", what, u_chn.transfers.size()));
+    check_events(what);
+    u_lite.expect_reg(CSR_STATUS, STATUS_FRAMED, {what, ", STATUS after the job"});
+    u_lite.expect_reg(CSR_JOBS_DONE, jobs_before + 32'd1, {what, ", JOBS_DONE"});
+
+    send_job(MISSING_TLAST_CASE, 1);
+    wait_done(MISSING_TLAST_CYCLES, {what, ", clean job after it"});
+    check_events({what, ", clean job after it"});
   endtask
 
   task automatic test_resets();

@@ -9,7 +9,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.formats import (QUARTERS, TERM_MASKED, TERM_RANGE, Entry, Job, Query, Term, pack_descriptor, pack_job,
                            transfer_beats)
-from model.ivf_model import EVENT_TLAST, Engine, distance
+from model.ivf_model import EVENT_TLAST, TLAST_MISSING, Engine, distance, passes
 
 TERMS = 8
 HERE = Path(__file__).resolve().parent
@@ -23,6 +23,7 @@ REC_DSC = 0x05
 REC_RES = 0x06
 REC_EVENT = 0x07
 REC_TLAST = 0x08
+REC_NO_TLAST = 0x09
 REC_END = 0xFF
 
 CSR_CENT_START = 0x010
@@ -231,8 +232,11 @@ class Case:
             self.file.add(REC_EVENT, self.number, number, 0, result.event_register())
             for index, (beats_sent, _) in (tlast or {}).items():
                 start, count = result.descriptors[index]
-                self.file.add(REC_TLAST, self.number, number, beats_sent - transfer_beats(count),
-                              pack_descriptor(start, count))
+                if beats_sent == TLAST_MISSING:
+                    self.file.add(REC_NO_TLAST, self.number, number, 0, pack_descriptor(start, count))
+                else:
+                    self.file.add(REC_TLAST, self.number, number, beats_sent - transfer_beats(count),
+                                  pack_descriptor(start, count))
         self.summary.append(f"job {number}: {len(result.descriptors)} descriptors, {result.scanned} scanned, "
                             f"passed {result.passed}, results {len(result.results[0])}/{len(result.results[1])}, "
                             f"events 0x{result.events:02x}")
@@ -573,7 +577,7 @@ def backpressure(seed):
 
 
 def tlast(seed):
-    """chn_tlast 4 beats early and late, then jobs around core resets."""
+    """chn_tlast 4 beats early and late, then jobs around core resets, then a missing chn_tlast."""
     file = CaseFile("tlast", seed)
     rng = file.rng
     case = file.case()
@@ -599,7 +603,45 @@ def tlast(seed):
     case.job(pair(10))
     case.job(pair(12), send=False)
     case.job(pair(14))
-    return [case.finish()]
+    return [case.finish(), missing_tlast(file)]
+
+
+def missing_tlast(file):
+    """Six lists of 8 entries, all fetched by one job. The first list transfer comes without
+    chn_tlast and the next transfer follows it with no beat between. Then a clean job on the same lists."""
+    rng = file.rng
+    case = file.case()
+    query_a = [rng.randint(-60, 60) for _ in range(128)]
+    query_b = near(rng, query_a, 6)
+    numbers = rng.sample(range(2048), 6)
+    case.centroid_table([(number, random_vector(rng)) for number in numbers])
+
+    # The engine may drop or misframe the lists behind the first one, so their entries
+    # lie far from both queries and the first list alone decides the results.
+    first = case.ranking(query_a)[0]
+    for number in numbers:
+        if number == first:
+            made = []
+            for index in range(8):
+                attr0, attr1 = attributes(rng, index % 4 != 3, index % 3 != 2)
+                made.append(Entry(rng.getrandbits(32), attr0, attr1, near(rng, query_a, 6)))
+            case.add_list(number, made)
+        else:
+            case.add_list(number, case.entries(8, 0.7, 0.7))
+
+    job = Job(tag(rng), Query(query_a, k=4, nprobe=6, terms=TERMS_A), Query(query_b, k=4, nprobe=6, terms=TERMS_B))
+    result = case.job(job, {1: (TLAST_MISSING, None)})
+    if len(result.descriptors) != 7 or result.lists[0] != first or result.events != EVENT_TLAST:
+        raise ValueError(f"missing chn_tlast case: {len(result.descriptors)} descriptors, first list "
+                         f"{result.lists[0]}, events 0x{result.events:02x}")
+    for query, found in zip((job.a, job.b), result.results):
+        later = [distance(query.vector, entry.vector) for number in result.lists[1:] for entry in case.lists[number]
+                 if passes(query, entry)]
+        if len(found) != query.k or min(later, default=1 << 23) <= found[-1][1]:
+            raise ValueError("missing chn_tlast case: a later list could reach the results")
+
+    case.job(Job(tag(rng), Query(query_b, k=12, nprobe=6, terms=TERMS_B), Query(query_a, k=12, nprobe=6, terms=TERMS_A)))
+    return case.finish()
 
 
 def resets(seed):
