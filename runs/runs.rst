@@ -1521,3 +1521,33 @@ partitions counted as macros at the top.
      - 
      - 
      - Rebuild with the slew split and the test-branch trim
+   * - ``part-signoff-8``
+     - ``ivf_part``
+     - sign-off of ``rebuild-1``'s partition with the shift constraints of 57f554b, beside the new top RTL: SIGNOFF FAIL, 28 pass, gate simulation failing the ``resets`` run from seed 1 at both netlists (the bench's TRST start); shift hold at FF +8.6 ps
+     - +27.5
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 
+     - TAP mode edge, channel drop bound and shift checks behind the clock gates
+   * - ``part-signoff-9``
+     - ``ivf_part``
+     - the same, with the TAP driver's TRST edge (3078b1e) and the ``tap_bist`` and ``tlast`` cases: SIGNOFF PASS, 29 pass; ``make gated-timing`` on its netlist and FF parasitics: 3,638 of 3,638 D and SI pins of gated registers timed, hold +8.6 ps, setup +1837.2 ps at FF (none timed with the earlier form)
+     - +27.5
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 
+     - TAP mode edge, channel drop bound and shift checks behind the clock gates
+   * - ``top-read-21``
+     - ``ivf_engine``
+     - OpenSTA reading of ``top-final-16`` in ``shift`` at FF with the constraints of 57f554b, the flow's extraction, not sign-off: no setup or hold miss
+     - 
+     - 
+     - pass
+     - 
+     - 
+     - 
+     - TAP mode edge, channel drop bound and shift checks behind the clock gates

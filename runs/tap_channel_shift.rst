@@ -136,3 +136,18 @@ in ``shift``, whose Liberty arcs are timed there. An OpenSTA reading of
 ``rebuild-1``'s routed top with the new constraints (``top-read-21``, the
 flow's extraction, not sign-off) found no setup or hold miss at FF in
 ``shift``.
+
+Partition sign-off
+------------------
+
+With the TAP driver's TRST edge and the new ``tap_bist`` and ``tlast``
+cases, the partition's sign-off on ``rebuild-1``'s layout and the new
+constraints gives SIGNOFF PASS, 29 checks (``part-signoff-9``): setup
++27.5 ps at SS and hold +8.6 ps at FF, as in release 1.2, and shift hold
+at FF +8.6 ps. ``make gated-timing`` on its netlist and FF parasitics gives
+the figures of the table above. The engine's function checks (design,
+bench, coverage, mutants) pass on the new RTL and bench, with one control
+mutant surviving in the ranker's pending-write reset, which the README
+lists. The four-state check and the race bench pass, and the early checks
+at both levels pass on the partition's placement and the top's synthesis of
+``rebuild-2``.

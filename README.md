@@ -10,21 +10,23 @@ March C- BIST over its 13 SRAMs.
 
 ![Routed engine of release 1.2 (`release-3`): the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_release3.png)
 
-The engine is **not signed off**. Release 1.2 is the build of one
-`make signoff` from an empty `build/` on commit b9641cf (run `release-3`,
-run record "Release 1.2 build"), the first with the ECO of the trials on
-the release 1.1 route. In that run the partition `ivf_part` gives SIGNOFF
-PASS, and the top `ivf_engine` gives SIGNOFF OPEN: 25 checks pass, `levels`
-among them, and slack, clocks and electrical stay open, each listed in
-`signoff/pending` with its figure and cause, as does the `exceptions` check
-as a `tool:` row. Flat timing fails setup at SS in func, bist and capture
-and skew at FF in shift and capture, and the timing model's comparison
-fails at SS and TT, so `make signoff` ended with a failure status after
-5 h 36 min (32 min of it paused).
+The engine is **not signed off**. Since release 1.2 (commit b9641cf, run
+`release-3`) the TAP's instruction and modes change at the falling TCK
+edge, as IEEE 1149.1 asks, a drop after a missing `chn_tlast` ends once
+`chn_idle` shows that nothing is owed, and the `shift` constraints hold SE
+on the scan flops rather than on `scan_en`, so that the registers behind
+the partition's clock gates are timed in the hand-off views (run record
+"TAP mode edge, channel drop bound and shift checks behind the clock
+gates"). The partition's RTL is unchanged, and with the new constraints it
+gives SIGNOFF PASS on the layout of `rebuild-1` (`part-signoff-9`). The
+top's layout of the new RTL is run `rebuild-2`, `make signoff` from commit
+57f554b, which had not reached the top's sign-off when this was written;
+the top's figures below are still those of release 1.2.
 
 ## Targets and results
 
-Figures come from `release-3`: the sign-off command at both levels
+Figures come from `release-3`, on the RTL and constraints of b9641cf: the
+sign-off command at both levels
 (`part-signoff-7`, `top-signoff-19`), `make flat-timing` (`top-flat-10`),
 the floorplan and scan checks (`top-scan-6`), `make cut-check`
 (`top-cut-4`) and `make model-check` (`model-check-6`). Setup is at SS
@@ -259,7 +261,8 @@ Closed:
   (`doc/design_review.rst`), reference model (`model/`);
 - every RTL unit at full size, `TERMS` = 8;
 - the self-checking testbench, 12 runs, with coverage and mutants at both
-  levels, the four-state check, the `lite_clk` race bench and the
+  levels, the TAP's modes with TCK parked and a missing `chn_tlast` before
+  the next transfer among them, the four-state check, the `lite_clk` race bench and the
   random-start AXI4-Lite runs (`make -f tb/bench.mk bench-start`);
 - the partition through GDS with SIGNOFF PASS, also with the release bars,
   from a clean build (`part-signoff-4` and `part-release-4` in release 1.0,
@@ -389,6 +392,14 @@ Known weaknesses, found by probes and by reading the design:
   `flow/ivf_engine` make no `-through` query (read with grep); whether
   other filtered queries share the trap was not tried.
 - ASAP7 has no metal fill rules in the flow, so no density fill is inserted.
+- After a missing `chn_tlast`, which later lists a job scores depends on
+  the controller's timing (at a latency of 120 cycles the bench's job
+  scores five of six). The reference model does not follow that timing, so
+  the `tlast` run's case lets only the first list reach the results, and
+  the bench does not check which later lists were scored.
+- The drop's bound relies on the controller lowering `chn_idle` by the
+  first `clk` edge after the one that takes a descriptor. A controller that
+  lowers it later can have a transfer closed as empty, with `TLAST` set.
 
 ## Use
 
@@ -406,5 +417,7 @@ Icarus Verilog 13, OpenSTA, KLayout and Python 3.
     make flat-timing            # flat timing, insertion delay and skew, every mode at SS and FF
     make cut-check              # the functional modes' hold cut of the scan crossings, flat at FF
     make cut-check-bad          # the same check on two wrong forms of the cut, which must fail
+    make gated-timing           # shift checks of every register behind the partition's clock gates, at FF
+    make gated-timing-bad       # the same check on the earlier shift constraints, which must fail
 
 Build products go to `build/`, which may be a link to a cache folder.
