@@ -190,6 +190,14 @@ it names hold paths on 20 endpoints, all launched by lockup latches, and
 leaves no hold path from ``lite_clk`` to ``clk`` through a scan input
 (``top-cut-2``).
 
+In ``shift`` the SDCs hold SE at 1 on the scan flops' SE pins rather than
+on ``scan_en``, which also drives the SE pin of each of the partition's 18
+clock gates. With SE held on the gates, a timer that reads the kit's
+Liberty passes no clock edge through them, and the 1,819 registers behind
+them in each partition would get no check. ``make gated-timing`` times
+their D and SI pins at FF (``part-signoff-9``: all 3,638 timed, hold
++8.6 ps).
+
 Every port budget counts from its clock's edge at one reference register,
 the one nearest the mean insertion delay of that clock's registers in the
 top. The channel controller and the NoC port are to be balanced to the
