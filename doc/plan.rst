@@ -121,7 +121,8 @@ Top units
    * - ``chn_ingress``
      - input registers of the 512-bit stream at the south edge, quarter
        split, group framing, ``chn_tlast`` check, drop after reset until
-       ``chn_idle``, registered ``chn_tready``
+       ``chn_idle``, open transfers closed once ``chn_idle`` shows nothing
+       owed, registered ``chn_tready``
    * - ``qry_ingress``
      - input registers of the NoC job stream, job parser with length
        check one cycle after each beat is taken, slot allocation, row
