@@ -291,8 +291,9 @@ Closed:
   its stage and floorplan checks, and the early runs at both levels,
   passing on fresh clones of 4f6eb13 (the F10 RTL), of 06572a7 (the
   release 1.1 records, 11 min), of ab8ccca (the ECO after release 1.1,
-  12 min) and of 171417c (the changes after release 1.2, 19 min on the
-  slower machine) with an empty HOME.
+  12 min), of 171417c (the changes after release 1.2, 19 min on the
+  slower machine) and of c066a21 (the TAP edge, the channel bound and the
+  shift constraints, 16 min) with an empty HOME.
 
 Open (the misses stand in `signoff/pending` with their figures). These are
 the figures of `release-3` (`top-signoff-19`, `top-flat-10`), with the
