@@ -1551,3 +1551,23 @@ partitions counted as macros at the top.
      - 
      - 
      - TAP mode edge, channel drop bound and shift checks behind the clock gates
+   * - ``top-final-17``
+     - ``ivf_engine``
+     - ``rebuild-2`` (``make signoff`` on 57f554b): the top on the new TAP and channel RTL from synthesis to GDS in 4 h 15 min, first detailed route and ECO route with 0 violations, no overflow
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - TAP mode edge, channel drop bound and shift checks behind the clock gates
+   * - ``top-read-22``
+     - ``ivf_engine``
+     - OpenSTA reading of ``top-final-17`` outside the flow, not sign-off: setup -43.3 ps at SS on 46 port paths from ``qry_tdata`` behind the ECO's hold buffers, hold -51.2 ps at FF on 130 endpoints behind the ECO clock group ``eco_clock_r1_group_2``, 62 slew pins at SS (worst 351.6 ps)
+     - -43.3
+     - 
+     - -51.2
+     - 
+     - 
+     - 
+     - TAP mode edge, channel drop bound and shift checks behind the clock gates

@@ -1,5 +1,5 @@
 TAP mode edge, channel drop bound and shift checks behind the clock gates
-========================================================================
+=========================================================================
 
 Three faults were found by running the engine at its ports and by reading
 the constraints. Two are RTL changes and one a constraint change, and all
@@ -151,3 +151,84 @@ mutant surviving in the ranker's pending-write reset, which the README
 lists. The four-state check and the race bench pass, and the early checks
 at both levels pass on the partition's placement and the top's synthesis of
 ``rebuild-2``.
+
+The top's new layout
+--------------------
+
+``make signoff SIGNOFF_THREADS=8`` on commit 57f554b (run ``rebuild-2``)
+built the top from synthesis to GDS in 4 h 15 min, at the Makefile's twelve
+flow threads, beside the partition's sign-offs and the benches. The
+partition's results of ``rebuild-1`` were kept with their file times moved
+after the checkout, since the partition's RTL and the parts of its
+constraints that the flow reads (mode ``flow``) are unchanged; the flow's
+make then only merged its GDS again. Later commits change the bench, the
+documents and the own checks, none of them an input of the top's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``rebuild-2``
+   * - synthesis to detailed placement
+     - 20 min, 73,353 cells after synthesis
+   * - clock tree
+     - 18 min
+   * - global route with setup repair and retune
+     - 25 min, no overflow
+   * - first detailed route
+     - 55 min, 0 violations, peak 33.2 GB
+   * - ECO sessions
+     - test branch +1 buffer and one R swap, 6.5 ps short of its aim;
+       218 nets over the slew target, 209 split, 9 left by the guard;
+       setup at SS +18.9 ps on the ECO's estimates; 1,306 hold buffers in
+       func and 38 in capture; the trim found no setup miss to undo
+   * - ECO global and detailed route
+     - 6,682 nets on new guides, 0 violations
+   * - final stage
+     - 13 min
+
+Our own OpenSTA reading of the final database (``top-read-22``, the flow's
+extraction and ``qeval``, not sign-off) is worse than the ECO's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-read-22``
+   * - setup at SS
+     - -43.3 ps in capture, -42.9 ps in func, 46 and 43 endpoints, at
+       ``u_qry/qwr_data`` from ``qry_tdata``; shift passes
+   * - hold at FF
+     - -51.2 ps on 130 endpoints in func, capture and shift, at
+       ``u_heap_b/buf_first`` from ``u_link2`` and ``u_link3``
+   * - data slew at SS
+     - 62 pins over 320 ps, worst 351.6 ps at ``u_heap_b/u_ram``
+   * - top clock sinks at SS
+     - 459.3 to 592.0 ps, mean of the top registers 493.9 ps
+   * - ``u_csr`` against the top mean in capture
+     - -34.6 to +47.8 ps at SS, -39.9 to +28.3 ps at FF
+
+The hold misses sit behind one of the ECO's new clock groups:
+
+.. code-block:: text
+
+   12   67.1   22.4   64.6  324.6 ^ clkbuf_6_56_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+    6    5.1   16.6   77.4  402.0 ^ eco_clock_r1_group_2/Y (BUFx16f_ASAP7_75t_SL)
+                16.6    0.7  402.7 ^ u_heap_b/buf_first[114]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                             -51.2   slack (VIOLATED)
+
+The group buffer moved six far ``u_heap_b`` sinks off a leaf net and now
+hangs 130 ps after their launching ``u_link2`` registers at FF, where the
+ECO's hold step had timed the group on estimates. The port misses come
+from eight hold buffers (``eco_hold_r1_func_7`` to ``_13`` and one of
+``bist``) that the ECO put on the ``qry_tdata`` input paths, which the
+routed wires then made 100 ps long. Both are for a second, scripted ECO on
+the routed database: size the group's feed and buffer against its
+launching registers, and trim hold buffers on the port paths against their
+routed setup slack.
+
+.. figure:: ivf_engine_rebuild2.png
+   :alt: The routed engine of rebuild-2, drawn by flow/layout_picture.py
+         from its final database: the four partitions along the north edge,
+         the heaps and rankers at the centre and the list directory on the
+         south edge east of centre
