@@ -1571,3 +1571,13 @@ partitions counted as macros at the top.
      - 
      - 
      - TAP mode edge, channel drop bound and shift checks behind the clock gates
+   * - ``top-signoff-20``
+     - ``ivf_engine``
+     - sign-off of ``rebuild-2`` with ``--record``: SIGNOFF FAIL, 24 pass, ``levels`` failing (started before the partition's run), slack, clocks, electrical and the exceptions tool row open; ``part-signoff-10`` SIGNOFF PASS on the same run
+     - -42.9
+     - 
+     - -51.2
+     - 
+     - 0
+     - 
+     - TAP mode edge, channel drop bound and shift checks behind the clock gates

@@ -232,3 +232,42 @@ routed setup slack.
          from its final database: the four partitions along the north edge,
          the heaps and rankers at the centre and the list directory on the
          south edge east of centre
+
+Sign-off of rebuild-2
+---------------------
+
+To have the top's result sooner, we stopped ``make signoff`` once it had
+written the views and ran the top's sign-off (``--record -j 10``) beside
+the partition's (``--record -j 4``), then ``make final-checks``. The order
+cost the top its ``levels`` check: the top's run started before the
+partition's own run on the same GDS had finished, so it reads "no run of
+its own has judged this GDS". ``make signoff`` runs the partition first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition (``part-signoff-10``)
+     - SIGNOFF PASS, 28 pass
+   * - top (``top-signoff-20``)
+     - SIGNOFF FAIL, 24 pass; ``levels`` fails as above
+   * - slack
+     - setup -42.9 ps at SS in func (43 endpoints, ``qry_tdata[173]`` to
+       ``u_qry/qwr_data[173]``), hold -51.2 ps at FF behind
+       ``eco_clock_r1_group_2``, hold -17.3 ps at SS from ``scan_in[21]``
+   * - clocks
+     - port-register skew in capture at SS 45.0 ps against 41.7 ps
+       (``u_csr/w_data_q[15]`` late), 52 of 1,064 port registers
+   * - electrical
+     - 62 slew pins at SS, worst 351.6 ps at ``u_heap_b/u_ram``
+   * - exceptions
+     - tried again: 1 of 25 exceptions still matches no path, the hold cut
+       of constraints line 203, so the ``tool:`` row stands
+   * - ``make flat-timing``
+     - fails: setup -46.1 ps at SS, hold -51.2 ps at FF, skew 116.0 to
+       132.7 ps
+   * - ``make cut-check``, ``make gated-timing``, scan shift
+     - pass
+   * - ``make model-check``
+     - fails at SS, TT and FF

@@ -18,10 +18,17 @@ on the scan flops rather than on `scan_en`, so that the registers behind
 the partition's clock gates are timed in the hand-off views (run record
 "TAP mode edge, channel drop bound and shift checks behind the clock
 gates"). The partition's RTL is unchanged, and with the new constraints it
-gives SIGNOFF PASS on the layout of `rebuild-1` (`part-signoff-9`). The
-top's layout of the new RTL is run `rebuild-2`, `make signoff` from commit
-57f554b, which had not reached the top's sign-off when this was written;
-the top's figures below are still those of release 1.2.
+gives SIGNOFF PASS on the layout of `rebuild-1` (`part-signoff-9`, and
+`part-signoff-10` in `rebuild-2`). The top's layout of the new RTL is run
+`rebuild-2` (`make signoff` from commit 57f554b, run record "TAP mode edge,
+channel drop bound and shift checks behind the clock gates"). Its sign-off
+(`top-signoff-20`) gives SIGNOFF FAIL: `levels` fails because the top's
+sign-off was started by hand before the partition's own run on that GDS had
+finished, and slack (setup -42.9 ps at SS on 43 `qry_tdata` port paths,
+hold -51.2 ps at FF behind one ECO clock group), clocks (port-register skew
+45.0 ps at SS in capture), electrical (62 slew pins at SS, worst 351.6 ps)
+and the `exceptions` tool row stay open. The top's figures in the table
+below are still those of release 1.2.
 
 ## Targets and results
 
