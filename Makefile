@@ -118,9 +118,14 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 # finish continues. Each step runs again whenever the step before it has
 # written a newer result, and fails unless it wrote its own after it, since
 # the flow's run step does not return the tool's status.
-# A second round made every class worse (top-signoff-11), so one round is
-# the default.
-TOP_ECO_ROUNDS ?= 1
+# The first round's hold sessions time the clock nets that its split
+# changed on placement estimates, and in rebuild-2 one of them, routed round
+# an SRAM, put 130 endpoints under hold at FF (top-signoff-20). The second
+# round splits no clock net, so that its hold sessions time the whole tree
+# as routed, and it takes out and puts back the hold buffers on the paths
+# that then miss setup. A second round that split clock nets again made
+# every class worse (top-signoff-11).
+TOP_ECO_ROUNDS ?= 2
 TOP_ECO_MODES = func bist shift capture
 ECO_ROUND ?= 1
 ECO_INPUT ?= 5_3_fillcell.odb

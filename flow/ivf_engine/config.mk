@@ -151,6 +151,12 @@ export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # over about 10 ps, and from SS to FF they move about 40 ps earlier against
 # the top registers on the estimates after the global route's retune
 # (top-grt-20), where the tree stage without the feed read 41 ps and
-# sign-off 47 ps. Both corners then pass from about +10 to +37 ps. Not yet
-# run on a routed layout.
-export ECO_TEST_BRANCH_AIM = 23
+# sign-off 47 ps. Both corners were then to pass from about +10 to +37 ps.
+# In rebuild-2 the first round's aim of +23 ps left the AXI4-Lite port
+# registers 3.3 ps past the port skew limit at SS in capture, at +8.5 ps on
+# the sign-off extraction (top-signoff-20). Against the mean of the
+# registers on port paths they pass at SS from about 4 to 20 ps earlier,
+# and at FF, where the branch moves about half as far, up to about 12 ps
+# earlier. The second round aims at -3 ps, about 12 ps earlier. One aim for
+# each round.
+export ECO_TEST_BRANCH_AIM = 23 -3

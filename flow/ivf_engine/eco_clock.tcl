@@ -61,7 +61,8 @@ foreach inst [$block getInsts] {
 # TEST BRANCH
 # Measured before any change. The test branch's chain aims the AXI4-Lite
 # registers, with the mux on its test input, ECO_TEST_BRANCH_AIM after the
-# mean of the top registers on clk. The chain's buffers shrink more from SS
+# mean of the top registers on clk, one aim for each round, the last one for
+# any round after. The chain's buffers shrink more from SS
 # to FF than the tree's wires, so an aim at the mean left the AXI4-Lite port
 # registers 50.6 ps early in capture at FF (top-signoff-17), and one more
 # buffer left them 43.6 ps late at SS (top-signoff-18).
@@ -73,7 +74,8 @@ set_case_analysis 1 $test_mode
 set lite_test_mean [mean_arrival $lite_pins]
 unset_case_analysis $test_mode
 set test_step [chain_step test_branch_delay 25.0]
-set test_aim [expr {$core_mean + $::env(ECO_TEST_BRANCH_AIM)}]
+set aims $::env(ECO_TEST_BRANCH_AIM)
+set test_aim [expr {$core_mean + [lindex $aims [expr {min($::env(ECO_ROUND), [llength $aims]) - 1}]]}]
 set test_change [expr {int(round(($test_aim - $lite_test_mean) / $test_step))}]
 set test_entry ""
 foreach iterm [[$block findInst u_csr/u_mux/u_out] getITerms] {
@@ -110,7 +112,7 @@ if {$first ne ""} {
   set base_master [$first getMaster]
   set base_arrival [test_branch_arrival $test_mode $test_entry]
   set swap_step {}
-  foreach flavor {SL R} {
+  foreach flavor {SL L R} {
     set master [flavor_of $base_master $flavor]
     if {$master eq "NULL"} {
       continue
@@ -219,10 +221,22 @@ utl::info FLW 943 "$ends endpoints under 0 ps of setup at SS; $removed of [lleng
 
 # FAR CLOCK SINKS
 # The tree stage's split (leaf_split.tcl), on the extraction, in one pass,
-# with the round's number in the new buffers' names.
-set ::leaf_split_extracted 1
-set ::leaf_split_prefix eco_clock_r$::env(ECO_ROUND)_group_
-source $::env(PROJECT_FLOW)/ivf_engine/leaf_split.tcl
+# with the round's number in the new buffers' names, in the first round
+# only. A group buffer changes its feed net, which then has no wires in the
+# hold sessions and is timed there on a placement estimate. In rebuild-2
+# the feed net of two groups east of the list directory's SRAM was routed
+# round the SRAM, 142 um for a span of 35 um, and its sinks there came 57
+# ps later at FF than on the estimate: 130 endpoints of the heap behind
+# them missed hold by up to 51.2 ps at FF (top-signoff-20). A later round
+# keeps every clock net's routed wire, so that its hold sessions time the
+# tree as routed.
+if {$::env(ECO_ROUND) == 1} {
+  set ::leaf_split_extracted 1
+  set ::leaf_split_prefix eco_clock_r$::env(ECO_ROUND)_group_
+  source $::env(PROJECT_FLOW)/ivf_engine/leaf_split.tcl
+} else {
+  utl::info FLW 978 "Round $::env(ECO_ROUND): the far clock sinks are left on their groups of the first round."
+}
 
 # TEST BRANCH CHANGE
 if {$test_change != 0} {

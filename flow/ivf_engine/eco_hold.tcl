@@ -41,13 +41,20 @@ report_checks -path_delay min -format end -group_path_count 3 -digits 1
 report_tns -min -digits 1
 
 # SETUP SLACK AT SS
+# The records of this mode also hold the endpoints under the hold margin at
+# SS (eco_record.tcl).
 array set setup {}
+array set slow_hold {}
 foreach file [concat $::env(ECO_STEM)_setup.tsv [lmap other $modes {string cat $::env(ECO_STEM)_setup_ $other .tsv}]] {
   set record [open $::env(RESULTS_DIR)/$file]
   while {[gets $record line] >= 0} {
     lassign [split $line \t] kind name value
     if {$kind eq "delay"} {
       set slow_delay $value
+    } elseif {$kind eq "hold"} {
+      if {$file eq "$::env(ECO_STEM)_setup_$mode.tsv"} {
+        set slow_hold($name) $value
+      }
     } elseif {![info exists setup($name)] || $value < $setup($name)} {
       set setup($name) $value
     }
@@ -119,6 +126,27 @@ set misses {}
 foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
   lappend misses [list [get_property $end endpoint] [get_property $end slack] $end]
 }
+# An endpoint that misses at SS alone gets its chain at the pin, sized by
+# the buffer's delay at SS.
+set slow_only 0
+foreach name [array names slow_hold] {
+  set found 0
+  foreach miss $misses {
+    if {[get_full_name [lindex $miss 0]] eq $name} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      utl::error FLW 980 "Endpoint $name of the hold record at SS is not in the design."
+    }
+    lappend misses [list $pin $::env(ECO_HOLD_MARGIN) ""]
+    incr slow_only
+  }
+}
+utl::info FLW 984 "[array size slow_hold] endpoints under the hold margin at SS in $mode, $slow_only of them not under it at FF."
 
 # Buffers of the ECO's chains already in front of a pin, from earlier modes.
 proc chain_before {iterm} {
@@ -168,6 +196,9 @@ foreach miss $misses {
     continue
   }
   set need [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $fast_delay))}]
+  if {[info exists slow_hold($name)]} {
+    set need [expr {max($need, int(ceil(($::env(ECO_HOLD_MARGIN) - $slow_hold($name)) / $slow_delay)))}]
+  }
   set room [expr {int(floor(($setup($name) - $::env(ECO_SETUP_GUARD)) / $slow_delay)) - [chain_before $iterm]}]
   set count [expr {max(0, min($need, $room, 16))}]
   if {$count > 0} {
@@ -175,7 +206,7 @@ foreach miss $misses {
     set planned($name) $count
   }
   set left [expr {$need - $count}]
-  if {$left > 0} {
+  if {$left > 0 && $end ne ""} {
     set points [lrange [get_property $end points] 0 end-1]
     foreach point [lreverse $points] {
       set along [get_property $point pin]

@@ -41,5 +41,21 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoi
   incr ends
 }
 set pins [write_pin_slacks $record]
+
+# HOLD AT SS
+# The hold sessions time the fast corner alone, and a path whose capture
+# clock grows more than its data from FF to SS can miss hold at SS alone:
+# two scan inputs into the AXI4-Lite registers' SI pins missed by up to
+# 17.3 ps at SS in func and bist, and passed at FF (top-signoff-20). Each
+# endpoint under the hold margin at SS is written here for the hold step,
+# from the second round on: rebuild-2's first round ran without it, and the
+# first round stays as it ran.
+set misses 0
+if {$::env(ECO_ROUND) > 1} {
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    puts $record [format "hold\t%s\t%.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    incr misses
+  }
+}
 close $record
-utl::info FLW 965 "Setup slack at SS in $mode written for $ends endpoints and $pins cell input pins."
+utl::info FLW 965 "Setup slack at SS in $mode written for $ends endpoints and $pins cell input pins, with $misses endpoints under the hold margin at SS."

@@ -117,8 +117,77 @@ array set before_split {}
 foreach inst [$block getInsts] {
   set before_split([$inst getName]) 1
 }
+# A guarded net keeps its topology, and its driver takes the smallest
+# stronger cell of its family, in its own threshold flavor or a faster one,
+# that brings every load under the target, or else the strongest. In
+# rebuild-2 two guarded nets stayed over sign-off's limit at every corner:
+# an INVx5 driving 115 loads in the second heap's SRAM wrapper (351.6 ps at
+# SS) and a BUFx3 driving 83 um of wire in the first (339.7 ps), both read
+# on the sign-off extraction of top-signoff-20. This runs from the second
+# round on, since rebuild-2's first round ran without it and the first round
+# stays as it ran.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc upsize_driver {inst net target} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+?)x([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $master -> family size suffix flavor]} {
+    return 0
+  }
+  set flavors [dict get {R {R L SL} L {L SL} SL {SL}} $flavor]
+  set candidates {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[regexp {^([A-Z0-9]+?)x([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $name -> f s x v]
+          && $f eq $family && $s > $size && $v in $flavors && [get_lib_cells -quiet */$name] ne ""
+          && ![dont_use $name]} {
+        lappend candidates [list $s [lsearch $flavors $v] $name]
+      }
+    }
+  }
+  if {![llength $candidates]} {
+    return 0
+  }
+  set before [worst_load_slew $net]
+  set chosen ""
+  foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] {
+    set chosen [lindex $candidate 2]
+    replace_cell [$inst getName] [lindex [get_lib_cells */$chosen] 0]
+    if {[worst_load_slew $net] <= $target} {
+      break
+    }
+  }
+  utl::info FLW 979 [format "Guarded net %s: driver %s from %s to %s, worst load slew %.1f to %.1f ps." \
+    [$net getName] [$inst getName] $master $chosen $before [worst_load_slew $net]]
+  return 1
+}
+
 set split 0
 set guarded 0
+set upsized 0
 dict for {name net} $long_nets {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -139,6 +208,9 @@ dict for {name net} $long_nets {
   set slack [get_property $driver_pin slack_max]
   if {[string is double -strict $slack] && $slack < $::env(ECO_SPLIT_GUARD)} {
     incr guarded
+    if {$::env(ECO_ROUND) > 1 && [upsize_driver [$driver getInst] $net $slew_target]} {
+      incr upsized
+    }
     continue
   }
   set sta_net [get_nets -of_objects $driver_pin]
@@ -149,8 +221,8 @@ dict for {name net} $long_nets {
     incr split
   }
 }
-utl::info FLW 998 [format "%d nets over the slew target of %.1f ps after repair, %d of them split, %d left under %s ps of setup slack." \
-  [dict size $long_nets] $slew_target $split $guarded $::env(ECO_SPLIT_GUARD)]
+utl::info FLW 998 [format "%d nets over the slew target of %.1f ps after repair, %d of them split, %d left under %s ps of setup slack, %d of those with a stronger driver." \
+  [dict size $long_nets] $slew_target $split $guarded $::env(ECO_SPLIT_GUARD) $upsized]
 
 set held {}
 set split_buffers 0
