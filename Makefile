@@ -140,16 +140,40 @@ TOP_ECO_TRIM = $(TOP_RESULTS)/$(ECO_STEM)_trim.odb
 TOP_ECO_GRT = $(TOP_RESULTS)/$(ECO_STEM)_grt.odb
 TOP_ECO_ROUTE = $(TOP_RESULTS)/$(ECO_STEM)_route.odb
 
-.PHONY: top-eco top-eco-round
+# After the last round, hold buffers on the setup paths that still fail at
+# SS are swapped to their SLVT flavor as far as hold at FF in every mode
+# allows (eco_swap.tcl), on the hold records of that round's route
+# (eco_swap_record.tcl). A swap keeps every wire, so the result needs no
+# new route and becomes 5_route.odb.
+ECO_SWAP_STEM = 5_5_swap
+ECO_SWAP_INPUT = 5_4_eco$(TOP_ECO_ROUNDS)_route.odb
+TOP_SWAP = $(TOP) ECO_MODES='$(TOP_ECO_MODES)' ECO_SWAP_STEM=$(ECO_SWAP_STEM) ECO_SWAP_INPUT=$(ECO_SWAP_INPUT)
+TOP_SWAP_INPUT = $(TOP_RESULTS)/$(ECO_SWAP_INPUT)
+TOP_SWAP_RESULT = $(TOP_RESULTS)/$(ECO_SWAP_STEM).odb
+
+.PHONY: top-eco top-eco-round top-eco-swap
 top-eco: top-route
 	input=5_3_fillcell.odb; \
 	for round in `seq 1 $(TOP_ECO_ROUNDS)`; do \
 	  $(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$round ECO_INPUT=$$input || exit 1; \
 	  input=5_4_eco$${round}_route.odb; \
-	done; \
-	if [ $(TOP_RESULTS)/$$input -nt $(TOP_RESULTS)/5_route.odb ]; then \
-	  cp $(TOP_RESULTS)/$$input $(TOP_RESULTS)/5_route.odb; \
+	done
+	$(MAKE) --no-print-directory top-eco-swap
+	if [ $(TOP_SWAP_RESULT) -nt $(TOP_RESULTS)/5_route.odb ]; then \
+	  cp $(TOP_SWAP_RESULT) $(TOP_RESULTS)/5_route.odb; \
 	fi
+
+top-eco-swap:
+	if [ ! -e $(TOP_SWAP_RESULT) ] || [ $(TOP_SWAP_INPUT) -nt $(TOP_SWAP_RESULT) ]; then \
+	  rm -f $(TOP_SWAP_RESULT); \
+	  for mode in $(TOP_ECO_MODES); do \
+	    rm -f $(TOP_RESULTS)/$(ECO_SWAP_STEM)_hold_$$mode.tsv; \
+	    SIGNOFF_MODE=$$mode $(TOP_SWAP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_swap_record.tcl RUN_LOG_NAME_STEM=$(ECO_SWAP_STEM)_hold_$$mode CORNERS=fast; \
+	    test $(TOP_RESULTS)/$(ECO_SWAP_STEM)_hold_$$mode.tsv -nt $(TOP_SWAP_INPUT) || exit 1; \
+	  done; \
+	  SIGNOFF_MODE=capture $(TOP_SWAP) run RUN_SCRIPT=$(CURDIR)/flow/ivf_engine/eco_swap.tcl RUN_LOG_NAME_STEM=$(ECO_SWAP_STEM) CORNERS=slow; \
+	fi
+	test -e $(TOP_SWAP_RESULT) && test ! $(TOP_SWAP_INPUT) -nt $(TOP_SWAP_RESULT)
 
 top-eco-round:
 	if [ ! -e $(TOP_ECO_CLOCK) ] || [ $(TOP_ECO_INPUT) -nt $(TOP_ECO_CLOCK) ]; then \

@@ -140,6 +140,8 @@ export ECO_SETUP_GUARD = 10
 # better than sign-off (top-eco-15, top-eco-17).
 export ECO_SPLIT_GUARD = 50
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# The swap after the last round (eco_swap.tcl) stops at this setup slack.
+export ECO_SWAP_GUARD = 5
 
 # The AXI4-Lite registers on the test branch, against the top registers'
 # mean at SS on the extraction. With the far lite_clk cluster on its own
