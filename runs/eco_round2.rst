@@ -191,7 +191,11 @@ the final databases (``top-final-19``):
 ``levels`` failed because the top's run started at 17:55:35 and read the
 partition's GDS nine seconds before ``make views`` merged that GDS again
 (its ``finish`` target runs the merge on every call); the partition's own
-run ``part-signoff-12`` started after it and judged the new file.
+run ``part-signoff-12`` started after it and judged the new file. A run of
+``levels`` and ``clocks`` alone on the same layout, with the ``clocks``
+pending row removed (``top-signoff-23``, ``--only levels,clocks``, its own
+``--out``), passes both: 38 of 38 clock items and the partition's GDS
+judged by ``part-signoff-12``.
 
 What is left
 ------------

@@ -27,7 +27,9 @@ and flow inputs are unchanged.
   which nothing failed under any more and which is now removed, and
   `levels` only because the top's run read the partition's GDS seconds
   before `make views` merged it again, while the partition's own run
-  (`part-signoff-12`) judged the new one.
+  (`part-signoff-12`) judged the new one. A run of those two checks alone on the same
+  layout, after the pending row went (`top-signoff-23`, `--only
+  levels,clocks`), passes both.
 
 Every file that the flow reads is committed, and `make` rebuilds the
 layout from them: the changes of 9562b7c act from the ECO's second round
@@ -113,9 +115,10 @@ Closed:
 - CI (`.ci/run`): model, four-state check, race bench, design, bench,
   coverage and mutants at both levels, the partition through placement with
   its stage and floorplan checks, and the early runs at both levels,
-  passing on a fresh clone of c066a21 (the TAP edge, the channel bound and
-  the shift constraints, 16 min) with an empty HOME, and on each release
-  before it.
+  passing with an empty HOME on a fresh worktree of d88f8a4 (the second ECO
+  round, the swap and their records, 17 min), of c066a21 (the TAP edge, the
+  channel bound and the shift constraints, 16 min), and on each release
+  before them.
 
 Open (the misses stand in `signoff/pending` with their figures), as
 `rebuild-2-eco2` reads them:
