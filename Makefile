@@ -124,8 +124,12 @@ top-route: $(PART_RESULTS)/ivf_part.lef
 # round splits no clock net, so that its hold sessions time the whole tree
 # as routed, and it takes out and puts back the hold buffers on the paths
 # that then miss setup. A second round that split clock nets again made
-# every class worse (top-signoff-11).
-TOP_ECO_ROUNDS ?= 2
+# every class worse (top-signoff-11). The third round feeds the tree
+# buffers behind a net routed round an SRAM from a nearer driver, and moves
+# the input ports' buffers to their pins (eco_feed.tcl, eco_ports.tcl). Its
+# hold sessions time the two changed tree nets on estimates, which here
+# have no SRAM between driver and sinks.
+TOP_ECO_ROUNDS ?= 3
 TOP_ECO_MODES = func bist shift capture
 ECO_ROUND ?= 1
 ECO_INPUT ?= 5_3_fillcell.odb

@@ -142,6 +142,17 @@ export ECO_SPLIT_GUARD = 50
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # The swap after the last round (eco_swap.tcl) stops at this setup slack.
 export ECO_SWAP_GUARD = 5
+# From the third round on, the clock session feeds late tree buffers from a
+# nearer driver (eco_feed.tcl) and moves each input port's buffer to its pin
+# (eco_ports.tcl). In rebuild-2-eco2 a tree net routed round the list
+# directory's SRAM set the flat core skew (126.4 to 147.5 ps at SS,
+# top-flat-11), and the input ports' long wires set the timing model's
+# error (17.7 ps, model-check-7).
+export ECO_FEED_ROUND = 3
+export ECO_FEED_LATE = 45
+export ECO_FEED_WINDOW = 60
+export ECO_FEED_REACH = 10
+export ECO_PORT_NEAR = 15
 
 # The AXI4-Lite registers on the test branch, against the top registers'
 # mean at SS on the extraction. With the far lite_clk cluster on its own

@@ -164,6 +164,18 @@ if {$first ne ""} {
   }
 }
 
+# LATE TREE BUFFERS AND INPUT PORT BUFFERS
+# Ahead of the hold buffers' removal, so that the setup paths that a moved
+# tree buffer makes fail lose the hold buffers that its late clock called
+# for. A moved buffer's new pin is timed without its wire until the slow
+# session's estimate.
+if {$::env(ECO_ROUND) >= $::env(ECO_FEED_ROUND)} {
+  source $::env(PROJECT_FLOW)/ivf_engine/eco_feed.tcl
+  source $::env(PROJECT_FLOW)/ivf_engine/eco_ports.tcl
+} else {
+  utl::info FLW 1004 "Round $::env(ECO_ROUND): tree feeds and input port buffers are left as they are."
+}
+
 # HOLD BUFFERS ON FAILING SETUP PATHS
 # Every hold buffer on the worst path of an endpoint that misses setup at
 # SS goes, an earlier round's too: its loads join its input net. The
