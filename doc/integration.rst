@@ -8,22 +8,21 @@ north edge, and 13 SRAMs in all, five of them in the top. It runs on one
 supply, takes its core clock on the south edge and its NoC, AXI4-Lite, TAP
 and scan ports on the west edge.
 
-The engine is not signed off. The present layout is ``rebuild-2-eco2``:
-the top of ``rebuild-2`` (commit 57f554b) with a second ECO round and a
-threshold swap on its routed database (commits 9562b7c and f7a2a4c), and
-the partition of ``rebuild-1``. Its partition gives SIGNOFF PASS
-(``part-signoff-12``), and its top, with 75,601 cells after synthesis,
+The engine is not signed off. The present layout is ``rebuild-2-eco3``:
+the top of ``rebuild-2`` (commit 57f554b) with two more ECO rounds and a
+threshold swap on its routed database (commits 9562b7c, f7a2a4c and
+3e75f1b), and the partition of ``rebuild-1``. Its partition gives SIGNOFF
+PASS (``part-signoff-13``), and its top, with 75,601 cells after synthesis,
 gives::
 
-    SIGNOFF FAIL ivf_engine (not signed off): 24 passed; failed: clocks, levels; open: slack, electrical, exceptions
+    SIGNOFF OPEN ivf_engine (not signed off): 26 passed; open: slack, electrical, exceptions
 
-``clocks`` failed only on a pending row that nothing failed under any more,
-and ``levels`` only on the order of two runs (README). The open figures
-are listed under Estimates and open items. The ``exceptions`` item is a
-limit of the sign-off command, which counts no path for one hold exception
-that our own check finds in use (Clocks). Every figure below is from
-``rebuild-2-eco2`` (``top-signoff-22``, ``top-flat-11``, ``top-cut-5``,
-``model-check-7``) unless another run is named.
+The open figures are listed under Estimates and open items. The
+``exceptions`` item is a limit of the sign-off command, which counts no
+path for one hold exception that our own check finds in use (Clocks).
+Every figure below is from ``rebuild-2-eco3`` (``top-signoff-24``,
+``top-flat-12``, ``top-cut-6``, ``model-check-8``) unless another run is
+named.
 
 Hand-off views
 --------------
@@ -31,7 +30,7 @@ Hand-off views
 ``make views`` builds both levels to their final databases and writes the
 views into ``build/views``. ``make views-files`` writes them from the
 databases as they stand. Nothing under ``build`` is kept in the repository.
-The views of ``rebuild-2-eco2`` were written by ``make views-files`` from
+The views of ``rebuild-2-eco3`` were written by ``make views-files`` from
 its final databases.
 
 .. list-table::
@@ -155,21 +154,22 @@ again, because the top's share of the drop is close to its limit.
      - value
      - run
    * - power of the sustained workload (``workload`` test, ``func``, TT)
-     - 64.9 mW
-     - ``top-signoff-22``
+     - 134.8 mW
+     - ``top-signoff-24``
    * - static drop at that power, top
-     - ``VDD`` 1.27%, ``VSS`` 1.51% (limit 1.8%)
-     - ``top-signoff-22``
+     - ``VDD`` 1.28%, ``VSS`` 1.59% (limit 1.8%)
+     - ``top-signoff-24``
    * - static drop at that power, partition (worst rail)
      - 0.28% (limit 0.6%)
-     - ``part-signoff-12``
+     - ``part-signoff-13``
    * - static drop at 1.25 times that power, top plus partition
-     - ``VDD`` 1.87%, ``VSS`` 2.17% (limit 3%)
+     - ``VDD`` 1.88%, ``VSS`` 2.27% (limit 3%)
      - scaled from the two rows above
 
 The sign-off notes that each partition counts at the 17.45 mW of its own
-run. Release 1.1's run read 134.4 mW with the four partitions in it;
-whether the 64.9 mW of this run holds them was not read. The worst drops lie at the probe ranking SRAMs
+run. Release 1.1's run read 134.4 mW with the four partitions in it and
+``rebuild-2-eco2``'s 64.9 mW; what the 134.8 mW of this run holds was not
+read. The worst drops lie at the probe ranking SRAMs
 (``u_rank_b/u_ram/u_macro`` on ``VDD``, ``u_rank_a/u_ram/u_macro`` on
 ``VSS``). The last row scales the measured drops by 1.25, because a static
 drop is linear in the current, and adds the partition's worst rail to each of
@@ -193,21 +193,21 @@ views of release 1.0 were written before that change, and those of release
 path. ``make cut-check`` times the final netlists flat at FF and finds that
 it names hold paths on 17 endpoints, all launched by lockup latches, and
 leaves no hold path from ``lite_clk`` to ``clk`` through a scan input
-(``top-cut-5``).
+(``top-cut-6``).
 
 In ``shift`` the SDCs hold SE at 1 on the scan flops' SE pins rather than
 on ``scan_en``, which also drives the SE pin of each of the partition's 18
 clock gates. With SE held on the gates, a timer that reads the kit's
 Liberty passes no clock edge through them, and the 1,819 registers behind
 them in each partition would get no check. ``make gated-timing`` times
-their D and SI pins at FF (on the netlist of ``part-signoff-12``: all
+their D and SI pins at FF (on the netlist of ``part-signoff-13``: all
 3,638 timed, hold +8.6 ps).
 
 Every port budget counts from its clock's edge at one reference register,
 the one nearest the mean insertion delay of that clock's registers in the
 top. The channel controller and the NoC port are to be balanced to the
 ``clk`` reference. The AXI4-Lite master, which runs on ``clk``, meets its
-budgets from the ``lite_clk`` reference, 60.2 ps later at SS. Each SDC's
+budgets from the ``lite_clk`` reference, 58.4 ps later at SS. Each SDC's
 header names the registers and gives the means at SS:
 
 .. list-table::
@@ -217,21 +217,21 @@ header names the registers and gives the means at SS:
      - mean insertion delay at SS
      - run
    * - ``clk``
-     - 460.0 ps in every mode (459.96 ps in ``shift`` and ``capture``,
-       where the AXI4-Lite registers are on ``clk`` too)
-     - ``top-signoff-22``
+     - 459.8 ps in every mode, ``shift`` and ``capture`` too, where the
+       AXI4-Lite registers are on ``clk``
+     - ``top-signoff-24``
    * - ``lite_clk``
-     - 520.2 ps
-     - ``top-signoff-22``
+     - 518.2 ps
+     - ``top-signoff-24``
    * - ``tck``
-     - 278.3 ps
-     - ``top-signoff-22``
+     - 279.5 ps
+     - ``top-signoff-24``
 
 The mean is midway between the early and late arrival with the 5% derate,
 over the top's own registers. The latest core sink meets the
-specification's 595 ps, but the skew misses its 100 ps in every mode.
-Flat at SS in ``func`` (``make flat-timing`` on the final netlists and
-parasitics, ``top-flat-11``):
+specification's 595 ps, and the skew its 100 ps in every mode. Flat at SS
+in ``func`` (``make flat-timing`` on the final netlists and parasitics,
+``top-flat-12``):
 
 .. list-table::
    :header-rows: 1
@@ -240,33 +240,33 @@ parasitics, ``top-flat-11``):
      - earliest
      - latest
    * - top registers
-     - 465.1 ps
-     - 591.4 ps
+     - 465.4 ps
+     - 533.5 ps
    * - top SRAMs
-     - 483.7 ps
-     - 534.4 ps
+     - 484.1 ps
+     - 534.5 ps
    * - partitions' registers
-     - 471.2 ps
-     - 524.1 ps
+     - 471.5 ps
+     - 524.4 ps
    * - partitions' SRAMs
-     - 516.5 ps
-     - 546.7 ps
+     - 516.8 ps
+     - 547.0 ps
    * - ``lite_clk`` registers
-     - 510.0 ps
-     - 593.1 ps
+     - 508.7 ps
+     - 590.3 ps
 
-The core skew is 126.4 ps in ``func`` and ``bist`` at SS (115.6 ps at FF),
-and 147.5 ps in ``shift`` and ``capture`` (133.0 ps at FF), where the
+The core skew is 81.6 ps in ``func`` and ``bist`` at SS (62.5 ps at FF),
+and 99.9 ps in ``shift`` and ``capture`` (78.5 ps at FF), where the
 AXI4-Lite registers on the test branch are the earliest sinks
-(``u_csr/dir_wdata[30]`` at 443.9 ps at SS and 283.3 ps at FF). The latest
-sinks are the registers east of the list directory's SRAM, whose tree net
-is routed round the SRAM (``u_link3/cent_valid``, 591.4 ps). ``lite_clk``
-stays within its limits at 593.1 ps latest (limit 714 ps) and 83.1 ps skew.
+(``u_csr/dir_wdata[30]`` at 447.0 ps at SS and 285.1 ps at FF). The latest
+sink is the clock pin of ``u_part2/u_cq``'s SRAM (547.0 ps at SS).
+``lite_clk`` stays within its limits at 590.3 ps latest (limit 714 ps) and
+81.6 ps skew.
 
-The timing model's ``clk`` pin gives a clock tree path of 575.4 ps (SS),
-466.2 ps (TT) and 408.8 ps (FF) at the latest sink on the rising edge, with
+The timing model's ``clk`` pin gives a clock tree path of 531.1 ps (SS),
+418.3 ps (TT) and 356.1 ps (FF) at the latest sink on the rising edge, with
 the late derate, and 20.2 ps at SS at its earliest sink with the early
-derate (``model-check-7``). In ``model-check-5`` the earliest sink was the
+derate (``model-check-8``). In ``model-check-5`` the earliest sink was the
 divider register (``u_csr/u_div/u_ff``), which is tapped early on the core
 tree on purpose and is no sink to balance against.
 
@@ -392,9 +392,8 @@ Timing model accuracy
 same netlists and parasitics, port by port, with the same clocks and
 derates, no uncertainty, zero port delays, the constraints' driving cell on
 every data input and 5 fF on every output, and fails on a difference over
-10 ps. On the views of ``rebuild-2-eco2`` (``model-check-7``) it compares
-2208 arcs at each corner and fails at every corner on inputs with long
-wires behind the pin:
+10 ps. On the views of ``rebuild-2-eco3`` (``model-check-8``) it compares
+2,208 arcs at each corner and passes at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -404,29 +403,29 @@ wires behind the pin:
      - TT
      - FF
    * - setup, 867 inputs
-     - -12.3 to +0.4 ps
-     - -12.0 to +0.2 ps
-     - -9.5 to +0.1 ps
+     - -2.0 to +0.4 ps
+     - -2.6 to +0.2 ps
+     - -2.9 to +0.2 ps
    * - hold, 867 inputs
-     - +0.8 to +17.7 ps
-     - +0.5 to +15.1 ps
-     - +0.4 to +11.2 ps
+     - +0.8 to +4.3 ps
+     - +0.5 to +3.9 ps
+     - +0.3 to +3.8 ps
    * - clock-to-output, late, 235 outputs
-     - +0.2 to +5.3 ps
-     - +0.2 to +6.0 ps
-     - +0.2 to +6.3 ps
+     - +0.2 to +5.5 ps
+     - +0.2 to +6.2 ps
+     - +0.2 to +6.4 ps
    * - clock-to-output, early
-     - -5.0 to -0.0 ps
-     - -5.4 to -0.2 ps
-     - -5.6 to -0.2 ps
+     - -5.1 to -0.0 ps
+     - -5.5 to -0.1 ps
+     - -5.8 to -0.2 ps
    * - clk tree path
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
    * - arcs beyond 10 ps
-     - 21
-     - 12
-     - 3
+     - 0
+     - 0
+     - 0
    * - ports timed in one view only
      - 0
      - 0
@@ -434,17 +433,14 @@ wires behind the pin:
 
 A positive difference is optimistic in the model. The model's input pin is a
 lumped capacitance of the whole net behind it, so the chip's driver sees
-more load than the wire's resistance lets it see in flat timing, and the data
-arrives late in the model. That makes setup pessimistic and hold optimistic,
-in proportion to the pin's capacitance. The 21 arcs over 10 ps at SS are
-18 holds and 3 setups on ``csr_wdata``, ``csr_wstrb``, ``csr_araddr``,
-``csr_rready`` and ``chn_tdata`` pins, worst the hold of ``csr_wdata[16]``.
-A Liberty pin cannot carry the wire's resistance, so we time hold at these
-ports in the chip on the netlists, or with 25 ps of extra hold margin. The
-outputs are slightly optimistic for the same reason, at most 6.3 ps. On the
-views of release 1.1 the same check gave 7, 2 and 0 arcs beyond 10 ps
-(``model-check-5``), and on those of release 1.0 14, 12 and 5, worst +21.3
-ps (``model-check-4``).
+more load than the wire's resistance lets it see in flat timing, and the
+data arrives late in the model. The layout therefore puts each input's
+first buffer at its pin, which keeps that wire short: on the views of
+``rebuild-2-eco2``, where 452 inputs reached their first buffer over more
+than 15 um, the same check gave 21, 12 and 3 arcs beyond 10 ps, worst
++17.7 ps at the hold of ``csr_wdata[16]`` (``model-check-7``). On the views
+of release 1.2 it gave 7, 2 and 0 (``model-check-6``). The outputs are
+slightly optimistic, at most 6.4 ps.
 ``csr_bresp`` and ``csr_rresp`` are constant, and ten AXI4-Lite inputs drive nothing
 (``csr_araddr[1:0]``, ``csr_awaddr[1:0]`` and ``csr_wdata[31:26]``), so none
 of them has an arc.
@@ -538,7 +534,7 @@ on the views of release 1.0 or 1.1.
 On the final databases ``make scan-check SCAN_STAGE=6_final`` finds 32 chains
 of 741 to 742 registers, a spread of 0.13% (limit 2%), and ``make scan-shift
 SCAN_STAGE=6_final`` shifts through every chain of both levels' final
-netlists with the expected polarity (``top-scan-7`` in ``rebuild-2-eco2``,
+netlists with the expected polarity (``top-scan-8`` in ``rebuild-2-eco3``,
 CHAINS PASS and SCAN SHIFT PASS, as ``top-scan-5`` in ``release-2``).
 
 BIST results, as MBIST_STATUS reports them:
@@ -579,8 +575,8 @@ BIST results, as MBIST_STATUS reports them:
 
 These results come from gate-level simulation of the final netlists of
 ``release-2`` in the gatesim check of ``top-signoff-14``; the gatesim
-check of ``top-signoff-22`` passed again on the netlists of
-``rebuild-2-eco2``, and its status string was not read again. It ran all 12 bench
+check of ``top-signoff-24`` passed again on the netlists of
+``rebuild-2-eco3``, and its status string was not read again. It ran all 12 bench
 tests from four start states, and all 48 runs gave BENCH PASS. The ``tap_bist`` run reads MBIST_STATUS after
 22,000 core cycles and checks every macro's done, fail and address fields.
 It read ``0002001000800400200100080040020010008004001``, with all 13 macros
@@ -602,25 +598,21 @@ Estimates:
   the 1.5 mW set for each SRAM and each partition's own power figure;
 * the timing model's arcs, within the limits under Timing model accuracy.
 
-Open, with the engine not signed off (``top-signoff-22`` unless named):
+Open, with the engine not signed off (``top-signoff-24`` unless named):
 
-* setup -33.0 ps at SS in ``func``, ``bist`` and ``capture`` on 7
-  endpoints, TNS -0.095 ns, in ``u_heap_b`` and ``u_heap_a``;
-* 2 pins over the 320 ps slew limit at every corner on one net, worst
-  432.0 ps at ``place19956/A`` at SS;
-* flat core skew 126.4 ps at SS in ``func`` and ``bist`` and 147.5 ps in
-  ``shift`` and ``capture`` (115.6 to 133.0 ps at FF) against 100 ps, and
-  flat setup as above (``top-flat-11``);
-* the timing model's comparison with flat timing fails on 21 arcs at SS, 12
-  at TT and 3 at FF, worst 17.7 ps optimistic at the hold of
-  ``csr_wdata[16]`` (``model-check-7``);
+* hold -5.1 ps at FF in every mode on 2 scan inputs
+  (``u_link2/cand_b_data[49]/SI`` and ``u_heap_b/buf_second[135]/SI``),
+  TNS -0.007 ns, flat the same (``top-flat-12``);
+* 7 pins over the 320 ps slew limit at SS and 6 at TT and FF on two nets
+  behind AXI4-Lite input buffers, worst 416.2 ps at ``u_csr/place22326/A``
+  at SS;
 * sign-off's ``exceptions`` check counts the functional modes' hold cut as
   matching no path, where ``make cut-check`` finds it in use
-  (``top-cut-5``).
+  (``top-cut-6``).
 
-Hold passes at FF, TT and SS in every mode, and port-register skew passes
-at every corner in every mode.
+Setup passes at SS in every mode (+5.1 ps), and port-register skew passes
+at every corner in every mode (36.2 ps at SS, 32.7 ps at FF).
 
 ``make views`` from a clean checkout ran inside ``release-1`` and
-``release-2``; the views of ``rebuild-2-eco2`` come from ``make
+``release-2``; the views of ``rebuild-2-eco3`` come from ``make
 views-files``. Not run: any measurement of the BIST cycle counts.

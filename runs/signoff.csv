@@ -8,19 +8,19 @@ ivf_engine,bench_small_k1_cycles_per_kentry,2250
 ivf_engine,bench_small_k1_stall_cycles,0
 ivf_engine,bench_small_k4_cycles_per_kentry,2250
 ivf_engine,bench_small_k4_stall_cycles,0
-ivf_engine,cell_area_um2,11815.2
+ivf_engine,cell_area_um2,11816.8
 ivf_engine,core_area_um2,134381
 ivf_engine,die_area_um2,137764
 ivf_engine,excepted_endpoints,1584
 ivf_engine,exceptions,25
-ivf_engine,hold_slack_ns,6.9e-05
+ivf_engine,hold_slack_ns,-0.005136
 ivf_engine,max_delays_ns,5.8333
 ivf_engine,period_ns,0.8333
-ivf_engine,power_mw,64.9386
-ivf_engine,setup_slack_ns,-0.032965
+ivf_engine,power_mw,134.765
+ivf_engine,setup_slack_ns,0.005144
 ivf_engine,synth_cells,75601
 ivf_engine,timed_endpoints,102778
-ivf_engine,wire_length_um,949469
+ivf_engine,wire_length_um,949019
 ivf_part,bench_cycles,23110
 ivf_part,bench_list_end_ns,14359.4
 ivf_part,bench_list_stall_cycles,0

@@ -8,64 +8,60 @@ identical hardened partitions and returns each query's k nearest entries that
 pass its attribute terms. It has full scan, an IEEE 1149.1 TAP and at-speed
 March C- BIST over its 13 SRAMs.
 
-![Routed engine of `rebuild-2-eco2`: the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_rebuild2_eco2.png)
+![Routed engine of `rebuild-2-eco3`: the four partitions along the north edge, the heaps and rankers at the centre, the list directory on the south edge east of centre; cells are coloured by threshold voltage](runs/ivf_engine_rebuild2_eco3.png)
 
 The partition is signed off and the engine is **not signed off**. The
-layout is `rebuild-2-eco2`: the top of `rebuild-2` (`make signoff` on
+layout is `rebuild-2-eco3`: the top of `rebuild-2` (`make signoff` on
 57f554b, with the TAP's modes at the falling TCK edge, the channel drop
 bounded by `chn_idle` and the `shift` constraints' SE on the scan flops),
-carried on from its first ECO round's route by a second ECO round and a
-threshold swap (commits 9562b7c and f7a2a4c, run record "Second ECO round
-on rebuild-2"). The partition's layout is that of `rebuild-1`, whose RTL
-and flow inputs are unchanged.
+carried on from its routed database by three ECO rounds and a threshold
+swap (commits 9562b7c, f7a2a4c and 3e75f1b; run records "Second ECO round
+on rebuild-2" and "Third ECO round on rebuild-2"). The partition's layout
+is that of `rebuild-1`, whose RTL and flow inputs are unchanged.
 
-- Partition: SIGNOFF PASS (`part-signoff-12`).
-- Top: SIGNOFF FAIL, 24 pass (`top-signoff-22`). Hold passes at every
-  corner in every mode, and port-register skew passes in every mode. Open:
-  setup -33.0 ps at SS on 7 heap endpoints, 2 slew pins on one long net,
-  and the `exceptions` tool row. `clocks` failed only on its pending row,
-  which nothing failed under any more and which is now removed, and
-  `levels` only because the top's run read the partition's GDS seconds
-  before `make views` merged it again, while the partition's own run
-  (`part-signoff-12`) judged the new one. A run of those two checks alone on the same
-  layout, after the pending row went (`top-signoff-23`, `--only
-  levels,clocks`), passes both.
+- Partition: SIGNOFF PASS (`part-signoff-13`).
+- Top: SIGNOFF OPEN, 26 pass (`top-signoff-24`). Setup passes at SS in
+  every mode (+5.1 ps), flat core skew is within 100 ps in every mode
+  (`top-flat-12`) and the timing model within 10 ps of flat timing on
+  every arc (`model-check-8`). Open: hold -5.1 ps at FF on 2 scan inputs,
+  7 slew pins at SS on two nets, and the `exceptions` tool row.
 
 Every file that the flow reads is committed, and `make` rebuilds the
-layout from them: the changes of 9562b7c act from the ECO's second round
-on, so a build from an empty `build/` runs the first round as `rebuild-2`
-ran it. The final stage of `rebuild-2-eco2` was the flow's own `finish`
-target on the swap's result, run by hand, since `make top-final` also
-merges the partition's GDS again (see the weaknesses below).
+layout from them: each change acts from the ECO round that introduced it
+on, so a build from an empty `build/` runs the first two rounds as
+`rebuild-2` ran them. The final stage of `rebuild-2-eco3` was the flow's
+own `finish` target on the swap's result, run by hand, since `make
+top-final` also merges the partition's GDS again (see the weaknesses
+below).
 
 ## Targets and results
 
-Figures come from `rebuild-2-eco2`: the sign-off command at both levels
-(`part-signoff-12`, `top-signoff-22`), `make flat-timing` (`top-flat-11`),
-the floorplan and scan checks (`top-scan-7`), `make cut-check`
-(`top-cut-5`), `make gated-timing` on the partition's sign-off netlist and
-`make model-check` (`model-check-7`). Setup is at SS 0.63 V 100 C and hold
+Figures come from `rebuild-2-eco3`: the sign-off command at both levels
+(`part-signoff-13`, `top-signoff-24`), `make flat-timing` (`top-flat-12`),
+the floorplan and scan checks (`top-scan-8`), `make cut-check`
+(`top-cut-6`), `make gated-timing` on the partition's sign-off netlist and
+`make model-check` (`model-check-8`). Setup is at SS 0.63 V 100 C and hold
 at FF, with 5% derate, 25 ps setup and 8 ps hold uncertainty and extracted
 parasitics. Paths through the SRAMs rest on their typical-only Liberty (10%
 derate) and are estimates, as is the 1.5 mW counted for each SRAM.
 
-| target | specification | partition (`part-signoff-12`) | top (`top-signoff-22`, `top-flat-11`) |
+| target | specification | partition (`part-signoff-13`) | top (`top-signoff-24`, `top-flat-12`) |
 |---|---|---|---|
-| core clock, setup | 833.3 ps at SS, every mode | +27.5 ps | -33.0 ps in func, bist and capture on 7 endpoints in `u_heap_b` and `u_heap_a`, TNS -0.095 ns; flat the same; shift passes |
-| hold | at FF, every mode | +8.6 ps | passes at FF, TT and SS in every mode; flat passes |
-| insertion delay | 595 ps core, 714 ps `lite_clk` | mean 243 ps inside the partition | 592.0 ps latest core sink, flat (passes); `lite_clk` 593.1 ps (passes) |
-| skew | 100 ps | 30 ps | flat 126.4 ps at SS in func and bist, 147.5 ps in shift and capture, 115.6 to 133.0 ps at FF; port registers within 36.0 ps at SS and 32.6 ps at FF in every mode (limit 41.7 ps) |
-| IR drop | 1.8% top, 0.6% partition (3% a rail in all) | 0.28% | 1.27% VDD, 1.51% VSS (passes) |
-| slew | 320 ps data, 60 ps clock | passes | 2 pins over at every corner, one net (432.0 ps at SS); clock pins pass (42.6 ps at TT) |
-| SLVT share | at most 35% | 0.2% | not read for this layout |
+| core clock, setup | 833.3 ps at SS, every mode | +27.5 ps | +5.1 ps, every mode; flat +1.7 ps |
+| hold | at FF, every mode | +8.6 ps | -5.1 ps at FF on 2 scan inputs in every mode, TNS -0.007 ns; passes at TT and SS; flat the same |
+| insertion delay | 595 ps core, 714 ps `lite_clk` | mean 243 ps inside the partition | 547.0 ps latest core sink, flat (passes); `lite_clk` 590.3 ps (passes) |
+| skew | 100 ps | 30 ps | flat 81.6 ps at SS in func and bist, 99.9 ps in shift and capture, 62.5 and 78.5 ps at FF (passes); port registers within 36.2 ps at SS and 32.7 ps at FF in every mode (limit 41.7 ps) |
+| IR drop | 1.8% top, 0.6% partition (3% a rail in all) | 0.28% | 1.28% VDD, 1.59% VSS (passes) |
+| slew | 320 ps data, 60 ps clock | passes | 7 pins over at SS and 6 at TT and FF, on two nets behind AXI4-Lite input buffers (416.2 ps at SS); clock pins pass |
+| SLVT share | at most 35% | 0.2% (66 of 30,520 cells) | 2.7% (2,467 of 91,563 cells, `top-scan-8`) |
 | throughput | at most 2250 cycles per 1000 entry slots | 2250.0, no stall | same bench: 2250.0 in the workload and all-pass runs, no stall |
 | scan | 32 chains within 2%, lockup latches between trees | 8 chains of 388 or 389 | 32 chains of 741 or 742 (0.13%), shift simulated through every chain of both final netlists |
 | shift timing behind clock gates | every register timed | 3,638 of 3,638 D and SI pins, hold +8.6 ps at FF (`make gated-timing`) | the partition's registers, timed through its view |
 | BIST | all 13 pass, first failing address | pass and fault runs pass in gate simulation | all 13 pass, and faults in three macro types are reported at their addresses, in gate simulation of the final netlist |
 | outline | 2:1, partitions along the north edge, channels at most 12 um | 122.6 x 87.5 um | 524.9 x 262.4 um, channels 10 um |
 | cells | 26,000 and 75,000 planned | 25,868 synthesized | 75,601 synthesized, 69,539 logic cells placed, `size` passes |
-| power | workload | 17.4 mW | 64.9 mW, sign-off's figure for the workload in func at TT (estimate); whether it counts the partitions' 4 x 17.45 mW was not read, and release 1.1 read 134.4 mW with them |
-| timing model | arcs within 10 ps of flat timing (integration notes) | the flow's abstract | 21 of 2208 arcs beyond 10 ps at SS, 12 at TT, 3 at FF, worst 17.7 ps on the input hold of `csr_wdata[16]` (`model-check-7`) |
+| power | workload | 17.4 mW | 134.8 mW, sign-off's figure for the workload in func at TT (estimate); what it counts was not read (`rebuild-2-eco2` read 64.9 mW, release 1.1 134.4 mW with the partitions) |
+| timing model | arcs within 10 ps of flat timing (integration notes) | the flow's abstract | 0 of 2,208 arcs beyond 10 ps at SS, TT and FF, worst 5.5, 6.2 and 6.4 ps at the clock-to-output of `csr_rdata[15]` (`model-check-8`) |
 | DRC, LVS | no class beyond a stock block's | pass | pass: 0 DRC violations, LVS and equivalence pass |
 
 Earlier layouts and their run records: release 1.0 (`release-1`, "Release
@@ -74,8 +70,9 @@ Earlier layouts and their run records: release 1.0 (`release-1`, "Release
 release 1.1 route"), release 1.2 (`release-3`, "Release 1.2 build"),
 `rebuild-1` ("Rebuild with the slew split and the test-branch trim") and
 `rebuild-2` ("TAP mode edge, channel drop bound and shift checks behind
-the clock gates"). `runs/runs.rst` lists every run. The slew split's first
-form, which `rebuild-2-eco2` does not use, stays on the branch
+the clock gates") and `rebuild-2-eco2` ("Second ECO round on rebuild-2").
+`runs/runs.rst` lists every run. The slew split's first form, which
+`rebuild-2-eco3` does not use, stays on the branch
 `eco-slew-split` at commit 8701118.
 
 
@@ -91,26 +88,30 @@ Closed:
   levels, the TAP's modes with TCK parked and a missing `chn_tlast` before
   the next transfer among them, the four-state check, the `lite_clk` race bench and the
   random-start AXI4-Lite runs (`make -f tb/bench.mk bench-start`);
-- the partition through GDS with SIGNOFF PASS (`part-signoff-12` on the
+- the partition through GDS with SIGNOFF PASS (`part-signoff-13` on the
   layout of `rebuild-1`, and in each release before it);
 - the top through GDS with a designed clock trunk in the channel rows,
   delay chains corrected on global routes, hold repaired with the fast
-  corner alone and trimmed with the slow corner alone, two ECO rounds on
+  corner alone and trimmed with the slow corner alone, three ECO rounds on
   the routed database, a threshold swap after them, and detailed routing
   with no violation;
-- hold at FF, TT and SS in every mode (`top-signoff-22`), flat hold in
-  every mode (`top-flat-11`);
-- flat insertion delay in every mode (592.0 ps against 595 ps, `lite_clk`
-  593.1 ps against 714 ps, `top-flat-11`);
-- port-register skew in every mode at every corner, clock pin slew (42.6
-  ps at TT), the top's grid (1.27% and 1.51% against 1.8%), DRC, LVS,
-  routing, equivalence, gate simulation with BIST pass and fault runs and
-  the other checks that pass in `top-signoff-22`;
+- setup at SS in every mode (`top-signoff-24`), flat setup in every mode
+  (`top-flat-12`);
+- flat insertion delay and core skew in every mode (547.0 ps against 595
+  ps, `lite_clk` 590.3 ps against 714 ps; skew at most 99.9 ps at SS and
+  78.5 ps at FF, `top-flat-12`);
+- the engine's timing model, within 10 ps of flat timing on all 2,208
+  arcs at every corner (`model-check-8`);
+- the SLVT share read on both final layouts (2.7% and 0.2%, `top-scan-8`);
+- port-register skew in every mode at every corner, clock pin slew, the
+  top's grid (1.28% and 1.59% against 1.8%), DRC, LVS, routing,
+  equivalence, gate simulation with BIST pass and fault runs and the other
+  checks that pass in `top-signoff-24`;
 - the findings F1 to F10 (`doc/design_review.rst`);
 - `make views`, the chain maps, the TAP table, and the timing model with
   late and early views and AXI4-Lite arcs on `clk`;
 - scan shift through every chain of both final netlists, the floorplan
-  checks at both levels (`top-scan-7`), and the shift checks of every
+  checks at both levels (`top-scan-8`), and the shift checks of every
   register behind the partition's clock gates (`make gated-timing`);
 - CI (`.ci/run`): model, four-state check, race bench, design, bench,
   coverage and mutants at both levels, the partition through placement with
@@ -121,39 +122,31 @@ Closed:
   before them.
 
 Open (the misses stand in `signoff/pending` with their figures), as
-`rebuild-2-eco2` reads them:
+`rebuild-2-eco3` reads them:
 
-- setup at SS: -33.0 ps on 7 endpoints, TNS -0.095 ns, at
-  `u_heap_b/buf_second` from `u_link3/cand_b_valid` and at
-  `u_heap_a/less_q[1]`. `cand_b_valid` is clocked by the first round's
-  group buffer east of the list directory's SRAM, whose feed net is routed
-  round the SRAM, about 70 ps late at SS, and its paths share the hold
-  chains of the `cand_b_data` paths into the same registers, so the swap
-  finds no hold slack at FF to spend there;
-- slew: 2 pins at every corner on one net, a BUFx5 driving 258 um along
-  the channel under the partitions to `u_link2/part_qwr_data[119]`
-  (432.0 ps at SS);
-- flat core skew: 126.4 ps at SS in func and bist and 147.5 ps in shift and
-  capture, 115.6 to 133.0 ps at FF, against 100 ps: the latest sinks are
-  the registers east of the list directory's SRAM behind its routed feed
-  net, the earliest the ranker FIFO and the AXI4-Lite registers on the test
-  branch;
+- hold at FF: -5.1 ps on 2 scan inputs in every mode, TNS -0.007 ns,
+  `u_link2/cand_b_data[49]/SI` from `u_link2/part_kth_b[4]` and
+  `u_heap_b/buf_second[135]/SI`. Their registers hang on a leaf of
+  `clknet_6_58_0_clk`, which the third round's seven moved tree buffers
+  made later than its hold sessions read on their estimate; each path has
+  one hold buffer of the slowest flavor, so the swap could not slow it,
+  and a second buffer needs a route;
+- slew: 7 pins at SS and 6 at TT and FF on two nets, worst 416.2 ps at
+  `u_csr/place22326/A`. The third round put two AXI4-Lite inputs' first
+  buffers (BUFx12f) at their pins, and each now drives about 152 um; its
+  slow session timed those nets on placement estimates and did not split
+  them;
 - sign-off's `exceptions` check counts the functional modes' hold cut of
-  the scan crossings as covering no path (`top-signoff-22`, and in every top sign-off since `top-signoff-10`), while our own
-  check, `make cut-check` (`flow/check_cut.tcl`), times the final netlists
-  flat at FF with extracted parasitics: the cut names hold paths on 17
-  endpoints down to -18.6 ps, all launched by lockup latches, no crossing
-  from `lite_clk` to `clk` through a scan input is left, and seven
-  AXI4-Lite registers keep their hold check from `scan_in` ports
-  (`top-cut-5`). That item stands in `signoff/pending` as a `tool:` row,
-  with `make cut-check` in its place. `make cut-check-bad` runs the check
-  on two wrong forms of the cut and fails each one on the item that it
-  breaks;
-- the engine's timing model: 21 input hold arcs beyond 10 ps at SS, 12 at
-  TT and 3 at FF, worst 17.7 ps optimistic at `csr_wdata[16]`,
-  all on AXI4-Lite and channel input pins with long wires behind them,
-  which a Liberty pin cannot describe (`model-check-7`, against 7 and 2 in
-  `model-check-6`).
+  the scan crossings as covering no path (`top-signoff-24`, and in every
+  top sign-off since `top-signoff-10`), while our own check, `make
+  cut-check` (`flow/check_cut.tcl`), times the final netlists flat at FF
+  with extracted parasitics: the cut names hold paths on 17 endpoints down
+  to -19.2 ps, all launched by lockup latches, no crossing from `lite_clk`
+  to `clk` through a scan input is left, and seven AXI4-Lite registers keep
+  their hold check from `scan_in` ports (`top-cut-6`). That item stands in
+  `signoff/pending` as a `tool:` row, with `make cut-check` in its place.
+  `make cut-check-bad` runs the check on two wrong forms of the cut and
+  fails each one on the item that it breaks.
 
 Known weaknesses, found by probes and by reading the design:
 
@@ -172,8 +165,22 @@ Known weaknesses, found by probes and by reading the design:
   and a slowed cell's gain at FF on a hold miss as a fifth of its loss at
   SS, both read off the hold buffers' sample rather than timed at FF.
   Sign-off then decides.
+- The tree feed rule of the third round (`eco_feed.tcl`) takes its three
+  limits (45 ps late, a 60 ps window, 10 um reach) from the readings of
+  this one layout, after three clock sessions that moved the wrong buffers
+  or none (run record "Third ECO round on rebuild-2"). It moves buffers
+  onto a net without sizing its driver: `clknet_6_58_0_clk` went from 8
+  to 15 sinks, and its leaves came later than the hold sessions read them,
+  which left the two hold misses.
+- The input port move (`eco_ports.tcl`) does not look at the wire that
+  the moved buffer then drives, which left the two slew nets, and 62
+  buffers on the crowded west edge beside the first partition stay 20 to
+  38 um from their pins after legalisation.
+- Flat core skew at SS in shift and capture is 99.9 ps against 100 ps,
+  between the AXI4-Lite registers on the test branch and the SRAM of
+  `u_part2/u_cq`: no margin is left there.
 - The hold sessions time the nets that their round changed on placement
-  estimates, and the trim reads the new chains on estimates: in both rounds
+  estimates, and the trim reads the new chains on estimates: in each round
   the hold sessions put more buffers on the `qry_tdata` paths than their
   routed hold slack at FF needed, which the swap then undid in part.
 - On the machine of `rebuild-1` every stage took about 1.6 times as long
