@@ -9,8 +9,8 @@ supply, takes its core clock on the south edge and its NoC, AXI4-Lite, TAP
 and scan ports on the west edge.
 
 The engine is not signed off. The present layout is ``rebuild-2-eco3``:
-the top of ``rebuild-2`` (commit 57f554b) with two more ECO rounds and a
-threshold swap on its routed database (commits 9562b7c, f7a2a4c and
+the top of ``rebuild-2`` (commit 57f554b) with a second and a third ECO
+round and a threshold swap on its routed database (commits 9562b7c, f7a2a4c and
 3e75f1b), and the partition of ``rebuild-1``. Its partition gives SIGNOFF
 PASS (``part-signoff-13``), and its top, with 75,601 cells after synthesis,
 gives::

@@ -14,8 +14,8 @@ The partition is signed off and the engine is **not signed off**. The
 layout is `rebuild-2-eco3`: the top of `rebuild-2` (`make signoff` on
 57f554b, with the TAP's modes at the falling TCK edge, the channel drop
 bounded by `chn_idle` and the `shift` constraints' SE on the scan flops),
-carried on from its routed database by three ECO rounds and a threshold
-swap (commits 9562b7c, f7a2a4c and 3e75f1b; run records "Second ECO round
+carried on from its first ECO round's route by a second and a third ECO
+round and a threshold swap (commits 9562b7c, f7a2a4c and 3e75f1b; run records "Second ECO round
 on rebuild-2" and "Third ECO round on rebuild-2"). The partition's layout
 is that of `rebuild-1`, whose RTL and flow inputs are unchanged.
 
@@ -29,7 +29,7 @@ is that of `rebuild-1`, whose RTL and flow inputs are unchanged.
 Every file that the flow reads is committed, and `make` rebuilds the
 layout from them: each change acts from the ECO round that introduced it
 on, so a build from an empty `build/` runs the first two rounds as
-`rebuild-2` ran them. The final stage of `rebuild-2-eco3` was the flow's
+`rebuild-2` and `rebuild-2-eco2` ran them. The final stage of `rebuild-2-eco3` was the flow's
 own `finish` target on the swap's result, run by hand, since `make
 top-final` also merges the partition's GDS again (see the weaknesses
 below).
