@@ -116,8 +116,9 @@ Closed:
 - CI (`.ci/run`): model, four-state check, race bench, design, bench,
   coverage and mutants at both levels, the partition through placement with
   its stage and floorplan checks, and the early runs at both levels,
-  passing with an empty HOME on a fresh worktree of d88f8a4 (the second ECO
-  round, the swap and their records, 17 min), of c066a21 (the TAP edge, the
+  passing with an empty HOME on a fresh worktree of 55809d4 (the third ECO
+  round and its records, 16 min), of d88f8a4 (the second ECO round, the
+  swap and their records, 17 min), of c066a21 (the TAP edge, the
   channel bound and the shift constraints, 16 min), and on each release
   before them.
 
