@@ -1164,6 +1164,11 @@ module ivf_tb;
 
   // Under SCAN_MODE the AXI4-Lite side runs on clk, and rst_n reaches the core
   // and the AXI4-Lite side without synchronizer delay. scan_en stays low.
+  // Both sides then leave reset at the same edge, so the registers must come
+  // out at their reset values with nothing carried from the core's event
+  // registers and csr_irq low. Outside SCAN_MODE the AXI4-Lite side leaves
+  // reset two lite_clk edges after the core, which hides the reset value of
+  // the core's event registers from the ports.
   task automatic scan_mode_clocking();
     logic [31:0] value;
     logic ready_before;
@@ -1188,8 +1193,16 @@ module ivf_tb;
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
     reset_bypass = 0;
+    check_irq(1'b0, "after rst_n under SCAN_MODE");
     u_lite.expect_reg(CSR_CENT_START, 32'd0, "CENT_START after rst_n under SCAN_MODE");
     u_lite.expect_reg(CSR_ID, ID_VALUE, "ID after rst_n under SCAN_MODE");
+    u_lite.expect_reg(CSR_EVENT, 32'd0, "EVENT after rst_n under SCAN_MODE");
+    u_lite.expect_reg(CSR_JOBS_DONE, 32'd0, "JOBS_DONE after rst_n under SCAN_MODE");
+    u_lite.expect_reg(CSR_IRQ_ENABLE, IRQ_ENABLE_RESET, "IRQ_ENABLE after rst_n under SCAN_MODE");
+    u_lite.expect_reg(CSR_CENT_COUNT, 32'd0, "CENT_COUNT after rst_n under SCAN_MODE");
+    u_lite.expect_reg(CSR_DIR_INDEX, 32'd0, "DIR_INDEX after rst_n under SCAN_MODE");
+    u_lite.expect_reg(CSR_DIR_START, 32'd0, "DIR_START after rst_n under SCAN_MODE");
+    check_irq(1'b0, "after the register reads under SCAN_MODE");
     u_lite.core_rate = 0;
   endtask
 
