@@ -577,7 +577,10 @@ These results come from gate-level simulation of the final netlists of
 ``release-2`` in the gatesim check of ``top-signoff-14``; the gatesim
 check of ``top-signoff-24`` passed again on the netlists of
 ``rebuild-2-eco3``, and its status string was not read again. It ran all 12 bench
-tests from four start states, and all 48 runs gave BENCH PASS. The ``tap_bist`` run reads MBIST_STATUS after
+tests from four start states, and all 48 runs gave BENCH PASS. The
+``tap_bist`` run's register reads after ``rst_n`` under SCAN_MODE (``EVENT``,
+``JOBS_DONE`` and the other registers, and ``csr_irq``) were added after that
+run and have run in RTL simulation only (``rtl-check-2``). The ``tap_bist`` run reads MBIST_STATUS after
 22,000 core cycles and checks every macro's done, fail and address fields.
 It read ``0002001000800400200100080040020010008004001``, with all 13 macros
 done and none failed. Note that the testbench prints bits 169 to 0, so macro

@@ -85,8 +85,9 @@ Closed:
   (`doc/design_review.rst`), reference model (`model/`);
 - every RTL unit at full size, `TERMS` = 8;
 - the self-checking testbench, 12 runs, with coverage and mutants at both
-  levels, the TAP's modes with TCK parked and a missing `chn_tlast` before
-  the next transfer among them, the four-state check, the `lite_clk` race bench and the
+  levels, the TAP's modes with TCK parked, every register's reset value
+  and `csr_irq` after `rst_n` under SCAN_MODE and a missing `chn_tlast`
+  before the next transfer among them, the four-state check, the `lite_clk` race bench and the
   random-start AXI4-Lite runs (`make -f tb/bench.mk bench-start`);
 - the partition through GDS with SIGNOFF PASS (`part-signoff-13` on the
   layout of `rebuild-1`, and in each release before it);
@@ -116,8 +117,9 @@ Closed:
 - CI (`.ci/run`): model, four-state check, race bench, design, bench,
   coverage and mutants at both levels, the partition through placement with
   its stage and floorplan checks, and the early runs at both levels,
-  passing with an empty HOME on a fresh worktree of 55809d4 (the third ECO
-  round and its records, 16 min), of d88f8a4 (the second ECO round, the
+  passing with an empty HOME on a fresh worktree of d7a86dc (the reset
+  reads under SCAN_MODE, 39 min on a machine with an empty build cache), of
+  55809d4 (the third ECO round and its records, 16 min), of d88f8a4 (the second ECO round, the
   swap and their records, 17 min), of c066a21 (the TAP edge, the
   channel bound and the shift constraints, 16 min), and on each release
   before them.
@@ -212,6 +214,13 @@ Known weaknesses, found by probes and by reading the design:
   cycles later), a ranker's pending-write reset that only touches SRAM rows
   that are never read, and a channel-quarter valid stuck high at one
   partition's beat register, which only loads data that nothing reads.
+- Outside SCAN_MODE no port shows the reset value of the core's event
+  registers in `csr_regs` (`event_hold`), because the AXI4-Lite side leaves
+  reset two `lite_clk` edges after they take their first value. The
+  `tap_bist` run checks it under SCAN_MODE, where both sides leave reset
+  at the same edge (`rtl-check-2`). Those reads have run in RTL simulation
+  only: the gate simulation of the final netlists in `top-signoff-24` ran
+  the bench before they were added, and was not run again.
 - The scan assertions show only that the project's own benches keep to the
   `scan_en` rules; a tester is bound by the rule in the interface note.
   Capture with a unit reset set by the pattern is not simulated.
